@@ -1,0 +1,204 @@
+===========================
+frag_reasm design review
+===========================
+
+1 Findings
+==========
+
+The architecture was reviewed before any design work, in three parts: normal
+operation (O), limits, errors and mode changes (L), and budgets (B). The
+flow-control rules that came out of it were reviewed again, which added the
+cases R1 to R4. The following table lists every finding with the case that
+fails, its severity, the fix that the specification now contains, and the
+testbench run or layout check that covers it. No requirement was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The reader is busy for 93 cycles with one spliced fragment. Meanwhile
+       one-beat fragments of a second datagram arrive in order, go to the
+       store, use up its four slots, and the fifth is lost although in_ready
+       stayed high. That datagram can never finish.
+     - serious
+     - A fragment that finds no free slot stays in M2, and in_ready drops,
+       for as long as a slot of its context is ready or granted. It is
+       dropped only if all slots wait for a gap to be filled.
+     - bench run splice
+   * - O2
+     - A long fragment is decided cut through, and in the next cycle the
+       stored last fragment of the same datagram is granted. Both reach the
+       egress together, and order and framing break.
+     - serious
+     - The cut-through fragment owns the output from its decision until its
+       eop leaves M2, grants wait for that, and the egress changes source
+       only after an eop.
+     - bench run splice
+   * - O3
+     - out_ready stays low for 50 cycles and the FIFO fills. A counter read
+       then leaves M2 with no place for its report.
+     - serious
+     - Each east beat, commands and markers included, needs a FIFO credit,
+       which a command takes at P, and in_ready drops when none is left.
+     - bench run backpressure
+   * - O4
+     - The store is full of fragments waiting for gaps. A fragment at offset
+       0 fails its page reservation and is dropped, and its datagram is
+       aborted, although the output was free for it.
+     - serious
+     - A failed reservation only flags the fragment as unreserved. It is cut
+       through if it can be, and dropped only if it would have to be stored.
+     - bench run pages
+   * - L1
+     - One unfinished datagram holds 72 pages. Every new datagram that needs
+       36 pages is dropped until the holder times out, and a fragment of more
+       than 96 pages can never be stored.
+     - serious
+     - The fix of O4, and a drop for lack of pages or a slot aborts its own
+       context at once. With nothing being read, the oldest other context
+       that holds pages is aborted as well.
+     - bench run pages
+   * - L2
+     - rst_n comes in the middle of traffic while the clock gates of entries
+       and slots are off. Their valid bits survive the reset, and a slot that
+       still looks ready later frees a page that is already free.
+     - serious
+     - The internal reset is also an enable of every clock gate in front of
+       reset state.
+     - bench run reset, four-state reset simulation
+   * - L3
+     - Completion leaves behind a slot that the expected offset skipped, and
+       its pages leak. A late fragment that matches the stale key of a freed
+       entry in M1 is taken into the datagram newly allocated there.
+     - serious
+     - Completion frees all remaining slots and their pages. M1 compares
+       with valid keys only, M2 checks the hit against the current valid bit,
+       and a hit on the entry allocated in the cycle before counts only when
+       the bypass compare agrees.
+     - bench run errors
+   * - L4
+     - A timeout strikes while a stored fragment is being written, or while a
+       cut-through fragment waits for out_ready. The pages go while the
+       writer still uses them, or the rest of the fragment arrives after the
+       marker and aborts the next datagram in the entry.
+     - serious
+     - A context stays open from the decision on a first beat until its eop
+       has left M2 and the slot is written. An abort waits until the context
+       is not open and neither the read queue nor the reader holds any of it.
+     - bench run timeout
+   * - L5
+     - With the FIFO full and out_ready low, a 93-beat fragment is cut through
+       because only the credits of its own beats were counted, and the FIFO
+       overflows.
+     - serious
+     - A cut-through decision needs a credit, every east beat takes one, and
+       in_ready drops as soon as the credits fall short of the beats on
+       their way.
+     - bench run backpressure
+   * - B1
+     - The top row of macros touches the north edge. Its 70 top-edge pins
+       get no tracks, and one bank cannot be connected.
+     - serious
+     - A channel of 66.46 um above the top row, the same as between rows.
+     - floorplan check
+   * - B2
+     - Admit is about 3.4 mm from the egress, not 2.3 mm, and the first hop
+       also had to carry the 8.5 ns of the M2 decision. It missed by up to
+       0.3 ns with skew.
+     - serious
+     - A register (D) next to admit takes the decision and the beat, so the
+       next two cycles carry only wire and the egress mux.
+     - placed timing report
+   * - O5
+     - A registered out_ready tells the egress about a transfer a cycle too
+       late, and a beat is repeated or lost.
+     - minor
+     - out_ready acts directly on the load enable of the output register and
+       the FIFO read.
+     - bench run backpressure, port timing in sign-off
+   * - O6
+     - After an abort frees an entry, a new datagram takes it and is cut
+       through before the queued marker, and the host then discards the new
+       datagram.
+     - minor
+     - The entry is not allocated again before its marker is in the FIFO.
+     - bench run timeout
+   * - L6
+     - in_ready clears a cycle after the internal reset starts, and a beat
+       goes into a stage that is being reset.
+     - minor
+     - The first reset register clears in_ready and out_valid.
+     - bench run reset
+   * - L7
+     - At offset 8,100 a fragment of 185 units ends at 8,285, which a 13-bit
+       end offset wraps to 93, so delivered offsets are taken again.
+     - minor
+     - The end offset has 14 bits, and a fragment ending beyond 65,535 bytes
+       is dropped and aborts its context.
+     - bench run errors
+   * - L8
+     - With scan_en constant in both modes, its paths to the scan enables and
+       to the test pins of the clock gates are never timed.
+     - minor
+     - scan_en is live in shift, with a 5.0 ns input delay.
+     - scan shift simulation, sign-off in mode shift
+   * - B3
+     - Blockages that ban all cells from the channels leave dout1 with up to
+       540 um of wire, more than its 27.6 fF allow.
+     - minor
+     - The blockages only stop global placement, and buffers and read capture
+       registers can be legalized in the channels.
+     - sign-off electrical, floorplan check
+   * - B4
+     - 25,000 flops is too few. The stored fields add up to about 35,000, of
+       which the scan flops take 0.9 mm2.
+     - minor
+     - Budgets and clock tree are planned for 35,000 flops.
+     - first synthesis count in runs/
+   * - B5
+     - A ripple adder for the end offset needs 11 ns at the slow corner.
+     - minor
+     - A prefix adder in M1, budgeted at 4 ns.
+     - placed timing report
+   * - B6
+     - With 60 um channels the row pitch is 476.54 um, off the 6.9 um grid
+       that the SRAM routing depends on.
+     - minor
+     - 66.46 um channels, for a pitch of 483.0 um (70 x 6.9 um).
+     - floorplan check
+   * - R1
+     - An abort caused by a malformed or dropped fragment is executed at
+       once and frees pages that the reader is still reading.
+     - serious
+     - Every abort, whatever its cause, first flags the context as aborting.
+       Pages are freed and the marker queued only when the writer, the read
+       queue and the reader hold nothing of the context.
+     - bench run timeout
+   * - R2
+     - The allocation bypass holds for one cycle only. A fragment of the same
+       key that is held in M2 loses it and makes a second context.
+     - serious
+     - The bypass result, entry taken or hit ignored, is merged into the hit
+       vector as it is loaded into M2, so a held fragment keeps it.
+     - bench run splice
+   * - R3
+     - The slots are full and the output is busy, and the very fragment that
+       the datagram waits for is dropped.
+     - serious
+     - A fragment at its expected offset is never dropped for lack of slots
+       or pages. It waits in M2, grants stop until the read queue and the
+       reader are empty, and it is then cut through.
+     - bench run order
+   * - R4
+     - A new datagram arrives while every context entry is in use, and no
+       rule covers the case.
+     - serious
+     - The fragment is dropped and counted in frag_no_resource, no existing
+       context changes, and M2 goes on.
+     - bench run errors

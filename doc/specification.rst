@@ -1,0 +1,706 @@
+=============================
+frag_reasm specification
+=============================
+
+1 Design
+========
+
+frag_reasm puts IPv4 fragments back in order for a single 10 Gb/s capture
+port. The capture parser feeds it from the west, and the host DMA engine
+takes its output on the east. Each fragment comes as 128-bit beats under a
+valid/ready handshake, and its first beat carries a descriptor: the 88-bit
+key that identifies the datagram, the offset in units of 8 bytes, the
+more-fragments flag, the payload length and the capture timestamp. The key is
+looked up in all context entries in parallel, and an entry keeps the expected
+offset and the age of its datagram.
+
+When a fragment starts exactly where its datagram has got to, it goes to the
+host output directly, 6 cycles after it arrived. A fragment that arrives
+early, or that finds the output taken, goes into a store of 96 pages. A
+scoreboard with four slots per context notes where each stored fragment
+belongs, and the splice scheduler sends it on as soon as the expected offset
+reaches it. A datagram that expires, or that can no longer be completed,
+gives back its pages and ends with an abort marker. Register writes and
+counter reads are commands on the west stream, answered on the east stream.
+
+The clock is 100 MHz on sky130hd. The block is one clock domain and is laid
+out as one level, with twelve SRAM macros. One beat per cycle in each
+direction gives 12.8 Gb/s, so one-beat fragments can arrive in every cycle.
+The parameter CONTEXTS (default 64, range 32 to 72) sets the number of
+entries. The first synthesis fixes it at the value nearest to 90,000 cells,
+and at 32 entries the block is about 55,000 cells. Both figures are estimates
+until then.
+
+
+2 Interfaces
+============
+
+The frag_reasm interface specification defines what is seen at the ports:
+the handshake, the framing, the outcome of every fragment, the output
+formats, the registers and the behaviour around reset. It is not repeated
+here. The fragment stream and its descriptor enter on the west side, the host
+stream leaves on the east side, and the clock, reset and scan ports are on
+the south side. The signal pins per edge are counted in the following table.
+
+=====  ============================================  ====
+Edge   Ports                                         Pins
+=====  ============================================  ====
+west   in_* (287 inputs) and in_ready                288
+east   out_* (191 outputs) and out_ready             192
+south  clk, rst_n, scan_en, scan_in, scan_out        19
+=====  ============================================  ====
+
+All inputs but one land in port registers. The exception is out_ready, which
+acts directly as the load enable of the east output register and as the read
+strobe of the egress FIFO. A registered out_ready would reach the egress a
+cycle after the transfer, and a beat would then be repeated or lost. All
+outputs are register outputs. scan_out is driven low in the RTL and is
+connected to the chain ends when the chains are stitched in layout.
+
+
+3 Clocks, reset and modes
+=========================
+
+3.1 Modes and corners
+---------------------
+
+clk is the only clock, with the same name in the SDC. The two modes are
+given in the following table.
+
+=====  =========  =================================================
+Mode   Period     scan_en
+=====  =========  =================================================
+func   10.0 ns    set to 0 by case analysis
+shift  40.0 ns    live, with a 5.0 ns input delay, which times its
+                  fan-out to the scan enables and to the test pins
+                  of the clock gates
+=====  =========  =================================================
+
+In both modes the setup uncertainty is 0.3 ns and the hold uncertainty
+50 ps. Derating for on-chip variation is 5% for cells and wires and 10% for
+the SRAM macros, which come with a timing view for the typical corner only.
+The macros are timed with that view and the 10% at the slow and fast corners
+too, so every figure below that depends on SRAM timing is an estimate. The
+corners are listed in the following table.
+
+=======  =================  ==================
+Corner   Conditions         Checks
+=======  =================  ==================
+slow     ss, 1.60 V, 100 C  setup and hold
+typical  tt, 1.80 V, 25 C   SRAM reference
+fast     ff, 1.95 V, -40 C  hold
+=======  =================  ==================
+
+3.2 Port budgets
+----------------
+
+Port delays are referred to the average clock arrival at the port registers
+and are the same in both modes. The following table gives them with the time
+that remains inside the block in func, which is the period less the outside
+delay and the setup uncertainty.
+
+===========================  ============  ============  ===========
+Ports                        Input delay   Output delay  Left inside
+===========================  ============  ============  ===========
+west stream (in_*)           4.0 ns        4.0 ns        5.7 ns
+east stream (out_*)          4.0 ns        4.0 ns        5.7 ns
+rst_n, scan_en, scan_in/out  5.0 ns        5.0 ns        4.7 ns
+===========================  ============  ============  ===========
+
+The time inside pays for the wire between pin and port register and for the
+setup or clock-to-output of that register. Each input is assumed to be driven
+by a sky130_fd_sc_hd__buf_4, and each output sees 20 fF. The hardest port is
+out_ready, which must reach the 190 load enables of the output register and
+the FIFO read pointer in 5.7 ns. In shift, scan_en has
+40.0 - 5.0 - 0.3 = 34.7 ns for its tree.
+
+3.3 Reset
+---------
+
+rst_n is low-active and synchronous. A port register at the south edge
+(rst_q1) captures it, and a second register (rst_q2) gives the internal
+reset. Only control state takes the reset. Data registers, the key bits and
+the SRAM contents start unknown. rst_q1 clears the in_ready and out_valid
+registers directly, a cycle before rst_q2 reaches the rest of the block, so
+neither port can complete a transfer into or out of logic that is still
+being reset. The interface specification, section 9, gives the edges at
+which the ports change.
+
+A synchronous reset does nothing while the clock of a register is gated off.
+The enable of each clock gate in front of reset state therefore also takes
+the internal reset.
+
+3.4 Scan and clock gating
+-------------------------
+
+The design has full scan in eight chains of about equal length, which are
+ordered by location once global placement has run. With about 35,000 flops
+(section 4.5), a chain holds about 4,400 of them, and a load at 25 MHz takes
+about 176 us. The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells inside
+the clock_gate wrapper, with scan_en on their test enable. One gate serves
+each context entry, each scoreboard slot, each egress FIFO entry and the
+counter bank, which makes about 340 gates at 64 contexts.
+
+
+4 Units and pipeline
+====================
+
+4.1 Units
+---------
+
+Every unit is a module of its own in a file of its own. The following table
+lists them along the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - reset_stage
+     - rst_q1 and rst_q2 at the south edge
+   * - ingress
+     - west port registers with a skid entry, framing checks, the length
+       converted to beats, 8-byte units and pages, page reservation, credit
+       take
+   * - context_table
+     - CONTEXTS entries, each with a valid bit, the 88-bit key, the expected
+       offset, the age and the abort state, searched by a static
+       hierarchical AND match
+   * - admit
+     - the decision for each fragment and the context update, command
+       execution, the egress credit counter and the decision register (D)
+   * - scoreboard
+     - per context, four slots that hold offset, end offset, first page,
+       length, last flag and timestamp, and compare their offset with the
+       expected offset
+   * - splice_sched
+     - rotating arbiter over the contexts that have a ready slot, and the
+       read queue that feeds the reader
+   * - page_alloc
+     - bitmap of the free pages, page owner and page chain tables,
+       reservation counter, release of every page of one owner
+   * - store_writer
+     - puts stored beats into pages, chains the pages and flags the slot as
+       written
+   * - page_store
+     - twelve sram_512x32 wrappers in three banks of four, with writes on
+       port 0, reads on port 1, and the read capture registers
+   * - splice_reader
+     - fetches granted fragments and markers beat by beat and frees each
+       page once its last beat is read
+   * - age_timer
+     - tick prescaler, age per context, timeout requests
+   * - csr
+     - configuration registers and counters
+   * - egress
+     - repeater register (R), source mux, 16-entry FIFO and the east port
+       registers (O)
+
+The package frag_reasm_pkg holds the widths and the beat and queue
+structures, and the top module frag_reasm connects the units. SRAMs and
+clock gates are reached only through the wrappers sram_512x32 and
+clock_gate. Synthesis keeps sram_512x32 as a level of hierarchy, so that the
+placement scripts can find every macro by a query.
+
+4.2 Match pipeline
+------------------
+
+A fragment crosses three register stages before its decision and three more
+on its way to the east port. The following table shows where its first beat
+is after each rising edge, for a first beat taken at edge n without
+contention.
+
+======  =====  ==============================================================
+Edge    Stage  Work in the cycle after the edge
+======  =====  ==============================================================
+n       P      the port registers hold the beat and the descriptor, and the
+               ingress works out kind, length and pages and reserves pages
+n + 1   M1     the key register drives every entry, each entry compares it
+               bit by bit (XNOR) and reduces the result in a static AND tree,
+               a prefix adder forms the 14-bit end offset, and the key is
+               compared with the one that M2 is allocating
+n + 2   M2     admit picks the state of the hit entry through an AND-OR mux,
+               checks the hit against the valid bit as it is now, compares
+               the offsets, decides, and writes the context at the next edge
+n + 3   D      decision and beat register next to admit
+n + 4   R      repeater register in the south band, wire only
+n + 5   O      east output register, after the egress mux and FIFO bypass
+n + 6   -      transfer on the east port when out_ready is high
+======  =====  ==============================================================
+
+The cut-through latency is thus 6 cycles, one below the 7 allowed. The M2
+decision uses most of its cycle, so D is placed beside admit and the two
+cycles after it carry nothing but the 3.4 mm of wire to the east strip and
+the egress mux. FIGURE cut_through_cycles, which measures this latency, is
+defined in the interface specification, section 10.
+
+State is written at the end of the cycle in which M2 decides, so the next
+fragment already sees it. While M2 holds a fragment (section 6), P and M1
+stall behind it, and P keeps one skid entry for the beat that was offered as
+in_ready went low.
+
+If M2 allocates an entry in some cycle, the fragment that is in M1 in that
+cycle checks its key against the one being allocated (the bypass compare).
+What this yields, either that the fragment joins the new entry or that any
+hit on that entry is void, is folded into the hit vector as it is loaded
+into M2. The outcome therefore stays valid for as long as M2 holds the
+fragment.
+
+4.3 Splice loop
+---------------
+
+Granting a stored fragment is a one-cycle loop as well. Every slot checks
+whether its offset equals the expected offset of its context. Contexts with a
+ready slot that has been fully written ask the rotating arbiter. The winner's
+end offset becomes the expected offset of its context, and the slot passes to
+the read queue. A slot that becomes ready through this can win in the
+following cycle, so a run of one-beat stored fragments also leaves at one
+beat per cycle. No grant is made while the read queue is full.
+
+4.4 Credits
+-----------
+
+A beat may go east only with a credit of the egress FIFO, whatever its kind.
+The credit counter starts at 16, the depth of the FIFO, and the O register
+comes on top. The ingress takes a credit with each beat it accepts, and the
+splice reader takes one for each beat before it starts the read. Every
+transfer on the east port gives one back. in_ready goes low as soon as the
+free credits would not cover the beats on their way. With out_ready high and
+a beat in every cycle, a credit is out for about 8 cycles between its take at
+P and its return, so 16 credits keep up the full rate.
+
+4.5 Sizes
+---------
+
+Most registers are in the scoreboard and the context table. The following
+table estimates them for 64 contexts.
+
+===========================  ==========================  ========
+Group                        Basis                       Flops
+===========================  ==========================  ========
+scoreboard                   256 slots x 85 bits         21,800
+context table                64 entries x 113 bits       7,200
+datapath and egress FIFO     P, skid, M1, M2, D, R, O,   4,800
+                             16 FIFO entries
+page allocator               bitmap, owner, next page    1,400
+counters, timer, reader      10 x 32 bits and others     600
+total                                                    35,800
+===========================  ==========================  ========
+
+At 26.3 um2 per scan flop (sky130_fd_sc_hd__sdfxtp_1), the flops alone cover
+about 0.94 mm2. The clock tree and the budgets are planned for about 35,000
+register sinks.
+
+
+5 Memories
+==========
+
+The page store has room for 96 pages. A page is 16 beats of 16 bytes
+(256 bytes), so the store holds 24 KiB. Each of the three banks of 32 pages
+is built from four sky130_sram_2kbyte_1rw1r_32x512_8 macros placed next to
+each other, every macro carrying one 32-bit lane of the beat. The 512 words
+of a bank are its 32 pages times 16 beats. Beat j of page p is word
+(p mod 32) x 16 + j of bank p / 32, and its bits 32i + 31 to 32i are in
+macro i of that bank.
+
+Writes use port 0 with every bit of wmask0 set, and reads use port 1. The
+writer and the reader may work in one bank in the same cycle as long as they
+address different words. A page returns to the free list only after its last
+beat has been read, so they never address the same word.
+
+The read address is launched from a register at edge t. The macro latches it
+at edge t + 1, drives its data after the falling edge that follows, and the
+capture register takes the data at edge t + 2. The margin of this path is
+estimated from the typical view in the following table (estimate).
+
+====================================================  =========
+Item                                                  Time
+====================================================  =========
+falling edge after the latching edge                  5.0 ns
+access after the falling edge, typical, with 10%      0.55 ns
+capture edge less setup uncertainty                   9.7 ns
+left for the dout1 wire, capture setup and skew       4.15 ns
+====================================================  =========
+
+If the access after the falling edge were twice as long at the slow corner,
+about 3.6 ns would still remain. The real limit is the load, because dout1
+may drive only 27.6 fF. Taking about 2 fF for the input of the capture
+register leaves about 25 fF of wire, which is about 190 um of met2 at
+0.136 fF/um. Each capture register is placed within about 300 um of its
+macro, in the channel beside the dout1 pins, so that its wire stays well
+below that length. The electrical check in sign-off confirms the load of
+every dout1 net.
+
+The bottom edge of a macro carries its write data, wmask0 and two address
+bits. The top edge carries its read data, clk1 and two address bits. The
+west edge has only the rest of the port-0 controls and the east edge the
+port-1 controls, so each macro needs a channel above it and one below it.
+
+
+6 Flow control and hazards
+==========================
+
+The following table gives the rule, and its outcome, for every case in which
+two requests compete for one resource. The outcomes that can be seen at the
+ports are collected again in the interface specification, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Rule and outcome
+   * - credits
+     - Each east beat needs a credit before it is sent, so the FIFO cannot
+       overflow. in_ready is lowered once the free credits no longer cover
+       the beats on their way.
+   * - output ownership
+     - Cut-through requires the fragment to be at its expected offset, an
+       empty read queue and reader, and a free credit. Once that decision is
+       taken, grants pause until the fragment's eop has left M2. The egress
+       switches between its two sources only after an eop, so units cannot
+       interleave.
+   * - reader credits
+     - The reader takes a credit only when the count is above zero and admit
+       has not claimed the output.
+   * - cut-through against splice
+     - Grants and cut-through decisions fall in different cycles, and the
+       data of each context leaves in offset order.
+   * - in order, output busy
+     - The fragment goes to the store if a slot and its pages are available.
+       If not, M2 holds it and stops granting until the read queue and the
+       reader have emptied, and then cuts it through. Shortage of slots or
+       pages never causes the drop of a fragment at its expected offset.
+   * - page reservation
+     - Pages are reserved at P. When the reservation fails, the fragment is
+       taken anyway and flagged unreserved. It can still be cut through, and
+       M2 gives its reservation back when it is cut through or dropped.
+   * - full slots
+     - If a fragment must be stored and its context has no free slot, M2
+       holds it as long as one of the context's slots is ready or granted.
+       The fragment is dropped once all four slots wait for fragments that
+       have not arrived.
+   * - page shortage
+     - An unreserved fragment that has to be stored stays in M2 as long as
+       the splice scheduler has a ready slot or the reader is reading pages.
+       When neither is the case, it is dropped, and the context with pages
+       that has the highest age among the others that are not yet aborting
+       is aborted too (reason 4).
+   * - dropped fragment
+     - Dropping a fragment for want of a slot or pages aborts its context
+       (reason 2), because that datagram cannot be completed any more.
+   * - table full
+     - With no free entry, a fragment that starts a new datagram is dropped
+       and counted in frag_no_resource. The existing contexts are left
+       alone, and M2 does not stall.
+   * - allocation bypass
+     - The bypass outcome is merged into the hit vector on its way into M2,
+       so it survives a hold and one key never gets two contexts. Only valid
+       keys can match in M1, and M2 checks each hit once more against the
+       current valid bit.
+   * - overlap and duplicate
+     - A fragment that starts below the expected offset, or at the same
+       offset as a stored slot, is dropped and counted, and its context
+       carries on. A stored slot that the expected offset jumps over is left
+       in place until completion or abort.
+   * - length
+     - Fragments of zero length, fragments with offset x 8 + length above
+       65,535, and fragments with the more-fragments flag set and a length
+       that is not a multiple of 8 are dropped, counted, and abort their
+       context (reason 3). The end offset has 14 bits, so it cannot wrap.
+   * - commands
+     - Register writes and counter reads travel through P, M1 and M2 among
+       the fragments, in arrival order. Each takes a credit at P and yields
+       one east beat.
+   * - open fragment
+     - A context counts as open from the M2 decision on the first beat of a
+       fragment until that fragment's eop has left M2 and, for a stored
+       fragment, the writer has also flagged the slot as written.
+   * - abort
+     - Whatever its cause, an abort first flags the context as aborting. It
+       is executed only when the context is not open, has no fragment in M2,
+       and the writer, the read queue and the reader hold nothing of it.
+       Execution frees the entry, its slots and their pages in a single
+       cycle and puts a marker into the read queue. Only one abort executes
+       at a time.
+   * - aborting context
+     - New fragments of the context are dropped and counted in
+       frag_no_resource, a fragment of it held in M2 is dropped, and its
+       slots get no further grants.
+   * - timeout
+     - The age of a context counts ticks from its allocation. With
+       TIMEOUT_TICKS not 0, a timeout abort (reason 1) is requested once the
+       age has reached it.
+   * - completion
+     - A datagram is complete when its fragment with in_mf low leaves in
+       order. The slots it still holds are freed then. Pages of slots that
+       were already granted come back as the reader finishes them.
+   * - entry reuse
+     - A freed entry can be allocated again only after its marker or its
+       completing fragment is in the FIFO and the reader has nothing of it
+       left. Data of a new datagram therefore cannot overtake the marker of
+       the previous one with the same tag.
+   * - page store
+     - Writer and reader may share a bank in a cycle if they address
+       different words, and a page is freed only after its last read.
+   * - reset and clock gates
+     - The internal reset also opens the clock gate of every entry and slot,
+       so state behind a stopped gate is still cleared.
+   * - reset and ports
+     - rst_q1 clears in_ready and out_valid, so no stage under reset takes a
+       beat.
+
+A fragment in M2 waits only for work that is already ready or granted, and
+that work finishes as long as out_ready keeps returning, so M2 cannot stall
+for good. Pages come back by reading, by completion or by an abort, and the
+page-shortage abort frees them when nothing else would.
+
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is 1.25 times as tall as it is wide. Utilization starts at 55%,
+taken as the area of the standard cells and the macros over the core area at
+floorplan. The following table derives the outline.
+
+======================================  ===================================
+Item                                    Value
+======================================  ===================================
+macro                                   683.1 x 416.54 um, 0.2845 mm2
+macros                                  12 x 0.2845 = 3.41 mm2
+standard cells (estimate)               1.0 mm2
+core area                               (3.41 + 1.0) / 0.55 = 8.0 mm2
+core width                              (8.0 / 1.25)^0.5 = 2.53 mm
+core height                             1.25 x 2.53 = 3.17 mm
+======================================  ===================================
+
+The first synthesis gives the real cell area, and scan insertion and repair
+add a few points of utilization after that. Because the flops of section 4.5
+already need 0.94 mm2, the cells may come nearer to 1.25 mm2. The core would
+then be about 8.5 mm2, or 2.60 by 3.25 mm. The macro block keeps its size in
+that case, and the west strip and the south band grow.
+
+7.2 Macro block
+---------------
+
+The twelve macros stand in two columns of six rows, all in orientation R0,
+at the north edge of the core, with bank b in rows 2b and 2b + 1. Every row
+has a channel of 66.46 um above it, the top row included, because each macro
+has pins on its top edge as well as its bottom edge. A channel of the same
+width separates the two columns. The sizes of the block follow:
+
+- row pitch 416.54 + 66.46 = 483.0 um, exactly 70 x 6.9 um, so the top edges
+  of all rows sit at the same position relative to the 6.9 um grid that the
+  SRAM routing needs
+- block height 6 x 483.0 = 2,898 um, including the channel above the top row
+- block width 2 x 683.1 + 66.46 = 1,433 um
+
+Global placement is kept out of the channels by soft blockages. Buffers,
+clock cells and the read capture registers can still be legalized into them,
+because dout1 cannot drive a longer wire.
+
+7.3 Regions
+-----------
+
+The regions of the core are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Region
+     - Place and size
+     - Contents
+   * - west strip
+     - about 800 um wide, from the south to the north edge
+     - ingress, admit, context_table, scoreboard, page_alloc, splice_sched,
+       store_writer, age_timer, csr
+   * - macro block
+     - 1,433 x 2,898 um, at the north edge
+     - page_store
+   * - east strip
+     - about 300 um wide, from the south to the north edge
+     - egress and splice_reader in its southern half, with the northern half
+       kept free for routing
+   * - south band
+     - 268 um tall, below the macro block
+     - the R register and the 190-bit bus from admit to the egress, the
+       clock and reset pins
+
+The widths add up to the core, 800 + 1,433 + 300 = 2,533 um, and the south
+band is what the macro block leaves of the height, 3,166 - 2,898 = 268 um.
+The M2 loop and the splice loop limit how far apart their parts may be, so
+the context table and the scoreboard are kept together as one dense region
+in the lower west strip, near the descriptor pins. The bus from admit to the
+egress runs through the south band and is about 3.4 mm long.
+
+7.4 Pins and layers
+-------------------
+
+West pins occupy the lower middle of the west edge, east pins the southern
+half of the east edge, and south pins the middle of the south edge around
+clk. At the met3 pitch of 0.68 um, the 288 west pins need at least 196 um of
+edge and the 192 east pins 131 um, so both sets can be spread out. Signal
+routing uses met1 to met4, and met5 is kept for power.
+
+7.5 Power grid
+--------------
+
+met4 straps run over the standard-cell area and met5 straps over the whole
+core, and the supply pins are on met5. The met4 rings of the macros connect
+up to met5. On each rail the static IR drop is limited to 3% of the supply,
+which is 48 mV at 1.60 V, assuming 6 mW per SRAM. The twelve macros then
+draw 72 mW, about 45 mA at 1.60 V. The power of the logic is taken from the
+activity of the sustained workload run of the testbench.
+
+
+8 Clock tree
+============
+
+clk enters at the middle of the south edge. The tree serves about 35,000
+registers, the 24 clock pins of the SRAMs and about 340 clock gates. Its
+insertion delay is limited to 4.0 ns and its skew to 0.6 ns at all corners,
+the SRAM clock pins included, because the clock balancing of the top level
+assumes these values. The farthest sink, in the north-west corner, is about
+1.27 + 3.17 = 4.4 mm from the clock pin. At about 0.7 ns per mm of buffered
+wire at the slow corner this takes about 3.1 ns, which leaves about 0.9 ns of
+the insertion limit for the clock gates and the last buffers.
+
+
+9 Budgets
+=========
+
+All budgets below are at the slow corner and include OCV, uncertainty and
+the scan flops. A path from register to register has 9.7 ns after the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - M1 key broadcast and match
+     - fan-out tree of the key across the table, then the 88-bit compare in
+       five gate levels, below 6 ns
+   * - M1 end offset
+     - conversion of the length, then a 14-bit prefix adder, below 4 ns (a
+       ripple adder would need about 11 ns)
+   * - M2 select, compare, update and hold
+     - AND-OR selection over all entries, 14-bit compare, write enables and
+       the stall of P and M1, below 8.5 ns
+   * - splice loop
+     - 14-bit compare, four-way OR, rotating arbiter across the contexts and
+       the enable, below 8.5 ns
+   * - SRAM read
+     - falling edge plus 0.55 ns, then the dout1 wire to the capture
+       register, 4.15 ns left (estimate, section 5)
+   * - crossing
+     - about 3.4 mm from D to O in two cycles of about 1.7 mm each, about
+       1.2 ns of wire each
+   * - west and east ports
+     - 5.7 ns inside, less setup or clock-to-output (section 3.2)
+   * - clock
+     - insertion at most 4.0 ns, skew at most 0.6 ns (section 8)
+   * - IR drop
+     - 3% of the supply per rail (section 7.5)
+
+
+10 Next stepping
+================
+
+In the next stepping of the controller the host DMA block moves at the top
+level. The host stream then leaves on the northern half of the east edge, the
+west input delay grows to 5.0 ns and the east output delay to 5.5 ns. The
+present top keeps the base pinout, so both revisions ship. The next stepping
+is made as an ECO on the routed base. The clock tree, the flop placement and
+the logic stay frozen, and the ECO may touch no more than 3% of the
+instances, about 2,700 at 90,000 cells.
+
+The east port registers remain in the southern half of the east strip. In the
+base the northern half of that strip holds no logic, so the moved nets and
+their buffers have a free corridor. The margins of the next stepping are
+derived in the following table.
+
+=========================  ============  ===========  ==================
+Ports                      Port delay    Left inside  Main use
+=========================  ============  ===========  ==================
+west stream, input         5.0 ns        4.7 ns       pin to port register
+east stream, output        5.5 ns        4.2 ns       about 3.4 mm of wire
+                                                      to the farthest pin,
+                                                      about 2.4 ns
+=========================  ============  ===========  ==================
+
+That leaves the east outputs about 1.8 ns for clock-to-output and margin. The
+west port registers stay where they are, so the west side only loses 1.0 ns
+of its margin.
+
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+The testbench checks itself. It drives the ports and compares the east
+stream and the counters with a reference model at transaction level, written
+in SystemVerilog because the testbench runs in Verilator. Its runs are
+listed in the following table. Each run that cuts fragments through prints
+FIGURE cut_through_cycles and checks that every fragment without contention
+had that latency. The workload run also records the switching activity for
+the power analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - workload
+     - a one-beat fragment in every cycle with out_ready high, FIGURE
+       throughput_pct and FIGURE cut_through_cycles
+   * - order
+     - datagrams in order, out of order, reversed and interleaved, with long
+       and one-beat fragments, and a reversed datagram while the output is
+       busy
+   * - backpressure
+     - random out_ready, out_ready that toggles in every cycle, long
+       cut-through fragments against back-pressure, and commands while
+       out_ready stays low for 50 cycles or more
+   * - splice
+     - one-beat fragments back to back beside a long spliced fragment of
+       another datagram, a stored tail that becomes ready while its head is
+       cut through, and the allocation bypass while M2 holds
+   * - pages
+     - a store full of fragments that are not ready, one stuck datagram that
+       holds the pages, and a fragment longer than the store that is cut
+       through
+   * - timeout
+     - timeouts during a long stored fragment, during a stalled cut-through
+       fragment and while the reader reads the context, and a new datagram
+       straight after a timeout at full output load
+   * - errors
+     - duplicates, overlaps, the length rule, the top of the offset range,
+       framing errors, kind 3, a late duplicate after completion, and a full
+       context table
+   * - commands
+     - every register and counter
+   * - reset
+     - rst_n asserted during traffic with fragments stored, then new
+       traffic, and a transfer in the first cycle after the reset
+   * - random (seeds 1 and 2)
+     - a random mix of all of the above with random back-pressure
+
+The limits are a throughput_pct of at least 99 and a cut_through_cycles of at
+most 7, with the same value in every run.
+
+11.2 Model checking
+-------------------
+
+Keeping data, pages and entries in order is the main task of this block, so
+the rules of sections 4 and 6 are checked in Murphi models. Their results,
+and what the models had to decide, follow in this section.
