@@ -1,0 +1,132 @@
+// ============================================================================
+// egress.sv : east stream merge, output FIFO and port register
+// ============================================================================
+
+module egress
+  import frag_reasm_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_q1,
+  input  logic       rst_q2,
+  input  logic       scan_en,
+
+  input  logic       ws_valid,
+  input  east_beat_t ws_beat,
+  input  logic       rs_valid,
+  input  east_beat_t rs_beat,
+
+  output logic       out_valid,
+  input  logic       out_ready,
+  output east_beat_t out_beat,
+  output logic       credit_return
+);
+
+  localparam int DEPTH = 16;
+
+  logic       repeat_valid;
+  east_beat_t repeat_beat;
+  logic       merge_valid;
+  east_beat_t merge_beat;
+  logic [4:0] head;
+  logic [4:0] tail;
+  logic       fifo_empty;
+  logic       output_load;
+  logic       bypass;
+  logic       push;
+  logic       pop;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+  east_beat_t entry [DEPTH];
+
+  // Repeater stage
+  always_ff @(posedge clk) begin
+    if (rst_q2) begin
+      repeat_valid <= 1'b0;
+    end else begin
+      repeat_valid <= ws_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    repeat_beat <= ws_beat;
+  end
+
+  // Merge
+  assign merge_valid = repeat_valid || rs_valid;
+  assign merge_beat  = repeat_valid ? repeat_beat : rs_beat;
+
+  // FIFO control
+  // out_ready goes straight to the load enable and the FIFO read, so that a
+  // transfer is seen in the cycle in which it happens.
+  assign fifo_empty  = (head == tail);
+  assign output_load = out_ready || !out_valid;
+  assign bypass      = output_load && fifo_empty;
+  assign push        = merge_valid && !bypass;
+  assign pop         = output_load && !fifo_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst_q2) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 5'd1;
+      end
+      if (pop) begin
+        head <= head + 5'd1;
+      end
+    end
+  end
+
+  // FIFO entries
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_write[i] = push && (tail[3:0] == 4'(i));
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    east_beat_t value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      value <= merge_beat;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // East port register
+  always_ff @(posedge clk) begin
+    if (rst_q1) begin
+      out_valid <= 1'b0;
+    end else if (output_load) begin
+      out_valid <= merge_valid || !fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      out_beat <= fifo_empty ? merge_beat : entry[head[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_return <= out_valid && out_ready;
+  end
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (!rst_q2) begin
+      assert (!(repeat_valid && rs_valid));
+      assert (!(push && (tail - head == 5'(DEPTH))));
+    end
+  end
+
+endmodule
