@@ -202,3 +202,7 @@ testbench run or layout check that covers it. No requirement was relaxed.
      - The fragment is dropped and counted in frag_no_resource, no existing
        context changes, and M2 goes on.
      - bench run errors
+
+The counterexamples that the model checking of the ordering rules found are
+listed in the frag_reasm specification, section 11.2, with the rules that
+fixed them.

@@ -299,6 +299,11 @@ first that applies decides.
    context with expected offset 0 and age 0. When every entry is in
    use, the fragment is dropped and counted in frag_no_resource, and no
    existing context changes. Which free entry is allocated is not specified.
+   An entry stays in use after its datagram ends until its last unit has
+   been queued for the east port, the splice reader holds nothing of it,
+   and no fragment of it is still being written into the store. The lookup is
+   repeated in every cycle that the fragment is held, so a fragment whose
+   context is released while it is held is taken as a new datagram.
 3. Aborting context. When the context is aborting (section 6), the fragment
    is dropped and counted in frag_no_resource.
 4. Duplicate. When O is below the expected offset, or O is the offset of a
@@ -313,11 +318,22 @@ first that applies decides.
    section 5.4 describes.
 
 The output is free when no stored fragment or marker is queued for reading or
-being read, and the output FIFO has room. A fragment needs ceil(N / 16)
-pages. A fragment of more than 96 pages (1,536 beats) can never be stored.
-When such a fragment is out of order it is dropped at once, counted in
-frag_no_resource, and requests an abort of its own context with reason 2.
-It requests no reason-4 abort, because freeing pages would not help it.
+being read, and the output FIFO has room for the fragment. The FIFO has 16
+places besides the east output register. Every east beat takes a place when
+it is committed: a cut-through fragment takes the places of all its beats, up
+to 16, at its decision, a command takes one as it leaves the port register,
+and the splice reader takes one for each beat it reads out, a marker
+included. A beat transferred on the east port at edge x frees its place at
+edge x + 1. The FIFO has room for a fragment of N beats when min(N, 16)
+places are free. A cut-through fragment of more than 16 beats takes one more
+place for each beat after the 16th as that beat reaches the decision stage,
+and it may pause there, with in_ready low, while no place is free.
+
+A fragment needs ceil(N / 16) pages. A fragment of more than 96 pages
+(1,536 beats) can never be stored. When such a fragment is out of order it
+is dropped at once, counted in frag_no_resource, and requests an abort of its
+own context with reason 2. It requests no reason-4 abort, because freeing
+pages would not help it.
 
 A cut-through fragment advances the expected offset to E when it is decided.
 A stored fragment advances it to E when it leaves in order (section 5.2). The
@@ -342,6 +358,13 @@ A stored fragment whose offset the expected offset passes without equalling
 it (an overlap) is never delivered. It keeps its slot and pages until its
 datagram completes or aborts.
 
+The block does not check a fragment against the end of its datagram. A stray
+fragment at or beyond that end that arrives before the datagram completes is
+decided like any other fragment out of order, and frag_stored counts it when
+it is stored. When the datagram completes, a stray fragment that is still
+stored is released without being delivered. A stray fragment that arrives
+after completion starts a new datagram, as section 5.3 gives.
+
 5.3 Completion
 --------------
 
@@ -350,7 +373,9 @@ at its cut-through decision or at its grant. It carries out_eod high and
 datagram_done counts it. The context and its remaining slots and pages are
 then released, and a remaining stored fragment is never delivered. A later
 fragment with the same key starts a new datagram in a new context, with
-expected offset 0.
+expected offset 0. A completion also ends an abort of the context that was
+requested but not yet carried out (section 6). No abort marker is then sent,
+and no abort counter counts it.
 
 5.4 Held fragments
 ------------------
@@ -371,11 +396,14 @@ the hold. The cases are listed in the following table.
        When the output is free, the fragment is cut through.
    * - out of order, no free slot
      - held while a stored fragment of its context is ready, queued for
-       reading or being read out. When every slot holds a fragment that
+       reading or being read out. A ready fragment counts while it is still
+       being written into the store. When every slot holds a fragment that
        waits for a missing one, the fragment is dropped.
    * - out of order, not enough free pages
      - held while a stored fragment of any context is ready, queued for
        reading or being read out. When none is, the fragment is dropped.
+       Pages already reserved for the fragment behind it do not count as
+       free.
    * - its context becomes aborting while it is held
      - dropped in the next cycle and counted in frag_no_resource
 
@@ -410,10 +438,15 @@ the decision stage or has not been written to the store, a fragment held
 before its decision, a stored fragment queued for reading or being read out.
 At that point the entry, its slots and their pages are released together and
 one abort marker is queued, and the abort counter of its reason counts one.
-Aborts are carried out one at a time, in an order that is not specified. An
-aborting context receives no further grants, so its stored fragments that
-were not granted before the request are never delivered. A grant made in the
-same cycle as the request may take place.
+Aborts are carried out one at a time, in an order that is not specified.
+
+Stored fragments of an aborting context are still granted as they become
+ready, until the abort is carried out. A grant that completes the datagram
+ends it with out_eod, and the abort is then cancelled (section 5.3). An abort
+is never carried out in the same cycle as a grant, and when both are
+possible the abort goes first. A stored fragment of the context that is
+ready at that moment is therefore not delivered, and the marker follows the
+fragments delivered before it.
 
 A context's age is 0 at allocation and counts ticks up to 255, where it
 stays. A tick comes every TICK_CYCLES + 1 cycles of clk. When TIMEOUT_TICKS
@@ -673,8 +706,8 @@ beat leaves on the east port at edge n + 6 if it meets no contention, and
 never earlier. A fragment meets no contention when all of the
 following hold:
 
-1. By section 5.1 it is in order and its context is not aborting, so it is
-   cut through.
+1. By section 5.1 it is cut through: it is in order, its context is not
+   aborting, and the output is free at its decision.
 2. Every stored fragment and abort marker that becomes due through units
    accepted before it has been transferred on the east port by edge n, and no
    timeout of any context falls due between edges n and n + 6.
@@ -714,7 +747,8 @@ entry, slot, page, counter or port, or states that the order is free.
        the second is held before its decision
      - the second joins the context that the first allocated, so one context
        is created
-   * - a fragment whose key matches a context released before its decision
+   * - a fragment whose key matches a context released before its decision,
+       also while the fragment is held
      - the fragment starts a new datagram in a new context
    * - a new datagram while every entry is in use
      - the fragment is dropped (frag_no_resource), no context changes
@@ -739,17 +773,27 @@ entry, slot, page, counter or port, or states that the order is free.
        marker is the last unit of the datagram
    * - an abort request and a fragment decided in the same cycle
      - either order
+   * - an aborting context with a stored fragment that becomes ready
+     - either the fragment is granted first and leaves ahead of the marker,
+       or the abort goes first and the fragment is never delivered. An abort
+       that can be carried out in the cycle of a grant goes first.
+   * - a stray fragment at or beyond the end of its datagram
+     - decided like any other fragment out of order, and released without
+       delivery when the datagram completes. After completion it starts a
+       new datagram.
    * - a fragment of an aborting context
      - dropped (frag_no_resource)
    * - several aborts waiting
      - carried out one at a time, order free
    * - a released entry and a new datagram
      - the entry is reused only after the last unit of the old datagram has
-       been sent east
+       been queued for the east port
    * - a completion and a timeout of one context
-     - a completion decided or granted before the request ends the datagram
-       without a marker. Otherwise the completing fragment is dropped or
-       stays in the store, and the marker follows.
+     - a completion at a cut-through decision before the request, or at a
+       grant before the abort is carried out, ends the datagram with out_eod
+       and without a marker, and abort_timeout does not count. Otherwise the
+       marker ends the datagram, and the completing fragment is dropped,
+       stays in the store or starts a new datagram after the abort.
    * - commands and fragments on the west port
      - decided in arrival order, responses in command order
    * - a counter read and an event of that counter in the same cycle

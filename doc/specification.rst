@@ -135,7 +135,7 @@ the internal reset.
 
 The design has full scan in eight chains of about equal length, which are
 ordered by location once global placement has run. With about 35,000 flops
-(section 4.5), a chain holds about 4,400 of them, and a load at 25 MHz takes
+(section 4.6), a chain holds about 4,400 of them, and a load at 25 MHz takes
 about 176 us. The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells inside
 the clock_gate wrapper, with scan_en on their test enable. One gate serves
 each context entry, each scoreboard slot, each egress FIFO entry and the
@@ -188,7 +188,7 @@ lists them along the data flow.
        port 0, reads on port 1, and the read capture registers
    * - splice_reader
      - fetches granted fragments and markers beat by beat and frees each
-       page once its last beat is read
+       page at the read request of its last beat
    * - age_timer
      - tick prescaler, age per context, timeout requests
    * - csr
@@ -258,19 +258,64 @@ the read queue. A slot that becomes ready through this can win in the
 following cycle, so a run of one-beat stored fragments also leaves at one
 beat per cycle. No grant is made while the read queue is full.
 
-4.4 Credits
+4.4 Reader and egress
+---------------------
+
+The splice reader takes one read-queue entry at a time and issues its beats
+in order, one per cycle, each with a credit. It takes the next entry in the
+cycle in which it issues the last beat of the current one, so back-to-back
+one-beat units also leave at one beat per cycle. The credit check comes from
+a register that already counts the credit taken in the same cycle, so that
+the path from the credit counter ends at the reader. The following table
+gives the registers that a beat passes, for a beat issued in the cycle that
+ends at edge i.
+
+======  ==============================================================
+Edge    Register
+======  ==============================================================
+i       read request (page and beat), and the release of a page whose
+        last beat this is
+i + 1   read address latched in the macro
+i + 2   capture register in the page store
+i + 3   reader output register, in front of the egress merge
+======  ==============================================================
+
+An abort marker passes the same registers without a read request and takes
+one credit like a data beat.
+
+The egress merges the R register of the admission path with the reader
+output register. The merged beat goes straight to the O register when the
+FIFO is empty and O is free or being emptied, and into the FIFO otherwise.
+The FIFO has 16 entries, and the O register comes on top of them.
+
+The two sources reach the merge well apart. When a slot is granted in the
+first cycle after the eop of a cut-through fragment has passed M2, which is
+the earliest grant, the reader's first beat reaches the merge 6 edges after
+the last beat of that fragment. In the other direction, the earliest beat
+from admission reaches the merge 3 edges after the reader's last beat.
+
+4.5 Credits
 -----------
 
 A beat may go east only with a credit of the egress FIFO, whatever its kind.
-The credit counter starts at 16, the depth of the FIFO, and the O register
-comes on top. The ingress takes a credit with each beat it accepts, and the
-splice reader takes one for each beat before it starts the read. Every
-transfer on the east port gives one back. in_ready goes low as soon as the
-free credits would not cover the beats on their way. With out_ready high and
-a beat in every cycle, a credit is out for about 8 cycles between its take at
-P and its return, so 16 credits keep up the full rate.
+The credit counter is in admit and starts at 16, one for each FIFO entry.
+A command takes its credit at P, a cut-through fragment at its decision
+(section 6), and the splice reader one for each beat it issues. Every
+transfer on the east port gives one back through the credit_return register,
+so the counter sees it one cycle after the transfer.
 
-4.5 Sizes
+With out_ready high, the credit of a one-beat cut-through fragment is out for
+4 cycles, from the edge that ends its M2 cycle to the edge after its
+transfer, and the credit of a reader beat for 6. A stream of one-beat units
+therefore holds no more than 6 credits, and 16 keep up the full rate. A
+cut-through fragment takes the credits of all its beats at its decision
+(section 6), and 4 of them are still out when the next fragment is decided,
+so that fragment finds 16 - 4 = 12 credits free. In-order fragments of up to
+12 beats can therefore follow each other through at full rate. A longer one
+that follows straight on is not cut through, and is stored or held
+instead.
+
+4.6 Sizes
 ---------
 
 Most registers are in the scoreboard and the context table. The following
@@ -306,13 +351,18 @@ macro i of that bank.
 
 Writes use port 0 with every bit of wmask0 set, and reads use port 1. The
 writer and the reader may work in one bank in the same cycle as long as they
-address different words. A page returns to the free list only after its last
-beat has been read, so they never address the same word.
+address different words. The reader releases a page in the cycle of the read
+request for its last beat. The macro latches that request at the edge that
+ends the cycle, and the page can reach the writer only after that edge, so a
+write to the page always comes after its last read.
 
 The read address is launched from a register at edge t. The macro latches it
 at edge t + 1, drives its data after the falling edge that follows, and the
-capture register takes the data at edge t + 2. The margin of this path is
-estimated from the typical view in the following table (estimate).
+capture register takes the data at edge t + 2. The capture registers have no
+enable and load in every cycle. The three-way bank select comes after them,
+steered by the bank number delayed by two cycles, so every dout1 pin drives a
+single register input. The margin of this path is estimated from the typical
+view in the following table (estimate).
 
 ====================================================  =========
 Item                                                  Time
@@ -352,15 +402,21 @@ ports are collected again in the interface specification, section 11.
    * - Case
      - Rule and outcome
    * - credits
-     - Each east beat needs a credit before it is sent, so the FIFO cannot
-       overflow. in_ready is lowered once the free credits no longer cover
-       the beats on their way.
+     - Every east beat holds a credit before it is committed, so the FIFO
+       cannot overflow. A cut-through decision takes the credits of all the
+       fragment's beats at once, and a fragment is cut through only when
+       they are free. A fragment of more than 16 beats takes all 16 at its
+       decision, and each beat after the 16th takes one as it passes M2,
+       where it waits while none is free.
    * - output ownership
-     - Cut-through requires the fragment to be at its expected offset, an
-       empty read queue and reader, and a free credit. Once that decision is
-       taken, grants pause until the fragment's eop has left M2. The egress
-       switches between its two sources only after an eop, so units cannot
-       interleave.
+     - Cut-through requires the fragment to be at its expected offset, the
+       read queue and the reader to hold nothing, and its credits. From that
+       decision until the fragment's eop has passed M2 the fragment owns the
+       output, the decision cycle included. While it does, no slot is
+       granted and the reader takes no read-queue entry. Markers take the
+       same path through the reader as data beats, so that the gaps of
+       section 4.4 hold for them too. The egress switches between its two
+       sources only after an eop, so units cannot interleave.
    * - reader credits
      - The reader takes a credit only when the count is above zero and admit
        has not claimed the output.
@@ -376,11 +432,15 @@ ports are collected again in the interface specification, section 11.
      - Pages are reserved at P. When the reservation fails, the fragment is
        taken anyway and flagged unreserved. It can still be cut through, and
        M2 gives its reservation back when it is cut through or dropped.
+       While an unreserved fragment is held in M2, it tries the reservation
+       again in every cycle against the free pages less those already
+       reserved.
    * - full slots
      - If a fragment must be stored and its context has no free slot, M2
-       holds it as long as one of the context's slots is ready or granted.
-       The fragment is dropped once all four slots wait for fragments that
-       have not arrived.
+       holds it as long as one of the context's slots is ready or granted. A
+       slot at the expected offset counts as ready for this purpose while it
+       is still being written. The fragment is dropped once all four slots
+       wait for fragments that have not arrived.
    * - page shortage
      - An unreserved fragment that has to be stored stays in M2 as long as
        the splice scheduler has a ready slot or the reader is reading pages.
@@ -394,16 +454,27 @@ ports are collected again in the interface specification, section 11.
      - With no free entry, a fragment that starts a new datagram is dropped
        and counted in frag_no_resource. The existing contexts are left
        alone, and M2 does not stall.
-   * - allocation bypass
-     - The bypass outcome is merged into the hit vector on its way into M2,
-       so it survives a hold and one key never gets two contexts. Only valid
-       keys can match in M1, and M2 checks each hit once more against the
-       current valid bit.
+   * - lookup and allocation
+     - M2 checks its hit against the current valid bit in every cycle that a
+       first beat spends there, held cycles included, and a fragment whose
+       entry has been released in the meantime is taken as a miss. A miss
+       allocates its entry only in the cycle of its decision, so a held miss
+       holds none. The fragment that enters M2 in the cycle after an
+       allocation takes its hit from the bypass compare, and the M2 hit
+       register keeps that result while the fragment is held, so one key
+       never gets two contexts. Only valid keys can match in M1.
    * - overlap and duplicate
      - A fragment that starts below the expected offset, or at the same
        offset as a stored slot, is dropped and counted, and its context
        carries on. A stored slot that the expected offset jumps over is left
        in place until completion or abort.
+   * - stray fragment
+     - A fragment at or beyond the end of its datagram is not checked
+       against that end, which is only known once the fragment with in_mf
+       low has arrived. Before completion it is decided like any other
+       fragment out of order, and if it is stored it is freed unread at
+       completion. After completion its key misses, so it opens a new
+       datagram.
    * - length
      - Fragments of zero length, fragments with offset x 8 + length above
        65,535, and fragments with the more-fragments flag set and a length
@@ -420,30 +491,51 @@ ports are collected again in the interface specification, section 11.
    * - abort
      - Whatever its cause, an abort first flags the context as aborting. It
        is executed only when the context is not open, has no fragment in M2,
-       and the writer, the read queue and the reader hold nothing of it.
-       Execution frees the entry, its slots and their pages in a single
-       cycle and puts a marker into the read queue. Only one abort executes
-       at a time.
+       the writer, the read queue and the reader hold nothing of that
+       context, and the read queue has room for the marker. Work of other
+       contexts does not delay it. Execution frees the entry, its slots and
+       their pages in a single cycle and puts a marker into the read queue.
+       Only one abort executes at a time. No slot is granted in a cycle in
+       which an abort executes, because both would need the single write
+       port of the read queue. The abort goes first, and a slot of its
+       context that was ready in that cycle is freed with the rest.
    * - aborting context
-     - New fragments of the context are dropped and counted in
-       frag_no_resource, a fragment of it held in M2 is dropped, and its
-       slots get no further grants.
+     - Every fragment of the context that reaches a decision in M2 is
+       dropped and counted in frag_no_resource, a fragment already held
+       there included. This keeps a held fragment from waiting on the abort
+       of its own context while the abort waits for it. Grants of the
+       context's stored fragments go on until the abort executes, so the
+       datagram can still complete. A completion frees the entry and clears
+       the pending request, and no marker is sent. An entry is always
+       allocated with no request.
    * - timeout
      - The age of a context counts ticks from its allocation. With
        TIMEOUT_TICKS not 0, a timeout abort (reason 1) is requested once the
        age has reached it.
    * - completion
      - A datagram is complete when its fragment with in_mf low leaves in
-       order. The slots it still holds are freed then. Pages of slots that
-       were already granted come back as the reader finishes them.
+       order. Its written slots are freed then, with their pages. A slot that
+       is still being written is freed by the writer after its last beat,
+       in place of being flagged as written. The same holds for a slot that
+       M2 stores for the context in the cycle in which a grant completes it.
+       Only the register input of that slot sees both events, so no path
+       is added between the M2 decision and the splice loop. Pages of slots
+       that were already granted come back as the reader reads them.
    * - entry reuse
-     - A freed entry can be allocated again only after its marker or its
-       completing fragment is in the FIFO and the reader has nothing of it
-       left. Data of a new datagram therefore cannot overtake the marker of
-       the previous one with the same tag.
+     - A freed entry can be allocated again only when its marker, or the eop
+       of its completing fragment, has passed the egress merge, the reader
+       has nothing of it left and none of its slots is still being written.
+       Data of a new datagram therefore cannot overtake the marker of the
+       previous one with the same tag.
+   * - page ownership
+     - Every page has exactly one owner: the free list, the writer, a slot
+       or the reader. A granted slot keeps its pages until the reader takes
+       its read-queue entry, and the slot is freed at that moment. A
+       completion or an abort frees only pages that slots own.
    * - page store
      - Writer and reader may share a bank in a cycle if they address
-       different words, and a page is freed only after its last read.
+       different words. A page is freed in the cycle of the read request for
+       its last beat (section 5).
    * - reset and clock gates
      - The internal reset also opens the clock gate of every entry and slot,
        so state behind a stopped gate is still cleared.
@@ -451,10 +543,16 @@ ports are collected again in the interface specification, section 11.
      - rst_q1 clears in_ready and out_valid, so no stage under reset takes a
        beat.
 
-A fragment in M2 waits only for work that is already ready or granted, and
-that work finishes as long as out_ready keeps returning, so M2 cannot stall
-for good. Pages come back by reading, by completion or by an abort, and the
-page-shortage abort frees them when nothing else would.
+A fragment in M2 waits only for work that is already ready, being written at
+its expected offset, or granted, and that work finishes as long as out_ready
+keeps returning, so M2 cannot stall for good. Pages come back by reading, by
+completion or by an abort, and the page-shortage abort frees them when
+nothing else would.
+
+The valid-key match in M1, the pause of grants while a cut-through fragment
+owns the output, and the two abort conditions that the context is not open
+and has no fragment in M2 are each covered by other rules (section 11.2).
+They cost little and are kept.
 
 
 7 Floorplan
@@ -479,7 +577,7 @@ core height                             1.25 x 2.53 = 3.17 mm
 ======================================  ===================================
 
 The first synthesis gives the real cell area, and scan insertion and repair
-add a few points of utilization after that. Because the flops of section 4.5
+add a few points of utilization after that. Because the flops of section 4.6
 already need 0.94 mm2, the cells may come nearer to 1.25 mm2. The core would
 then be about 8.5 mm2, or 2.60 by 3.25 mm. The macro block keeps its size in
 that case, and the west strip and the south band grow.
@@ -702,5 +800,166 @@ most 7, with the same value in every run.
 -------------------
 
 Keeping data, pages and entries in order is the main task of this block, so
-the rules of sections 4 and 6 are checked in Murphi models. Their results,
-and what the models had to decide, follow in this section.
+the rules of sections 4 and 6 are checked in two Murphi models.
+model/messages.m treats the units as exchanging messages, one step for each
+action of a unit. model/pipeline.m follows P, M1, M2, the writer, the splice
+loop, the reader and the egress cycle by cycle, with every table and only
+the holds and bypasses that this specification states. ``make model``
+builds both with rumur and runs them. It runs outside CI and needs the Debian
+package rumur. A run fails on an error, a deadlock, a missed cover point or
+a run time above 300 s, so both models are cut down to finish within that
+limit. The decisions that the models needed are part of the rules of
+section 6.
+
+Both models take a message that a state does not expect as an error, for
+example an eop for a slot that is not being written or a read of a slot that
+was not granted. Both check the following:
+
+- every page has exactly one owner, and no page is freed twice, under the
+  writer or while it is read
+- the reservations never exceed the free pages
+- an entry is allocated only after the last unit of its previous datagram
+  has reached the host and nothing of it is queued, read or stored
+- two valid entries never hold the same key, and every slot of a valid entry
+  belongs to its datagram
+- the host receives, for each tag, contiguous offsets in order, each once,
+  then out_eod or a marker and nothing more until the entry is allocated
+  again
+- a state that cannot move on is the drained end state, which holds no
+  page, reservation or slot
+
+The pipeline model also checks that beats from admission and from the reader
+never meet at the egress merge, that the merge changes source only after an
+eop, that a freed entry holds no live slot, and that the FIFO and the credits
+never overrun. The sizes and the results of the last run, with 4 threads,
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 10 22
+
+   * - Model
+     - Size
+     - States
+     - Run time
+     - Result
+   * - model/messages.m
+     - 2 contexts, 2 keys, 2 slots per context, 4 pages, a read queue of
+       2, 2 credits, 5 fragments sent, each one of 5 kinds
+     - 9,141,867
+     - 186 s
+     - no error, 11 of 11 cover points hit
+   * - model/pipeline.m
+     - 2 contexts, 2 keys, 2 slots per context, 2 pages, a read queue of
+       2, 2 credits, 4 fragments sent, each one of 3 kinds
+     - 449,381
+     - 50 to 53 s
+     - no error, no deadlock, 11 of 11 cover points hit
+
+The run time is that of the verifier alone. With both compilations the
+target took about 4 minutes, and the message model has the least margin.
+Offsets below are in the units of the models. The message model sends
+the fragments [0,1), [1,2), the last fragment [2,3), [0,2), which overlaps
+the first two, and [3,4), which lies past the end. Any fragment may be sent
+any number of times, so duplicates are included. The pipeline model sends
+[0,1) of one beat, the last fragment [1,2) of two beats, and [2,3) of one
+beat past the end, each in one page.
+
+What each model leaves out is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Left out
+   * - model/messages.m
+     - Four slots per context. A repeat count for each fragment, in place
+       of which 5 sends are shared by all. Beats, because every unit takes
+       one credit and the reader sends a unit in one step. Commands, and
+       the length rule, which adds no states because a timeout can already
+       request an abort in any state. Pipelining, because only one fragment
+       is in admission at a time.
+   * - model/pipeline.m
+     - Four slots per context. The skid entry of P, because in_ready is
+       taken as combinational. Commands and the length rule. Fragments of
+       more than one page, and fragments with more beats than there are
+       credits, so the credit rule for fragments of more than 16 beats is
+       not checked. The drop for want of a slot, which its fragments cannot
+       reach, although the message model reaches it. The pause of grants
+       while an in-order fragment waits for the output, which only removes
+       behaviour.
+
+Neither model checks that a datagram whose fragments all arrive completes
+without a timeout, because timeouts can occur in any state. Reset is not
+modelled. The pipeline model gives the reader a read path of two cycles,
+shorter than the one of section 4.4, and flags a slot as written one cycle
+after its last beat has passed M2. A later flag widens the windows of C1 and
+C2 below but needs no further rule. The pipeline model frees a page at the
+read request of its last beat, as the design does.
+
+The verifier found three counterexamples. Each one became a rule of
+section 6 and a testbench scenario, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 43 25 13
+
+   * - ID
+     - Model
+     - Failing case
+     - Rule (section 6)
+     - Testbench run
+   * - C1
+     - model/messages.m
+     - The eop of a stored fragment has passed M2, but the writer still
+       holds its page. An overlapping fragment and then the last fragment
+       are cut through, and the completion frees the slot and its page
+       under the writer.
+     - completion, entry reuse
+     - errors
+   * - C2
+     - model/pipeline.m
+     - With out_ready low, the first fragment is cut through and the
+       two-beat last fragment is stored for want of credits. In the cycle in
+       which its grant completes the datagram, M2 stores a stray fragment of
+       the same datagram, which leaves a live slot in a freed entry.
+     - completion
+     - splice
+   * - C3
+     - model/pipeline.m
+     - As in C2, but the context times out while its last fragment is
+       stored. Once the slot is written, every abort condition holds and the
+       slot is ready, so the abort frees a granted slot and two entries go
+       through the one write port of the read queue.
+     - abort
+     - timeout
+
+One further stop showed that the message model lacked the requalification
+of a fragment that waits in admission, which the design already had. The
+model was completed with the rule (section 6, lookup and allocation).
+
+Each rule of the pipeline model was also removed alone, in copies that are
+not part of ``make model``, and checked at the same size. Removing any of the
+following rules gave a counterexample: the bypass compare, the
+requalification in M2, the freeing by the writer of C2, the grant pause in
+an abort cycle, the wait of an abort for the read queue, the wait of the
+reader while a cut-through fragment owns the output, the need for an empty
+reader before a cut-through, and the cut-through credits for every beat.
+Removing any of the rules in the following table gave no error, because
+another rule covers the same hazard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Covered by
+   * - M1 matches valid keys only
+     - the requalification in M2 and the bypass compare
+   * - no grant while a cut-through fragment owns the output
+     - the wait of the reader while a cut-through fragment owns the output
+   * - an abort waits until the context is not open
+     - a slot being written blocks the abort, and the reader waits
+   * - an abort waits until no first beat of the context is in M2
+     - M2 drops the fragments of an aborting context
