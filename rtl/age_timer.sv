@@ -1,0 +1,346 @@
+// ============================================================================
+// age_timer.sv : context ages, timeouts and abort execution
+// ============================================================================
+
+module age_timer
+  import frag_reasm_pkg::*;
+#(
+  parameter int CONTEXTS = 64
+) (
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   scan_en,
+
+  input  logic [15:0]                            tick_cycles,
+  input  logic [7:0]                             timeout_ticks,
+
+  input  logic [CONTEXTS-1:0]                    entry_valid,
+  input  logic [CONTEXTS-1:0]                    entry_aborting,
+  input  logic [CONTEXTS-1:0]                    entry_cleanup,
+  input  logic [CONTEXTS-1:0][OFFSET_W-1:0]      expected,
+  input  logic [CONTEXTS-1:0][REASON_CODE_W-1:0] reason,
+  input  logic [CONTEXTS-1:0]                    allocate_onehot,
+  input  logic [CONTEXTS-1:0]                    writing,
+  input  logic [CONTEXTS-1:0]                    holding,
+
+  input  logic                                   cut_active,
+  input  logic [CTX_W-1:0]                       cut_ctx,
+  input  logic                                   claim,
+  input  logic                                   candidate_queued,
+  input  logic                                   rq_room,
+  input  logic                                   granted_valid,
+
+  input  logic                                   recovery_request,
+  input  logic [CTX_W-1:0]                       recovery_exclude,
+
+  output logic [CONTEXTS-1:0]                    timeout,
+  output logic                                   recovery_valid,
+  output logic [CTX_W-1:0]                       recovery_index,
+  output logic [CTX_W-1:0]                       candidate_index,
+  output logic                                   release_valid,
+  output logic [CTX_W-1:0]                       release_index,
+  output logic                                   marker_push,
+  output read_entry_t                            marker_entry,
+  output logic                                   count_abort_timeout,
+  output logic                                   count_abort_error,
+  output logic                                   pages_releasing
+);
+
+  // The oldest-context search reduces four nodes per level, one level per
+  // cycle
+  localparam int LEVELS = (CONTEXTS <= 4) ? 1 : (CONTEXTS <= 16) ? 2 : (CONTEXTS <= 64) ? 3 : 4;
+
+  logic [15:0]                  prescale;
+  logic                         tick;
+  logic [CONTEXTS-1:0][7:0]     age;
+  logic [CONTEXTS-1:0]          age_step;
+  logic [CONTEXTS-1:0]          age_clk;
+
+  logic                         search_start;
+  logic [LEVELS:0]              search_token;
+  logic                         search_busy;
+  logic [CTX_W-1:0]             search_exclude;
+  logic [CONTEXTS-1:0]          winner_onehot;
+  logic                         winner_still;
+
+  logic [CONTEXTS-1:0]          pending;
+  logic [CONTEXTS-1:0]          candidate_onehot;
+  logic [OFFSET_W-1:0]          candidate_offset;
+  logic [REASON_CODE_W-1:0]     candidate_code;
+  logic                         candidate_valid;
+  logic                         candidate_pending;
+  logic                         candidate_aborting;
+  logic                         candidate_writing;
+  logic                         candidate_cut;
+  logic                         candidate_ready;
+  logic                         fire;
+  logic [CONTEXTS-1:0]          after_candidate;
+  logic [CONTEXTS-1:0]          next_onehot;
+  logic                         move_on;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
+    logic [CONTEXTS-1:0] seen;
+    seen = bits;
+    for (int distance = 1; distance < CONTEXTS; distance = distance * 2) begin
+      for (int i = CONTEXTS - 1; i >= distance; i--) begin
+        seen[i] = seen[i] | seen[i - distance];
+      end
+    end
+    return bits & ~{seen[CONTEXTS-2:0], 1'b0};
+  endfunction
+
+  function automatic logic first_older(input logic a_valid, input logic [7:0] a_age, input logic b_valid, input logic [7:0] b_age);
+    return a_valid && (!b_valid || (a_age >= b_age));
+  endfunction
+
+  function automatic logic [CTX_W-1:0] encode(input logic [CONTEXTS-1:0] onehot);
+    logic [CTX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (onehot[i]) begin
+        index = index | CTX_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // ==========================================================================
+  // Tick prescaler and ages
+  // ==========================================================================
+
+  assign tick = (prescale >= tick_cycles);
+
+  always_ff @(posedge clk) begin
+    if (reset || tick) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 16'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      age_step[i] = allocate_onehot[i] || (tick && entry_valid[i] && (age[i] != 8'hff));
+    end
+  end
+
+  // Ages hold no reset state: an age counts only while its entry is valid,
+  // and allocation clears it.
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_age
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (age_step[i]),
+      .test_enable (scan_en),
+      .gated_clk   (age_clk[i])
+    );
+
+    logic [7:0] count;
+
+    always_ff @(posedge age_clk[i]) begin
+      if (allocate_onehot[i]) begin
+        count <= '0;
+      end else begin
+        count <= count + 8'd1;
+      end
+    end
+
+    assign age[i] = count;
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      timeout[i] = entry_valid[i] && !entry_aborting[i] && (timeout_ticks != 8'd0) && (age[i] >= timeout_ticks);
+    end
+  end
+
+  // ==========================================================================
+  // Oldest context holding pages
+  // ==========================================================================
+
+  // One search runs at a time. Admit holds its fragments while it runs, so
+  // no request is lost.
+  assign search_start = recovery_request && !search_busy;
+  assign search_busy  = |search_token;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_token <= '0;
+    end else begin
+      search_token <= {search_token[LEVELS-1:0], search_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_start) begin
+      search_exclude <= recovery_exclude;
+    end
+  end
+
+  // Each node keeps the older of its four children, the lower index on a
+  // tie, in a register
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
+    localparam int NODES = 4 ** (LEVELS - l);
+    for (genvar n = 0; n < NODES; n++) begin : g_node
+      if (l == 0) begin : g_body
+        logic             valid;
+        logic [CTX_W-1:0] index;
+
+        if (n < CONTEXTS) begin : g_keep
+          logic [7:0] oldest;
+          assign valid  = holding[n] && entry_valid[n] && !entry_aborting[n] && (search_exclude != CTX_W'(n));
+          assign oldest = age[n];
+        end else begin : g_keep
+          logic [7:0] oldest;
+          assign valid  = 1'b0;
+          assign oldest = '0;
+        end
+        assign index = CTX_W'(n);
+      end else begin : g_body
+        logic             valid;
+        logic [CTX_W-1:0] index;
+        logic [3:0]       child_valid;
+        logic [3:0][7:0]  child_age;
+        logic [3:0][CTX_W-1:0] child_index;
+        logic             low_first;
+        logic             high_first;
+        logic             low_valid;
+        logic [7:0]       low_age;
+        logic [CTX_W-1:0] low_index;
+        logic             high_valid;
+        logic [7:0]       high_age;
+        logic [CTX_W-1:0] high_index;
+        logic             take_low;
+
+        for (genvar c = 0; c < 4; c++) begin : g_child
+          assign child_valid[c] = g_level[l-1].g_node[4*n+c].g_body.valid;
+          assign child_age[c]   = g_level[l-1].g_node[4*n+c].g_body.g_keep.oldest;
+          assign child_index[c] = g_level[l-1].g_node[4*n+c].g_body.index;
+        end
+
+        assign low_first  = first_older(child_valid[0], child_age[0], child_valid[1], child_age[1]);
+        assign high_first = first_older(child_valid[2], child_age[2], child_valid[3], child_age[3]);
+        assign low_valid  = child_valid[0] || child_valid[1];
+        assign low_age    = low_first ? child_age[0] : child_age[1];
+        assign low_index  = low_first ? child_index[0] : child_index[1];
+        assign high_valid = child_valid[2] || child_valid[3];
+        assign high_age   = high_first ? child_age[2] : child_age[3];
+        assign high_index = high_first ? child_index[2] : child_index[3];
+        assign take_low   = first_older(low_valid, low_age, high_valid, high_age);
+
+        always_ff @(posedge clk) begin
+          valid <= low_valid || high_valid;
+          index <= take_low ? low_index : high_index;
+        end
+
+        // The root passes on only its index
+        if (l < LEVELS) begin : g_keep
+          logic [7:0] oldest;
+          always_ff @(posedge clk) begin
+            oldest <= take_low ? low_age : high_age;
+          end
+        end
+      end
+    end
+  end
+
+  // The winner is checked once more against the current state, because
+  // the search looked at the table some cycles ago
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      winner_onehot[i] = (g_level[LEVELS].g_node[0].g_body.index == CTX_W'(i));
+    end
+  end
+
+  assign winner_still = |(winner_onehot & holding & entry_valid & ~entry_aborting);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recovery_valid <= 1'b0;
+    end else begin
+      recovery_valid <= search_token[LEVELS] && g_level[LEVELS].g_node[0].g_body.valid && winner_still;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recovery_index <= g_level[LEVELS].g_node[0].g_body.index;
+  end
+
+  // ==========================================================================
+  // Abort and cleanup execution
+  // ==========================================================================
+
+  // An aborting entry is released and queues its marker. It then waits in
+  // cleanup until the marker has left the reader, and a second pass frees
+  // it. A completed entry takes only the second pass.
+  assign pending = entry_aborting | entry_cleanup;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      candidate_onehot[i] = (candidate_index == CTX_W'(i));
+    end
+  end
+
+  assign candidate_pending  = candidate_valid && (|(pending & candidate_onehot));
+  assign candidate_aborting = |(entry_aborting & candidate_onehot);
+  assign candidate_writing  = |(writing & candidate_onehot);
+  assign candidate_cut      = cut_active && (cut_ctx == candidate_index);
+  assign candidate_ready    = candidate_pending && !candidate_writing && !candidate_cut && !candidate_queued;
+
+  assign fire        = candidate_ready && (!candidate_aborting || (rq_room && !granted_valid && !claim));
+  assign move_on     = !candidate_valid || fire || !candidate_ready;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      after_candidate[i] = (CTX_W'(i) > candidate_index);
+    end
+  end
+
+  assign next_onehot = (|(pending & after_candidate)) ? lowest_one(pending & after_candidate) : lowest_one(pending);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      candidate_index <= '0;
+    end else if (move_on) begin
+      candidate_valid <= |pending;
+      candidate_index <= encode(next_onehot);
+    end
+  end
+
+  assign release_valid = fire;
+  assign release_index = candidate_index;
+  assign marker_push   = fire && candidate_aborting;
+
+  always_comb begin
+    candidate_offset = '0;
+    candidate_code   = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      candidate_offset = candidate_offset | (expected[i] & {OFFSET_W{candidate_onehot[i]}});
+      candidate_code   = candidate_code | (reason[i] & {REASON_CODE_W{candidate_onehot[i]}});
+    end
+  end
+
+  always_comb begin
+    marker_entry           = '0;
+    marker_entry.is_marker = 1'b1;
+    marker_entry.ctx       = candidate_index;
+    marker_entry.offset    = candidate_offset;
+    marker_entry.reason    = {2'd0, candidate_code} + 4'd1;
+  end
+
+  assign count_abort_timeout = marker_push && (candidate_code == CODE_TIMEOUT);
+  assign count_abort_error   = marker_push && (candidate_code != CODE_TIMEOUT);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pages_releasing <= 1'b0;
+    end else begin
+      pages_releasing <= search_busy || (|(pending & holding));
+    end
+  end
+
+endmodule

@@ -1,0 +1,382 @@
+// ============================================================================
+// context_table.sv : context entries with static hierarchical AND match
+// ============================================================================
+
+module context_table
+  import frag_reasm_pkg::*;
+#(
+  parameter int CONTEXTS = 64
+) (
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   scan_en,
+
+  input  logic                                   hold,
+  input  logic                                   m1_first,
+  input  logic [KEY_W-1:0]                       m1_key,
+  input  logic [OFFSET_W-1:0]                    m1_offset,
+
+  input  logic                                   alloc,
+  input  logic                                   exp_write,
+  input  logic [OFFSET_W-1:0]                    exp_value,
+  input  logic                                   complete,
+  input  logic                                   abort_request,
+  input  logic [REASON_CODE_W-1:0]               abort_reason,
+  input  logic                                   touch,
+
+  input  logic [CONTEXTS-1:0]                    grant,
+  input  logic [CONTEXTS-1:0][OFFSET_W-1:0]      grant_end,
+  input  logic [CONTEXTS-1:0]                    grant_last,
+
+  input  logic                                   release_valid,
+  input  logic [CTX_W-1:0]                       release_index,
+  input  logic [CONTEXTS-1:0]                    timeout,
+  input  logic                                   recovery_valid,
+  input  logic [CTX_W-1:0]                       recovery_index,
+
+  output logic                                   m2_hit_valid,
+  output logic [CONTEXTS-1:0]                    m2_hit_onehot,
+  output logic [CONTEXTS-1:0]                    m2_context_onehot,
+  output logic [CTX_W-1:0]                       m2_context_index,
+  output logic                                   m2_aborting,
+  output logic                                   m2_in_order,
+  output logic                                   m2_below,
+  output logic                                   m2_grant_stale,
+  output logic                                   m2_touched,
+  output logic                                   free_valid,
+  output logic [CONTEXTS-1:0]                    allocate_onehot,
+
+  output logic [CONTEXTS-1:0]                    entry_valid,
+  output logic [CONTEXTS-1:0]                    entry_aborting,
+  output logic [CONTEXTS-1:0]                    entry_cleanup,
+  output logic [CONTEXTS-1:0]                    entry_grantable,
+  output logic [CONTEXTS-1:0][OFFSET_W-1:0]      expected,
+  output logic [CONTEXTS-1:0][REASON_CODE_W-1:0] reason
+);
+
+  localparam int QUADS  = (KEY_W + 3) / 4;
+  localparam int GROUPS = (QUADS + 3) / 4;
+
+  logic [CONTEXTS-1:0]            entry_clk;
+  logic [CONTEXTS-1:0]            entry_write;
+  logic [CONTEXTS-1:0]            release_onehot;
+  logic [CONTEXTS-1:0]            recovery_onehot;
+  logic [CONTEXTS-1:0]            completion;
+  logic [CONTEXTS-1:0]            abort_set;
+
+  logic [CONTEXTS-1:0]            m1_match;
+  logic [CONTEXTS-1:0]            m1_equal;
+  logic [CONTEXTS-1:0]            m1_below;
+  logic                           bypass_equal;
+  logic [CONTEXTS-1:0]            hit_next;
+  logic                           advance;
+
+  logic [CONTEXTS-1:0]            m2_hit_raw;
+  logic [KEY_W-1:0]               m2_key;
+  logic [OFFSET_W-1:0]            m2_offset;
+  logic [CONTEXTS-1:0]            m2_pre_equal;
+  logic [CONTEXTS-1:0]            m2_pre_below;
+  logic                           m2_fresh;
+
+  logic [CONTEXTS-1:0]            own_write;
+  logic [OFFSET_W-1:0]            own_value;
+  logic [CONTEXTS-1:0]            touched;
+  logic [CONTEXTS-1:0]            granted;
+  logic                           recalc_equal;
+  logic                           recalc_below;
+  logic [OFFSET_W-1:0]            hit_expected;
+
+  logic                           own_on_hit;
+  logic                           own_equal;
+  logic                           own_below;
+  logic                           fresh_equal;
+  logic                           fresh_below;
+  logic                           known_equal;
+  logic                           known_below;
+
+  logic [CONTEXTS-1:0]            free_entries;
+  logic [CONTEXTS-1:0]            first_free;
+  logic [CONTEXTS-1:0]            second_free;
+  logic [CONTEXTS-1:0]            free_onehot;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  // Static hierarchical AND: XNOR per bit, then AND trees of four inputs
+  function automatic logic key_equal(input logic [KEY_W-1:0] stored, input logic [KEY_W-1:0] probe);
+    logic [4*QUADS-1:0]  bit_equal;
+    logic [4*GROUPS-1:0] quad_equal;
+    logic [GROUPS-1:0]   group_equal;
+    bit_equal  = '1;
+    quad_equal = '1;
+    bit_equal[KEY_W-1:0] = ~(stored ^ probe);
+    for (int q = 0; q < QUADS; q++) begin
+      quad_equal[q] = &bit_equal[4*q +: 4];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_equal[g] = &quad_equal[4*g +: 4];
+    end
+    return &group_equal;
+  endfunction
+
+  // Lowest set bit through a prefix OR of logarithmic depth
+  function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
+    logic [CONTEXTS-1:0] seen;
+    seen = bits;
+    for (int distance = 1; distance < CONTEXTS; distance = distance * 2) begin
+      for (int i = CONTEXTS - 1; i >= distance; i--) begin
+        seen[i] = seen[i] | seen[i - distance];
+      end
+    end
+    return bits & ~{seen[CONTEXTS-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [CTX_W-1:0] encode(input logic [CONTEXTS-1:0] onehot);
+    logic [CTX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (onehot[i]) begin
+        index = index | CTX_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // ==========================================================================
+  // M1: match, offset precompute, bypass compare
+  // ==========================================================================
+
+  assign advance = !hold;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      m1_equal[i] = (m1_offset == expected[i]);
+      m1_below[i] = (m1_offset < expected[i]);
+    end
+  end
+
+  assign bypass_equal = key_equal(m2_key, m1_key);
+
+  // The entry allocated in this cycle is still free in the match, so the
+  // bypass only has to add it when the keys agree.
+  always_comb begin
+    hit_next = '0;
+    if (m1_first) begin
+      hit_next = m1_match;
+      if (alloc && bypass_equal) begin
+        hit_next = free_onehot;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // M2 registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m2_hit_raw <= '0;
+      m2_fresh   <= 1'b0;
+    end else begin
+      m2_fresh <= advance;
+      if (advance) begin
+        m2_hit_raw <= hit_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      m2_key       <= m1_key;
+      m2_offset    <= m1_offset;
+      m2_pre_equal <= m1_equal;
+      m2_pre_below <= m1_below;
+    end
+  end
+
+  // Updates of the previous cycle, for the correction of the precompute
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      own_write <= '0;
+      touched   <= '0;
+      granted   <= '0;
+    end else begin
+      own_write <= m2_context_onehot & {CONTEXTS{alloc || exp_write}};
+      touched   <= m2_context_onehot & {CONTEXTS{touch}};
+      granted   <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_value <= exp_write ? exp_value : '0;
+  end
+
+  // A fragment that M2 holds compares against the expected offset as it was
+  // in the previous cycle. After a grant to its entry admit waits one cycle.
+  always_comb begin
+    hit_expected = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      hit_expected = hit_expected | (expected[i] & {OFFSET_W{m2_hit_raw[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recalc_equal <= (m2_offset == hit_expected);
+    recalc_below <= (m2_offset < hit_expected);
+  end
+
+  // ==========================================================================
+  // M2 select
+  // ==========================================================================
+
+  assign m2_hit_onehot  = m2_hit_raw & entry_valid;
+  assign m2_hit_valid   = |m2_hit_onehot;
+  assign m2_aborting    = |(m2_hit_onehot & entry_aborting);
+  assign m2_grant_stale = |(m2_hit_onehot & granted);
+  assign m2_touched     = |(m2_hit_onehot & touched);
+
+  assign own_on_hit  = |(m2_hit_onehot & own_write);
+  assign own_equal   = (m2_offset == own_value);
+  assign own_below   = (m2_offset < own_value);
+  assign fresh_equal = own_on_hit ? own_equal : |(m2_hit_onehot & m2_pre_equal);
+  assign fresh_below = own_on_hit ? own_below : |(m2_hit_onehot & m2_pre_below);
+  assign known_equal = m2_fresh ? fresh_equal : recalc_equal;
+  assign known_below = m2_fresh ? fresh_below : recalc_below;
+
+  assign m2_in_order = m2_hit_valid ? known_equal : (m2_offset == '0);
+  assign m2_below    = m2_hit_valid && known_below;
+
+  assign m2_context_onehot = m2_hit_valid ? m2_hit_onehot : free_onehot;
+  assign m2_context_index  = encode(m2_context_onehot);
+  assign allocate_onehot   = free_onehot & {CONTEXTS{alloc}};
+
+  // ==========================================================================
+  // Free entry pick
+  // ==========================================================================
+
+  // The pick is registered. An allocation in this cycle takes the current
+  // pick, so the next one is the lowest other free entry.
+  assign free_entries = ~entry_valid & ~entry_cleanup;
+  assign first_free   = lowest_one(free_entries);
+  assign second_free  = lowest_one(free_entries & ~free_onehot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_onehot <= '0;
+      free_valid  <= 1'b0;
+    end else if (alloc) begin
+      free_onehot <= second_free;
+      free_valid  <= |second_free;
+    end else begin
+      free_onehot <= first_free;
+      free_valid  <= |first_free;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  assign entry_grantable = entry_valid & ~entry_aborting;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      release_onehot[i]  = release_valid && (release_index == CTX_W'(i));
+      recovery_onehot[i] = recovery_valid && (recovery_index == CTX_W'(i));
+      completion[i]      = (m2_context_onehot[i] && complete) || (grant[i] && grant_last[i]);
+      abort_set[i]       = (m2_context_onehot[i] && abort_request) || timeout[i] || recovery_onehot[i];
+      entry_write[i]     = release_onehot[i] || allocate_onehot[i] || completion[i] || abort_set[i] || grant[i] || (m2_context_onehot[i] && exp_write);
+    end
+  end
+
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_entry
+    logic                     valid;
+    logic                     aborting;
+    logic                     cleanup;
+    logic [KEY_W-1:0]         key;
+    logic [OFFSET_W-1:0]      offset;
+    logic [REASON_CODE_W-1:0] code;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[i] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    // Release first: the executor acts only on an entry that nothing else
+    // is touching. A completion beats an abort request in the same cycle.
+    // A new context can be completed or aborted by its first decision.
+    always_ff @(posedge entry_clk[i]) begin
+      if (reset) begin
+        valid    <= 1'b0;
+        aborting <= 1'b0;
+        cleanup  <= 1'b0;
+      end else if (release_onehot[i]) begin
+        valid    <= 1'b0;
+        aborting <= 1'b0;
+        cleanup  <= aborting;
+      end else if (allocate_onehot[i]) begin
+        valid    <= !complete;
+        aborting <= abort_request;
+        cleanup  <= complete;
+      end else if (completion[i]) begin
+        valid    <= 1'b0;
+        cleanup  <= 1'b1;
+      end else if (abort_set[i] && valid) begin
+        aborting <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (allocate_onehot[i]) begin
+        key <= m2_key;
+      end
+      if (allocate_onehot[i] || (m2_context_onehot[i] && exp_write)) begin
+        offset <= exp_write ? exp_value : '0;
+      end else if (grant[i]) begin
+        offset <= grant_end[i];
+      end
+      if (abort_set[i] && (allocate_onehot[i] || !aborting)) begin
+        if (m2_context_onehot[i] && abort_request) begin
+          code <= abort_reason;
+        end else if (timeout[i]) begin
+          code <= CODE_TIMEOUT;
+        end else begin
+          code <= CODE_RECOVERY;
+        end
+      end
+    end
+
+    assign entry_valid[i]    = valid;
+    assign entry_aborting[i] = aborting;
+    assign entry_cleanup[i]  = cleanup;
+    assign expected[i]       = offset;
+    assign reason[i]         = code;
+    assign m1_match[i]       = valid && key_equal(key, m1_key);
+
+    // One key never holds two entries
+    always_ff @(posedge clk) begin
+      if (!reset && alloc) begin
+        assert (!(valid && (key == m2_key)));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((m2_hit_raw & (m2_hit_raw - 1'b1)) == '0);
+      assert ((grant & (grant - 1'b1)) == '0);
+      assert (!(alloc && !free_valid));
+      assert (!(alloc && m2_hit_valid));
+      assert ((grant & ~entry_grantable) == '0);
+      assert (!(release_valid && ((release_onehot & (entry_aborting | entry_cleanup)) == '0)));
+    end
+  end
+
+endmodule

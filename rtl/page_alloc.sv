@@ -1,0 +1,273 @@
+// ============================================================================
+// page_alloc.sv : free page map, owners, chains and reservations
+// ============================================================================
+
+module page_alloc
+  import frag_reasm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+
+  input  logic                    reserve_valid,
+  input  logic [PAGE_COUNT_W-1:0] reserve_pages,
+  output logic                    reserve_ok,
+  input  logic                    retry_valid,
+  input  logic [PAGE_COUNT_W-1:0] retry_pages,
+  output logic                    retry_ok,
+  input  logic                    unreserve_valid,
+  input  logic [PAGE_COUNT_W-1:0] unreserve_pages,
+
+  input  logic                    alloc_valid,
+  input  logic [CTX_W-1:0]        alloc_ctx,
+  input  logic [SLOT_W-1:0]       alloc_slot,
+  input  logic                    link_valid,
+  input  logic [PAGE_W-1:0]       link_page,
+  output logic [PAGE_W-1:0]       free_page,
+
+  input  logic                    mark_valid,
+  input  logic [CTX_W-1:0]        mark_ctx,
+  input  logic [SLOT_W-1:0]       mark_slot,
+
+  input  logic [PAGE_W-1:0]       next_page_query,
+  output logic [PAGE_W-1:0]       next_page_answer,
+  input  logic                    reader_release_valid,
+  input  logic [PAGE_W-1:0]       reader_release_page,
+
+  input  logic                    bulk_valid,
+  input  logic [CTX_W-1:0]        bulk_ctx,
+  output logic                    release_pending
+);
+
+  localparam int COUNT_W    = 10;
+  localparam int QUARTER    = 16;
+  localparam int QUARTERS   = PAGES / QUARTER;
+
+  logic [PAGES-1:0]                   free_map;
+  logic [PAGES-1:0]                   queued;
+  logic [PAGES-1:0][CTX_W-1:0]        owner_ctx;
+  logic [PAGES-1:0][SLOT_W-1:0]       owner_slot;
+  logic [PAGES-1:0][PAGE_W-1:0]       next_page;
+
+  logic [PAGES-1:0]                   alloc_onehot;
+  logic [PAGES-1:0]                   reader_onehot;
+  logic [PAGES-1:0]                   bulk_onehot;
+  logic [PAGES-1:0]                   mark_onehot;
+  logic [PAGES-1:0]                   first_free;
+  logic [PAGES-1:0]                   second_free;
+  logic [PAGES-1:0]                   pick;
+
+  logic [COUNT_W-1:0]                 available;
+  logic [COUNT_W-1:0]                 retry_need;
+  logic [COUNT_W-1:0]                 reserve_need;
+  logic                               reserve_take;
+  logic                               retry_take;
+  logic [COUNT_W-1:0]                 gained;
+  logic [COUNT_W-1:0]                 minus_reserve;
+  logic [COUNT_W-1:0]                 minus_retry;
+  logic [COUNT_W-1:0]                 minus_both;
+
+  logic                               unreserve_event;
+  logic [PAGE_COUNT_W-1:0]            unreserve_event_pages;
+  logic                               reader_event;
+  logic [COUNT_W-1:0]                 give_sum;
+
+  logic [PAGES-1:0]                   bulk_released;
+  logic                               bulk_stage_one;
+  logic [QUARTERS-1:0][4:0]           bulk_partial;
+  logic                               bulk_stage_two;
+  logic [6:0]                         bulk_count;
+  logic                               bulk_stage_three;
+  logic                               bulk_stage_four;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [PAGES-1:0] lowest_one(input logic [PAGES-1:0] bits);
+    logic [PAGES-1:0] seen;
+    seen = bits;
+    for (int distance = 1; distance < PAGES; distance = distance * 2) begin
+      for (int i = PAGES - 1; i >= distance; i--) begin
+        seen[i] = seen[i] | seen[i - distance];
+      end
+    end
+    return bits & ~{seen[PAGES-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [PAGE_W-1:0] encode(input logic [PAGES-1:0] onehot);
+    logic [PAGE_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < PAGES; i++) begin
+      if (onehot[i]) begin
+        index = index | PAGE_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [4:0] count_quarter(input logic [QUARTER-1:0] bits);
+    logic [4:0] total;
+    total = '0;
+    for (int i = 0; i < QUARTER; i++) begin
+      total = total + {4'd0, bits[i]};
+    end
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Reservations
+  // ==========================================================================
+
+  // The M2 retry goes first, so a reservation at P counts it in. Both
+  // requests come from registers, and the sums are formed in parallel so
+  // that the late take decisions only steer a multiplexer.
+  assign retry_need   = {1'b0, retry_pages};
+  assign reserve_need = {1'b0, reserve_pages} + (retry_valid ? retry_need : '0);
+  assign retry_ok     = (available >= retry_need);
+  assign reserve_ok   = (available >= reserve_need);
+  assign reserve_take = reserve_valid && reserve_ok;
+  assign retry_take   = retry_valid && retry_ok;
+
+  assign gained        = available + give_sum;
+  assign minus_reserve = gained - {1'b0, reserve_pages};
+  assign minus_retry   = gained - retry_need;
+  assign minus_both    = gained - reserve_need;
+
+  // Returns come one or two cycles late, which only makes the count
+  // pessimistic.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unreserve_event <= 1'b0;
+      reader_event    <= 1'b0;
+      give_sum        <= '0;
+    end else begin
+      unreserve_event <= unreserve_valid;
+      reader_event    <= reader_release_valid;
+      give_sum        <= (unreserve_event ? {1'b0, unreserve_event_pages} : '0) + {9'd0, reader_event} + (bulk_stage_three ? {3'd0, bulk_count} : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unreserve_event_pages <= unreserve_pages;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      available <= COUNT_W'(PAGES);
+    end else if (reserve_take && retry_take) begin
+      available <= minus_both;
+    end else if (reserve_take) begin
+      available <= minus_reserve;
+    end else if (retry_take) begin
+      available <= minus_retry;
+    end else begin
+      available <= gained;
+    end
+  end
+
+  // ==========================================================================
+  // Page map
+  // ==========================================================================
+
+  always_comb begin
+    for (int p = 0; p < PAGES; p++) begin
+      alloc_onehot[p]  = alloc_valid && pick[p];
+      reader_onehot[p] = reader_release_valid && (reader_release_page == PAGE_W'(p));
+      bulk_onehot[p]   = bulk_valid && !free_map[p] && !queued[p] && (owner_ctx[p] == bulk_ctx);
+      mark_onehot[p]   = mark_valid && !free_map[p] && (owner_ctx[p] == mark_ctx) && (owner_slot[p] == mark_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_map <= '1;
+      queued   <= '0;
+    end else begin
+      free_map <= (free_map & ~alloc_onehot) | reader_onehot | bulk_onehot;
+      queued   <= (queued & ~reader_onehot & ~alloc_onehot) | mark_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAGES; p++) begin
+      if (alloc_onehot[p]) begin
+        owner_ctx[p]  <= alloc_ctx;
+        owner_slot[p] <= alloc_slot;
+      end
+      if (link_valid && (link_page == PAGE_W'(p))) begin
+        next_page[p] <= free_page;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_page_answer <= next_page[next_page_query];
+  end
+
+  // ==========================================================================
+  // Free page pick
+  // ==========================================================================
+
+  // An allocation in this cycle takes the current pick, so the next one is
+  // the lowest other free page
+  assign first_free  = lowest_one(free_map);
+  assign second_free = lowest_one(free_map & ~pick);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick <= '0;
+    end else if (alloc_valid) begin
+      pick <= second_free;
+    end else begin
+      pick <= first_free;
+    end
+  end
+
+  assign free_page = encode(pick);
+
+  // ==========================================================================
+  // Count of a bulk release
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bulk_stage_one   <= 1'b0;
+      bulk_stage_two   <= 1'b0;
+      bulk_stage_three <= 1'b0;
+      bulk_stage_four  <= 1'b0;
+    end else begin
+      bulk_stage_one   <= bulk_valid;
+      bulk_stage_two   <= bulk_stage_one;
+      bulk_stage_three <= bulk_stage_two;
+      bulk_stage_four  <= bulk_stage_three;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bulk_released <= bulk_onehot;
+    for (int q = 0; q < QUARTERS; q++) begin
+      bulk_partial[q] <= count_quarter(bulk_released[QUARTER*q +: QUARTER]);
+    end
+    bulk_count <= {2'd0, bulk_partial[0]} + {2'd0, bulk_partial[1]} + {2'd0, bulk_partial[2]} + {2'd0, bulk_partial[3]} + {2'd0, bulk_partial[4]} + {2'd0, bulk_partial[5]};
+  end
+
+  // Released pages reach the count up to four cycles late. Until then admit
+  // keeps a fragment that waits for pages instead of dropping it.
+  assign release_pending = bulk_stage_one || bulk_stage_two || bulk_stage_three || bulk_stage_four || unreserve_event || reader_event || (give_sum != '0);
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (available <= COUNT_W'(PAGES));
+      assert (!(alloc_valid && ((pick & free_map) == '0)));
+      assert (!(reader_release_valid && free_map[reader_release_page]));
+      assert (!(reader_release_valid && !queued[reader_release_page]));
+      assert (!(mark_valid && alloc_valid && (alloc_ctx == mark_ctx) && (alloc_slot == mark_slot)));
+      assert ($countones(free_map) >= 32'(available));
+    end
+  end
+
+endmodule
