@@ -103,8 +103,10 @@ module egress
   end
 
   // East port register
+  // Cleared by both reset stages, so the stale FIFO is never offered again
+  // in the cycle after a reset of one edge.
   always_ff @(posedge clk) begin
-    if (rst_q1) begin
+    if (rst_q1 || rst_q2) begin
       out_valid <= 1'b0;
     end else if (output_load) begin
       out_valid <= merge_valid || !fifo_empty;

@@ -66,7 +66,8 @@ module ingress
   logic [FRAG_BEATS_W-1:0] remaining_next;
   logic [3:0]              frame_empty;
   logic [3:0]              frame_empty_next;
-  logic [FRAG_BEATS_W-1:0] in_beats;
+  logic                    in_single;
+  logic [FRAG_BEATS_W-1:0] in_remaining;
   logic [3:0]              in_last_empty;
   logic                    in_empty_wrong;
   logic                    keep;
@@ -115,8 +116,10 @@ module ingress
 
   // Units are classified as they are taken, so that in_ready can fall at
   // once behind a fragment that ends early and needs padding
+  // The beats after the first are (length - 1) / 16, one decrement deep
   assign accept         = in_valid && in_ready;
-  assign in_beats       = (in_length == 16'd0) ? 13'd1 : {1'b0, in_length[15:4]} + {12'd0, (in_length[3:0] != 4'd0)};
+  assign in_single      = (in_length <= 16'd16);
+  assign in_remaining   = {1'b0, in_length[15:4] - {11'd0, (in_length[3:0] == 4'd0)}};
   assign in_last_empty  = 4'd0 - in_length[3:0];
   assign in_empty_wrong = (in_length != 16'd0) && (in_empty != in_last_empty);
 
@@ -142,14 +145,14 @@ module ingress
           port_beat.fragment = 1'b1;
           port_beat.first    = 1'b1;
           frame_empty_next   = in_last_empty;
-          remaining_next     = in_beats - 13'd1;
-          if (in_beats == 13'd1) begin
+          remaining_next     = in_remaining;
+          if (in_single) begin
             port_beat.last          = 1'b1;
             port_beat.framing_error = !in_eop || in_empty_wrong;
             state_next              = in_eop ? IDLE : DISCARD;
           end else if (in_eop) begin
             port_beat.framing_error = 1'b1;
-            port_beat.pad_after     = in_beats - 13'd1;
+            port_beat.pad_after     = in_remaining;
           end else begin
             state_next = FRAGMENT;
           end
@@ -208,7 +211,8 @@ module ingress
 
   assign advance     = !hold;
   assign accept_keep = accept && keep;
-  assign early_end   = accept_keep && (port_beat.pad_after != '0);
+  // Early end, kept shallow because it decides in_ready of the next cycle
+  assign early_end   = accept && in_eop && (((state == IDLE) && in_sop && (in_kind == KIND_FRAGMENT) && !in_single) || ((state == FRAGMENT) && (remaining != 13'd1)));
   assign p_free      = !p_valid || p_take;
   assign p_load      = p_free && (skid_valid || accept_keep);
   assign skid_load   = accept_keep && !p_free;

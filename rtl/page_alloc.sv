@@ -47,6 +47,7 @@ module page_alloc
   logic [PAGES-1:0][CTX_W-1:0]        owner_ctx;
   logic [PAGES-1:0][SLOT_W-1:0]       owner_slot;
   logic [PAGES-1:0][PAGE_W-1:0]       next_page;
+  logic [PAGE_W-1:0]                  next_page_selected;
 
   logic [PAGES-1:0]                   alloc_onehot;
   logic [PAGES-1:0]                   reader_onehot;
@@ -57,14 +58,11 @@ module page_alloc
   logic [PAGES-1:0]                   pick;
 
   logic [COUNT_W-1:0]                 available;
-  logic [COUNT_W-1:0]                 retry_need;
-  logic [COUNT_W-1:0]                 reserve_need;
   logic                               reserve_take;
   logic                               retry_take;
   logic [COUNT_W-1:0]                 gained;
   logic [COUNT_W-1:0]                 minus_reserve;
   logic [COUNT_W-1:0]                 minus_retry;
-  logic [COUNT_W-1:0]                 minus_both;
 
   logic                               unreserve_event;
   logic [PAGE_COUNT_W-1:0]            unreserve_event_pages;
@@ -118,20 +116,17 @@ module page_alloc
   // Reservations
   // ==========================================================================
 
-  // The M2 retry goes first, so a reservation at P counts it in. Both
-  // requests come from registers, and the sums are formed in parallel so
-  // that the late take decisions only steer a multiplexer.
-  assign retry_need   = {1'b0, retry_pages};
-  assign reserve_need = {1'b0, reserve_pages} + (retry_valid ? retry_need : '0);
-  assign retry_ok     = (available >= retry_need);
-  assign reserve_ok   = (available >= reserve_need);
+  // The M2 retry goes first: a reservation at P fails in a cycle in which
+  // M2 retries, so at most one request takes pages. Both requests come from
+  // registers, and the differences are formed beside the compares.
+  assign retry_ok     = (available >= {1'b0, retry_pages});
+  assign reserve_ok   = !retry_valid && (available >= {1'b0, reserve_pages});
   assign reserve_take = reserve_valid && reserve_ok;
   assign retry_take   = retry_valid && retry_ok;
 
   assign gained        = available + give_sum;
   assign minus_reserve = gained - {1'b0, reserve_pages};
-  assign minus_retry   = gained - retry_need;
-  assign minus_both    = gained - reserve_need;
+  assign minus_retry   = gained - {1'b0, retry_pages};
 
   // Returns come one or two cycles late, which only makes the count
   // pessimistic.
@@ -154,8 +149,6 @@ module page_alloc
   always_ff @(posedge clk) begin
     if (reset) begin
       available <= COUNT_W'(PAGES);
-    end else if (reserve_take && retry_take) begin
-      available <= minus_both;
     end else if (reserve_take) begin
       available <= minus_reserve;
     end else if (retry_take) begin
@@ -200,8 +193,17 @@ module page_alloc
     end
   end
 
+  always_comb begin
+    next_page_selected = '0;
+    for (int p = 0; p < PAGES; p++) begin
+      if (next_page_query == PAGE_W'(p)) begin
+        next_page_selected = next_page[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    next_page_answer <= next_page[next_page_query];
+    next_page_answer <= next_page_selected;
   end
 
   // ==========================================================================
@@ -263,6 +265,7 @@ module page_alloc
     if (!reset) begin
       assert (available <= COUNT_W'(PAGES));
       assert (!(alloc_valid && ((pick & free_map) == '0)));
+      assert (!(reserve_take && retry_take));
       assert (!(reader_release_valid && free_map[reader_release_page]));
       assert (!(reader_release_valid && !queued[reader_release_page]));
       assert (!(mark_valid && alloc_valid && (alloc_ctx == mark_ctx) && (alloc_slot == mark_slot)));
