@@ -37,6 +37,8 @@ module age_timer
   output logic                                   recovery_valid,
   output logic [CTX_W-1:0]                       recovery_index,
   output logic [CTX_W-1:0]                       candidate_index,
+  output logic [CONTEXTS-1:0]                    candidate_onehot,
+  output logic                                   marker_armed,
   output logic                                   release_valid,
   output logic [CTX_W-1:0]                       release_index,
   output logic                                   marker_push,
@@ -64,7 +66,6 @@ module age_timer
   logic                         winner_still;
 
   logic [CONTEXTS-1:0]          pending;
-  logic [CONTEXTS-1:0]          candidate_onehot;
   logic [OFFSET_W-1:0]          candidate_offset;
   logic [REASON_CODE_W-1:0]     candidate_code;
   logic                         candidate_valid;
@@ -74,6 +75,7 @@ module age_timer
   logic                         candidate_cut;
   logic                         candidate_ready;
   logic                         fire;
+  logic                         cleanup_armed;
   logic [CONTEXTS-1:0]          after_candidate;
   logic [CONTEXTS-1:0]          next_onehot;
   logic                         move_on;
@@ -278,19 +280,29 @@ module age_timer
   // it. A completed entry takes only the second pass.
   assign pending = entry_aborting | entry_cleanup;
 
-  always_comb begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      candidate_onehot[i] = (candidate_index == CTX_W'(i));
-    end
-  end
-
   assign candidate_pending  = candidate_valid && (|(pending & candidate_onehot));
   assign candidate_aborting = |(entry_aborting & candidate_onehot);
   assign candidate_writing  = |(writing & candidate_onehot);
   assign candidate_cut      = cut_active && (cut_ctx == candidate_index);
   assign candidate_ready    = candidate_pending && !candidate_writing && !candidate_cut && !candidate_queued;
 
-  assign fire        = candidate_ready && (!candidate_aborting || (rq_room && !granted_valid && !claim));
+  // The release is armed from registers one cycle ahead, so that neither the
+  // queue lookup nor the table reaches the grant and release enables. An
+  // armed candidate stays ready, because an aborting or released context
+  // gets no grant, store or cut-through that could make it busy again.
+  // Grants pause while a marker is armed, so an abort never meets a grant.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cleanup_armed <= 1'b0;
+      marker_armed  <= 1'b0;
+    end else begin
+      cleanup_armed <= candidate_ready && !fire && !candidate_aborting;
+      marker_armed  <= candidate_ready && !fire && candidate_aborting;
+    end
+  end
+
+  assign marker_push = marker_armed && rq_room && !granted_valid && !claim;
+  assign fire        = cleanup_armed || marker_push;
   assign move_on     = !candidate_valid || fire || !candidate_ready;
 
   always_comb begin
@@ -303,17 +315,18 @@ module age_timer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      candidate_valid <= 1'b0;
-      candidate_index <= '0;
+      candidate_valid  <= 1'b0;
+      candidate_index  <= '0;
+      candidate_onehot <= '0;
     end else if (move_on) begin
-      candidate_valid <= |pending;
-      candidate_index <= encode(next_onehot);
+      candidate_valid  <= |pending;
+      candidate_index  <= encode(next_onehot);
+      candidate_onehot <= next_onehot;
     end
   end
 
   assign release_valid = fire;
   assign release_index = candidate_index;
-  assign marker_push   = fire && candidate_aborting;
 
   always_comb begin
     candidate_offset = '0;
@@ -340,6 +353,18 @@ module age_timer
       pages_releasing <= 1'b0;
     end else begin
       pages_releasing <= search_busy || (|(pending & holding));
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(fire && !candidate_ready));
+      assert (!(marker_armed && !candidate_aborting));
+      assert (!(cleanup_armed && candidate_aborting));
     end
   end
 

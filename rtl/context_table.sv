@@ -5,7 +5,8 @@
 module context_table
   import frag_reasm_pkg::*;
 #(
-  parameter int CONTEXTS = 64
+  parameter int CONTEXTS   = 64,
+  parameter int KEY_COPIES = (CONTEXTS + KEY_GROUP - 1) / KEY_GROUP
 ) (
   input  logic                                   clk,
   input  logic                                   reset,
@@ -14,6 +15,7 @@ module context_table
   input  logic                                   hold,
   input  logic                                   m1_first,
   input  logic [KEY_W-1:0]                       m1_key,
+  input  logic [KEY_COPIES-1:0][KEY_W-1:0]       m1_key_copy,
   input  logic [OFFSET_W-1:0]                    m1_offset,
 
   input  logic                                   alloc,
@@ -37,6 +39,7 @@ module context_table
   output logic                                   m2_hit_valid,
   output logic [CONTEXTS-1:0]                    m2_hit_onehot,
   output logic [CONTEXTS-1:0]                    m2_context_onehot,
+  output logic [CONTEXTS-1:0]                    m2_target_onehot,
   output logic [CTX_W-1:0]                       m2_context_index,
   output logic                                   m2_aborting,
   output logic                                   m2_in_order,
@@ -77,6 +80,7 @@ module context_table
   logic [CONTEXTS-1:0]            m2_pre_equal;
   logic [CONTEXTS-1:0]            m2_pre_below;
   logic                           m2_fresh;
+  logic                           m2_lookup;
 
   logic [CONTEXTS-1:0]            own_write;
   logic [OFFSET_W-1:0]            own_value;
@@ -178,10 +182,12 @@ module context_table
     if (reset) begin
       m2_hit_raw <= '0;
       m2_fresh   <= 1'b0;
+      m2_lookup  <= 1'b0;
     end else begin
       m2_fresh <= advance;
       if (advance) begin
         m2_hit_raw <= hit_next;
+        m2_lookup  <= m1_first;
       end
     end
   end
@@ -249,6 +255,9 @@ module context_table
 
   assign m2_context_onehot = m2_hit_valid ? m2_hit_onehot : free_onehot;
   assign m2_context_index  = encode(m2_context_onehot);
+
+  // Every entry that the decision may pick, from registers only
+  assign m2_target_onehot  = m2_hit_raw | (free_onehot & {CONTEXTS{m2_lookup}});
   assign allocate_onehot   = free_onehot & {CONTEXTS{alloc}};
 
   // ==========================================================================
@@ -354,7 +363,7 @@ module context_table
     assign entry_cleanup[i]  = cleanup;
     assign expected[i]       = offset;
     assign reason[i]         = code;
-    assign m1_match[i]       = valid && key_equal(key, m1_key);
+    assign m1_match[i]       = valid && key_equal(key, m1_key_copy[i / KEY_GROUP]);
 
     // One key never holds two entries
     always_ff @(posedge clk) begin

@@ -11,6 +11,9 @@ module csr
   input  logic        reset,
   input  logic        scan_en,
 
+  input  logic        hold,
+  input  logic [7:0]  m1_address,
+
   input  logic        command_valid,
   input  logic        command_write,
   input  logic [7:0]  command_address,
@@ -60,6 +63,10 @@ module csr
   logic                      done_twice;
   logic [31:0]               read_value;
   logic [7:0]                counter_index;
+  logic [COUNTERS-1:0]       select_counter;
+  logic                      select_tick_cycles;
+  logic                      select_timeout_ticks;
+  logic                      select_contexts;
 
   // ==========================================================================
   // Configuration registers
@@ -133,34 +140,44 @@ module csr
   // Command response
   // ==========================================================================
 
-  assign counter_index = command_address - ADDRESS_FIRST_COUNTER;
+  // The read select is decoded from the M1 address and kept beside the
+  // counters, so that only the value travels to the decision register
+  assign counter_index = m1_address - ADDRESS_FIRST_COUNTER;
 
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      select_tick_cycles   <= (m1_address == ADDRESS_TICK_CYCLES);
+      select_timeout_ticks <= (m1_address == ADDRESS_TIMEOUT_TICKS);
+      select_contexts      <= (m1_address == ADDRESS_CONTEXTS);
+      for (int c = 0; c < COUNTERS; c++) begin
+        select_counter[c] <= (counter_index == 8'(c));
+      end
+    end
+  end
+
+  // A completion at a grant is counted one cycle after the grant, so a
+  // read in that cycle adds it in
   always_comb begin
     read_value = '0;
-    if (command_address == ADDRESS_TICK_CYCLES) begin
-      read_value = {16'd0, tick_cycles};
-    end else if (command_address == ADDRESS_TIMEOUT_TICKS) begin
-      read_value = {24'd0, timeout_ticks};
-    end else if (command_address == ADDRESS_CONTEXTS) begin
-      read_value = 32'(CONTEXTS);
-    end else if (counter_index < 8'(COUNTERS)) begin
-      read_value = counter[counter_index[3:0]];
-    end
-
-    // A completion at a grant is counted one cycle after the grant, so a
-    // read in that cycle adds it in
-    if ((counter_index == 8'(DATAGRAM_DONE)) && count_done_splice) begin
-      read_value = counter_next[DATAGRAM_DONE];
+    read_value = read_value | ({16'd0, tick_cycles} & {32{select_tick_cycles}});
+    read_value = read_value | ({24'd0, timeout_ticks} & {32{select_timeout_ticks}});
+    read_value = read_value | (32'(CONTEXTS) & {32{select_contexts}});
+    for (int c = 0; c < COUNTERS; c++) begin
+      if ((c == DATAGRAM_DONE) && count_done_splice) begin
+        read_value = read_value | (counter_next[c] & {32{select_counter[c]}});
+      end else begin
+        read_value = read_value | (counter[c] & {32{select_counter[c]}});
+      end
     end
   end
 
   // A write answers with the register as it will be after the write
   always_comb begin
     command_value = read_value;
-    if (command_write && (command_address == ADDRESS_TICK_CYCLES)) begin
+    if (command_write && select_tick_cycles) begin
       command_value = {16'd0, command_data[15:0]};
     end
-    if (command_write && (command_address == ADDRESS_TIMEOUT_TICKS)) begin
+    if (command_write && select_timeout_ticks) begin
       command_value = {24'd0, command_data[7:0]};
     end
   end

@@ -48,11 +48,15 @@ module frag_reasm
   logic                                   rst_q1;
   logic                                   rst_q2;
 
+  // The M1 key has one copy for each group of entries, to shorten its fan-out
+  localparam int KEY_COPIES = (CONTEXTS + KEY_GROUP - 1) / KEY_GROUP;
+
   // Match pipeline
   logic                                   hold;
   logic                                   m1_valid;
   lane_beat_t                             m1_beat;
   logic [KEY_W-1:0]                       m1_key;
+  logic [KEY_COPIES-1:0][KEY_W-1:0]       m1_key_copy;
   logic [OFFSET_W-1:0]                    m1_end;
   logic                                   m1_malformed;
   logic                                   m1_first;
@@ -68,6 +72,7 @@ module frag_reasm
   logic                                   m2_hit_valid;
   logic [CONTEXTS-1:0]                    m2_hit_onehot;
   logic [CONTEXTS-1:0]                    m2_context_onehot;
+  logic [CONTEXTS-1:0]                    m2_target_onehot;
   logic [CTX_W-1:0]                       m2_context_index;
   logic                                   m2_aborting;
   logic                                   m2_in_order;
@@ -167,6 +172,8 @@ module frag_reasm
   logic                                   recovery_valid;
   logic [CTX_W-1:0]                       recovery_index;
   logic [CTX_W-1:0]                       candidate_index;
+  logic [CONTEXTS-1:0]                    candidate_onehot;
+  logic                                   marker_armed;
   logic                                   release_valid;
   logic [CTX_W-1:0]                       release_index;
   logic                                   marker_push;
@@ -223,7 +230,9 @@ module frag_reasm
   // West port and match pipeline
   // ==========================================================================
 
-  ingress u_ingress (
+  ingress #(
+    .KEY_COPIES (KEY_COPIES)
+  ) u_ingress (
     .clk                 (clk),
     .rst_q1              (rst_q1),
     .reset               (rst_q2),
@@ -248,6 +257,7 @@ module frag_reasm
     .m1_valid            (m1_valid),
     .m1_beat             (m1_beat),
     .m1_key              (m1_key),
+    .m1_key_copy         (m1_key_copy),
     .m1_end              (m1_end),
     .m1_malformed        (m1_malformed)
   );
@@ -255,7 +265,8 @@ module frag_reasm
   assign m1_first = m1_valid && m1_beat.fragment && m1_beat.first;
 
   context_table #(
-    .CONTEXTS (CONTEXTS)
+    .CONTEXTS   (CONTEXTS),
+    .KEY_COPIES (KEY_COPIES)
   ) u_context_table (
     .clk               (clk),
     .reset             (rst_q2),
@@ -263,6 +274,7 @@ module frag_reasm
     .hold              (hold),
     .m1_first          (m1_first),
     .m1_key            (m1_key),
+    .m1_key_copy       (m1_key_copy),
     .m1_offset         (m1_beat.offset),
     .alloc             (alloc),
     .exp_write         (exp_write),
@@ -282,6 +294,7 @@ module frag_reasm
     .m2_hit_valid      (m2_hit_valid),
     .m2_hit_onehot     (m2_hit_onehot),
     .m2_context_onehot (m2_context_onehot),
+    .m2_target_onehot  (m2_target_onehot),
     .m2_context_index  (m2_context_index),
     .m2_aborting       (m2_aborting),
     .m2_in_order       (m2_in_order),
@@ -391,6 +404,7 @@ module frag_reasm
     .m1_offset         (m1_beat.offset),
     .m2_hit_onehot     (m2_hit_onehot),
     .m2_context_onehot (m2_context_onehot),
+    .m2_target_onehot  (m2_target_onehot),
     .m2_touched        (m2_touched),
     .expected          (expected),
     .entry_grantable   (entry_grantable),
@@ -431,6 +445,7 @@ module frag_reasm
     .reset             (rst_q2),
     .slot_request      (slot_request),
     .claim             (claim),
+    .marker_armed      (marker_armed),
     .marker_push       (marker_push),
     .marker_entry      (marker_entry),
     .granted_entry     (granted_entry),
@@ -438,6 +453,7 @@ module frag_reasm
     .reader_busy       (reader_busy),
     .reader_ctx        (reader_ctx),
     .candidate_index   (candidate_index),
+    .candidate_onehot  (candidate_onehot),
     .grant             (grant),
     .granted_valid     (granted_valid),
     .granted_onehot    (granted_onehot),
@@ -575,6 +591,8 @@ module frag_reasm
     .recovery_valid      (recovery_valid),
     .recovery_index      (recovery_index),
     .candidate_index     (candidate_index),
+    .candidate_onehot    (candidate_onehot),
+    .marker_armed        (marker_armed),
     .release_valid       (release_valid),
     .release_index       (release_index),
     .marker_push         (marker_push),
@@ -590,6 +608,8 @@ module frag_reasm
     .clk                 (clk),
     .reset               (rst_q2),
     .scan_en             (scan_en),
+    .hold                (hold),
+    .m1_address          (m1_beat.data[7:0]),
     .command_valid       (command_valid),
     .command_write       (command_write),
     .command_address     (command_address),

@@ -23,6 +23,7 @@ package frag_reasm_pkg;
   localparam int CREDIT_W       = 6;
   localparam int QUEUE_DEPTH    = 4;
   localparam int REASON_CODE_W  = 2;
+  localparam int KEY_GROUP      = 10;
 
   // ==========================================================================
   // Codes

@@ -4,7 +4,9 @@
 
 module ingress
   import frag_reasm_pkg::*;
-(
+#(
+  parameter int KEY_COPIES = 1
+) (
   input  logic                    clk,
   input  logic                    rst_q1,
   input  logic                    reset,
@@ -32,6 +34,7 @@ module ingress
   output logic                    m1_valid,
   output lane_beat_t              m1_beat,
   output logic [KEY_W-1:0]        m1_key,
+  output logic [KEY_COPIES-1:0][KEY_W-1:0] m1_key_copy,
   output logic [OFFSET_W-1:0]     m1_end,
   output logic                    m1_malformed
 );
@@ -245,7 +248,10 @@ module ingress
     if (p_load) begin
       p_beat <= skid_valid ? skid_beat : port_beat;
     end
-    if (skid_load) begin
+    // An accepted beat always finds the skid entry empty, since in_ready
+    // is low while it is full. Loading it on every kept beat leaves the
+    // stall off the enable of its data.
+    if (accept_keep) begin
       skid_beat <= port_beat;
     end
   end
@@ -356,6 +362,7 @@ module ingress
     if (advance) begin
       m1_beat          <= out_beat;
       m1_key           <= p_beat.key;
+      m1_key_copy      <= {KEY_COPIES{p_beat.key}};
       m1_units         <= p_units;
       m1_units_rounded <= (p_beat.length[2:0] != 3'd0);
       m1_length_bad    <= (p_beat.length == 16'd0) || (p_beat.mf && (p_beat.length[2:0] != 3'd0));
@@ -391,5 +398,15 @@ module ingress
   // the end offset that is kept needs 13 bits.
   assign m1_overflow  = m1_sum[END_W-1] && (!m1_units_rounded || (m1_sum[END_W-2:0] != 13'd0));
   assign m1_malformed = m1_length_bad || m1_overflow;
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(accept && skid_valid));
+    end
+  end
 
 endmodule

@@ -15,6 +15,7 @@ module scoreboard
   input  logic [OFFSET_W-1:0]               m1_offset,
   input  logic [CONTEXTS-1:0]               m2_hit_onehot,
   input  logic [CONTEXTS-1:0]               m2_context_onehot,
+  input  logic [CONTEXTS-1:0]               m2_target_onehot,
   input  logic                              m2_touched,
   input  logic [CONTEXTS-1:0][OFFSET_W-1:0] expected,
   input  logic [CONTEXTS-1:0]               entry_grantable,
@@ -54,6 +55,7 @@ module scoreboard
 );
 
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_valid;
+  logic [CONTEXTS-1:0][SLOTS-1:0]                slot_first_free;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_written;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_match;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_ready;
@@ -72,6 +74,7 @@ module scoreboard
   logic [CONTEXTS-1:0]                           match_any;
   logic [CONTEXTS-1:0]                           match_any_q;
   logic [CONTEXTS-1:0][SLOT_W-1:0]               last_granted;
+  logic [CONTEXTS-1:0]                           last_granted_eod;
 
   logic                                          own_valid;
   logic [CONTEXTS-1:0]                           own_onehot;
@@ -107,19 +110,21 @@ module scoreboard
       logic                last;
       logic [31:0]         tstamp;
       logic                store_here;
+      logic                load_here;
       logic                written_here;
       logic                grant_here;
       logic                release_here;
       logic                slot_clk;
 
       assign store_here   = store_valid && m2_context_onehot[i] && (store_slot == SLOT_W'(s));
+      assign load_here    = m2_target_onehot[i] && slot_first_free[i][s];
       assign written_here = written_valid && (written_ctx == CTX_W'(i)) && (written_slot == SLOT_W'(s));
       assign grant_here   = grant[i] && slot_ready[i][s];
       assign release_here = release_valid && (release_index == CTX_W'(i));
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (store_here || written_here || grant_here || release_here || reset),
+        .enable      (load_here || written_here || grant_here || release_here || reset),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -138,8 +143,11 @@ module scoreboard
         end
       end
 
+      // The fields of a free slot mean nothing, so the slot that a store
+      // would take loads them in every cycle that M2 may decide one. Only
+      // valid waits for the decision, which keeps it off the wide enables.
       always_ff @(posedge slot_clk) begin
-        if (store_here) begin
+        if (load_here) begin
           offset     <= store_offset;
           end_offset <= store_end;
           beats      <= store_beats;
@@ -172,6 +180,18 @@ module scoreboard
   // ==========================================================================
   // Per-context summaries
   // ==========================================================================
+
+  // Lowest free slot of each context, which is the one a store takes
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_first_free[i][s] = !slot_valid[i][s];
+        for (int t = 0; t < s; t++) begin
+          slot_first_free[i][s] = slot_first_free[i][s] && slot_valid[i][t];
+        end
+      end
+    end
+  end
 
   // The duplicate check keeps offsets unique within a context, so at most
   // one slot of a context is ready. An aborting context gets no grant.
@@ -266,7 +286,8 @@ module scoreboard
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_last_granted
     always_ff @(posedge clk) begin
       if (grant[i]) begin
-        last_granted[i] <= {slot_ready[i][2] || slot_ready[i][3], slot_ready[i][1] || slot_ready[i][3]};
+        last_granted[i]     <= {slot_ready[i][2] || slot_ready[i][3], slot_ready[i][1] || slot_ready[i][3]};
+        last_granted_eod[i] <= grant_last[i];
       end
     end
   end
@@ -289,7 +310,7 @@ module scoreboard
         granted_empty  = granted_empty | slot_empty[i][last_granted[i]];
         granted_offset = granted_offset | slot_offset[i][last_granted[i]];
         granted_tstamp = granted_tstamp | slot_tstamp[i][last_granted[i]];
-        granted_last   = granted_last | slot_last[i][last_granted[i]];
+        granted_last   = granted_last | last_granted_eod[i];
       end
     end
   end
@@ -320,6 +341,9 @@ module scoreboard
         for (int s = 0; s < SLOTS; s++) begin
           if (written_valid && (written_ctx == CTX_W'(i)) && (written_slot == SLOT_W'(s))) begin
             assert (slot_valid[i][s] && !slot_written[i][s]);
+          end
+          if (store_valid && m2_context_onehot[i] && (store_slot == SLOT_W'(s))) begin
+            assert (m2_target_onehot[i] && slot_first_free[i][s]);
           end
         end
       end

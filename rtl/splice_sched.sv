@@ -12,6 +12,7 @@ module splice_sched
 
   input  logic [CONTEXTS-1:0] slot_request,
   input  logic                claim,
+  input  logic                marker_armed,
   input  logic                marker_push,
   input  read_entry_t         marker_entry,
   input  read_entry_t         granted_entry,
@@ -19,6 +20,7 @@ module splice_sched
   input  logic                reader_busy,
   input  logic [CTX_W-1:0]    reader_ctx,
   input  logic [CTX_W-1:0]    candidate_index,
+  input  logic [CONTEXTS-1:0] candidate_onehot,
 
   output logic [CONTEXTS-1:0] grant,
   output logic                granted_valid,
@@ -84,12 +86,13 @@ module splice_sched
   // ==========================================================================
 
   // The mask above the last grant comes from a register, so it settles
-  // while the slots compare their offsets. A marker push takes the queue's
-  // write port, and a cut-through or a waiting command owns the output.
+  // while the slots compare their offsets. An armed marker may take the
+  // queue's write port, and a cut-through or a waiting command owns the
+  // output.
   assign after_pointer = ~prefix_or(pointer);
   assign upper_request = slot_request & after_pointer;
   assign pick          = (|upper_request) ? lowest_one(upper_request) : lowest_one(slot_request);
-  assign grant_enable  = !reset && !claim && !marker_push && rq_room;
+  assign grant_enable  = !reset && !claim && !marker_armed && rq_room;
   assign grant         = pick & {CONTEXTS{grant_enable}};
 
   always_ff @(posedge clk) begin
@@ -158,7 +161,7 @@ module splice_sched
     end
   end
 
-  assign candidate_queued = (|queue_holds) || (granted_valid && (granted_index == candidate_index)) || (reader_busy && (reader_ctx == candidate_index));
+  assign candidate_queued = (|queue_holds) || (granted_valid && (|(granted_onehot & candidate_onehot))) || (reader_busy && (reader_ctx == candidate_index));
 
   // ==========================================================================
   // Invariants
