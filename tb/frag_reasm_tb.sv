@@ -1746,6 +1746,37 @@ module frag_reasm_tb;
     wait_idle();
     page_leak_check();
 
+    // short resets against a full output FIFO behind a cut-through fragment,
+    // a splice under a toggling host, and a splice stalled by the host
+    for (int variant = 0; variant < 3; variant++) begin
+      s = new_datagram(ALLOW_OPEN);
+      if (variant == 0) begin
+        void'(push_fragment(s, 0, 3200, 1));
+        step(20);
+        ready_mode = READY_LOW;
+        step(60);
+      end else begin
+        void'(push_fragment(s, 2, 2048, 0));
+        wait_sent();
+        step(10);
+        void'(push_fragment(s, 0, 16, 1));
+        ready_mode = (variant == 1) ? READY_TOGGLE : READY_RANDOM;
+        ready_percent = 20;
+        step(25 + 7 * variant);
+        if (variant == 2) ready_mode = READY_LOW;
+        step(20);
+      end
+      apply_reset(variant == 2 ? 2 : 1);
+      west_queue.delete();
+      ready_mode = READY_HIGH;
+      wait_out_of_reset();
+      read_counters();
+      n = new_datagram(ALLOW_COMPLETE);
+      push_pieces(plan(n, '{16, 704, 16}));
+      wait_idle();
+    end
+    page_leak_check();
+
     // a reset in a burst of commands, with an access right after it
     ready_mode    = READY_RANDOM;
     ready_percent = 40;
