@@ -44,8 +44,9 @@ testbench run or layout check that covers it. No requirement was relaxed.
      - out_ready stays low for 50 cycles and the FIFO fills. A counter read
        then leaves M2 with no place for its report.
      - serious
-     - Each east beat, commands and markers included, needs a FIFO credit,
-       which a command takes at P, and in_ready drops when none is left.
+     - Each east beat, commands and markers included, needs a FIFO credit.
+       A command waits in P until 3 credits are free and takes one there,
+       and in_ready drops behind it.
      - bench run backpressure
    * - O4
      - The store is full of fragments waiting for gaps. A fragment at offset
@@ -77,10 +78,11 @@ testbench run or layout check that covers it. No requirement was relaxed.
        its pages leak. A late fragment that matches the stale key of a freed
        entry in M1 is taken into the datagram newly allocated there.
      - serious
-     - Completion frees all remaining slots and their pages. M1 compares
-       with valid keys only, M2 checks the hit against the current valid bit,
-       and a hit on the entry allocated in the cycle before counts only when
-       the bypass compare agrees.
+     - Completion closes the entry, and the cleanup pass frees all
+       remaining slots and their pages before the entry can be allocated
+       again. M1 compares with valid keys only, M2 checks the hit against
+       the current valid bit, and a hit on the entry allocated in the cycle
+       before counts only when the bypass compare agrees.
      - bench run errors
    * - L4
      - A timeout strikes while a stored fragment is being written, or while a
@@ -97,9 +99,9 @@ testbench run or layout check that covers it. No requirement was relaxed.
        because only the credits of its own beats were counted, and the FIFO
        overflows.
      - serious
-     - A cut-through decision needs a credit, every east beat takes one, and
-       in_ready drops as soon as the credits fall short of the beats on
-       their way.
+     - Every east beat takes a credit before it is committed. A cut-through
+       beat takes its own as it passes M2 and waits there while none is
+       free, so P and M1 stall behind it and in_ready drops.
      - bench run backpressure
    * - B1
      - The top row of macros touches the north edge. Its 70 top-edge pins
@@ -127,7 +129,8 @@ testbench run or layout check that covers it. No requirement was relaxed.
        through before the queued marker, and the host then discards the new
        datagram.
      - minor
-     - The entry is not allocated again before its marker is in the FIFO.
+     - The entry stays out of use until the cleanup pass finds that its
+       marker has left the reader.
      - bench run timeout
    * - L6
      - in_ready clears a cycle after the internal reset starts, and a beat
@@ -139,8 +142,8 @@ testbench run or layout check that covers it. No requirement was relaxed.
      - At offset 8,100 a fragment of 185 units ends at 8,285, which a 13-bit
        end offset wraps to 93, so delivered offsets are taken again.
      - minor
-     - The end offset has 14 bits, and a fragment ending beyond 65,535 bytes
-       is dropped and aborts its context.
+     - The end offset is formed in 14 bits, and a fragment ending beyond
+       65,535 bytes is dropped and aborts its context.
      - bench run errors
    * - L8
      - With scan_en constant in both modes, its paths to the scan enables and
@@ -159,8 +162,9 @@ testbench run or layout check that covers it. No requirement was relaxed.
      - 25,000 flops is too few. The stored fields add up to about 35,000, of
        which the scan flops take 0.9 mm2.
      - minor
-     - Budgets and clock tree are planned for 35,000 flops.
-     - first synthesis count in runs/
+     - Budgets and clock tree are planned for the synthesized count,
+       32,937 flops at 50 contexts.
+     - synthesis flop count
    * - B5
      - A ripple adder for the end offset needs 11 ns at the slow corner.
      - minor
@@ -173,34 +177,42 @@ testbench run or layout check that covers it. No requirement was relaxed.
      - 66.46 um channels, for a pitch of 483.0 um (70 x 6.9 um).
      - floorplan check
    * - R1
-     - An abort caused by a malformed or dropped fragment is executed at
-       once and frees pages that the reader is still reading.
+     - A fragment is dropped for want of a slot, and the abort of its
+       context is carried out at once. It frees pages that the reader is
+       still reading, and the writer can fill them with another fragment.
      - serious
-     - Every abort, whatever its cause, first flags the context as aborting.
-       Pages are freed and the marker queued only when the writer, the read
-       queue and the reader hold nothing of the context.
-     - bench run timeout
+     - Every abort cause (a fragment dropped for want of a slot or pages or
+       too long for the store, the length rule, a timeout, page-shortage
+       recovery) only flags the context as aborting. Its new fragments are
+       dropped and it gets no grants. The cleanup pass frees its pages and
+       queues the marker once the writer, the read queue and the reader
+       hold nothing of it.
+     - bench runs timeout and pages
    * - R2
-     - The allocation bypass holds for one cycle only. A fragment of the same
-       key that is held in M2 loses it and makes a second context.
+     - Two fragments of one new key arrive back to back, and the second is
+       held in M2. The allocation bypass holds for one cycle only, so the
+       held fragment misses and the key gets a second context.
      - serious
-     - The bypass result, entry taken or hit ignored, is merged into the hit
-       vector as it is loaded into M2, so a held fragment keeps it.
+     - The bypass result, entry taken or hits on it ignored, is folded into
+       the hit vector as the fragment enters M2 and kept while M2 holds it.
      - bench run splice
    * - R3
-     - The slots are full and the output is busy, and the very fragment that
-       the datagram waits for is dropped.
+     - The four slots are full and the output is busy when the fragment that
+       the datagram waits for arrives, and dropping it aborts a datagram
+       that could still complete.
      - serious
-     - A fragment at its expected offset is never dropped for lack of slots
-       or pages. It waits in M2, grants stop until the read queue and the
-       reader are empty, and it is then cut through.
+     - A fragment at its expected offset is never dropped for want of slots
+       or pages. It waits in M2, grants and markers stop until the read
+       queue and the reader are empty, and it is then cut through, or
+       stored if a slot and its pages become free first.
      - bench run order
    * - R4
-     - A new datagram arrives while every context entry is in use, and no
-       rule covers the case.
+     - A fragment of a new key arrives while every context entry is in use,
+       and no rule covers the case.
      - serious
-     - The fragment is dropped and counted in frag_no_resource, no existing
-       context changes, and M2 goes on.
+     - The fragment is dropped and counted in frag_no_resource. The
+       existing contexts are not changed, and M2 does not hold, so the
+       other traffic keeps moving.
      - bench run errors
 
 The counterexamples that the model checking of the ordering rules found are

@@ -15,13 +15,13 @@ that is tracked by the block ends either with a fragment flagged as its last
 (out_eod) or with an abort marker.
 
 The block has one clock (clk) and one synchronous reset (rst_n). Its size is
-set by one parameter, and the other capacities are fixed. They are listed in
-the following table.
+set by one parameter, which this design fixes at 50, and the other
+capacities are fixed. They are listed in the following table.
 
 ============  ==========  =====  ==========================================
-Name          Default     Range  Meaning
+Name          Value       Range  Meaning
 ============  ==========  =====  ==========================================
-CONTEXTS      64          32-72  context entries (datagrams tracked at once)
+CONTEXTS      50          32-72  context entries (datagrams tracked at once)
 SLOTS         4           fixed  stored fragments per context
 PAGES         96          fixed  pages of 256 bytes (16 beats) in the store
 ============  ==========  =====  ==========================================
@@ -296,14 +296,16 @@ first that applies decides.
    an abort of that context is requested with reason 3. A context that is
    already aborting keeps its first reason.
 2. Lookup. K hits the context that holds K. Without a hit, K gets a new
-   context with expected offset 0 and age 0. When every entry is in
-   use, the fragment is dropped and counted in frag_no_resource, and no
-   existing context changes. Which free entry is allocated is not specified.
-   An entry stays in use after its datagram ends until its last unit has
-   been queued for the east port, the splice reader holds nothing of it,
-   and no fragment of it is still being written into the store. The lookup is
-   repeated in every cycle that the fragment is held, so a fragment whose
-   context is released while it is held is taken as a new datagram.
+   context with expected offset 0 and age 0. When every entry is in use,
+   the fragment is dropped and counted in frag_no_resource, no existing
+   context changes, and the fragment is not held. Which free entry is
+   allocated is not specified. An entry stays in use after its datagram ends
+   until its last unit has been queued for the east port, the splice reader
+   holds nothing of it, and no fragment of it is still being written into
+   the store. Entries are then released one at a time, a few cycles later,
+   and the delay is not specified. The lookup is repeated in every cycle
+   that the fragment is held, so a fragment whose context is released while
+   it is held is taken as a new datagram.
 3. Aborting context. When the context is aborting (section 6), the fragment
    is dropped and counted in frag_no_resource.
 4. Duplicate. When O is below the expected offset, or O is the offset of a
@@ -311,29 +313,41 @@ first that applies decides.
    counted in frag_dup. The context is not changed.
 5. In order. When O equals the expected offset, the fragment is cut through
    if the output is free. Otherwise it is stored if a slot and its pages are
-   free. Otherwise it is held until the output is free and is then cut
-   through. A fragment in order is never dropped for want of slots or pages.
+   free. Otherwise it is held (section 5.4) and is cut through once the
+   output is free, or stored if a slot and its pages become free first. A
+   fragment in order is never dropped for want of slots or pages.
 6. Out of order. When O is above the expected offset, the fragment is stored
    if a slot and its pages are free. Otherwise it is held or dropped as
    section 5.4 describes.
 
 The output is free when no stored fragment or marker is queued for reading or
-being read, and the output FIFO has room for the fragment. The FIFO has 16
-places besides the east output register. Every east beat takes a place when
-it is committed: a cut-through fragment takes the places of all its beats, up
-to 16, at its decision, a command takes one as it leaves the port register,
-and the splice reader takes one for each beat it reads out, a marker
-included. A beat transferred on the east port at edge x frees its place at
-edge x + 1. The FIFO has room for a fragment of N beats when min(N, 16)
-places are free. A cut-through fragment of more than 16 beats takes one more
-place for each beat after the 16th as that beat reaches the decision stage,
-and it may pause there, with in_ready low, while no place is free.
+being read, and at least one place of the output FIFO is free. The FIFO has
+16 places besides the east output register, and every east beat takes one
+when it is committed. The following table gives where each beat takes its
+place.
+
+===================  ==============================================
+Beat                 Place taken
+===================  ==============================================
+cut-through beat     as the beat reaches the decision stage. A beat
+                     that finds no place waits there, and in_ready
+                     falls once the stages behind it are full.
+command response     as the command leaves the port register, which
+                     it does only while at least 3 places are free
+splice reader beat   as the reader reads it out, a marker included
+===================  ==============================================
+
+A beat transferred on the east port at edge x frees its place at edge x + 1.
+A cut-through fragment keeps the output from its decision until its last
+beat has passed the decision stage, also while one of its beats waits for a
+place.
 
 A fragment needs ceil(N / 16) pages. A fragment of more than 96 pages
 (1,536 beats) can never be stored. When such a fragment is out of order it
 is dropped at once, counted in frag_no_resource, and requests an abort of its
-own context with reason 2. It requests no reason-4 abort, because freeing
-pages would not help it.
+own context with reason 2, a context being allocated for a new key as
+section 5.4 describes. It requests no reason-4 abort, because freeing pages
+would not help it.
 
 A cut-through fragment advances the expected offset to E when it is decided.
 A stored fragment advances it to E when it leaves in order (section 5.2). The
@@ -356,7 +370,8 @@ port is not specified.
 
 A stored fragment whose offset the expected offset passes without equalling
 it (an overlap) is never delivered. It keeps its slot and pages until its
-datagram completes or aborts.
+context is released after completion or abort. A stored fragment of an
+aborting context is never granted.
 
 The block does not check a fragment against the end of its datagram. A stray
 fragment at or beyond that end that arrives before the datagram completes is
@@ -370,12 +385,14 @@ after completion starts a new datagram, as section 5.3 gives.
 
 The fragment with M equal to 0 that leaves in order completes the datagram,
 at its cut-through decision or at its grant. It carries out_eod high and
-datagram_done counts it. The context and its remaining slots and pages are
-then released, and a remaining stored fragment is never delivered. A later
+datagram_done counts it. The context is closed at that moment, so a later
 fragment with the same key starts a new datagram in a new context, with
-expected offset 0. A completion also ends an abort of the context that was
-requested but not yet carried out (section 6). No abort marker is then sent,
-and no abort counter counts it.
+expected offset 0. A remaining stored fragment is never delivered. The
+remaining slots and pages, and then the entry, are released once no
+fragment of the context is still being written, cut through or read out. An
+aborting context cannot complete, because none of its fragments is cut
+through or granted. An abort requested in the same cycle as the completion
+is ignored, so no abort marker is sent and no abort counter counts it.
 
 5.4 Held fragments
 ------------------
@@ -392,27 +409,33 @@ the hold. The cases are listed in the following table.
    * - Case
      - Outcome
    * - in order, output busy, no slot or no pages free
-     - held. No stored fragment of any context is granted while it waits.
-       When the output is free, the fragment is cut through.
+     - held. No stored fragment of any context is granted and no marker is
+       queued while it waits. When the output is free, the fragment is cut
+       through. If a slot and its pages become free first, it is stored.
    * - out of order, no free slot
-     - held while a stored fragment of its context is ready, queued for
-       reading or being read out. A ready fragment counts while it is still
-       being written into the store. When every slot holds a fragment that
-       waits for a missing one, the fragment is dropped.
+     - held while a stored fragment of its context is at the expected
+       offset, also while that fragment is still being written into the
+       store. Such a fragment is granted in turn, which frees its slot for
+       the held fragment. When every slot holds a fragment that waits for a
+       missing one, the fragment is dropped.
    * - out of order, not enough free pages
-     - held while a stored fragment of any context is ready, queued for
-       reading or being read out. When none is, the fragment is dropped.
-       Pages already reserved for the fragment behind it do not count as
-       free.
+     - held while pages can still come back. That is the case while a
+       stored fragment of any context is ready, a stored fragment or marker
+       is queued for reading or being read out, an aborting or completed
+       context still holds stored fragments, or pages were freed or a drop
+       for lack of pages occurred in the last few cycles. When none of
+       these holds, the fragment is dropped. Pages already reserved for the
+       fragment behind it do not count as free.
    * - its context becomes aborting while it is held
      - dropped in the next cycle and counted in frag_no_resource
 
 A drop for lack of a slot or of pages counts in frag_no_resource and
-requests an abort of the fragment's own context with reason 2. A drop for
-lack of pages also requests an abort with reason 4 of the oldest other
-context that holds pages and is not already aborting. The
-oldest context is the one with the highest age, and a tie is broken in any
-order.
+requests an abort of the fragment's own context with reason 2. When the key
+has no context yet, a free entry is allocated for it in the aborting state,
+so that the datagram still ends with a marker. A drop for lack of pages also
+requests an abort with reason 4 of the oldest other context that holds
+stored fragments and is not already aborting. The oldest context is the one
+with the highest age, and a tie is broken in any order.
 
 
 6 Aborts
@@ -425,28 +448,33 @@ in the following table. The reason is sent in the abort marker.
 Reason  Cause                                           Counter
 ======  ==============================================  ===============
 1       timeout                                         abort_timeout
-2       no slot or too few pages for a fragment         abort_error
+2       no slot or too few pages for a fragment, or a   abort_error
+        fragment out of order longer than the store
 3       a fragment that breaks the length rule          abort_error
 4       page-shortage recovery                          abort_error
 ======  ==============================================  ===============
 
-A requested abort marks its context aborting at once. Every later fragment of
-the context is dropped and counted in frag_no_resource. The abort is executed
-later, when none of the following holds any part of the context: a
-fragment whose first beat has been decided but whose last beat has not passed
-the decision stage or has not been written to the store, a fragment held
-before its decision, a stored fragment queued for reading or being read out.
-At that point the entry, its slots and their pages are released together and
-one abort marker is queued, and the abort counter of its reason counts one.
-Aborts are carried out one at a time, in an order that is not specified.
+A requested abort marks its context aborting at once. A request against a
+context that has already completed is ignored. Every later fragment of the
+context is dropped and counted in frag_no_resource, and no stored fragment
+of it is granted. The abort is carried out later, when none of the following
+holds any part of the context: a fragment whose first beat has been decided
+but whose last beat has not passed the decision stage or has not been
+written to the store, a stored fragment queued for reading or being read
+out. A fragment held before its decision is dropped in the cycle after the
+request, before the abort can be carried out. When the abort is carried out,
+its stored fragments are released unread, one abort marker is queued, and
+the abort counter of its reason counts one. The entry becomes free once the
+marker has been read out. Aborts are carried out one at a time, in an order
+that is not specified. A marker also waits while a cut-through fragment of
+any context, or a command, owns the output.
 
-Stored fragments of an aborting context are still granted as they become
-ready, until the abort is carried out. A grant that completes the datagram
-ends it with out_eod, and the abort is then cancelled (section 5.3). An abort
-is never carried out in the same cycle as a grant, and when both are
-possible the abort goes first. A stored fragment of the context that is
-ready at that moment is therefore not delivered, and the marker follows the
-fragments delivered before it.
+An aborting context gets no grants, because the block checks that nothing
+of the context is queued or being read one cycle before it carries the abort
+out, and that check holds only while no new work of the context can be
+queued. The marker therefore follows exactly the fragments of the datagram
+that were cut through or granted before the request took effect, and the
+datagram cannot complete once it is aborting.
 
 A context's age is 0 at allocation and counts ticks up to 255, where it
 stays. A tick comes every TICK_CYCLES + 1 cycles of clk. When TIMEOUT_TICKS
@@ -526,8 +554,12 @@ the following rules:
   unit of the old datagram leaves before any unit of the new one.
 - Cut-through fragments and command responses leave in the order in which
   their first beats were accepted on the west port.
-- Order between different datagrams, and between command responses and
-  stored fragments or markers, is not specified beyond these rules.
+- A command waits in the decision stage until no stored fragment or marker
+  is queued for reading or being read, and none is granted or queued while
+  it waits. Its response therefore leaves after every stored fragment and
+  marker that was queued when the command reached the decision stage, and
+  before any that is queued later.
+- Order between different datagrams is not specified beyond these rules.
 
 
 8 Commands and registers
@@ -565,10 +597,11 @@ table.
        out_offset, out_tstamp
      - 0
 
-Commands pass the decision stage in order with fragments. Responses leave in
-command order. A response reports the state after the decisions of every
-fragment accepted before its command, and framing_error includes every beat
-accepted before the command. An event that does not come from a decision (an
+Commands pass the decision stage in order with fragments, and each waits
+there as section 7.4 gives. Responses leave in command order. A response
+reports the state after the decisions of every fragment accepted before its
+command, and framing_error includes every beat accepted before the command.
+An event that does not come from a decision (an
 abort carried out, or a completion at a grant) is included when it occurred
 in an earlier cycle than the one in which the command passes the decision
 stage. An event in that same cycle may or may not be included. A written
@@ -607,14 +640,14 @@ counter counts every event, also when two of its events fall in one cycle.
      - CONTEXTS
      - ro
      - 8
-     - parameter
+     - 50
      - number of context entries
    * - 0x10
      - frag_accepted
      - ro
      - 32
      - 0
-     - fragments accepted on the west port
+     - fragments accepted on the west port, counted at their decision
    * - 0x11
      - frag_cut
      - ro
@@ -644,8 +677,8 @@ counter counts every event, also when two of its events fall in one cycle.
      - ro
      - 32
      - 0
-     - fragments dropped for a full table, a shortage, or an aborting
-       context
+     - fragments dropped for a full table, a shortage of slots or pages, a
+       length beyond the store, or an aborting context
    * - 0x16
      - framing_error
      - ro
@@ -708,9 +741,13 @@ following hold:
 
 1. By section 5.1 it is cut through: it is in order, its context is not
    aborting, and the output is free at its decision.
-2. Every stored fragment and abort marker that becomes due through units
-   accepted before it has been transferred on the east port by edge n, and no
-   timeout of any context falls due between edges n and n + 6.
+2. At edge n, every fragment accepted before it has been cut through, has
+   left in full, has been dropped or is stored waiting for a missing
+   fragment, and no unit ahead of it is held in the decision stage after
+   edge n. Every stored fragment and abort marker that becomes due through
+   units accepted before it has been transferred on the east port by edge n,
+   no abort is pending at edge n, and none falls due between edges n and
+   n + 6.
 3. out_valid was low at some edge t at or before edge n + 5, and out_ready is
    high at every edge from t to n + 6.
 
@@ -750,8 +787,10 @@ entry, slot, page, counter or port, or states that the order is free.
    * - a fragment whose key matches a context released before its decision,
        also while the fragment is held
      - the fragment starts a new datagram in a new context
-   * - a new datagram while every entry is in use
-     - the fragment is dropped (frag_no_resource), no context changes
+   * - a new datagram while every entry is in use, entries that wait to be
+       released included
+     - the fragment is dropped (frag_no_resource), no context changes, and
+       later units are not delayed
    * - several free entries
      - which one is allocated is free
    * - a fragment at the offset of a stored fragment, or below the expected
@@ -764,8 +803,9 @@ entry, slot, page, counter or port, or states that the order is free.
    * - ready stored fragments of several contexts
      - granted in rotation, order free
    * - an in-order fragment and a busy output with no slot or pages
-     - the fragment is held and grants stop until the output is free, then
-       it is cut through
+     - the fragment is held, grants and markers stop, and it is cut through
+       once the output is free, or stored if a slot and its pages become
+       free first
    * - an out-of-order fragment and a full set of slots, or too few pages
      - held or dropped as section 5.4 gives
    * - an abort request and a fragment of the same context in progress
@@ -773,10 +813,9 @@ entry, slot, page, counter or port, or states that the order is free.
        marker is the last unit of the datagram
    * - an abort request and a fragment decided in the same cycle
      - either order
-   * - an aborting context with a stored fragment that becomes ready
-     - either the fragment is granted first and leaves ahead of the marker,
-       or the abort goes first and the fragment is never delivered. An abort
-       that can be carried out in the cycle of a grant goes first.
+   * - an aborting context with a stored fragment that is or becomes ready
+     - the fragment is not granted, and it is released unread when the
+       abort is carried out
    * - a stray fragment at or beyond the end of its datagram
      - decided like any other fragment out of order, and released without
        delivery when the datagram completes. After completion it starts a
@@ -789,13 +828,16 @@ entry, slot, page, counter or port, or states that the order is free.
      - the entry is reused only after the last unit of the old datagram has
        been queued for the east port
    * - a completion and a timeout of one context
-     - a completion at a cut-through decision before the request, or at a
-       grant before the abort is carried out, ends the datagram with out_eod
-       and without a marker, and abort_timeout does not count. Otherwise the
-       marker ends the datagram, and the completing fragment is dropped,
-       stays in the store or starts a new datagram after the abort.
+     - a completion before the request or in the same cycle ends the
+       datagram with out_eod and without a marker, and abort_timeout does
+       not count. Otherwise the marker ends the datagram, and the completing
+       fragment is dropped, stays in the store unread or, arriving after
+       the abort is carried out, starts a new datagram.
    * - commands and fragments on the west port
      - decided in arrival order, responses in command order
+   * - a command and stored fragments or markers
+     - the command waits until none is queued or being read, and the
+       response never interleaves with them (section 7.4)
    * - a counter read and an event of that counter in the same cycle
      - as section 8.1 gives
    * - a configuration write and the timer

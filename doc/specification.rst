@@ -26,10 +26,25 @@ counter reads are commands on the west stream, answered on the east stream.
 The clock is 100 MHz on sky130hd. The block is one clock domain and is laid
 out as one level, with twelve SRAM macros. One beat per cycle in each
 direction gives 12.8 Gb/s, so one-beat fragments can arrive in every cycle.
-The parameter CONTEXTS (default 64, range 32 to 72) sets the number of
-entries. The first synthesis fixes it at the value nearest to 90,000 cells,
-and at 32 entries the block is about 55,000 cells. Both figures are estimates
-until then.
+
+The parameter CONTEXTS sets the number of entries. Its accepted range is 32
+to 72, and it is fixed at 50, the value whose synthesized cell count came
+nearest to the planned 90,000 cells. The trial syntheses are listed in the
+following table.
+
+========  ========
+CONTEXTS  Cells
+========  ========
+40        76,293
+48        87,974
+49        88,629
+50        90,951
+64        109,724
+========  ========
+
+The present RTL synthesizes at 50 entries to 92,422 cells, of which 32,937
+are flops and 326 are clock gates, with an area of 4.745 mm2 including the
+macros.
 
 
 2 Interfaces
@@ -119,12 +134,14 @@ the FIFO read pointer in 5.7 ns. In shift, scan_en has
 
 rst_n is low-active and synchronous. A port register at the south edge
 (rst_q1) captures it, and a second register (rst_q2) gives the internal
-reset. Only control state takes the reset. Data registers, the key bits and
-the SRAM contents start unknown. rst_q1 clears the in_ready and out_valid
-registers directly, a cycle before rst_q2 reaches the rest of the block, so
-neither port can complete a transfer into or out of logic that is still
-being reset. The interface specification, section 9, gives the edges at
-which the ports change.
+reset. Only control state takes the reset. Data registers, the key bits, the
+context ages and the SRAM contents start unknown, and an age is cleared when
+its entry is allocated. The in_ready and out_valid registers are cleared by
+both stages. rst_q1 clears them a cycle before rst_q2 reaches the rest of the
+block, so neither port can complete a transfer into or out of logic that is
+still being reset. rst_q2 keeps them low while the rest is reset, so that a
+reset of a single edge cannot offer a stale beat of the FIFO. The interface
+specification, section 9, gives the edges at which the ports change.
 
 A synchronous reset does nothing while the clock of a register is gated off.
 The enable of each clock gate in front of reset state therefore also takes
@@ -134,12 +151,12 @@ the internal reset.
 -------------------------
 
 The design has full scan in eight chains of about equal length, which are
-ordered by location once global placement has run. With about 35,000 flops
-(section 4.6), a chain holds about 4,400 of them, and a load at 25 MHz takes
-about 176 us. The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells inside
+ordered by location once global placement has run. With 32,937 flops
+(section 4.6), a chain holds about 4,120 of them, and a load at 25 MHz takes
+about 165 us. The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells inside
 the clock_gate wrapper, with scan_en on their test enable. One gate serves
-each context entry, each scoreboard slot, each egress FIFO entry and the
-counter bank, which makes about 340 gates at 64 contexts.
+each context entry, each context age, each scoreboard slot, each egress FIFO
+entry and each counter, which makes 326 gates at 50 contexts.
 
 
 4 Units and pipeline
@@ -176,7 +193,7 @@ lists them along the data flow.
        expected offset
    * - splice_sched
      - rotating arbiter over the contexts that have a ready slot, and the
-       read queue that feeds the reader
+       read queue of four entries that feeds the reader
    * - page_alloc
      - bitmap of the free pages, page owner and page chain tables,
        reservation counter, release of every page of one owner
@@ -190,7 +207,9 @@ lists them along the data flow.
      - fetches granted fragments and markers beat by beat and frees each
        page at the read request of its last beat
    * - age_timer
-     - tick prescaler, age per context, timeout requests
+     - tick prescaler, age per context, timeout requests, the search for
+       the oldest context that holds stored fragments, and the cleanup pass
+       that carries out aborts and releases entries
    * - csr
      - configuration registers and counters
    * - egress
@@ -251,12 +270,15 @@ fragment.
 ---------------
 
 Granting a stored fragment is a one-cycle loop as well. Every slot checks
-whether its offset equals the expected offset of its context. Contexts with a
-ready slot that has been fully written ask the rotating arbiter. The winner's
-end offset becomes the expected offset of its context, and the slot passes to
-the read queue. A slot that becomes ready through this can win in the
-following cycle, so a run of one-beat stored fragments also leaves at one
-beat per cycle. No grant is made while the read queue is full.
+whether its offset equals the expected offset of its context. Contexts that
+are valid, are not aborting and have a ready slot that has been fully
+written ask the rotating arbiter. The winner's end offset becomes the
+expected offset of its context, the slot is freed, and its entry passes to
+the read queue in the next cycle. A slot that becomes ready through this can
+win in the following cycle, so a run of one-beat stored fragments also leaves
+at one beat per cycle. No grant is made while the read queue of four entries
+is full, while admit claims the output (section 6) or while an abort marker
+is armed (section 6, abort).
 
 4.4 Reader and egress
 ---------------------
@@ -299,43 +321,66 @@ from admission reaches the merge 3 edges after the reader's last beat.
 
 A beat may go east only with a credit of the egress FIFO, whatever its kind.
 The credit counter is in admit and starts at 16, one for each FIFO entry.
-A command takes its credit at P, a cut-through fragment at its decision
-(section 6), and the splice reader one for each beat it issues. Every
-transfer on the east port gives one back through the credit_return register,
-so the counter sees it one cycle after the transfer.
+The following table gives where each kind of beat takes its credit.
 
-With out_ready high, the credit of a one-beat cut-through fragment is out for
-4 cycles, from the edge that ends its M2 cycle to the edge after its
-transfer, and the credit of a reader beat for 6. A stream of one-beat units
-therefore holds no more than 6 credits, and 16 keep up the full rate. A
-cut-through fragment takes the credits of all its beats at its decision
-(section 6), and 4 of them are still out when the next fragment is decided,
-so that fragment finds 16 - 4 = 12 credits free. In-order fragments of up to
-12 beats can therefore follow each other through at full rate. A longer one
-that follows straight on is not cut through, and is stored or held
-instead.
+=================  ==========================  ==============================
+Beat               Credit taken                Condition
+=================  ==========================  ==============================
+cut-through beat   as the beat passes M2       1 free, else the beat waits
+                                               in M2 with P and M1 held
+command response   as the command leaves P     3 free, else the command
+                                               waits in P
+reader beat        as the reader issues it     count of the previous cycle,
+                                               less the reader's own take in
+                                               that cycle, above 0
+=================  ==========================  ==============================
+
+Every transfer on the east port gives a credit back through the
+credit_return register, so the counter sees it one cycle after the transfer.
+A cut-through beat and a reader beat never take credits in the same cycle,
+because a cut-through needs an idle reader. A command needs 3 credits because
+a beat of M2 or of the reader can take one in the same cycle, and the
+reader's check is a cycle old.
+
+With out_ready high, the credit of a cut-through beat is out for 4 cycles,
+from the edge that ends its M2 cycle to the edge after its transfer. The
+credit of a command is out for 6 cycles from the edge that ends its P cycle,
+and that of a reader beat for 6. A stream of any of these holds no more than
+6 credits, so fragments in order of any length follow each other at one beat
+per cycle. With out_ready low, the credits are used up after 16 beats. The
+next cut-through beat then waits in M2, and in_ready falls once P and its
+skid entry are full.
 
 4.6 Sizes
 ---------
 
-Most registers are in the scoreboard and the context table. The following
-table estimates them for 64 contexts.
+Most registers are in the scoreboard and the context table. The flops of
+the synthesis at 50 contexts are counted by unit in the following table.
 
-===========================  ==========================  ========
-Group                        Basis                       Flops
-===========================  ==========================  ========
-scoreboard                   256 slots x 85 bits         21,800
-context table                64 entries x 113 bits       7,200
-datapath and egress FIFO     P, skid, M1, M2, D, R, O,   4,800
-                             16 FIFO entries
-page allocator               bitmap, owner, next page    1,400
-counters, timer, reader      10 x 32 bits and others     600
-total                                                    35,800
-===========================  ==========================  ========
+=============  ==================================================  ======
+Unit           Main contents                                       Flops
+=============  ==================================================  ======
+scoreboard     200 slots of offset, end, page, length, last flag   17,079
+               and timestamp
+context_table  50 entries of key, expected offset and state, and   5,769
+               the M2 hit and precompute registers
+egress         R, 16 FIFO entries and O                            3,433
+page_alloc     free map, owners, page chains, reservation count    1,999
+ingress        P, skid entry, M1 and the key copies                1,382
+age_timer      prescaler, 50 ages, search tree                     824
+admit          M2, the fragment in progress, D, credits            618
+splice_reader  unit registers and the beat tags                    482
+splice_sched   read queue and the grant pointer                    429
+page_store     read capture registers                              388
+csr            10 counters and 2 registers                         357
+store_writer   page, beat and write registers                      175
+reset_stage    rst_q1 and rst_q2                                   2
+total                                                              32,937
+=============  ==================================================  ======
 
 At 26.3 um2 per scan flop (sky130_fd_sc_hd__sdfxtp_1), the flops alone cover
-about 0.94 mm2. The clock tree and the budgets are planned for about 35,000
-register sinks.
+about 0.87 mm2 once scan is inserted. The clock tree and the budgets are
+planned for about 33,000 register sinks.
 
 
 5 Memories
@@ -403,57 +448,84 @@ ports are collected again in the interface specification, section 11.
      - Rule and outcome
    * - credits
      - Every east beat holds a credit before it is committed, so the FIFO
-       cannot overflow. A cut-through decision takes the credits of all the
-       fragment's beats at once, and a fragment is cut through only when
-       they are free. A fragment of more than 16 beats takes all 16 at its
-       decision, and each beat after the 16th takes one as it passes M2,
-       where it waits while none is free.
+       cannot overflow (section 4.5). A cut-through decision needs one free
+       credit and takes it for the first beat. Each later beat of the
+       fragment takes one as it passes M2 and waits there while none is
+       free, and the fragment keeps the output meanwhile.
    * - output ownership
      - Cut-through requires the fragment to be at its expected offset, the
-       read queue and the reader to hold nothing, and its credits. From that
-       decision until the fragment's eop has passed M2 the fragment owns the
-       output, the decision cycle included. While it does, no slot is
-       granted and the reader takes no read-queue entry. Markers take the
-       same path through the reader as data beats, so that the gaps of
-       section 4.4 hold for them too. The egress switches between its two
-       sources only after an eop, so units cannot interleave.
+       read queue and the reader to hold nothing, and a free credit. From
+       that decision until the fragment's eop has passed M2 the fragment
+       owns the output, the decision cycle included. A first beat at its
+       expected offset claims the output while it is in M2, before its
+       decision, and so does a command. No slot is granted and no marker is
+       queued while the output is claimed, and the reader goes on with what
+       was queued before. A cut-through decision needs an empty read queue
+       and reader, so the reader stays idle while a cut-through fragment
+       owns the output. Markers take the same path through the reader as
+       data beats, so that the gaps of section 4.4 hold for them too. The
+       egress merge has no arbiter. These rules keep its two inputs from
+       offering a beat in the same cycle, so units cannot interleave, and
+       an assertion in the egress checks it.
    * - reader credits
-     - The reader takes a credit only when the count is above zero and admit
-       has not claimed the output.
+     - The reader issues a beat when the credit count of the previous
+       cycle, less the credit that it took itself in that cycle, is above
+       zero.
    * - cut-through against splice
      - Grants and cut-through decisions fall in different cycles, and the
        data of each context leaves in offset order.
    * - in order, output busy
-     - The fragment goes to the store if a slot and its pages are available.
-       If not, M2 holds it and stops granting until the read queue and the
-       reader have emptied, and then cuts it through. Shortage of slots or
-       pages never causes the drop of a fragment at its expected offset.
+     - The fragment goes to the store if a slot and its pages are
+       available. If not, M2 holds it, and its claim stops grants and
+       markers until the read queue and the reader have emptied. It is then
+       cut through as soon as a credit is free. The hold is decided again
+       in every cycle, so the fragment is stored instead if a slot and its
+       pages become free first. Shortage of slots or pages never causes the
+       drop of a fragment at its expected offset.
    * - page reservation
-     - Pages are reserved at P. When the reservation fails, the fragment is
-       taken anyway and flagged unreserved. It can still be cut through, and
-       M2 gives its reservation back when it is cut through or dropped.
-       While an unreserved fragment is held in M2, it tries the reservation
-       again in every cycle against the free pages less those already
-       reserved.
+     - Pages are reserved at P, once, in the first cycle in which the first
+       beat waits there. When the reservation fails, the fragment is taken
+       anyway and flagged unreserved. It can still be cut through, and M2
+       gives its reservation back when it is cut through or dropped. While
+       an unreserved fragment is in M2, it tries the reservation again in
+       every cycle against the free pages less those already reserved. The
+       retry in M2 goes first, and a reservation at P fails in a cycle in
+       which M2 retries.
    * - full slots
-     - If a fragment must be stored and its context has no free slot, M2
-       holds it as long as one of the context's slots is ready or granted. A
-       slot at the expected offset counts as ready for this purpose while it
-       is still being written. The fragment is dropped once all four slots
-       wait for fragments that have not arrived.
+     - If a fragment out of order must be stored and its context has no
+       free slot, M2 holds it while one of the context's slots is at the
+       expected offset, written or still being written. That slot is freed
+       when it is granted, and the held fragment can take it in the next
+       cycle. The fragment is dropped once all four slots wait for
+       fragments that have not arrived. The slot summary that M2 uses is a
+       cycle old, so when the previous decision changed the same context,
+       the fragment waits one cycle instead of being dropped.
    * - page shortage
-     - An unreserved fragment that has to be stored stays in M2 as long as
-       the splice scheduler has a ready slot or the reader is reading pages.
-       When neither is the case, it is dropped, and the context with pages
-       that has the highest age among the others that are not yet aborting
-       is aborted too (reason 4).
+     - An unreserved fragment out of order that has to be stored stays in
+       M2 while pages may still come back. This is the case while a slot is
+       ready, the read queue or the reader holds work, an aborting or
+       completed context still owns slots, the search for the oldest
+       context runs, or released pages have not yet reached the count of
+       free pages, which takes up to four cycles. When none of these holds,
+       the fragment is dropped. The oldest of the other contexts that own
+       slots and are not aborting is then aborted too (reason 4). The
+       search takes a few cycles, picks the lower index on equal ages, and
+       checks its winner against the current state before it requests the
+       abort.
    * - dropped fragment
-     - Dropping a fragment for want of a slot or pages aborts its context
-       (reason 2), because that datagram cannot be completed any more.
+     - Dropping a fragment for want of a slot or pages, or because it is
+       out of order and longer than the store, aborts its context
+       (reason 2), because that datagram cannot be completed any more. A
+       fragment of a new key dropped for these reasons still takes a free
+       entry, which is allocated already aborting, so that the datagram
+       ends with a marker.
    * - table full
      - With no free entry, a fragment that starts a new datagram is dropped
        and counted in frag_no_resource. The existing contexts are left
-       alone, and M2 does not stall.
+       alone, and M2 does not stall. An entry counts as free only once its
+       cleanup pass has run. The free entry is picked from registers, so a
+       decision can allocate an entry at the earliest two edges after the
+       edge that released it.
    * - lookup and allocation
      - M2 checks its hit against the current valid bit in every cycle that a
        first beat spends there, held cycles included, and a fragment whose
@@ -467,92 +539,111 @@ ports are collected again in the interface specification, section 11.
      - A fragment that starts below the expected offset, or at the same
        offset as a stored slot, is dropped and counted, and its context
        carries on. A stored slot that the expected offset jumps over is left
-       in place until completion or abort.
+       in place until its entry is released.
    * - stray fragment
      - A fragment at or beyond the end of its datagram is not checked
        against that end, which is only known once the fragment with in_mf
        low has arrived. Before completion it is decided like any other
-       fragment out of order, and if it is stored it is freed unread at
-       completion. After completion its key misses, so it opens a new
-       datagram.
+       fragment out of order, and if it is stored it is freed unread by the
+       cleanup pass after completion. After completion its key misses, so
+       it opens a new datagram.
    * - length
      - Fragments of zero length, fragments with offset x 8 + length above
        65,535, and fragments with the more-fragments flag set and a length
-       that is not a multiple of 8 are dropped, counted, and abort their
-       context (reason 3). The end offset has 14 bits, so it cannot wrap.
+       that is not a multiple of 8 are dropped and counted. A context that
+       the key already has is aborted (reason 3), and no context is
+       allocated for a new key. M1 forms the end offset in 14 bits, so the
+       range check cannot wrap. The end offset that is kept has 13 bits,
+       because only a last fragment can end at 8,192 units, and that
+       fragment completes its datagram.
    * - commands
      - Register writes and counter reads travel through P, M1 and M2 among
-       the fragments, in arrival order. Each takes a credit at P and yields
-       one east beat.
+       the fragments, in arrival order. Each waits in P until 3 credits are
+       free and takes one there. In M2 it claims the output and waits until
+       the read queue and the reader are empty, because its response takes
+       the admission path to the egress. Each yields one east beat.
    * - open fragment
      - A context counts as open from the M2 decision on the first beat of a
        fragment until that fragment's eop has left M2 and, for a stored
        fragment, the writer has also flagged the slot as written.
    * - abort
-     - Whatever its cause, an abort first flags the context as aborting. It
-       is executed only when the context is not open, has no fragment in M2,
-       the writer, the read queue and the reader hold nothing of that
-       context, and the read queue has room for the marker. Work of other
-       contexts does not delay it. Execution frees the entry, its slots and
-       their pages in a single cycle and puts a marker into the read queue.
-       Only one abort executes at a time. No slot is granted in a cycle in
-       which an abort executes, because both would need the single write
-       port of the read queue. The abort goes first, and a slot of its
-       context that was ready in that cycle is freed with the rest.
+     - Whatever its cause, an abort request only flags the context as
+       aborting. A request against a context that is no longer valid is
+       ignored, and a completion in the same cycle wins over a request. The
+       abort is carried out by the cleanup pass of age_timer, which visits
+       the aborting and completed entries in turn. An aborting entry is
+       ready when no slot of it is being written, no cut-through fragment of
+       it is open, and neither the read queue, the grant register nor the
+       reader holds anything of it. Readiness is registered one cycle ahead
+       (marker armed). The marker is then pushed when the read queue has
+       room, no grant was made in the previous cycle and admit does not
+       claim the output. That push frees the context's slots and their
+       pages in one cycle and counts the abort. The entry stays out of use
+       until a second pass finds that the marker has left the reader, and
+       that pass frees it. Only one abort or cleanup is carried out at a
+       time. Grants pause while a marker is armed, because a grant and a
+       marker would need the single write port of the read queue.
    * - aborting context
      - Every fragment of the context that reaches a decision in M2 is
        dropped and counted in frag_no_resource, a fragment already held
-       there included. This keeps a held fragment from waiting on the abort
-       of its own context while the abort waits for it. Grants of the
-       context's stored fragments go on until the abort executes, so the
-       datagram can still complete. A completion frees the entry and clears
-       the pending request, and no marker is sent. An entry is always
-       allocated with no request.
+       there included, so a held fragment never waits on the abort of its
+       own context. An aborting context gets no grant. Its readiness is
+       checked a cycle ahead from registers, and it stays true only because
+       nothing can add work of that context to the read queue or the
+       reader. Stored fragments of an aborting context are therefore freed
+       unread, and the context cannot complete once it is aborting.
    * - timeout
      - The age of a context counts ticks from its allocation. With
        TIMEOUT_TICKS not 0, a timeout abort (reason 1) is requested once the
        age has reached it.
    * - completion
      - A datagram is complete when its fragment with in_mf low leaves in
-       order. Its written slots are freed then, with their pages. A slot that
-       is still being written is freed by the writer after its last beat,
-       in place of being flagged as written. The same holds for a slot that
-       M2 stores for the context in the cycle in which a grant completes it.
-       Only the register input of that slot sees both events, so no path
-       is added between the M2 decision and the splice loop. Pages of slots
-       that were already granted come back as the reader reads them.
+       order, at its cut-through decision or at its grant. The entry is then
+       no longer valid, so later fragments of the key miss, and it waits for
+       the cleanup pass. That pass frees the remaining slots with their
+       pages, and then the entry, once no slot of it is being written, the
+       completing cut-through fragment has passed M2, and neither the read
+       queue, the grant register nor the reader holds anything of it. A slot
+       that M2 stores for the context in the cycle in which a grant
+       completes it is freed by the same pass after it has been written.
+       Pages of slots that were already granted come back as the reader
+       reads them.
    * - entry reuse
-     - A freed entry can be allocated again only when its marker, or the eop
-       of its completing fragment, has passed the egress merge, the reader
-       has nothing of it left and none of its slots is still being written.
-       Data of a new datagram therefore cannot overtake the marker of the
-       previous one with the same tag.
+     - A released entry can be allocated again only after its cleanup pass,
+       that is, after the reader has offered the marker or the completing
+       fragment to the egress, and after the eop of a completing
+       cut-through fragment has passed M2. Data of a new datagram therefore
+       cannot overtake the last unit of the previous one with the same tag.
    * - page ownership
      - Every page has exactly one owner: the free list, the writer, a slot
-       or the reader. A granted slot keeps its pages until the reader takes
-       its read-queue entry, and the slot is freed at that moment. A
-       completion or an abort frees only pages that slots own.
+       or the reader. A slot is freed at its grant, and its pages are
+       handed to the reader in the next cycle, so a later cleanup of the
+       context leaves them alone. The reader frees each page at the read
+       request of its last beat. A cleanup or abort frees only pages that
+       slots own.
    * - page store
      - Writer and reader may share a bank in a cycle if they address
        different words. A page is freed in the cycle of the read request for
        its last beat (section 5).
    * - reset and clock gates
-     - The internal reset also opens the clock gate of every entry and slot,
-       so state behind a stopped gate is still cleared.
+     - The internal reset also opens the clock gate of every entry, slot and
+       counter, so state behind a stopped gate is still cleared.
    * - reset and ports
-     - rst_q1 clears in_ready and out_valid, so no stage under reset takes a
-       beat.
+     - Both reset stages clear in_ready and out_valid, so no stage under
+       reset takes or offers a beat.
 
 A fragment in M2 waits only for work that is already ready, being written at
-its expected offset, or granted, and that work finishes as long as out_ready
-keeps returning, so M2 cannot stall for good. Pages come back by reading, by
-completion or by an abort, and the page-shortage abort frees them when
-nothing else would.
+its expected offset, queued, being read or being released, and that work
+finishes as long as out_ready keeps returning, so M2 cannot stall for good.
+Pages come back by reading and by the cleanup pass, and the page-shortage
+abort frees them when nothing else would.
 
-The valid-key match in M1, the pause of grants while a cut-through fragment
-owns the output, and the two abort conditions that the context is not open
-and has no fragment in M2 are each covered by other rules (section 11.2).
-They cost little and are kept.
+The valid-key match in M1 and the pause of grants while a cut-through
+fragment owns the output are each covered by other rules (section 11.2). They
+cost little and are kept. An abort does not wait for a held fragment of its
+context, because M2 drops such a fragment in the cycle after the context is
+flagged aborting, and the cleanup pass needs at least one more cycle before
+it can carry the abort out.
 
 
 7 Floorplan
@@ -570,17 +661,16 @@ Item                                    Value
 ======================================  ===================================
 macro                                   683.1 x 416.54 um, 0.2845 mm2
 macros                                  12 x 0.2845 = 3.41 mm2
-standard cells (estimate)               1.0 mm2
-core area                               (3.41 + 1.0) / 0.55 = 8.0 mm2
-core width                              (8.0 / 1.25)^0.5 = 2.53 mm
-core height                             1.25 x 2.53 = 3.17 mm
+standard cells (synthesis, 50 entries)  4.745 - 3.41 = 1.33 mm2
+core area                               (3.41 + 1.33) / 0.55 = 8.62 mm2
+core width                              (8.62 / 1.25)^0.5 = 2.63 mm
+core height                             1.25 x 2.63 = 3.28 mm
 ======================================  ===================================
 
-The first synthesis gives the real cell area, and scan insertion and repair
-add a few points of utilization after that. Because the flops of section 4.6
-already need 0.94 mm2, the cells may come nearer to 1.25 mm2. The core would
-then be about 8.5 mm2, or 2.60 by 3.25 mm. The macro block keeps its size in
-that case, and the west strip and the south band grow.
+The floorplan rounds the core to whole sites and rows, 2,627 x 3,280 um.
+Scan insertion and repair add several points of utilization after the
+floorplan. The macro block keeps its size when the cell area changes, and
+the west strip and the south band take up the difference.
 
 7.2 Macro block
 ---------------
@@ -614,7 +704,7 @@ The regions of the core are given in the following table.
      - Place and size
      - Contents
    * - west strip
-     - about 800 um wide, from the south to the north edge
+     - about 894 um wide, from the south to the north edge
      - ingress, admit, context_table, scoreboard, page_alloc, splice_sched,
        store_writer, age_timer, csr
    * - macro block
@@ -625,12 +715,13 @@ The regions of the core are given in the following table.
      - egress and splice_reader in its southern half, with the northern half
        kept free for routing
    * - south band
-     - 268 um tall, below the macro block
+     - about 380 um tall, below the macro block
      - the R register and the 190-bit bus from admit to the egress, the
        clock and reset pins
 
-The widths add up to the core, 800 + 1,433 + 300 = 2,533 um, and the south
-band is what the macro block leaves of the height, 3,166 - 2,898 = 268 um.
+The widths add up to the core, 894 + 1,433 + 300 = 2,627 um, and the south
+band is what the macro block leaves of the height, about 3,280 - 2,898 =
+382 um less the snap of the top row to the 6.9 um grid.
 The M2 loop and the splice loop limit how far apart their parts may be, so
 the context table and the scoreboard are kept together as one dense region
 in the lower west strip, near the descriptor pins. The bus from admit to the
@@ -659,13 +750,13 @@ activity of the sustained workload run of the testbench.
 8 Clock tree
 ============
 
-clk enters at the middle of the south edge. The tree serves about 35,000
-registers, the 24 clock pins of the SRAMs and about 340 clock gates. Its
+clk enters at the middle of the south edge. The tree serves about 33,000
+registers, the 24 clock pins of the SRAMs and 326 clock gates. Its
 insertion delay is limited to 4.0 ns and its skew to 0.6 ns at all corners,
 the SRAM clock pins included, because the clock balancing of the top level
 assumes these values. The farthest sink, in the north-west corner, is about
-1.27 + 3.17 = 4.4 mm from the clock pin. At about 0.7 ns per mm of buffered
-wire at the slow corner this takes about 3.1 ns, which leaves about 0.9 ns of
+1.31 + 3.28 = 4.6 mm from the clock pin. At about 0.7 ns per mm of buffered
+wire at the slow corner this takes about 3.2 ns, which leaves about 0.8 ns of
 the insertion limit for the clock gates and the last buffers.
 
 
@@ -717,7 +808,7 @@ west input delay grows to 5.0 ns and the east output delay to 5.5 ns. The
 present top keeps the base pinout, so both revisions ship. The next stepping
 is made as an ECO on the routed base. The clock tree, the flop placement and
 the logic stay frozen, and the ECO may touch no more than 3% of the
-instances, about 2,700 at 90,000 cells.
+instances, about 2,800 of the 92,422 cells of synthesis.
 
 The east port registers remain in the southern half of the east strip. In the
 base the northern half of that strip holds no logic, so the moved nets and
@@ -963,3 +1054,36 @@ another rule covers the same hazard.
      - a slot being written blocks the abort, and the reader waits
    * - an abort waits until no first beat of the context is in M2
      - M2 drops the fragments of an aborting context
+
+The RTL differs from the models in the rules of the following table, which
+the models therefore do not check. The testbench runs named in the table
+cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Rule in the RTL
+     - Rule in the models
+     - Testbench run
+   * - An aborting context gets no grant.
+     - Grants go on until the abort is carried out, and a completion by a
+       grant cancels the abort.
+     - timeout
+   * - The cleanup pass frees the slots and pages of a completed datagram
+       once nothing of it is written, queued or read, and the entry with
+       them.
+     - Completion frees the written slots at once, and the writer frees a
+       slot that it finishes after the completion.
+     - errors, splice
+   * - An abort is made ready a cycle ahead from registers, and grants
+       pause while it is armed.
+     - The pipeline model carries an abort out in the cycle in which its
+       conditions hold and makes no grant in that cycle.
+     - timeout
+   * - A cut-through beat takes its credit as it passes M2 and waits there
+       without one.
+     - The pipeline model takes the credits of all the fragment's beats at
+       the cut-through decision. The message model counts units, not
+       beats.
+     - backpressure
