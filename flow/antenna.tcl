@@ -1,0 +1,8 @@
+# ============================================================================
+# antenna.tcl : antenna repair on the global routes
+# ============================================================================
+
+# The SRAM inputs carry an assumed gate area, so a 30 % margin is kept.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

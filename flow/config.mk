@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : layout flow settings for frag_reasm on sky130hd
+# ============================================================================
+
+LAYOUT_SOURCE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+LAYOUT_ROOT   := $(patsubst %/,%,$(dir $(LAYOUT_SOURCE)))
+
+export DESIGN_NAME     = frag_reasm
+export DESIGN_NICKNAME = frag_reasm
+export PLATFORM        = sky130hd
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+SYNTH_DIR ?= $(LAYOUT_ROOT)/build/synth
+KIT_DIR   ?= $(LAYOUT_ROOT)/build/kit
+SRAM      := sky130_sram_2kbyte_1rw1r_32x512_8
+
+export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/frag_reasm.v
+export BLOCK_SDC           ?= $(SYNTH_DIR)/frag_reasm.sdc
+export LAYOUT_SDC          := $(LAYOUT_SOURCE)/layout.sdc
+export SDC_FILE             = $(LAYOUT_SDC)
+
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The SRAM has a typical view only, so both corners read it.
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION    = 55
+export CORE_ASPECT_RATIO   = 1.25
+export CORE_MARGIN         = 10
+
+export IO_CONSTRAINTS      = $(LAYOUT_SOURCE)/io_pins.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SOURCE)/macro_place.tcl
+export MACRO_PLACE_HALO    = 5 5
+export TAPCELL_TCL         = $(LAYOUT_SOURCE)/tapcell.tcl
+export PDN_TCL             = $(LAYOUT_SOURCE)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(LAYOUT_SOURCE)/scan_replace.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.50
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 0
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SOURCE)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SOURCE)/capture_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(LAYOUT_SOURCE)/padding.tcl
+export POST_DETAIL_PLACE_TCL         = $(LAYOUT_SOURCE)/channel_clear.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clusters of up to 64 sinks within 200 um keep the tree shallow, for the
+# 4.0 ns insertion delay from the south edge to the far end of the west strip.
+# The tree builder trades skew for slack unless it is bounded, so the skew is
+# capped at 0.4 ns to keep 0.2 ns of the 0.6 ns limit for repair and routing.
+# Port budgets follow the tree, so timing is repaired in the hook once the
+# constraints have been read again with the tree in place.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 64 \
+                                -sink_clustering_max_diameter 200 \
+                                -max_skew 0.40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LAYOUT_SOURCE)/padding.tcl
+export POST_CTS_TCL           = $(LAYOUT_SOURCE)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+
+export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_SOURCE)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SOURCE)/antenna.tcl
+
+# The hook repairs antennas after global routing, with a margin.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+export NUM_CORES ?= 4
+export OR_SEED    = 1

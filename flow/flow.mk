@@ -1,0 +1,119 @@
+# ============================================================================
+# flow.mk : layout stages of frag_reasm through the stock flow
+# ============================================================================
+
+LAYOUT_SOURCE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+LAYOUT_ROOT   := $(patsubst %/,%,$(dir $(LAYOUT_SOURCE)))
+
+# The tool settings, OPENROAD_EXE among them, come from tools/tools.mk.
+ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
+-include $(LAYOUT_ROOT)/tools/tools.mk
+endif
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+KIT_DIR            ?= build/kit
+SYNTH_DIR          ?= build/synth
+PYTHON             ?= python3
+OPENROAD           ?= openroad
+
+LAYOUT_WORK        ?= $(LAYOUT_ROOT)/build/flow
+LAYOUT_NETLIST     ?= $(abspath $(SYNTH_DIR))/frag_reasm.v
+LAYOUT_CONSTRAINTS ?= $(abspath $(SYNTH_DIR))/frag_reasm.sdc
+LAYOUT_THREADS     ?= $(or $(THREADS),4)
+
+LAYOUT_RESULTS     := $(LAYOUT_WORK)/results/sky130hd/frag_reasm/base
+LAYOUT_SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
+LAYOUT_VIEWS       := $(KIT_DIR)/$(LAYOUT_SRAM)_TT_1p8V_25C.lib $(KIT_DIR)/$(LAYOUT_SRAM).lef
+LAYOUT_LEFS        := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                      $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                      $(abspath $(KIT_DIR))/$(LAYOUT_SRAM).lef
+
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(LAYOUT_SOURCE)/config.mk \
+              WORK_HOME=$(LAYOUT_WORK) \
+              OPENROAD_EXE=$(OPENROAD_EXE) \
+              SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
+              BLOCK_SDC=$(LAYOUT_CONSTRAINTS) \
+              KIT_DIR=$(abspath $(KIT_DIR)) \
+              NUM_CORES=$(LAYOUT_THREADS)
+
+# The imported netlist would be copied again by every call without these.
+LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_COMMON    := $(addprefix $(LAYOUT_SOURCE)/,config.mk layout.sdc)
+LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_SOURCE)/,io_pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
+LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,scan_stitch.tcl capture_place.tcl padding.tcl channel_clear.tcl)
+LAYOUT_CTS       := $(LAYOUT_SOURCE)/post_cts.tcl
+LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl)
+
+.PHONY: floorplan place cts route final layout-check layout-image layout-timing layout-clean
+
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place:     $(LAYOUT_RESULTS)/3_place.odb
+cts:       $(LAYOUT_RESULTS)/4_cts.odb
+route:     $(LAYOUT_RESULTS)/5_route.odb
+final:     $(LAYOUT_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(LAYOUT_VIEWS) &: $(LAYOUT_SOURCE)/make_sram_views.py
+	$(PYTHON) $< --out $(KIT_DIR)
+
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) $(LAYOUT_VIEWS) $(LAYOUT_COMMON)
+	@test -n "$(OPENROAD_EXE)" || { echo "flow.mk: OPENROAD_EXE is not set, see tools/tools.mk"; exit 1; }
+	$(LAYOUT_MAKE) synth
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_FLOORPLAN)
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-floorplan
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) 2_floorplan.odb.def
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_PLACE)
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-place
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) 3_place.odb.def
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CTS)
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-cts
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) 4_cts.odb.def
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_ROUTE)
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-route
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) 5_1_grt.odb.def 5_route.odb.def
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-finish
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-gds
+
+# ----------------------------------------------------------------------------
+# Floorplan check, pictures and stage timing
+# ----------------------------------------------------------------------------
+LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
+
+layout-check:
+	CHECK_DEF=$(LAYOUT_CHECK_DEF) CHECK_SETTINGS=$(LAYOUT_SOURCE)/config.mk \
+	CHECK_LEFS="$(LAYOUT_LEFS)" \
+	$(OPENROAD) -no_init -no_splash -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+LAYOUT_IMAGE_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
+LAYOUT_IMAGE     ?= $(LAYOUT_ROOT)/runs/place_first.png
+
+layout-image:
+	@mkdir -p $(dir $(LAYOUT_IMAGE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_IMAGE_DEF) IMAGE_PNG=$(LAYOUT_IMAGE) \
+	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_RESOLUTION=2.0 \
+	$(OPENROAD) -no_init -no_splash -exit $(LAYOUT_SOURCE)/layout_image.tcl
+
+LAYOUT_TIMING_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
+LAYOUT_TIMING_SDC ?= $(LAYOUT_ROOT)/constraints/func.sdc
+LAYOUT_SLOW_LIBS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                     $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib
+
+layout-timing:
+	TIMING_DEF=$(LAYOUT_TIMING_DEF) TIMING_SDC=$(LAYOUT_TIMING_SDC) \
+	TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_LIBS="$(LAYOUT_SLOW_LIBS)" \
+	$(OPENROAD) -no_init -no_splash -exit $(LAYOUT_SOURCE)/stage_timing.tcl
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK)
