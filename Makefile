@@ -13,7 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help bench ci early check-floorplan signoff lock
+.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc layout-signoff signoff lock
 
 help:
 	@echo "make bench            RTL testbench through sign-off (lock, design, bench)"
@@ -21,8 +21,10 @@ help:
 	@echo "make synth            synthesis into build/synth"
 	@echo "make floorplan|place|cts|route|final   layout stages into build/flow"
 	@echo "make early            early sign-off on the placed DEF"
-	@echo "make check-floorplan  floorplan and scan targets on the placed DEF"
+	@echo "make layout-check     floorplan and scan targets on the placed DEF"
+	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
 	@echo "make eqcheck          last netlist of the flow against the RTL"
+	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off from a clean build (outside CI)"
 
@@ -36,9 +38,72 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 # ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
-early: $(FLOW_RESULTS)/3_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb.def
+early: $(LAYOUT_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early
 
-check-floorplan: flow-check
+# Constraints, macros, supplies, routing and slack of the routed layout. A
+# miss fails unless signoff/pending lists it.
+LAYOUT_GROUPS := lock,constrained,exceptions,sdc,placement,macros,grid,routing,slack
+
+# The router writes one 'violation type' line for each violation it leaves.
+LAYOUT_DRC := $(LAYOUT_WORK)/reports/sky130hd/frag_reasm/base/5_route_drc.rpt
+
+route-drc:
+	@test -f $(LAYOUT_DRC) || { echo "route-drc: $(LAYOUT_DRC) is missing"; exit 1; }
+	@count=$$(grep -c '^violation type' $(LAYOUT_DRC) || true); \
+	echo "route-drc: $$count violations in $(LAYOUT_DRC)"; test "$$count" -eq 0
+
+layout-signoff: $(LAYOUT_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff/layout
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_COMMANDS := signoff gatesyn laypnr eqcheck openroad verilator klayout python3 tclsh
+CI_PACKAGES := make git python3 tcl time
+
+ci-deps:
+	@missing=""; for p in $(CI_PACKAGES); do dpkg -s $$p >/dev/null 2>&1 || missing="$$missing $$p"; done; \
+	if [ -n "$$missing" ]; then apt-get update && apt-get install -y --no-install-recommends $$missing; fi
+	@for c in $(CI_COMMANDS); do command -v $$c >/dev/null || { echo "ci-deps: $$c is not installed"; exit 1; }; done
+	@echo "ci-deps: all commands found"
+
+# The function checks run beside the layout, each with its own sign-off folder.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) final
+	$(MAKE) layout-check
+	$(MAKE) route-drc
+	$(MAKE) early
+	$(MAKE) layout-signoff
+	$(MAKE) eqcheck
+
+# ----------------------------------------------------------------------------
+# Full sign-off from a clean build
+# ----------------------------------------------------------------------------
+signoff:
+	rm -rf build/synth build/flow build/kit build/views build/eqcheck
+	$(MAKE) final
+	$(MAKE) views
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) layout-check
+	$(MAKE) clock-check
+	$(MAKE) scan-check
+	$(MAKE) xcheck
