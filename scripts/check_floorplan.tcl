@@ -179,11 +179,13 @@ if {[llength $macros] != 12} {
 set offsets {}
 set columns {}
 set tops {}
+set turned 0
 foreach inst $macros {
   set name [$inst getName]
   set box  [$inst getBBox]
   if {[$inst getOrient] ne "R0"} {
     fail $topic "$name is in orientation [$inst getOrient], not R0"
+    incr turned
   }
   if {![$inst isFixed]} {
     fail $topic "$name is not fixed"
@@ -202,7 +204,7 @@ set columns [lsort -integer -unique $columns]
 set tops    [lsort -integer -decreasing -unique $tops]
 if {[llength $columns] != 2 || [llength $tops] != 6} {
   fail $topic "macros stand in [llength $columns] columns and [llength $tops] rows, not 2 by 6"
-} else {
+} elseif {$turned == 0} {
   pass $topic "two columns of six, orientation R0"
 }
 
