@@ -87,3 +87,77 @@ eqcheck: $(FLOW_NETLIST) $(SRAM_VIEWS)
 
 eqcheck-synth: $(SYNTH_NETLIST) $(SRAM_VIEWS)
 	$(EQ_RUN) --netlist $(SYNTH_NETLIST) --work $(EQ_DIR)/synth $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+CHECK_DIR     ?= build/scripts
+CHECK_TIMEOUT ?= 900
+
+.PHONY: clock-check scan-check xcheck xcheck-rtl xcheck-netlist
+
+# Clock tree, one corner a run
+CLOCK_DEF         ?= $(LAYOUT_RESULTS)/4_cts.odb.def
+CLOCK_SPEF        ?=
+CLOCK_CORNERS     ?= slow typical fast
+CLOCK_LIB_slow    := ss_100C_1v60
+CLOCK_LIB_typical := tt_025C_1v80
+CLOCK_LIB_fast    := ff_n40C_1v95
+
+$(CHECK_DIR)/clock_%.log: FORCE
+	@mkdir -p $(CHECK_DIR)
+	CLOCK_CORNER=$* CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc \
+	CLOCK_LEFS="$(LAYOUT_LEFS)" \
+	CLOCK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(CLOCK_LIB_$*).lib \
+	            $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
+	timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	    scripts/clock_tree.tcl > $@ 2>&1 || true
+
+clock-check: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).log)
+	@printf '%-8s %9s %6s %5s %9s %9s %7s   %s\n' corner registers gates srams 'first ns' 'last ns' 'skew ns' result
+	@status=0; \
+	for log in $^; do \
+	    grep -E '^(slow|typical|fast) ' $$log || { echo "FAIL  clock_tree: $$log holds no result"; status=1; }; \
+	done; \
+	grep -h '^clock_tree: ' $^ || true; \
+	grep -h '^FAIL' $^ && status=1; \
+	exit $$status
+
+# Scan shift through the stitched chains
+SCAN_NETLIST ?= $(FLOW_NETLIST)
+SCAN_CHAINS  ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+
+scan-check:
+	@mkdir -p $(CHECK_DIR)
+	@test -r $(SCAN_NETLIST) -a -r $(SCAN_CHAINS) || \
+	    { echo "FAIL  scan_shift: cannot read $(SCAN_NETLIST) or $(SCAN_CHAINS)"; exit 1; }
+	@status=0; \
+	timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(THREADS) --top scan_shift_tb $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(SCAN_NETLIST) tb/scan_shift_tb.sv +chains=$(SCAN_CHAINS) > $(CHECK_DIR)/scan_shift.log 2>&1 || status=$$?; \
+	grep -E '^(chain |FAIL|scan_shift:)' $(CHECK_DIR)/scan_shift.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan_shift: PASS' $(CHECK_DIR)/scan_shift.log; then \
+	    echo "FAIL  scan_shift: the simulator exited $$status, see $(CHECK_DIR)/scan_shift.log"; exit 1; \
+	fi
+
+# Four-state run from all-X, where $(1) names the run and $(2) holds the design
+XCHECK_RTL     ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+define xcheck_run
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(THREADS) --top reset_xcheck_tb $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(2) tb/reset_xcheck_tb.sv > $(CHECK_DIR)/xcheck_$(1).log 2>&1 || status=$$?; \
+	grep -E '^(xcheck:|FAIL)' $(CHECK_DIR)/xcheck_$(1).log | sed 's/^/$(1): /' || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(CHECK_DIR)/xcheck_$(1).log; then \
+	    echo "FAIL  xcheck $(1): the simulator exited $$status, see $(CHECK_DIR)/xcheck_$(1).log"; exit 1; \
+	fi
+endef
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call xcheck_run,rtl,$(XCHECK_RTL))
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(call xcheck_run,netlist,$(XCHECK_NETLIST))
