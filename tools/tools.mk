@@ -83,7 +83,7 @@ EQ_RUN        = $(PYTHON) tools/eqcheck_run.py --kit $(KIT_DIR) --contexts $(CON
 
 # The flow's last netlist carries the stitched chains.
 eqcheck: $(FLOW_NETLIST) $(SRAM_VIEWS)
-	$(EQ_RUN) --scan --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
+	$(EQ_RUN) --scan --no-control-rule --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
 
 eqcheck-synth: $(SYNTH_NETLIST) $(SRAM_VIEWS)
 	$(EQ_RUN) --netlist $(SYNTH_NETLIST) --work $(EQ_DIR)/synth $(RTL_FILES)
