@@ -52,9 +52,11 @@ coverage:
 early: $(LAYOUT_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early
 
-# Constraints, macros, supplies, routing and slack of the routed layout. A
-# miss fails unless signoff/pending lists it.
-LAYOUT_GROUPS := lock,constrained,exceptions,sdc,placement,macros,grid,routing,slack
+# Placement, macros, supplies, routing and slack of the routed layout. The
+# constraints are judged by the early run on the placed DEF, since their
+# audit on the routed netlist takes over half an hour. A miss fails unless
+# signoff/pending lists it.
+LAYOUT_GROUPS := lock,placement,macros,grid,routing,slack
 
 # The router writes one 'violation type' line for each violation it leaves.
 LAYOUT_DRC := $(LAYOUT_WORK)/reports/sky130hd/frag_reasm/base/5_route_drc.rpt
@@ -86,14 +88,12 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
 
+# The checks of the built layout run side by side, and all of them run
+# even when one fails.
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) layout-check
-	$(MAKE) route-drc
-	$(MAKE) early
-	$(MAKE) layout-signoff
-	$(MAKE) eqcheck
+	$(MAKE) -k -j4 --output-sync=target layout-check route-drc early layout-signoff eqcheck
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean build

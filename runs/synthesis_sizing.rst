@@ -1,0 +1,41 @@
+==========================
+Synthesis sizing, CONTEXTS
+==========================
+
+The number of context entries is the only size parameter. The
+specification plans 64 entries, accepts 32 to 72, and asks for the value
+whose synthesized netlist comes nearest to 90,000 cells.
+
+1 Runs
+======
+
+The RTL of commit bcce4c6 was synthesized at five values of CONTEXTS with
+the project's synthesis script (``make synth CONTEXTS=N``, slow corner,
+registers kept, no scan). The counts below are read from each run's
+``frag_reasm.counts.txt``.
+
+========  ========  =======  ===========  ==============  ==============
+CONTEXTS  Cells     Flops    Clock gates  Area (mm2)      Ideal WNS (ns)
+========  ========  =======  ===========  ==============  ==============
+32        66,044    24,479   218          4.374           -12.26
+48        90,192    32,007   314          4.710           -5.56
+50        92,422    32,937   326          4.745           -2.94
+52        94,985    33,955   338          4.789           -2.80
+64        111,843   39,623   410          5.035           -5.04
+========  ========  =======  ===========  ==============  ==============
+
+The area includes the twelve macros (3.414 mm2 in all). The ideal WNS is
+timed with ideal clocks and without the buffers that layout adds, so it
+only ranks the runs. The counts grow by about 1,140 cells and 470 flops
+for each entry.
+
+2 Decision
+==========
+
+The first full synthesis, of the RTL before the timing changes of commit
+91470ab, gave 109,724 cells at 64 entries and 90,951 at 50, and CONTEXTS
+was fixed at 50. Those changes copy the M1 key for every ten entries and
+add the armed release registers, which moved the count at 50 to 92,422.
+At this commit 48 entries come nearest to 90,000 (90,192). The value is
+kept at 50 while the timing work on the match and grant paths goes on,
+and is set again from the count of the RTL at freeze.
