@@ -893,37 +893,44 @@ most 7, with the same value in every run.
 Keeping data, pages and entries in order is the main task of this block, so
 the rules of sections 4 and 6 are checked in two Murphi models.
 model/messages.m treats the units as exchanging messages, one step for each
-action of a unit. model/pipeline.m follows P, M1, M2, the writer, the splice
-loop, the reader and the egress cycle by cycle, with every table and only
-the holds and bypasses that this specification states. ``make model``
-builds both with rumur and runs them. It runs outside CI and needs the Debian
-package rumur. A run fails on an error, a deadlock, a missed cover point or
-a run time above 300 s, so both models are cut down to finish within that
-limit. The decisions that the models needed are part of the rules of
-section 6.
+action of a unit. A message that the receiving state does not expect is an
+error, for example an eop for a slot that is not being written, a read of a
+page that was not granted, or a page freed by a unit that does not own it.
+model/pipeline.m follows P, M1, M2, the writer, the splice loop, the grant
+register, the read queue, the reader with its three read registers, the
+cleanup pass and the egress cycle by cycle, with every table and only the
+holds and bypasses that this specification states. ``make model`` builds
+both with rumur, compiles them with -O2 -mcx16 and runs them with 4 threads.
+It runs outside CI and installs the Debian package rumur when it is missing.
+A run fails on an error, a deadlock, a missed cover point or a run time
+above 300 s. Fields that carry nothing in a state are undefined, so that
+idle registers add no states.
 
-Both models take a message that a state does not expect as an error, for
-example an eop for a slot that is not being written or a read of a slot that
-was not granted. Both check the following:
+Both models check the following:
 
-- every page has exactly one owner, and no page is freed twice, under the
-  writer or while it is read
+- every page has exactly one owner (the free list, the writer, a slot or the
+  reader), and no page is freed twice, under the writer or while it is
+  queued or read
 - the reservations never exceed the free pages
 - an entry is allocated only after the last unit of its previous datagram
   has reached the host and nothing of it is queued, read or stored
-- two valid entries never hold the same key, and every slot of a valid entry
-  belongs to its datagram
+- two valid entries never hold the same key, every slot of a valid entry
+  belongs to its datagram, and a free entry holds no slot
 - the host receives, for each tag, contiguous offsets in order, each once,
   then out_eod or a marker and nothing more until the entry is allocated
-  again
+  again, and the beats of two units never interleave
 - a state that cannot move on is the drained end state, which holds no
-  page, reservation or slot
+  page, reservation, slot or entry
 
 The pipeline model also checks that beats from admission and from the reader
-never meet at the egress merge, that the merge changes source only after an
-eop, that a freed entry holds no live slot, and that the FIFO and the credits
-never overrun. The sizes and the results of the last run, with 4 threads,
-are given in the following table.
+never meet at the egress merge, and that the merge changes source only after
+an eop. It checks that every east beat holds exactly one credit from its
+take to its transfer, so the FIFO and the credit counter never overrun. A
+first beat decided as a miss must find no valid entry with its key, and the
+cleanup pass may act only on a context that nothing writes, cuts through,
+queues or reads.
+
+The sizes and the results of the last run are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -935,26 +942,31 @@ are given in the following table.
      - Run time
      - Result
    * - model/messages.m
-     - 2 contexts, 2 keys, 2 slots per context, 4 pages, a read queue of
+     - 2 contexts, 2 keys, 2 slots per context, 3 pages, a read queue of
        2, 2 credits, 5 fragments sent, each one of 5 kinds
-     - 9,141,867
-     - 186 s
-     - no error, 11 of 11 cover points hit
+     - 2,705,658
+     - 104 s
+     - no error, 14 of 14 cover points hit
    * - model/pipeline.m
      - 2 contexts, 2 keys, 2 slots per context, 2 pages, a read queue of
-       2, 2 credits, 4 fragments sent, each one of 3 kinds
-     - 449,381
-     - 50 to 53 s
-     - no error, no deadlock, 11 of 11 cover points hit
+       2, 3 credits, 4 fragments or commands sent, fragments of 3 kinds
+     - 1,326,269
+     - 47 s
+     - no error, no deadlock, 16 of 16 cover points hit
 
 The run time is that of the verifier alone. With both compilations the
-target took about 4 minutes, and the message model has the least margin.
-Offsets below are in the units of the models. The message model sends
-the fragments [0,1), [1,2), the last fragment [2,3), [0,2), which overlaps
-the first two, and [3,4), which lies past the end. Any fragment may be sent
-any number of times, so duplicates are included. The pipeline model sends
-[0,1) of one beat, the last fragment [1,2) of two beats, and [2,3) of one
-beat past the end, each in one page.
+target took 3 min 14 s. The machine was shared with other jobs, and the run
+times of the same models varied by up to a factor of two between runs, so
+the message model was cut from 4 pages, at which it took 235 s, to 3.
+
+Offsets below are in the units of the models, and each beat of the message
+model has a page of its own. The message model sends the fragments [0,1),
+[1,2), the last fragment [2,3) of two beats, [0,2) of two beats, which
+overlaps the first two, and [3,4), which lies past the end. Any fragment may
+be sent any number of times, so duplicates are included. The pipeline model
+sends [0,1) of one beat, the last fragment [1,2) of two beats and [2,3) of
+one beat past the end, each in one page, and commands. Its timeouts can
+strike any valid context in any cycle.
 
 What each model leaves out is listed in the following table.
 
@@ -966,31 +978,42 @@ What each model leaves out is listed in the following table.
      - Left out
    * - model/messages.m
      - Four slots per context. A repeat count for each fragment, in place
-       of which 5 sends are shared by all. Beats, because every unit takes
-       one credit and the reader sends a unit in one step. Commands, and
-       the length rule, which adds no states because a timeout can already
-       request an abort in any state. Pipelining, because only one fragment
-       is in admission at a time.
+       of which 5 sends are shared by all. Commands, whose 3-credit rule
+       guards against takes in one cycle, which the message model does not
+       have. The length rule and fragments longer than the store, which add
+       no states because a timeout can already request an abort in any
+       state. Pipelining, since only one fragment is in admission at a time,
+       and so the bypass, the arming of the marker a cycle ahead and the
+       grant register.
    * - model/pipeline.m
      - Four slots per context. The skid entry of P, because in_ready is
-       taken as combinational. Commands and the length rule. Fragments of
-       more than one page, and fragments with more beats than there are
-       credits, so the credit rule for fragments of more than 16 beats is
-       not checked. The drop for want of a slot, which its fragments cannot
-       reach, although the message model reaches it. The pause of grants
-       while an in-order fragment waits for the output, which only removes
-       behaviour.
+       taken as combinational. The length rule. Fragments of more than one
+       page or of more than two beats. The drop for want of a slot and a
+       held fragment that wins its page retry, which its fragments cannot
+       reach, although the message model reaches the drop. The delay of up
+       to four cycles before released pages reach the free count, and the
+       cycles of the search for the oldest context, because the free count
+       is exact and the other context is flagged in the cycle of the drop.
+       The credit_return register, so a credit comes back in the cycle of
+       its transfer.
 
 Neither model checks that a datagram whose fragments all arrive completes
 without a timeout, because timeouts can occur in any state. Reset is not
-modelled. The pipeline model gives the reader a read path of two cycles,
-shorter than the one of section 4.4, and flags a slot as written one cycle
-after its last beat has passed M2. A later flag widens the windows of C1 and
-C2 below but needs no further rule. The pipeline model frees a page at the
-read request of its last beat, as the design does.
+modelled. Both models give the page-shortage abort to the one other context
+that owns slots and is not aborting, since they have no ages. The pipeline
+model flags a slot as written one cycle after its last beat has passed M2,
+and it frees a page at the read request of its last beat, as the design
+does.
 
-The verifier found three counterexamples. Each one became a rule of
-section 6 and a testbench scenario, as the following table shows.
+The models needed the following decisions, which belong to the rules of
+section 6. Wherever section 6 asks for an empty read queue, the grant
+register counts as part of it (C4). A timeout in the cycle in which its
+entry is allocated is ignored, because the entry was not valid at the start
+of that cycle. A request in the cycle of a completion or a marker push is
+ignored as well.
+
+The counterexamples that the verifier found are listed in the following
+table. Each one became a rule of section 6 and a testbench scenario.
 
 .. list-table::
    :header-rows: 1
@@ -1025,39 +1048,65 @@ section 6 and a testbench scenario, as the following table shows.
        through the one write port of the read queue.
      - abort
      - timeout
+   * - C4
+     - model/pipeline.m
+     - A new datagram of a key whose previous datagram has just completed
+       stores [0,1) while all credits are out. One credit returns, and the
+       slot is granted. In the next cycle [1,2) reaches M2 at its expected
+       offset, with the read queue and the reader empty but the grant
+       register full, and is cut through ahead of [0,1) (12 cycles).
+     - output ownership
+     - splice
 
-One further stop showed that the message model lacked the requalification
-of a fragment that waits in admission, which the design already had. The
-model was completed with the rule (section 6, lookup and allocation).
+Each of the following rules was removed alone in a copy of the pipeline
+model that is not part of ``make model``, and the copy was checked at the
+same size. Removing any of them gave a counterexample within 16 cycles:
 
-Each rule of the pipeline model was also removed alone, in copies that are
-not part of ``make model``, and checked at the same size. Removing any of the
-following rules gave a counterexample: the bypass compare, the
-requalification in M2, the freeing by the writer of C2, the grant pause in
-an abort cycle, the wait of an abort for the read queue, the wait of the
-reader while a cut-through fragment owns the output, the need for an empty
-reader before a cut-through, and the cut-through credits for every beat.
-Removing any of the rules in the following table gave no error, because
-another rule covers the same hazard.
+- the bypass compare, and the keeping of its result while M2 holds
+- the check of the M2 hit against the current valid bit
+- the idle reader and the empty read queue that a cut-through needs
+- the wait in M2 of a cut-through beat without a credit
+- the reader's credit check less its own take, and the 3 credits of a
+  command
+- the failure of the reservation at P in a cycle in which M2 retries
+- the wait of a command in M2 for an empty read queue and reader
+- the waits of the cleanup pass for the writer, for an open cut-through
+  fragment and for the read queue and the reader
+- no marker while the output is claimed or the grant register is full
+- no grant while the output is claimed or a cut-through fragment owns it
+- an entry that counts as free only after its cleanup pass
+
+Removing any of the rules in the following table gave no error, for the
+reason that the table gives.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Rule
-     - Covered by
+     - Reason
    * - M1 matches valid keys only
-     - the requalification in M2 and the bypass compare
-   * - no grant while a cut-through fragment owns the output
-     - the wait of the reader while a cut-through fragment owns the output
-   * - an abort waits until the context is not open
-     - a slot being written blocks the abort, and the reader waits
-   * - an abort waits until no first beat of the context is in M2
-     - M2 drops the fragments of an aborting context
+     - the check of the M2 hit against the valid bit and the bypass
+       compare cover the same hazard
+   * - an aborting context gets no grant
+     - grants pause while a marker is armed, and without both rules a grant
+       and an abort act on one slot in the same cycle
+   * - grants pause while a marker is armed
+     - an aborting context gets no grant
+   * - the free entry is picked from registers
+     - the cleanup pass is armed a cycle ahead, so an entry that it frees
+       is not needed earlier
+   * - a fragment out of order waits while pages may come back
+     - the drop that replaces the wait is an outcome that the models allow
+   * - a fragment at its expected offset is never dropped for want of
+       slots or pages
+     - not reached by the fragments of the pipeline model, whose state
+       count did not change
 
-The RTL differs from the models in the rules of the following table, which
-the models therefore do not check. The testbench runs named in the table
-cover them.
+The RTL differs from the models in the rules of the following table. A copy
+of the pipeline model with the RTL rule of the first row gave no error at
+the same size (1,375,541 states). The other rows add waits or delays and are
+not checked by the models. The testbench runs named in the table cover them.
 
 .. list-table::
    :header-rows: 1
@@ -1066,24 +1115,22 @@ cover them.
    * - Rule in the RTL
      - Rule in the models
      - Testbench run
-   * - An aborting context gets no grant.
-     - Grants go on until the abort is carried out, and a completion by a
-       grant cancels the abort.
+   * - An armed marker blocks a cut-through decision, and the marker waits
+       only while a cut-through fragment or a command owns the output.
+     - The marker waits while the output is claimed, a first beat at its
+       expected offset included, and an armed marker does not block a
+       decision.
      - timeout
-   * - The cleanup pass frees the slots and pages of a completed datagram
-       once nothing of it is written, queued or read, and the entry with
-       them.
-     - Completion frees the written slots at once, and the writer frees a
-       slot that it finishes after the completion.
-     - errors, splice
-   * - An abort is made ready a cycle ahead from registers, and grants
-       pause while it is armed.
-     - The pipeline model carries an abort out in the cycle in which its
-       conditions hold and makes no grant in that cycle.
-     - timeout
-   * - A cut-through beat takes its credit as it passes M2 and waits there
-       without one.
-     - The pipeline model takes the credits of all the fragment's beats at
-       the cut-through decision. The message model counts units, not
-       beats.
-     - backpressure
+   * - After a grant to its context, a first beat waits a cycle in M2, and
+       the arbiter passes over a context whose expected offset M2 wrote in
+       the previous cycle, because the offset compares are registered.
+     - The offset compares are current, with no such waits.
+     - splice, order
+   * - A grant passes two registers before the read queue, and both count
+       as part of it.
+     - A grant passes the grant register only.
+     - splice
+   * - The writer flags a slot as written two cycles after its last beat
+       has passed M2.
+     - One cycle after.
+     - splice

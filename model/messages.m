@@ -2,47 +2,41 @@
 -- messages.m : fragment ordering protocol between the units
 -- ============================================================================
 
--- Cut down to finish within five minutes.  It has two slots per context, not
--- four, and the source sends five fragments in all, any kind any number of
--- times.  Every unit takes one egress credit whatever its length, and the
--- reader sends a unit in one step.  Commands are left out, and so is the
--- length rule, since a timeout can already request an abort in any state.
-
 const
   CONTEXTS : 2;
   SLOTS    : 2;
-  PAGES    : 4;
+  PAGES    : 3;
   KEYS     : 2;
   QUEUE    : 2;
   CREDITS  : 2;
   SENDS    : 5;
 
 type
-  ctx_t     : 0 .. CONTEXTS - 1;
+  ctx_t     : scalarset (CONTEXTS);
   slot_t    : 0 .. SLOTS - 1;
   page_t    : scalarset (PAGES);
   key_t     : scalarset (KEYS);
   frag_t    : 0 .. 4;
   unit_t    : 0 .. 4;
+  beats_t   : 0 .. 2;
   count_t   : 0 .. SENDS;
-  taken_t   : 0 .. 2;
   index_t   : 0 .. QUEUE - 1;
   depth_t   : 0 .. QUEUE;
   credit_t  : 0 .. CREDITS;
   reserve_t : 0 .. PAGES;
 
-  entry_state_t : enum { E_FREE, E_VALID, E_DRAIN };
-  slot_state_t  : enum { S_FREE, S_WRITING, S_WRITTEN, S_GRANTED };
-  owner_t       : enum { O_FREE, O_WRITER, O_SLOT, O_READER };
+  entry_state_t : enum { E_FREE, E_VALID, E_CLEANUP };
+  slot_state_t  : enum { S_FREE, S_WRITING, S_WRITTEN };
+  owner_t       : enum { O_FREE, O_WRITER, O_SLOT, O_QUEUE, O_READER };
   admit_state_t : enum { A_EMPTY, A_PENDING, A_CUT, A_STORE };
-  outcome_t     : enum { D_HOLD, D_CUT, D_STORE, D_DUP, D_DROP, D_ABORT };
+  source_t      : enum { G_IDLE, G_ADMIT, G_READER };
+  outcome_t     : enum { D_HOLD, D_CUT, D_STORE, D_DUP, D_DROP, D_FULL, D_SLOT, D_PAGES };
 
   entry_t : record
     state    : entry_state_t;
     key      : key_t;
     expected : unit_t;
     aborting : boolean;
-    tail     : boolean;
   end;
 
   host_t : record
@@ -55,10 +49,9 @@ type
     state : slot_state_t;
     frag  : frag_t;
     key   : key_t;
-    eop    : boolean;
-    orphan : boolean;
-    taken  : taken_t;
-    pages  : array [0 .. 1] of page_t;
+    eop   : boolean;
+    taken : beats_t;
+    pages : array [0 .. 1] of page_t;
   end;
 
   page_rec_t : record
@@ -70,9 +63,9 @@ type
   queue_rec_t : record
     marker : boolean;
     ctx    : ctx_t;
-    slot   : slot_t;
     key    : key_t;
     frag   : frag_t;
+    pages  : array [0 .. 1] of page_t;
   end;
 
   reader_t : record
@@ -81,7 +74,7 @@ type
     ctx    : ctx_t;
     key    : key_t;
     frag   : frag_t;
-    done   : taken_t;
+    issued : beats_t;
     pages  : array [0 .. 1] of page_t;
   end;
 
@@ -90,7 +83,7 @@ type
     key      : key_t;
     frag     : frag_t;
     reserved : boolean;
-    bound    : boolean;
+    hit      : boolean;
     ctx      : ctx_t;
     slot     : slot_t;
   end;
@@ -106,6 +99,7 @@ var
   depth    : depth_t;
   reader   : reader_t;
   admit    : admit_t;
+  egress   : source_t;
   credits  : credit_t;
 
 -- ============================================================================
@@ -114,6 +108,7 @@ var
 
 -- Fragment 3 covers units 0 and 1, so it overlaps fragments 0 and 1.
 -- Fragment 4 lies past the end of the datagram, as a stray one would.
+-- A fragment has one page for each beat.
 
 function frag_offset (f : frag_t) : unit_t;
 begin
@@ -129,9 +124,9 @@ begin
   return f + 1;
 end;
 
-function frag_pages (f : frag_t) : taken_t;
+function frag_beats (f : frag_t) : beats_t;
 begin
-  if f = 1 | f = 3 then return 2; end;
+  if f = 2 | f = 3 then return 2; end;
   return 1;
 end;
 
@@ -154,9 +149,19 @@ begin
   return n;
 end;
 
+function free_entry () : boolean;
+begin
+  return exists c : ctx_t do entries[c].state = E_FREE endexists;
+end;
+
 function free_slot (e : ctx_t) : boolean;
 begin
   return exists s : slot_t do slots[e][s].state = S_FREE endexists;
+end;
+
+function holds_slots (e : ctx_t) : boolean;
+begin
+  return exists s : slot_t do slots[e][s].state != S_FREE endexists;
 end;
 
 function slot_at (e : ctx_t; o : unit_t) : boolean;
@@ -166,22 +171,19 @@ begin
   endexists;
 end;
 
+-- A slot at the expected offset lets a fragment wait for it while it is
+-- still being written, because the writer flags it some cycles after its eop.
+function slot_due (e : ctx_t) : boolean;
+begin
+  return slot_at(e, entries[e].expected);
+end;
+
 function slot_ready (e : ctx_t; s : slot_t) : boolean;
 begin
   return entries[e].state = E_VALID
+       & !entries[e].aborting
        & slots[e][s].state = S_WRITTEN
        & frag_offset(slots[e][s].frag) = entries[e].expected;
-end;
-
--- A slot at the expected offset counts as progress while it is still being
--- written, because the writer marks it a few cycles after its eop.
-function slot_progress (e : ctx_t) : boolean;
-begin
-  return exists s : slot_t do
-    slots[e][s].state = S_GRANTED
-    | ((slots[e][s].state = S_WRITING | slots[e][s].state = S_WRITTEN)
-       & frag_offset(slots[e][s].frag) = entries[e].expected)
-  endexists;
 end;
 
 function ready_work () : boolean;
@@ -189,14 +191,17 @@ begin
   return exists e : ctx_t do exists s : slot_t do slot_ready(e, s) endexists endexists;
 end;
 
-function reading_out () : boolean;
+function pending (e : ctx_t) : boolean;
 begin
-  return depth > 0 | reader.busy;
+  return (entries[e].state = E_VALID & entries[e].aborting) | entries[e].state = E_CLEANUP;
 end;
 
-function holds_pages (e : ctx_t) : boolean;
+function pages_coming () : boolean;
 begin
-  return exists s : slot_t do slots[e][s].state != S_FREE & slots[e][s].taken > 0 endexists;
+  return ready_work()
+       | depth > 0
+       | reader.busy
+       | exists e : ctx_t do pending(e) & holds_slots(e) endexists;
 end;
 
 function queued (e : ctx_t) : boolean;
@@ -204,14 +209,23 @@ begin
   return exists i : index_t do i < depth & queue[i].ctx = e endexists;
 end;
 
-function in_admit (e : ctx_t) : boolean;
-begin
-  return admit.state != A_EMPTY & admit.bound & admit.ctx = e;
-end;
-
 function writing (e : ctx_t) : boolean;
 begin
   return exists s : slot_t do slots[e][s].state = S_WRITING endexists;
+end;
+
+function cut_open (e : ctx_t) : boolean;
+begin
+  return admit.state = A_CUT & admit.ctx = e;
+end;
+
+-- Nothing of the context is being written, cut through, queued or read
+function idle (e : ctx_t) : boolean;
+begin
+  return !writing(e)
+       & !cut_open(e)
+       & !queued(e)
+       & !(reader.busy & reader.ctx = e);
 end;
 
 function output_free () : boolean;
@@ -219,58 +233,99 @@ begin
   return depth = 0 & !reader.busy & credits > 0;
 end;
 
+-- ============================================================================
+-- Admission decision
+-- ============================================================================
+
+-- The hit found at arrival counts only while its entry is still valid
+function admit_hit () : boolean;
+begin
+  return admit.hit & entries[admit.ctx].state = E_VALID;
+end;
+
+function admit_in_order () : boolean;
+begin
+  if admit_hit() then
+    return frag_offset(admit.frag) = entries[admit.ctx].expected;
+  end;
+  return frag_offset(admit.frag) = 0;
+end;
+
+function claim () : boolean;
+begin
+  return admit.state = A_CUT | (admit.state = A_PENDING & admit_in_order());
+end;
+
 function outcome () : outcome_t;
 var
   e        : ctx_t;
   o        : unit_t;
-  size     : taken_t;
+  slot_ok  : boolean;
   pages_ok : boolean;
 begin
-  e        := admit.ctx;
   o        := frag_offset(admit.frag);
-  size     := frag_pages(admit.frag);
-  pages_ok := admit.reserved | free_pages() - reserved >= size;
+  pages_ok := admit.reserved | free_pages() - reserved >= frag_beats(admit.frag);
 
-  if entries[e].aborting then return D_DROP; end;
-  if o < entries[e].expected | slot_at(e, o) then return D_DUP; end;
+  if admit_hit() then
+    e := admit.ctx;
+    if entries[e].aborting then return D_DROP; end;
+    if o < entries[e].expected | slot_at(e, o) then return D_DUP; end;
+    slot_ok := free_slot(e);
+  else
+    if !free_entry() then return D_FULL; end;
+    slot_ok := true;
+  end;
 
-  if o = entries[e].expected then
+  if admit_in_order() then
     if output_free() then return D_CUT; end;
-    if free_slot(e) & pages_ok then return D_STORE; end;
+    if slot_ok & pages_ok then return D_STORE; end;
     return D_HOLD;
   end;
 
-  if free_slot(e) & pages_ok then return D_STORE; end;
-  if !free_slot(e) then
-    if slot_progress(e) then return D_HOLD; end;
-    return D_ABORT;
+  if slot_ok & pages_ok then return D_STORE; end;
+  if !slot_ok then
+    if slot_due(e) then return D_HOLD; end;
+    return D_SLOT;
   end;
-  if ready_work() | reading_out() then return D_HOLD; end;
-  return D_ABORT;
+  if pages_coming() then return D_HOLD; end;
+  return D_PAGES;
+end;
+
+function needs_entry (d : outcome_t) : boolean;
+begin
+  return !admit_hit() & (d = D_CUT | d = D_STORE | d = D_PAGES);
 end;
 
 -- ============================================================================
 -- Host side checks
 -- ============================================================================
 
-procedure deliver (e : ctx_t; k : key_t; f : frag_t);
+procedure deliver (source : source_t; e : ctx_t; k : key_t; marker : boolean;
+                   f : frag_t; first : boolean; last : boolean);
 begin
-  assert !hosts[e].closed "data after the end of its datagram";
-  assert hosts[e].key = k "data under another datagram's tag";
-  assert frag_offset(f) = hosts[e].next "data out of offset order";
-  hosts[e].next := frag_end(f);
-  if frag_last(f) then
-    hosts[e].closed := true;
-    undefine hosts[e].next;
+  if first then
+    assert egress = G_IDLE "units interleave at the egress";
+    assert !hosts[e].closed "unit after the end of its datagram";
+    assert hosts[e].key = k "unit under another datagram's tag";
+    if !marker then
+      assert frag_offset(f) = hosts[e].next "data out of offset order";
+    end;
+  else
+    assert egress = source "units interleave at the egress";
   end;
-end;
 
-procedure deliver_marker (e : ctx_t; k : key_t);
-begin
-  assert !hosts[e].closed "marker after the end of its datagram";
-  assert hosts[e].key = k "marker under another datagram's tag";
-  hosts[e].closed := true;
-  undefine hosts[e].next;
+  if last then
+    egress := G_IDLE;
+    if marker | frag_last(f) then
+      hosts[e].closed := true;
+      undefine hosts[e].next;
+      undefine hosts[e].key;
+    else
+      hosts[e].next := frag_end(f);
+    end;
+  else
+    egress := source;
+  end;
 end;
 
 -- ============================================================================
@@ -281,6 +336,7 @@ procedure release_page (p : page_t; from : owner_t);
 begin
   assert pages[p].owner != O_FREE "page released twice";
   assert pages[p].owner != O_WRITER | from = O_WRITER "page released while the writer owns it";
+  assert pages[p].owner != O_QUEUE | from = O_QUEUE "page released while queued";
   assert pages[p].owner != O_READER | from = O_READER "page released while read";
   assert pages[p].owner = from "page released by a unit that does not own it";
   pages[p].owner := O_FREE;
@@ -294,19 +350,24 @@ begin
   undefine slots[e][s].frag;
   undefine slots[e][s].key;
   undefine slots[e][s].eop;
-  undefine slots[e][s].orphan;
   undefine slots[e][s].taken;
   undefine slots[e][s].pages;
 end;
 
-procedure release_slot (e : ctx_t; s : slot_t; from : owner_t);
+-- The cleanup pass frees only pages that slots own
+procedure release_slots (e : ctx_t);
 begin
-  for i : taken_t do
-    if i < slots[e][s].taken then
-      release_page(slots[e][s].pages[i], from);
+  for s : slot_t do
+    if slots[e][s].state != S_FREE then
+      cover "cleanup frees a stored slot" true;
+      for i : beats_t do
+        if i < slots[e][s].taken then
+          release_page(slots[e][s].pages[i], O_SLOT);
+        end;
+      end;
+      clear_slot(e, s);
     end;
   end;
-  clear_slot(e, s);
 end;
 
 procedure clear_entry (e : ctx_t);
@@ -315,53 +376,41 @@ begin
   undefine entries[e].key;
   undefine entries[e].expected;
   undefine entries[e].aborting;
-  undefine entries[e].tail;
 end;
 
--- A released entry becomes free once its last unit has left the reader and
--- the writer has finished every slot that it was still filling.
-procedure settle (e : ctx_t);
+procedure allocate (e : ctx_t; k : key_t; aborting : boolean);
 begin
-  if entries[e].state = E_DRAIN
-     & !entries[e].tail
-     & (forall s : slot_t do slots[e][s].state = S_FREE endforall)
-  then
-    clear_entry(e);
-  end;
+  assert entries[e].state = E_FREE "allocation of an entry in use";
+  assert hosts[e].closed "entry reused before its datagram ended at the host";
+  assert !queued(e) & !(reader.busy & reader.ctx = e) "entry reused while read out";
+  assert !holds_slots(e) "entry reused with a slot in use";
+  cover "entry reused" sent > 2;
+  entries[e].state    := E_VALID;
+  entries[e].key      := k;
+  entries[e].expected := 0;
+  entries[e].aborting := aborting;
+  hosts[e].closed     := false;
+  hosts[e].next       := 0;
+  hosts[e].key        := k;
 end;
 
-procedure push (marker : boolean; e : ctx_t; s : slot_t; k : key_t; f : frag_t);
+-- The last fragment has left in order.  The entry stops matching and waits
+-- for the cleanup pass, which frees what is left behind.
+procedure complete (e : ctx_t);
+begin
+  entries[e].state := E_CLEANUP;
+  undefine entries[e].key;
+  undefine entries[e].expected;
+  undefine entries[e].aborting;
+end;
+
+procedure push (marker : boolean; e : ctx_t; k : key_t);
 begin
   assert depth < QUEUE "read queue overrun";
   queue[depth].marker := marker;
   queue[depth].ctx    := e;
   queue[depth].key    := k;
-  if !marker then
-    queue[depth].slot := s;
-    queue[depth].frag := f;
-  end;
   depth := depth + 1;
-end;
-
--- The fragment with the last flag has left in order.  Slots left behind lie
--- below the expected offset.  A written one is released with its pages now,
--- while one still being written is released by the writer when it finishes,
--- because its pages belong to the writer until then.
-procedure complete (e : ctx_t; delivered : boolean);
-begin
-  for s : slot_t do
-    if slots[e][s].state = S_WRITTEN then
-      release_slot(e, s, O_SLOT);
-    end;
-    if slots[e][s].state = S_WRITING then
-      slots[e][s].orphan := true;
-    end;
-  end;
-  entries[e].state := E_DRAIN;
-  entries[e].tail  := !delivered;
-  undefine entries[e].expected;
-  undefine entries[e].aborting;
-  settle(e);
 end;
 
 procedure clear_admit ();
@@ -370,32 +419,19 @@ begin
   undefine admit.key;
   undefine admit.frag;
   undefine admit.reserved;
-  undefine admit.bound;
+  undefine admit.hit;
   undefine admit.ctx;
   undefine admit.slot;
 end;
 
-procedure drop ();
+procedure clear_reader ();
 begin
-  if admit.reserved then
-    reserved := reserved - frag_pages(admit.frag);
-  end;
-  clear_admit();
-end;
-
-procedure finish_reader ();
-begin
-  if reader.marker | frag_last(reader.frag) then
-    assert entries[reader.ctx].state = E_DRAIN & entries[reader.ctx].tail "last unit for an entry that is not draining";
-    entries[reader.ctx].tail := false;
-    settle(reader.ctx);
-  end;
   reader.busy := false;
   undefine reader.marker;
   undefine reader.ctx;
   undefine reader.key;
   undefine reader.frag;
-  undefine reader.done;
+  undefine reader.issued;
   undefine reader.pages;
 end;
 
@@ -423,19 +459,14 @@ begin
   reserved := 0;
   undefine queue;
   depth := 0;
-  reader.busy := false;
-  undefine reader.marker;
-  undefine reader.ctx;
-  undefine reader.key;
-  undefine reader.frag;
-  undefine reader.done;
-  undefine reader.pages;
+  clear_reader();
   clear_admit();
+  egress  := G_IDLE;
   credits := CREDITS;
 end;
 
 -- ============================================================================
--- Fragment source and ingress reservation
+-- Fragment source, page reservation and lookup
 -- ============================================================================
 
 ruleset k : key_t; f : frag_t do
@@ -447,10 +478,16 @@ ruleset k : key_t; f : frag_t do
     admit.state    := A_PENDING;
     admit.key      := k;
     admit.frag     := f;
-    admit.bound    := false;
-    admit.reserved := free_pages() - reserved >= frag_pages(f);
+    admit.reserved := free_pages() - reserved >= frag_beats(f);
     if admit.reserved then
-      reserved := reserved + frag_pages(f);
+      reserved := reserved + frag_beats(f);
+    end;
+    admit.hit := false;
+    for c : ctx_t do
+      if entries[c].state = E_VALID & entries[c].key = k then
+        admit.hit := true;
+        admit.ctx := c;
+      end;
     end;
   end;
 end;
@@ -459,148 +496,124 @@ end;
 -- Admission
 -- ============================================================================
 
-rule "admit looks up the key"
-  admit.state = A_PENDING & !admit.bound
-==>
-var
-  hit   : boolean;
-  found : boolean;
-  e     : ctx_t;
-begin
-  hit := false;
-  for c : ctx_t do
-    if entries[c].state = E_VALID & entries[c].key = admit.key then
-      hit := true;
-      e   := c;
-    end;
-  end;
+-- c is the free entry that a miss takes.  Outcomes that take no entry fire
+-- for every c, with the same result.
+ruleset c : ctx_t do
+  rule "admit decides"
+    admit.state = A_PENDING
+    & outcome() != D_HOLD
+    & (needs_entry(outcome()) -> entries[c].state = E_FREE)
+  ==>
+  var
+    e      : ctx_t;
+    f      : frag_t;
+    beats  : beats_t;
+    result : outcome_t;
+    found  : boolean;
+    s      : slot_t;
+  begin
+    f      := admit.frag;
+    beats  := frag_beats(f);
+    result := outcome();
+    cover "stale hit taken as a miss" admit.hit & !admit_hit();
 
-  if hit then
-    if entries[e].aborting then
-      drop();
+    if admit_hit() then
+      e := admit.ctx;
     else
-      admit.bound := true;
-      admit.ctx   := e;
-    end;
-  else
-    found := false;
-    for c : ctx_t do
-      if !found & entries[c].state = E_FREE then
-        found := true;
-        e     := c;
+      e := c;
+      if needs_entry(result) then
+        allocate(e, admit.key, result = D_PAGES);
       end;
     end;
-    if found then
-      cover "entry reused" sent > 2;
-      assert hosts[e].closed "entry reused before its datagram ended at the host";
-      assert !queued(e) & !(reader.busy & reader.ctx = e) "entry reused while read out";
-      entries[e].state    := E_VALID;
-      entries[e].key      := admit.key;
-      entries[e].expected := 0;
-      entries[e].aborting := false;
-      entries[e].tail     := false;
-      hosts[e].closed     := false;
-      hosts[e].next       := 0;
-      hosts[e].key        := admit.key;
-      admit.bound         := true;
-      admit.ctx           := e;
-    else
-      drop();
-    end;
-  end;
-end;
 
--- The entry can be released by a grant or an abort while the fragment waits,
--- and the fragment is then looked up again.
-rule "admit requalifies"
-  admit.state = A_PENDING & admit.bound & entries[admit.ctx].state != E_VALID
-==>
-begin
-  cover "fragment looked up again" true;
-  admit.bound := false;
-  undefine admit.ctx;
-end;
-
-rule "admit decides"
-  admit.state = A_PENDING
-  & admit.bound
-  & entries[admit.ctx].state = E_VALID
-  & outcome() != D_HOLD
-==>
-var
-  e     : ctx_t;
-  f     : frag_t;
-  size  : taken_t;
-  found : boolean;
-  s     : slot_t;
-begin
-  e    := admit.ctx;
-  f    := admit.frag;
-  size := frag_pages(f);
-  assert entries[e].state = E_VALID & entries[e].key = admit.key "fragment joins the wrong context";
-
-  switch outcome()
-  case D_CUT:
-    credits := credits - 1;
-    if admit.reserved then
-      reserved := reserved - size;
-    end;
-    deliver(e, admit.key, f);
-    entries[e].expected := frag_end(f);
-    admit.state := A_CUT;
-    undefine admit.reserved;
-    if frag_last(f) then
-      complete(e, true);
-    end;
-
-  case D_STORE:
-    if !admit.reserved then
-      reserved := reserved + size;
-    end;
-    found := false;
-    for c : slot_t do
-      if !found & slots[e][c].state = S_FREE then
-        found := true;
-        s     := c;
+    switch result
+    case D_CUT:
+      credits := credits - 1;
+      if admit.reserved then
+        reserved := reserved - beats;
       end;
-    end;
-    slots[e][s].state := S_WRITING;
-    slots[e][s].frag  := f;
-    slots[e][s].key   := admit.key;
-    slots[e][s].eop    := false;
-    slots[e][s].orphan := false;
-    slots[e][s].taken  := 0;
-    admit.state       := A_STORE;
-    admit.slot        := s;
-    undefine admit.reserved;
+      deliver(G_ADMIT, e, admit.key, false, f, true, beats = 1);
+      entries[e].expected := frag_end(f);
+      if frag_last(f) then
+        cover "datagram completed by a cut-through" beats > 1;
+        complete(e);
+      end;
+      if beats > 1 then
+        admit.state := A_CUT;
+        admit.ctx   := e;
+        undefine admit.reserved;
+        undefine admit.hit;
+      else
+        clear_admit();
+      end;
 
-  case D_DUP, D_DROP:
-    drop();
-
-  case D_ABORT:
-    cover "dropped for want of a slot" !free_slot(e);
-    cover "dropped for want of pages" free_slot(e);
-    entries[e].aborting := true;
-    if !reading_out() then
-      for c : ctx_t do
-        if c != e & entries[c].state = E_VALID & holds_pages(c) then
-          cover "oldest context aborted for pages" true;
-          entries[c].aborting := true;
+    case D_STORE:
+      if !admit.reserved then
+        reserved := reserved + beats;
+      end;
+      found := false;
+      for t : slot_t do
+        if !found & slots[e][t].state = S_FREE then
+          found := true;
+          s     := t;
         end;
       end;
+      slots[e][s].state := S_WRITING;
+      slots[e][s].frag  := f;
+      slots[e][s].key   := admit.key;
+      slots[e][s].eop   := beats = 1;
+      slots[e][s].taken := 0;
+      if beats > 1 then
+        admit.state := A_STORE;
+        admit.ctx   := e;
+        admit.slot  := s;
+        undefine admit.reserved;
+        undefine admit.hit;
+      else
+        clear_admit();
+      end;
+
+    case D_DUP, D_DROP, D_FULL, D_SLOT, D_PAGES:
+      cover "new key dropped with the table full" result = D_FULL;
+      cover "dropped for want of a slot" result = D_SLOT;
+      cover "dropped for want of pages" result = D_PAGES;
+      if admit.reserved then
+        reserved := reserved - beats;
+      end;
+      if result = D_SLOT | result = D_PAGES then
+        entries[e].aborting := true;
+      end;
+      if result = D_PAGES then
+        for o : ctx_t do
+          if o != e & entries[o].state = E_VALID & !entries[o].aborting & holds_slots(o) then
+            cover "other context aborted for pages" true;
+            entries[o].aborting := true;
+          end;
+        end;
+      end;
+      clear_admit();
     end;
-    drop();
   end;
 end;
 
-rule "eop passes M2"
-  admit.state = A_CUT | admit.state = A_STORE
+-- A cut-through beat takes its credit as it passes M2 and waits there
+-- without one.
+rule "cut-through beat passes M2"
+  admit.state = A_CUT & credits > 0
 ==>
 begin
-  if admit.state = A_STORE then
-    assert slots[admit.ctx][admit.slot].state = S_WRITING "eop for a slot that is not being written";
-    slots[admit.ctx][admit.slot].eop := true;
-  end;
+  credits := credits - 1;
+  deliver(G_ADMIT, admit.ctx, admit.key, false, admit.frag, false, true);
+  clear_admit();
+end;
+
+rule "stored eop passes M2"
+  admit.state = A_STORE
+==>
+begin
+  assert slots[admit.ctx][admit.slot].state = S_WRITING
+       & !slots[admit.ctx][admit.slot].eop "eop for a slot that is not being written";
+  slots[admit.ctx][admit.slot].eop := true;
   clear_admit();
 end;
 
@@ -611,7 +624,7 @@ end;
 ruleset e : ctx_t; s : slot_t; p : page_t do
   rule "writer takes a page"
     slots[e][s].state = S_WRITING
-    & slots[e][s].taken < frag_pages(slots[e][s].frag)
+    & slots[e][s].taken < frag_beats(slots[e][s].frag)
     & pages[p].owner = O_FREE
   ==>
   begin
@@ -626,27 +639,20 @@ ruleset e : ctx_t; s : slot_t; p : page_t do
 end;
 
 ruleset e : ctx_t; s : slot_t do
-  rule "writer marks the slot written"
+  rule "writer flags the slot written"
     slots[e][s].state = S_WRITING
     & slots[e][s].eop
-    & slots[e][s].taken = frag_pages(slots[e][s].frag)
+    & slots[e][s].taken = frag_beats(slots[e][s].frag)
   ==>
   begin
-    if slots[e][s].orphan then
-      cover "slot left behind released by the writer" true;
-      release_slot(e, s, O_WRITER);
-      settle(e);
-    else
-      for i : taken_t do
-        if i < slots[e][s].taken then
-          assert pages[slots[e][s].pages[i]].owner = O_WRITER "written page not owned by the writer";
-          pages[slots[e][s].pages[i]].owner := O_SLOT;
-        end;
+    for i : beats_t do
+      if i < slots[e][s].taken then
+        assert pages[slots[e][s].pages[i]].owner = O_WRITER "written page not owned by the writer";
+        pages[slots[e][s].pages[i]].owner := O_SLOT;
       end;
-      slots[e][s].state := S_WRITTEN;
-      undefine slots[e][s].eop;
-      undefine slots[e][s].orphan;
     end;
+    slots[e][s].state := S_WRITTEN;
+    undefine slots[e][s].eop;
   end;
 end;
 
@@ -654,52 +660,56 @@ end;
 -- Splice scheduler
 -- ============================================================================
 
+-- The slot is freed at its grant and its pages go with the queue entry
 ruleset e : ctx_t; s : slot_t do
   rule "grant"
-    admit.state != A_CUT & depth < QUEUE & slot_ready(e, s)
+    !claim() & depth < QUEUE & slot_ready(e, s)
   ==>
+  var f : frag_t;
   begin
-    slots[e][s].state := S_GRANTED;
-    entries[e].expected := frag_end(slots[e][s].frag);
-    push(false, e, s, slots[e][s].key, slots[e][s].frag);
-    if frag_last(slots[e][s].frag) then
+    f := slots[e][s].frag;
+    for i : beats_t do
+      if i < slots[e][s].taken then
+        assert pages[slots[e][s].pages[i]].owner = O_SLOT "granted page not owned by its slot";
+        pages[slots[e][s].pages[i]].owner := O_QUEUE;
+        undefine pages[slots[e][s].pages[i]].ctx;
+        undefine pages[slots[e][s].pages[i]].slot;
+        queue[depth].pages[i] := slots[e][s].pages[i];
+      end;
+    end;
+    queue[depth].frag := f;
+    push(false, e, slots[e][s].key);
+    clear_slot(e, s);
+    entries[e].expected := frag_end(f);
+    if frag_last(f) then
       cover "datagram completed by a grant" true;
-      complete(e, false);
+      complete(e);
     end;
   end;
 end;
 
 -- ============================================================================
--- Splice reader and egress
+-- Splice reader and host
 -- ============================================================================
 
 rule "reader takes the queue head"
-  !reader.busy & depth > 0 & admit.state != A_CUT
+  !reader.busy & depth > 0
 ==>
-var
-  e : ctx_t;
-  s : slot_t;
 begin
-  e := queue[0].ctx;
   reader.busy   := true;
   reader.marker := queue[0].marker;
-  reader.ctx    := e;
+  reader.ctx    := queue[0].ctx;
   reader.key    := queue[0].key;
-  reader.done   := 0;
+  reader.issued := 0;
   if !queue[0].marker then
-    s := queue[0].slot;
     reader.frag := queue[0].frag;
-    assert slots[e][s].state = S_GRANTED "read of a slot that was not granted";
-    for i : taken_t do
-      if i < slots[e][s].taken then
-        assert pages[slots[e][s].pages[i]].owner = O_SLOT "granted page not owned by its slot";
-        pages[slots[e][s].pages[i]].owner := O_READER;
-        undefine pages[slots[e][s].pages[i]].ctx;
-        undefine pages[slots[e][s].pages[i]].slot;
-        reader.pages[i] := slots[e][s].pages[i];
+    for i : beats_t do
+      if i < frag_beats(queue[0].frag) then
+        assert pages[queue[0].pages[i]].owner = O_QUEUE "read of a page that was not granted";
+        pages[queue[0].pages[i]].owner := O_READER;
+        reader.pages[i] := queue[0].pages[i];
       end;
     end;
-    clear_slot(e, s);
   end;
 
   for i : index_t do
@@ -711,33 +721,39 @@ begin
   undefine queue[depth];
 end;
 
-rule "reader sends the unit"
+-- Each page here holds one beat, so it is freed at the read of that beat
+rule "reader sends a beat"
   reader.busy & credits > 0
 ==>
+var last : boolean;
 begin
   credits := credits - 1;
   if reader.marker then
-    deliver_marker(reader.ctx, reader.key);
+    deliver(G_READER, reader.ctx, reader.key, true, 0, true, true);
+    clear_reader();
   else
-    for i : taken_t do
-      if i < frag_pages(reader.frag) then
-        release_page(reader.pages[i], O_READER);
-      end;
+    last := reader.issued + 1 = frag_beats(reader.frag);
+    release_page(reader.pages[reader.issued], O_READER);
+    undefine reader.pages[reader.issued];
+    deliver(G_READER, reader.ctx, reader.key, false, reader.frag, reader.issued = 0, last);
+    if last then
+      clear_reader();
+    else
+      reader.issued := reader.issued + 1;
     end;
-    deliver(reader.ctx, reader.key, reader.frag);
   end;
-  finish_reader();
 end;
 
-rule "host takes a unit"
+rule "host takes a beat"
   credits < CREDITS
 ==>
 begin
+  cover "cut-through beat waits for a credit" admit.state = A_CUT & credits = 0;
   credits := credits + 1;
 end;
 
 -- ============================================================================
--- Timeout and abort
+-- Timeout and cleanup pass
 -- ============================================================================
 
 ruleset e : ctx_t do
@@ -750,30 +766,33 @@ ruleset e : ctx_t do
 end;
 
 ruleset e : ctx_t do
-  rule "abort"
+  rule "cleanup pass queues the marker"
     entries[e].state = E_VALID
     & entries[e].aborting
-    & !writing(e)
-    & !in_admit(e)
-    & !queued(e)
-    & !(reader.busy & reader.ctx = e)
+    & idle(e)
     & depth < QUEUE
+    & !claim()
   ==>
   var k : key_t;
   begin
-    cover "abort releases stored pages" holds_pages(e);
-    for s : slot_t do
-      assert slots[e][s].state != S_GRANTED "abort of a granted slot";
-      if slots[e][s].state = S_WRITTEN then
-        release_slot(e, s, O_SLOT);
-      end;
-    end;
+    cover "abort frees stored pages" holds_slots(e);
     k := entries[e].key;
-    entries[e].state := E_DRAIN;
-    entries[e].tail  := true;
+    release_slots(e);
+    push(true, e, k);
+    entries[e].state := E_CLEANUP;
+    undefine entries[e].key;
     undefine entries[e].expected;
     undefine entries[e].aborting;
-    push(true, e, 0, k, 0);
+  end;
+end;
+
+ruleset e : ctx_t do
+  rule "cleanup pass frees the entry"
+    entries[e].state = E_CLEANUP & idle(e)
+  ==>
+  begin
+    release_slots(e);
+    clear_entry(e);
   end;
 end;
 
@@ -797,61 +816,66 @@ rule "traffic ends"
 begin
   assert forall p : page_t do pages[p].owner = O_FREE endforall "page leaked";
   assert reserved = 0 "reservation leaked";
-  assert forall e : ctx_t do forall s : slot_t do slots[e][s].state = S_FREE endforall endforall "slot leaked";
+  assert forall e : ctx_t do !holds_slots(e) endforall "slot leaked";
   assert forall e : ctx_t do hosts[e].closed endforall "datagram left open at the host";
 end;
 
--- Every rule makes progress on a bounded measure (fragments sent, units
--- queued, credits, one timeout per datagram), so the state graph has no cycle.
--- A stuck state that is not quiet therefore stands for every failure to drain,
--- and no separate liveness property is checked.
+-- Every rule moves a bounded measure on (fragments sent, beats delivered,
+-- credits, one timeout for each datagram), so the state graph has no cycle
+-- and a stuck state that is not quiet stands for every failure to drain.
 
 -- ============================================================================
 -- Invariants and cover points
 -- ============================================================================
 
 cover "held for the output"
-  admit.state = A_PENDING & admit.bound & entries[admit.ctx].state = E_VALID
-  & frag_offset(admit.frag) = entries[admit.ctx].expected & outcome() = D_HOLD;
+  admit.state = A_PENDING & admit_in_order() & outcome() = D_HOLD;
 
 cover "held for a slot"
-  admit.state = A_PENDING & admit.bound & entries[admit.ctx].state = E_VALID
-  & frag_offset(admit.frag) > entries[admit.ctx].expected
+  admit.state = A_PENDING & !admit_in_order() & admit_hit()
   & !free_slot(admit.ctx) & outcome() = D_HOLD;
 
 cover "held for pages"
-  admit.state = A_PENDING & admit.bound & entries[admit.ctx].state = E_VALID
-  & frag_offset(admit.frag) > entries[admit.ctx].expected
-  & free_slot(admit.ctx) & outcome() = D_HOLD;
+  admit.state = A_PENDING & !admit_in_order()
+  & (!admit_hit() | free_slot(admit.ctx)) & outcome() = D_HOLD;
 
 invariant "reservations covered by free pages"
   reserved <= free_pages();
 
+function holders (p : page_t) : reserve_t;
+var n : reserve_t;
+begin
+  n := 0;
+  for e : ctx_t do
+    for s : slot_t do
+      if slots[e][s].state != S_FREE then
+        for i : beats_t do
+          if i < slots[e][s].taken & slots[e][s].pages[i] = p then n := n + 1; end;
+        end;
+      end;
+    end;
+  end;
+  for q : index_t do
+    if q < depth & !queue[q].marker then
+      for i : beats_t do
+        if i < frag_beats(queue[q].frag) & queue[q].pages[i] = p then n := n + 1; end;
+      end;
+    end;
+  end;
+  if reader.busy & !reader.marker then
+    for i : beats_t do
+      if i >= reader.issued & i < frag_beats(reader.frag) & reader.pages[i] = p then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 invariant "one owner for each page"
   forall p : page_t do
-    (pages[p].owner = O_FREE
-      -> !(exists e : ctx_t do exists s : slot_t do exists i : taken_t do
-            slots[e][s].state != S_FREE & i < slots[e][s].taken & slots[e][s].pages[i] = p
-          endexists endexists endexists)
-         & !(reader.busy & !reader.marker
-             & exists i : taken_t do
-                 i >= reader.done & i < frag_pages(reader.frag) & reader.pages[i] = p
-               endexists))
-    & (pages[p].owner = O_WRITER
-      -> slots[pages[p].ctx][pages[p].slot].state = S_WRITING)
-    & (pages[p].owner = O_SLOT
-      -> (slots[pages[p].ctx][pages[p].slot].state = S_WRITTEN
-          | slots[pages[p].ctx][pages[p].slot].state = S_GRANTED))
-    & ((pages[p].owner = O_WRITER | pages[p].owner = O_SLOT)
-      -> exists i : taken_t do
-           i < slots[pages[p].ctx][pages[p].slot].taken
-           & slots[pages[p].ctx][pages[p].slot].pages[i] = p
-         endexists)
-    & (pages[p].owner = O_READER
-      -> reader.busy & !reader.marker
-         & exists i : taken_t do
-             i >= reader.done & i < frag_pages(reader.frag) & reader.pages[i] = p
-           endexists)
+    (pages[p].owner = O_FREE -> holders(p) = 0)
+    & (pages[p].owner != O_FREE -> holders(p) = 1)
+    & (pages[p].owner = O_WRITER -> slots[pages[p].ctx][pages[p].slot].state = S_WRITING)
+    & (pages[p].owner = O_SLOT -> slots[pages[p].ctx][pages[p].slot].state = S_WRITTEN)
   endforall;
 
 invariant "two valid entries never hold one key"
@@ -865,3 +889,8 @@ invariant "slots belong to their entry's datagram"
     (entries[e].state = E_VALID & slots[e][s].state != S_FREE)
       -> slots[e][s].key = entries[e].key
   endforall endforall;
+
+invariant "a free entry holds no slot"
+  forall e : ctx_t do
+    entries[e].state = E_FREE -> !holds_slots(e)
+  endforall;

@@ -36,8 +36,9 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< $(MODEL_LDLIBS)
 
-# timeout exits 124 when a run is cut off.  The verifier exits 0 even when a
-# cover point is missed, so its summary line must also report no error.
+# The verifier exits non-zero on an error or a missed cover point, and timeout
+# exits 124 when a run is cut off.  A run that stops without its summary line
+# is a failure as well.
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	@rm -f $@
 	timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 \

@@ -2,18 +2,16 @@
 -- pipeline.m : match, admission and splice pipeline, cycle by cycle
 -- ============================================================================
 
--- Every fragment takes one page.  in_ready is taken as combinational, so the
--- skid entry of P is left out, and a page is released when the read of its
--- last beat is issued.  Commands and the length rule are left out.
-
 const
   CONTEXTS : 2;
   SLOTS    : 2;
   PAGES    : 2;
   KEYS     : 2;
   QUEUE    : 2;
-  CREDITS  : 2;
+  CREDITS  : 3;
   SENDS    : 4;
+
+  COMMAND_CREDITS : 3;
 
 type
   ctx_t    : 0 .. CONTEXTS - 1;
@@ -22,7 +20,6 @@ type
   page_t   : 0 .. PAGES - 1;
   key_t    : scalarset (KEYS);
   frag_t   : 0 .. 2;
-  offer_t  : 0 .. 3;
   unit_t   : 0 .. 3;
   beats_t  : 0 .. 2;
   sent_t   : 0 .. SENDS;
@@ -31,19 +28,20 @@ type
   credit_t : 0 .. CREDITS;
   count_t  : 0 .. PAGES;
 
-  entry_state_t : enum { E_FREE, E_VALID, E_DRAIN };
-  slot_state_t  : enum { S_FREE, S_WRITING, S_WRITTEN, S_GRANTED };
+  entry_state_t : enum { E_FREE, E_VALID, E_CLEANUP };
+  slot_state_t  : enum { S_FREE, S_WRITING, S_WRITTEN };
   owner_t       : enum { O_FREE, O_WRITER, O_SLOT, O_READER };
   mode_t        : enum { M_CUT, M_STORE, M_DROP };
-  outcome_t     : enum { D_HOLD, D_CUT, D_STORE, D_DUP, D_DROP, D_ABORT };
+  outcome_t     : enum { D_HOLD, D_CUT, D_STORE, D_DUP, D_DROP, D_FULL, D_SLOT, D_PAGES };
+  kind_t        : enum { K_DATA, K_MARKER, K_RESPONSE };
   source_t      : enum { SRC_NONE, SRC_ADMIT, SRC_READER };
+  armed_t       : enum { ARM_NONE, ARM_MARKER, ARM_CLEANUP };
 
   entry_t : record
     state    : entry_state_t;
     key      : key_t;
     expected : unit_t;
     aborting : boolean;
-    tail     : boolean;
   end;
 
   host_t : record
@@ -53,11 +51,10 @@ type
   end;
 
   slot_rec_t : record
-    state  : slot_state_t;
-    frag   : frag_t;
-    key    : key_t;
-    page   : page_t;
-    orphan : boolean;
+    state : slot_state_t;
+    frag  : frag_t;
+    key   : key_t;
+    page  : page_t;
   end;
 
   page_rec_t : record
@@ -68,11 +65,13 @@ type
 
   beat_t : record
     valid    : boolean;
+    command  : boolean;
     key      : key_t;
     frag     : frag_t;
     first    : boolean;
     last     : boolean;
     reserved : boolean;
+    tried    : boolean;
   end;
 
   stage_m2_t : record
@@ -96,26 +95,26 @@ type
   end;
 
   out_beat_t : record
-    valid    : boolean;
-    marker   : boolean;
-    ctx      : ctx_t;
-    key      : key_t;
-    frag     : frag_t;
-    first    : boolean;
-    last     : boolean;
-    terminal : boolean;
+    valid : boolean;
+    kind  : kind_t;
+    ctx   : ctx_t;
+    key   : key_t;
+    frag  : frag_t;
+    first : boolean;
+    last  : boolean;
   end;
 
-  queue_rec_t : record
+  unit_rec_t : record
+    valid  : boolean;
     marker : boolean;
     ctx    : ctx_t;
-    slot   : slot_t;
     key    : key_t;
     frag   : frag_t;
+    page   : page_t;
   end;
 
   reader_t : record
-    busy   : boolean;
+    valid  : boolean;
     marker : boolean;
     ctx    : ctx_t;
     key    : key_t;
@@ -125,37 +124,45 @@ type
   end;
 
 var
-  sent     : sent_t;
-  second   : beat_t;
-  stage_p  : beat_t;
-  stage_m1 : beat_t;
-  stage_m2 : stage_m2_t;
-  passing  : passing_t;
-  writer   : write_t;
-  entries  : array [ctx_t] of entry_t;
-  hosts    : array [ctx_t] of host_t;
-  slots    : array [ctx_t] of array [slot_t] of slot_rec_t;
-  pages    : array [page_t] of page_rec_t;
-  reserved : count_t;
-  queue    : array [index_t] of queue_rec_t;
-  depth    : depth_t;
-  rr       : ctx_t;
-  reader   : reader_t;
-  stage_d  : out_beat_t;
-  stage_r  : out_beat_t;
-  read_req : out_beat_t;
-  read_cap : out_beat_t;
-  egress   : source_t;
-  fifo     : credit_t;
-  credits  : credit_t;
-  ended    : boolean;
+  sent      : sent_t;
+  second    : beat_t;
+  stage_p   : beat_t;
+  stage_m1  : beat_t;
+  stage_m2  : stage_m2_t;
+  passing   : passing_t;
+  writer    : write_t;
+  entries   : array [ctx_t] of entry_t;
+  hosts     : array [ctx_t] of host_t;
+  slots     : array [ctx_t] of array [slot_t] of slot_rec_t;
+  pages     : array [page_t] of page_rec_t;
+  reserved  : count_t;
+  free_pick : choice_t;
+  touched   : choice_t;
+  match_old : array [ctx_t] of boolean;
+  granted   : unit_rec_t;
+  queue     : array [index_t] of unit_rec_t;
+  depth     : depth_t;
+  pointer   : ctx_t;
+  candidate : choice_t;
+  armed     : armed_t;
+  reader    : reader_t;
+  credit_ok : boolean;
+  stage_d   : out_beat_t;
+  stage_r   : out_beat_t;
+  read_req  : out_beat_t;
+  read_cap  : out_beat_t;
+  read_out  : out_beat_t;
+  egress    : source_t;
+  fifo      : credit_t;
+  credits   : credit_t;
+  ended     : boolean;
 
 -- ============================================================================
 -- Fragments of one datagram
 -- ============================================================================
 
--- Fragment 2 lies past the end of the datagram that fragment 1 completes, as a
--- stray or forged fragment would.
+-- Fragment 1 is the last one, of two beats.  Fragment 2 lies past the end of
+-- the datagram, as a stray fragment would.  Every fragment takes one page.
 
 function frag_offset (f : frag_t) : unit_t;
 begin
@@ -179,7 +186,7 @@ begin
 end;
 
 -- ============================================================================
--- Queries on the start-of-cycle state
+-- Queries on the state at the start of the cycle
 -- ============================================================================
 
 function free_pages () : count_t;
@@ -197,6 +204,11 @@ begin
   return exists s : slot_t do slots[e][s].state = S_FREE endexists;
 end;
 
+function holds_slots (e : ctx_t) : boolean;
+begin
+  return exists s : slot_t do slots[e][s].state != S_FREE endexists;
+end;
+
 function slot_at (e : ctx_t; o : unit_t) : boolean;
 begin
   return exists s : slot_t do
@@ -204,9 +216,19 @@ begin
   endexists;
 end;
 
+function slot_due (e : ctx_t) : boolean;
+begin
+  return entries[e].state = E_VALID & slot_at(e, entries[e].expected);
+end;
+
+function grantable (e : ctx_t) : boolean;
+begin
+  return entries[e].state = E_VALID & !entries[e].aborting;
+end;
+
 function slot_ready (e : ctx_t; s : slot_t) : boolean;
 begin
-  return entries[e].state = E_VALID
+  return grantable(e)
        & slots[e][s].state = S_WRITTEN
        & frag_offset(slots[e][s].frag) = entries[e].expected;
 end;
@@ -216,33 +238,43 @@ begin
   return exists s : slot_t do slot_ready(e, s) endexists;
 end;
 
-function slot_progress (e : ctx_t) : boolean;
-begin
-  return exists s : slot_t do
-    slots[e][s].state = S_GRANTED
-    | ((slots[e][s].state = S_WRITING | slots[e][s].state = S_WRITTEN)
-       & frag_offset(slots[e][s].frag) = entries[e].expected)
-  endexists;
-end;
-
 function ready_work () : boolean;
 begin
   return exists e : ctx_t do context_ready(e) endexists;
 end;
 
-function reading_out () : boolean;
+function pending (e : ctx_t) : boolean;
 begin
-  return depth > 0 | reader.busy;
+  return (entries[e].state = E_VALID & entries[e].aborting) | entries[e].state = E_CLEANUP;
 end;
 
-function holds_pages (e : ctx_t) : boolean;
+-- The grant register is taken as part of the read queue
+function queue_busy () : boolean;
 begin
-  return exists s : slot_t do slots[e][s].state != S_FREE & !isundefined(slots[e][s].page) endexists;
+  return depth > 0 | granted.valid;
 end;
 
-function queued (e : ctx_t) : boolean;
+function reader_holds () : boolean;
 begin
-  return exists i : index_t do i < depth & queue[i].ctx = e endexists;
+  return reader.valid | read_req.valid | read_cap.valid | read_out.valid;
+end;
+
+function pages_coming () : boolean;
+begin
+  return ready_work()
+       | queue_busy()
+       | reader_holds()
+       | exists e : ctx_t do pending(e) & holds_slots(e) endexists;
+end;
+
+function queued_or_read (e : ctx_t) : boolean;
+begin
+  return (exists i : index_t do i < depth & queue[i].ctx = e endexists)
+       | (granted.valid & granted.ctx = e)
+       | (reader.valid & reader.ctx = e)
+       | (read_req.valid & read_req.ctx = e)
+       | (read_cap.valid & read_cap.ctx = e)
+       | (read_out.valid & read_out.ctx = e);
 end;
 
 function writing (e : ctx_t) : boolean;
@@ -255,11 +287,39 @@ begin
   return passing.open & passing.mode = M_CUT;
 end;
 
--- The hit vector of the first beat in M2, requalified with the current valid bits.
+function cut_open (e : ctx_t) : boolean;
+begin
+  return cut_owner() & passing.ctx = e;
+end;
+
+function output_free () : boolean;
+begin
+  return !queue_busy() & !reader_holds() & credits > 0;
+end;
+
+-- ============================================================================
+-- M2
+-- ============================================================================
+
+function m2_first () : boolean;
+begin
+  return stage_m2.beat.valid & !stage_m2.beat.command & stage_m2.beat.first;
+end;
+
+function m2_command () : boolean;
+begin
+  return stage_m2.beat.valid & stage_m2.beat.command;
+end;
+
+function m2_data () : boolean;
+begin
+  return stage_m2.beat.valid & !stage_m2.beat.command & !stage_m2.beat.first;
+end;
+
+-- The hit register, checked against the valid bit as it is now
 function m2_hit (e : ctx_t) : boolean;
 begin
-  return stage_m2.beat.valid & stage_m2.beat.first
-       & stage_m2.hit[e] & entries[e].state = E_VALID;
+  return m2_first() & stage_m2.hit[e] & entries[e].state = E_VALID;
 end;
 
 function m2_hits () : boolean;
@@ -276,101 +336,94 @@ begin
   return r;
 end;
 
-function free_entry () : boolean;
+function m2_in_order () : boolean;
 begin
-  return exists e : ctx_t do entries[e].state = E_FREE endexists;
-end;
-
-function first_free_entry () : ctx_t;
-var
-  r     : ctx_t;
-  found : boolean;
-begin
-  found := false;
-  for e : ctx_t do
-    if !found & entries[e].state = E_FREE then
-      found := true;
-      r     := e;
-    end;
+  if m2_hits() then
+    return frag_offset(stage_m2.beat.frag) = entries[m2_context()].expected;
   end;
-  return r;
+  return frag_offset(stage_m2.beat.frag) = 0;
 end;
 
--- Decision on the first beat in M2.  A miss is judged as a new context at
--- offset 0 with no slots, and the entry is only allocated when the fragment
--- is not held.
+function claim () : boolean;
+begin
+  return cut_owner() | m2_command() | (m2_first() & m2_in_order());
+end;
+
+function retry_ok () : boolean;
+begin
+  return free_pages() - reserved >= 1;
+end;
+
+-- The slot summary is a cycle old.  A context that the previous decision
+-- changed counts as holding a slot at its expected offset.
 function outcome () : outcome_t;
 var
   e        : ctx_t;
-  f        : frag_t;
   o        : unit_t;
-  expected : unit_t;
-  hit      : boolean;
   slot_ok  : boolean;
   pages_ok : boolean;
 begin
-  f        := stage_m2.beat.frag;
-  o        := frag_offset(f);
-  hit      := m2_hits();
-  pages_ok := stage_m2.beat.reserved | free_pages() - reserved >= 1;
+  o        := frag_offset(stage_m2.beat.frag);
+  pages_ok := stage_m2.beat.reserved | retry_ok();
 
-  if hit then
+  if m2_hits() then
     e := m2_context();
     if entries[e].aborting then return D_DROP; end;
-    expected := entries[e].expected;
-    slot_ok  := free_slot(e);
-    if o < expected | slot_at(e, o) then return D_DUP; end;
+    if o < entries[e].expected | slot_at(e, o) then return D_DUP; end;
+    slot_ok := free_slot(e);
   else
-    if !free_entry() then return D_DROP; end;
-    expected := 0;
-    slot_ok  := true;
+    if free_pick = CONTEXTS then return D_FULL; end;
+    slot_ok := true;
   end;
 
-  if o = expected then
-    if depth = 0 & !reader.busy & credits >= frag_beats(f) then return D_CUT; end;
+  if m2_in_order() then
+    if output_free() then return D_CUT; end;
     if slot_ok & pages_ok then return D_STORE; end;
     return D_HOLD;
   end;
 
   if slot_ok & pages_ok then return D_STORE; end;
   if !slot_ok then
-    if slot_progress(e) then return D_HOLD; end;
-    return D_ABORT;
+    if match_old[e] | touched = e then return D_HOLD; end;
+    return D_SLOT;
   end;
-  if ready_work() | reading_out() then return D_HOLD; end;
-  return D_ABORT;
-end;
-
-function m2_first () : boolean;
-begin
-  return stage_m2.beat.valid & stage_m2.beat.first;
+  if pages_coming() then return D_HOLD; end;
+  return D_PAGES;
 end;
 
 -- ============================================================================
--- Host side checks at the egress mux
+-- Host side checks at the egress merge
 -- ============================================================================
 
-procedure take_beat (b : out_beat_t);
+procedure take_beat (b : out_beat_t; source : source_t);
 begin
-  assert hosts[b.ctx].key = b.key "unit under another datagram's tag";
   if b.first then
-    assert !hosts[b.ctx].closed "unit after the end of its datagram";
-    if !b.marker then
-      assert frag_offset(b.frag) = hosts[b.ctx].next "data out of offset order";
-    end;
+    assert egress = SRC_NONE "egress changed source inside a unit";
+  else
+    assert egress = source "egress changed source inside a unit";
   end;
-  if b.last then
-    if b.marker then
-      hosts[b.ctx].closed := true;
-      undefine hosts[b.ctx].next;
-    else
-      hosts[b.ctx].next := frag_end(b.frag);
-      if frag_last(b.frag) then
+  egress := b.last ? SRC_NONE : source;
+
+  if b.kind != K_RESPONSE then
+    if b.first then
+      assert !hosts[b.ctx].closed "unit after the end of its datagram";
+      assert hosts[b.ctx].key = b.key "unit under another datagram's tag";
+      if b.kind = K_DATA then
+        assert frag_offset(b.frag) = hosts[b.ctx].next "data out of offset order";
+      end;
+    end;
+    if b.last then
+      if b.kind = K_MARKER | frag_last(b.frag) then
         hosts[b.ctx].closed := true;
         undefine hosts[b.ctx].next;
+        undefine hosts[b.ctx].key;
+      else
+        hosts[b.ctx].next := frag_end(b.frag);
       end;
     end;
   end;
+
+  assert fifo < CREDITS "egress FIFO overrun";
   fifo := fifo + 1;
 end;
 
@@ -395,85 +448,76 @@ begin
   undefine slots[e][s].frag;
   undefine slots[e][s].key;
   undefine slots[e][s].page;
-  undefine slots[e][s].orphan;
 end;
 
-procedure release_slot (e : ctx_t; s : slot_t; from : owner_t);
+-- The cleanup pass frees only pages that slots own
+procedure release_slots (e : ctx_t);
 begin
-  if !isundefined(slots[e][s].page) then
-    release_page(slots[e][s].page, from);
+  for s : slot_t do
+    if slots[e][s].state != S_FREE then
+      cover "cleanup frees a stored slot" true;
+      if !isundefined(slots[e][s].page) then
+        release_page(slots[e][s].page, O_SLOT);
+      end;
+      clear_slot(e, s);
+    end;
   end;
-  clear_slot(e, s);
 end;
 
--- The key stays in the entry after release, as it does in the flops.
 procedure clear_entry (e : ctx_t);
 begin
   entries[e].state := E_FREE;
+  undefine entries[e].key;
   undefine entries[e].expected;
   undefine entries[e].aborting;
-  undefine entries[e].tail;
-end;
-
-procedure settle (e : ctx_t);
-begin
-  if entries[e].state = E_DRAIN
-     & !entries[e].tail
-     & (forall s : slot_t do slots[e][s].state = S_FREE endforall)
-  then
-    clear_entry(e);
-  end;
 end;
 
 procedure complete (e : ctx_t);
 begin
-  for s : slot_t do
-    if slots[e][s].state = S_WRITTEN then
-      release_slot(e, s, O_SLOT);
-    end;
-    if slots[e][s].state = S_WRITING then
-      slots[e][s].orphan := true;
-    end;
-  end;
-  entries[e].state := E_DRAIN;
-  entries[e].tail  := true;
+  entries[e].state := E_CLEANUP;
+  undefine entries[e].key;
   undefine entries[e].expected;
   undefine entries[e].aborting;
 end;
 
-procedure push (marker : boolean; e : ctx_t; s : slot_t; k : key_t; f : frag_t);
+procedure push (u : unit_rec_t);
 begin
   assert depth < QUEUE "read queue overrun";
-  queue[depth].marker := marker;
-  queue[depth].ctx    := e;
-  queue[depth].key    := k;
-  if !marker then
-    queue[depth].slot := s;
-    queue[depth].frag := f;
-  end;
+  queue[depth] := u;
   depth := depth + 1;
 end;
 
 procedure clear_beat (var b : beat_t);
 begin
   b.valid := false;
+  undefine b.command;
   undefine b.key;
   undefine b.frag;
   undefine b.first;
   undefine b.last;
   undefine b.reserved;
+  undefine b.tried;
 end;
 
 procedure clear_out (var b : out_beat_t);
 begin
   b.valid := false;
-  undefine b.marker;
+  undefine b.kind;
   undefine b.ctx;
   undefine b.key;
   undefine b.frag;
   undefine b.first;
   undefine b.last;
-  undefine b.terminal;
+end;
+
+procedure clear_unit (var u : unit_rec_t);
+begin
+  u.valid := false;
+  undefine u.marker;
+  undefine u.ctx;
+  undefine u.key;
+  undefine u.frag;
+  undefine u.page;
 end;
 
 procedure clear_passing ();
@@ -495,13 +539,38 @@ end;
 
 procedure clear_reader ();
 begin
-  reader.busy := false;
+  reader.valid := false;
   undefine reader.marker;
   undefine reader.ctx;
   undefine reader.key;
   undefine reader.frag;
   undefine reader.page;
   undefine reader.issued;
+end;
+
+function lowest_free (skip : choice_t) : choice_t;
+var r : choice_t;
+begin
+  r := CONTEXTS;
+  for e : ctx_t do
+    if r = CONTEXTS & e != skip & entries[e].state = E_FREE then r := e; end;
+  end;
+  return r;
+end;
+
+function next_pending () : choice_t;
+var r : choice_t;
+begin
+  r := CONTEXTS;
+  if candidate < CONTEXTS then
+    for e : ctx_t do
+      if r = CONTEXTS & e > candidate & pending(e) then r := e; end;
+    end;
+  end;
+  for e : ctx_t do
+    if r = CONTEXTS & pending(e) then r := e; end;
+  end;
+  return r;
 end;
 
 -- ============================================================================
@@ -520,10 +589,10 @@ begin
   clear_writer();
   for e : ctx_t do
     clear_entry(e);
-    undefine entries[e].key;
     hosts[e].closed := true;
     undefine hosts[e].next;
     undefine hosts[e].key;
+    match_old[e] := false;
     for s : slot_t do
       clear_slot(e, s);
     end;
@@ -533,15 +602,22 @@ begin
     undefine pages[p].ctx;
     undefine pages[p].slot;
   end;
-  reserved := 0;
+  reserved  := 0;
+  free_pick := 0;
+  touched   := CONTEXTS;
+  clear_unit(granted);
   undefine queue;
-  depth := 0;
-  rr := 0;
+  depth     := 0;
+  pointer   := 0;
+  candidate := CONTEXTS;
+  armed     := ARM_NONE;
   clear_reader();
+  credit_ok := true;
   clear_out(stage_d);
   clear_out(stage_r);
   clear_out(read_req);
   clear_out(read_cap);
+  clear_out(read_out);
   egress  := SRC_NONE;
   fifo    := 0;
   credits := CREDITS;
@@ -552,51 +628,74 @@ end;
 -- One clock cycle
 -- ============================================================================
 
--- offer is the fragment that the source starts this cycle (3: none), ready is
--- out_ready, and timeout names the context whose age expires (CONTEXTS: none).
+-- offered is the beat that the source offers in this cycle, ready is
+-- out_ready, and timeout names the context whose age expires (CONTEXTS for
+-- none).
 
-ruleset k : key_t; offer : offer_t; ready : boolean; timeout : choice_t do
-  rule "cycle"
-    true
-  ==>
+procedure cycle (offered : beat_t; ready : boolean; timeout : choice_t);
   var
-    decided   : boolean;
-    result    : outcome_t;
-    target    : ctx_t;
-    is_new    : boolean;
-    allocated : boolean;
-    alloc_ctx : ctx_t;
-    alloc_key : key_t;
-    hold      : boolean;
-    grant     : boolean;
-    grant_ctx : ctx_t;
-    grant_slt : slot_t;
-    abort     : boolean;
-    abort_ctx : ctx_t;
-    pop       : boolean;
-    issue     : boolean;
-    to_d      : out_beat_t;
-    incoming  : beat_t;
-    s         : slot_t;
-    found     : boolean;
-    f         : frag_t;
-    m1_hit    : array [ctx_t] of boolean;
+    result     : outcome_t;
+    decided    : boolean;
+    hold       : boolean;
+    is_new     : boolean;
+    target     : ctx_t;
+    store_slot : slot_t;
+    allocated  : boolean;
+    alloc_key  : key_t;
+    retry      : boolean;
+    retried    : boolean;
+    owned      : boolean;
+    command_go : boolean;
+    takes      : credit_t;
+    returned   : boolean;
+    next_ok    : boolean;
+    ready_now  : boolean;
+    arm_kind   : armed_t;
+    next_cand  : choice_t;
+    next_pick  : choice_t;
+    fire       : boolean;
+    fire_kind  : armed_t;
+    fire_ctx   : ctx_t;
+    grant      : boolean;
+    grant_ctx  : ctx_t;
+    grant_slot : slot_t;
+    issue      : boolean;
+    issue_last : boolean;
+    pop        : boolean;
+    p_leaves   : boolean;
+    p_reserve  : boolean;
+    abort_ctx  : choice_t;
+    other_ctx  : choice_t;
+    to_d       : out_beat_t;
+    to_req     : out_beat_t;
+    u          : unit_rec_t;
+    found      : boolean;
+    f          : frag_t;
+    next_match : array [ctx_t] of boolean;
+    m1_hit     : array [ctx_t] of boolean;
   begin
+    -- ------------------------------------------------------------------
+    -- Decisions from the state at the start of the cycle
+    -- ------------------------------------------------------------------
+
     -- M1 compares its key with every valid key
     for e : ctx_t do
-      m1_hit[e] := stage_m1.valid & stage_m1.first
+      m1_hit[e] := stage_m1.valid & !stage_m1.command & stage_m1.first
                  & entries[e].state = E_VALID & entries[e].key = stage_m1.key;
+      next_match[e] := slot_due(e);
     end;
 
-    -- ------------------------------------------------------------------
-    -- Decisions from the start-of-cycle state
-    -- ------------------------------------------------------------------
+    -- M2 decision on a first beat
+    owned      := claim();
+    decided    := false;
+    hold       := false;
+    command_go := false;
+    retry      := m2_first() & !stage_m2.beat.reserved;
+    retried    := retry & retry_ok();
+    takes      := 0;
 
-    decided := false;
-    hold    := false;
-    cover "grant waits for a cut-through" cut_owner() & ready_work();
     if m2_first() then
-      cover "stale hit requalified as a miss"
+      cover "stale hit taken as a miss"
         exists e : ctx_t do stage_m2.hit[e] & entries[e].state != E_VALID endexists;
       result := outcome();
       if result = D_HOLD then
@@ -605,105 +704,158 @@ ruleset k : key_t; offer : offer_t; ready : boolean; timeout : choice_t do
         decided := true;
         is_new  := !m2_hits();
         if is_new then
-          if result != D_DROP then
-            target := first_free_entry();
+          if result != D_FULL then
+            target := free_pick;
           end;
         else
           target := m2_context();
         end;
+        if result = D_STORE then
+          found := false;
+          for c : slot_t do
+            if !found & slots[target][c].state = S_FREE then
+              found      := true;
+              store_slot := c;
+            end;
+          end;
+        end;
+        if result = D_CUT then
+          takes := takes + 1;
+        end;
       end;
     end;
 
-    abort := false;
-    for e : ctx_t do
-      if !abort
-         & entries[e].state = E_VALID
-         & entries[e].aborting
-         & !(passing.open & !isundefined(passing.ctx) & passing.ctx = e)
-         & !writing(e)
-         & !m2_hit(e)
-         & !queued(e)
-         & !(reader.busy & reader.ctx = e)
-         & depth < QUEUE
-      then
-        abort     := true;
-        abort_ctx := e;
+    -- M2 data beat and command
+    if m2_data() & passing.open & passing.mode = M_CUT then
+      if credits > 0 then
+        takes := takes + 1;
+      else
+        cover "cut-through beat waits for a credit" true;
+        hold := true;
       end;
     end;
 
+    if m2_command() then
+      if !queue_busy() & !reader_holds() then
+        command_go := true;
+      else
+        hold := true;
+      end;
+    end;
+
+    -- P: a command waits for its credits, then takes one as it leaves
+    p_leaves := stage_p.valid & !hold;
+    if stage_p.valid & stage_p.command then
+      if credits >= COMMAND_CREDITS then
+        if !hold then
+          takes := takes + 1;
+        end;
+      else
+        cover "command waits in P for credits" true;
+        p_leaves := false;
+      end;
+    end;
+
+    -- P reserves once, and fails in a cycle in which M2 retries
+    p_reserve := false;
+    if stage_p.valid & !stage_p.command & stage_p.first & !stage_p.tried then
+      p_reserve := !retry & free_pages() - reserved >= 1;
+    end;
+
+    -- Cleanup pass, with readiness registered a cycle ahead
+    ready_now := false;
+    arm_kind  := ARM_NONE;
+    if candidate < CONTEXTS then
+      ready_now := pending(candidate)
+                 & !writing(candidate)
+                 & !cut_open(candidate)
+                 & !queued_or_read(candidate);
+      if ready_now then
+        arm_kind := entries[candidate].state = E_VALID ? ARM_MARKER : ARM_CLEANUP;
+      end;
+    end;
+    fire := armed = ARM_CLEANUP
+          | (armed = ARM_MARKER & depth < QUEUE & !granted.valid & !owned);
+    cover "armed marker waits for the output" armed = ARM_MARKER & owned;
+    if fire then
+      fire_kind := armed;
+      fire_ctx  := candidate;
+      assert !writing(fire_ctx) & !cut_open(fire_ctx) & !queued_or_read(fire_ctx)
+        "cleanup of a context that still has work";
+    end;
+    next_cand := candidate;
+    if candidate = CONTEXTS | fire | !ready_now then
+      next_cand := next_pending();
+    end;
+
+    -- Splice grant
     grant := false;
-    -- An abort takes the read queue's write port for its marker, so no grant
-    -- is made in the same cycle.
-    if !abort & !cut_owner() & !(decided & result = D_CUT) & depth < QUEUE then
+    if !owned & armed != ARM_MARKER & depth + (granted.valid ? 1 : 0) < QUEUE then
       for i : ctx_t do
-        if !grant & context_ready((rr + i) % CONTEXTS) then
+        if !grant & context_ready((pointer + i) % CONTEXTS) then
           grant     := true;
-          grant_ctx := (rr + i) % CONTEXTS;
+          grant_ctx := (pointer + i) % CONTEXTS;
         end;
       end;
       if grant then
         found := false;
         for c : slot_t do
           if !found & slot_ready(grant_ctx, c) then
-            found     := true;
-            grant_slt := c;
+            found      := true;
+            grant_slot := c;
           end;
         end;
       end;
     end;
+    cover "grant waits for a cut-through" cut_owner() & ready_work();
 
-    pop   := !reader.busy & depth > 0 & !cut_owner();
-    issue := false;
-    if reader.busy & credits > 0 then
+    -- Splice reader, with a credit check that is a cycle old
+    issue      := reader.valid & credit_ok;
+    issue_last := false;
+    if issue then
+      takes := takes + 1;
       if reader.marker then
-        issue := reader.issued = 0;
+        issue_last := true;
       else
-        issue := reader.issued < frag_beats(reader.frag);
+        issue_last := reader.issued + 1 = frag_beats(reader.frag);
       end;
+    end;
+    pop      := depth > 0 & (!reader.valid | issue_last);
+    next_ok  := credits > (issue ? 1 : 0);
+    returned := ready & fifo > 0;
+    assert takes <= credits "credits overrun";
+
+    -- The free entry is picked from registers.  An allocation takes the
+    -- current pick, so the next one skips it.
+    if decided & is_new & result != D_FULL then
+      next_pick := lowest_free(free_pick);
+    else
+      next_pick := lowest_free(CONTEXTS);
     end;
 
     -- ------------------------------------------------------------------
-    -- Egress mux and host port
+    -- Egress merge and host port
     -- ------------------------------------------------------------------
 
-    assert !(stage_r.valid & read_cap.valid) "admission and reader beats meet at the egress mux";
+    assert !(stage_r.valid & read_out.valid) "admission and reader beats meet at the egress merge";
+    if returned then
+      fifo := fifo - 1;
+    end;
     if stage_r.valid then
-      assert egress != SRC_READER "egress changed source inside a unit";
-      take_beat(stage_r);
-      egress := stage_r.last ? SRC_NONE : SRC_ADMIT;
-      if stage_r.last & stage_r.terminal then
-        entries[stage_r.ctx].tail := false;
-        settle(stage_r.ctx);
-      end;
+      take_beat(stage_r, SRC_ADMIT);
     end;
-    if read_cap.valid then
-      assert egress != SRC_ADMIT "egress changed source inside a unit";
-      take_beat(read_cap);
-      egress := read_cap.last ? SRC_NONE : SRC_READER;
-      if read_cap.last then
-        if read_cap.terminal then
-          assert entries[read_cap.ctx].state = E_DRAIN & entries[read_cap.ctx].tail
-            "last unit for an entry that is not draining";
-          entries[read_cap.ctx].tail := false;
-          settle(read_cap.ctx);
-        end;
-        clear_reader();
-      end;
+    if read_out.valid then
+      take_beat(read_out, SRC_READER);
     end;
-    if ready & fifo > 0 then
-      fifo    := fifo - 1;
-      credits := credits + 1;
-    end;
-    stage_r  := stage_d;
-    read_cap := read_req;
-    clear_out(stage_d);
-    clear_out(read_req);
+    credits   := credits - takes + (returned ? 1 : 0);
+    credit_ok := next_ok;
 
     -- ------------------------------------------------------------------
-    -- Store writer (beat registered beside admit in the previous cycle)
+    -- Store writer, one cycle behind M2
     -- ------------------------------------------------------------------
 
     if writer.valid then
+      assert slots[writer.ctx][writer.slot].state = S_WRITING "beat for a slot that is not being written";
       if writer.first then
         found := false;
         for p : page_t do
@@ -720,63 +872,52 @@ ruleset k : key_t; offer : offer_t; ready : boolean; timeout : choice_t do
         assert found "no page for a reserved fragment";
       end;
       if writer.last then
-        s := writer.slot;
-        assert slots[writer.ctx][s].state = S_WRITING "slot written that is not being written";
-        if slots[writer.ctx][s].orphan then
-          cover "slot stored in the completing cycle released by the writer" true;
-          release_slot(writer.ctx, s, O_WRITER);
-          settle(writer.ctx);
-        else
-          pages[slots[writer.ctx][s].page].owner := O_SLOT;
-          slots[writer.ctx][s].state := S_WRITTEN;
-          undefine slots[writer.ctx][s].orphan;
-        end;
+        pages[slots[writer.ctx][writer.slot].page].owner := O_SLOT;
+        slots[writer.ctx][writer.slot].state := S_WRITTEN;
       end;
       clear_writer();
     end;
 
     -- ------------------------------------------------------------------
-    -- Splice reader
+    -- Splice reader and read path
     -- ------------------------------------------------------------------
 
+    read_out := read_cap;
+    read_cap := read_req;
+    clear_out(to_req);
     if issue then
-      credits := credits - 1;
-      read_req.valid    := true;
-      read_req.marker   := reader.marker;
-      read_req.ctx      := reader.ctx;
-      read_req.key      := reader.key;
-      read_req.first    := reader.issued = 0;
+      to_req.valid := true;
+      to_req.ctx   := reader.ctx;
+      to_req.key   := reader.key;
+      to_req.first := reader.issued = 0;
+      to_req.last  := issue_last;
       if reader.marker then
-        read_req.last     := true;
-        read_req.terminal := true;
+        to_req.kind := K_MARKER;
       else
-        read_req.frag     := reader.frag;
-        read_req.last     := reader.issued + 1 = frag_beats(reader.frag);
-        read_req.terminal := frag_last(reader.frag);
-        if read_req.last then
+        to_req.kind := K_DATA;
+        to_req.frag := reader.frag;
+        if issue_last then
           release_page(reader.page, O_READER);
-          undefine reader.page;
         end;
       end;
-      reader.issued := reader.issued + 1;
+      if issue_last then
+        clear_reader();
+      else
+        reader.issued := reader.issued + 1;
+      end;
     end;
+    read_req := to_req;
 
     if pop then
-      reader.busy   := true;
-      reader.marker := queue[0].marker;
-      reader.ctx    := queue[0].ctx;
-      reader.key    := queue[0].key;
+      u := queue[0];
+      reader.valid  := true;
+      reader.marker := u.marker;
+      reader.ctx    := u.ctx;
+      reader.key    := u.key;
       reader.issued := 0;
-      if !queue[0].marker then
-        s := queue[0].slot;
-        reader.frag := queue[0].frag;
-        assert slots[reader.ctx][s].state = S_GRANTED "read of a slot that was not granted";
-        assert pages[slots[reader.ctx][s].page].owner = O_SLOT "granted page not owned by its slot";
-        reader.page := slots[reader.ctx][s].page;
-        pages[reader.page].owner := O_READER;
-        undefine pages[reader.page].ctx;
-        undefine pages[reader.page].slot;
-        clear_slot(reader.ctx, s);
+      if !u.marker then
+        reader.frag := u.frag;
+        reader.page := u.page;
       end;
       for i : index_t do
         if i + 1 < depth then
@@ -788,162 +929,125 @@ ruleset k : key_t; offer : offer_t; ready : boolean; timeout : choice_t do
     end;
 
     -- ------------------------------------------------------------------
-    -- Splice grant and abort
-    -- ------------------------------------------------------------------
-
-    if grant then
-      f := slots[grant_ctx][grant_slt].frag;
-      slots[grant_ctx][grant_slt].state := S_GRANTED;
-      entries[grant_ctx].expected := frag_end(f);
-      push(false, grant_ctx, grant_slt, slots[grant_ctx][grant_slt].key, f);
-      rr := (grant_ctx + 1) % CONTEXTS;
-      if frag_last(f) then
-        cover "datagram completed by a grant" true;
-        complete(grant_ctx);
-      end;
-    end;
-
-    if abort then
-      cover "abort releases stored pages" holds_pages(abort_ctx);
-      for c : slot_t do
-        assert slots[abort_ctx][c].state != S_GRANTED "abort of a granted slot";
-        if slots[abort_ctx][c].state = S_WRITTEN then
-          release_slot(abort_ctx, c, O_SLOT);
-        end;
-      end;
-      push(true, abort_ctx, 0, entries[abort_ctx].key, 0);
-      entries[abort_ctx].state := E_DRAIN;
-      entries[abort_ctx].tail  := true;
-      undefine entries[abort_ctx].expected;
-      undefine entries[abort_ctx].aborting;
-    end;
-
-    if timeout < CONTEXTS then
-      if entries[timeout].state = E_VALID then
-        entries[timeout].aborting := true;
-      end;
-    end;
-
-    -- ------------------------------------------------------------------
-    -- M2: admission decision and context update
+    -- M2: decision, context update, data beats and commands
     -- ------------------------------------------------------------------
 
     clear_out(to_d);
     allocated := false;
+    abort_ctx := CONTEXTS;
+    other_ctx := CONTEXTS;
+
+    if retry & hold & retried then
+        reserved := reserved + 1;
+      stage_m2.beat.reserved := true;
+    end;
 
     if decided then
       f := stage_m2.beat.frag;
-      if is_new & result != D_DROP then
+      if is_new then
+        assert !exists e : ctx_t do
+                 entries[e].state = E_VALID & entries[e].key = stage_m2.beat.key
+               endexists "fragment misses the entry of its own key";
+      end;
+      if is_new & result != D_FULL then
         assert entries[target].state = E_FREE "allocation of an entry in use";
         assert hosts[target].closed "entry reused before its datagram ended at the host";
-        assert !queued(target) & !(reader.busy & reader.ctx = target) "entry reused while read out";
-        assert forall c : slot_t do slots[target][c].state = S_FREE endforall "entry reused with a slot in use";
+        assert !queued_or_read(target) & !holds_slots(target) "entry reused while it still holds work";
+        cover "entry reused" sent > 2;
         entries[target].state    := E_VALID;
         entries[target].key      := stage_m2.beat.key;
         entries[target].expected := 0;
-        entries[target].aborting := false;
-        entries[target].tail     := false;
+        entries[target].aborting := result = D_PAGES;
         hosts[target].closed     := false;
         hosts[target].next       := 0;
         hosts[target].key        := stage_m2.beat.key;
-        cover "entry reused" !isundefined(entries[target].key);
         allocated := true;
-        alloc_ctx := target;
         alloc_key := stage_m2.beat.key;
       end;
-      if result != D_DROP | !is_new then
+      if result != D_FULL then
         assert entries[target].key = stage_m2.beat.key "fragment joins the wrong context";
       end;
 
       switch result
       case D_CUT:
-        credits := credits - frag_beats(f);
         if stage_m2.beat.reserved then
           reserved := reserved - 1;
         end;
         entries[target].expected := frag_end(f);
-        to_d.valid    := true;
-        to_d.marker   := false;
-        to_d.ctx      := target;
-        to_d.key      := stage_m2.beat.key;
-        to_d.frag     := f;
-        to_d.first    := true;
-        to_d.last     := frag_beats(f) = 1;
-        to_d.terminal := frag_last(f);
-        if frag_last(f) then
-          complete(target);
-        end;
+        to_d.valid := true;
+        to_d.kind  := K_DATA;
+        to_d.ctx   := target;
+        to_d.key   := stage_m2.beat.key;
+        to_d.frag  := f;
+        to_d.first := true;
+        to_d.last  := frag_beats(f) = 1;
         if frag_beats(f) > 1 then
           passing.open := true;
           passing.mode := M_CUT;
           passing.ctx  := target;
+        end;
+        if frag_last(f) then
+          complete(target);
         end;
 
       case D_STORE:
         if !stage_m2.beat.reserved then
           reserved := reserved + 1;
         end;
-        found := false;
-        for c : slot_t do
-          if !found & slots[target][c].state = S_FREE then
-            found := true;
-            s     := c;
-          end;
-        end;
-        -- A grant in this cycle may have completed the datagram.  The new
-        -- slot is then left to the writer, which releases it when done.
-        slots[target][s].state  := S_WRITING;
-        slots[target][s].frag   := f;
-        slots[target][s].key    := stage_m2.beat.key;
-        slots[target][s].orphan := entries[target].state != E_VALID;
+        assert slots[target][store_slot].state = S_FREE "store into a slot in use";
+        slots[target][store_slot].state := S_WRITING;
+        slots[target][store_slot].frag  := f;
+        slots[target][store_slot].key   := stage_m2.beat.key;
         writer.valid := true;
         writer.ctx   := target;
-        writer.slot  := s;
+        writer.slot  := store_slot;
         writer.first := true;
         writer.last  := frag_beats(f) = 1;
         if frag_beats(f) > 1 then
           passing.open := true;
           passing.mode := M_STORE;
           passing.ctx  := target;
-          passing.slot := s;
+          passing.slot := store_slot;
         end;
 
-      case D_DUP, D_DROP, D_ABORT:
+      case D_DUP, D_DROP, D_FULL, D_SLOT, D_PAGES:
+        cover "new key dropped with the table full" result = D_FULL;
+        cover "dropped for want of pages" result = D_PAGES;
+        if result = D_SLOT then
+          assert !slot_due(target) "fragment dropped while a slot waits at its expected offset";
+        end;
         if stage_m2.beat.reserved then
           reserved := reserved - 1;
         end;
-        if result = D_ABORT & entries[target].state = E_VALID then
-          entries[target].aborting := true;
-          if !reading_out() then
-            for c : ctx_t do
-              if c != target & entries[c].state = E_VALID & holds_pages(c) then
-                entries[c].aborting := true;
-              end;
+        if result = D_SLOT | (result = D_PAGES & !is_new) then
+          abort_ctx := target;
+        end;
+        if result = D_PAGES then
+          for c : ctx_t do
+            if c != target & grantable(c) & holds_slots(c) then
+              cover "other context aborted for pages" true;
+              other_ctx := c;
             end;
           end;
         end;
         if frag_beats(f) > 1 then
           passing.open := true;
           passing.mode := M_DROP;
-          if !is_new | result != D_DROP then
-            passing.ctx := target;
-          end;
         end;
       end;
     end;
 
-    if stage_m2.beat.valid & !stage_m2.beat.first then
+    if m2_data() & !hold then
       assert passing.open "data beat in M2 without a fragment";
       switch passing.mode
       case M_CUT:
-        to_d.valid    := true;
-        to_d.marker   := false;
-        to_d.ctx      := passing.ctx;
-        to_d.key      := stage_m2.beat.key;
-        to_d.frag     := stage_m2.beat.frag;
-        to_d.first    := false;
-        to_d.last     := stage_m2.beat.last;
-        to_d.terminal := frag_last(stage_m2.beat.frag);
+        to_d.valid := true;
+        to_d.kind  := K_DATA;
+        to_d.ctx   := passing.ctx;
+        to_d.key   := stage_m2.beat.key;
+        to_d.frag  := stage_m2.beat.frag;
+        to_d.first := false;
+        to_d.last  := stage_m2.beat.last;
       case M_STORE:
         assert slots[passing.ctx][passing.slot].state = S_WRITING "beat for a slot that is not being written";
         writer.valid := true;
@@ -957,60 +1061,203 @@ ruleset k : key_t; offer : offer_t; ready : boolean; timeout : choice_t do
         clear_passing();
       end;
     end;
+
+    if command_go then
+      to_d.valid := true;
+      to_d.kind  := K_RESPONSE;
+      to_d.first := true;
+      to_d.last  := true;
+    end;
+
+    -- ------------------------------------------------------------------
+    -- Read queue write port: the grant register or a marker
+    -- ------------------------------------------------------------------
+
+    assert !(granted.valid & fire & fire_kind = ARM_MARKER) "grant and marker meet at the read queue";
+    if granted.valid then
+      push(granted);
+      clear_unit(granted);
+    end;
+
+    if fire then
+      if fire_kind = ARM_MARKER then
+        cover "abort frees stored pages" holds_slots(fire_ctx);
+        u.valid  := true;
+        u.marker := true;
+        u.ctx    := fire_ctx;
+        u.key    := entries[fire_ctx].key;
+        undefine u.frag;
+        undefine u.page;
+        push(u);
+        release_slots(fire_ctx);
+        complete(fire_ctx);
+      else
+        release_slots(fire_ctx);
+        clear_entry(fire_ctx);
+      end;
+    end;
+
+    -- ------------------------------------------------------------------
+    -- Splice grant: the slot is freed and its page goes to the reader
+    -- ------------------------------------------------------------------
+
+    if grant then
+      f := slots[grant_ctx][grant_slot].frag;
+      assert pages[slots[grant_ctx][grant_slot].page].owner = O_SLOT "granted page not owned by its slot";
+      granted.valid  := true;
+      granted.marker := false;
+      granted.ctx    := grant_ctx;
+      granted.key    := slots[grant_ctx][grant_slot].key;
+      granted.frag   := f;
+      granted.page   := slots[grant_ctx][grant_slot].page;
+      pages[granted.page].owner := O_READER;
+      undefine pages[granted.page].ctx;
+      undefine pages[granted.page].slot;
+      clear_slot(grant_ctx, grant_slot);
+      entries[grant_ctx].expected := frag_end(f);
+      pointer := (grant_ctx + 1) % CONTEXTS;
+      if frag_last(f) then
+        cover "datagram completed by a grant" true;
+        complete(grant_ctx);
+      end;
+    end;
+
+    -- ------------------------------------------------------------------
+    -- Abort requests: a completion or release in the same cycle wins
+    -- ------------------------------------------------------------------
+
+    for e : ctx_t do
+      if (e = abort_ctx | e = other_ctx | e = timeout) & entries[e].state = E_VALID then
+        entries[e].aborting := true;
+      end;
+    end;
+
+    -- ------------------------------------------------------------------
+    -- Registers beside the tables
+    -- ------------------------------------------------------------------
+
+    touched := CONTEXTS;
+    if decided & (result = D_CUT | result = D_STORE | allocated) then
+      touched := target;
+    end;
+    free_pick := next_pick;
+    match_old := next_match;
+    armed     := fire ? ARM_NONE : arm_kind;
+    candidate := next_cand;
+
+    -- ------------------------------------------------------------------
+    -- Pipeline advance: P and M1 hold behind M2
+    -- ------------------------------------------------------------------
+
+    stage_r := stage_d;
     stage_d := to_d;
 
-    -- ------------------------------------------------------------------
-    -- Pipeline advance: P and M1 hold behind a held first beat in M2
-    -- ------------------------------------------------------------------
-
-    clear_beat(incoming);
-    if second.valid then
-      if offer < 3 then
-        incoming := second;
-      end;
-    elsif offer < 3 & sent < SENDS then
-      incoming.valid := true;
-      incoming.key   := k;
-      incoming.frag  := offer;
-      incoming.first := true;
-      incoming.last  := frag_beats(offer) = 1;
+    if p_reserve then
+      reserved := reserved + 1;
+      stage_p.reserved := true;
+    end;
+    if stage_p.valid & !stage_p.command & stage_p.first then
+      stage_p.tried := true;
     end;
 
     if !hold then
       stage_m2.beat := stage_m1;
       undefine stage_m2.hit;
-      if stage_m1.valid & stage_m1.first then
+      if stage_m1.valid & !stage_m1.command & stage_m1.first then
         for e : ctx_t do
           stage_m2.hit[e] := m1_hit[e];
         end;
+        -- The bypass compare, kept in the hit register while M2 holds
         if allocated then
           cover "bypass takes the new entry" stage_m1.key = alloc_key;
-          stage_m2.hit[alloc_ctx] := stage_m1.key = alloc_key;
+          stage_m2.hit[target] := stage_m1.key = alloc_key;
         end;
       end;
-      stage_m1 := stage_p;
-      clear_beat(stage_p);
+      if p_leaves then
+        stage_m1 := stage_p;
+        undefine stage_m1.tried;
+        clear_beat(stage_p);
+      else
+        clear_beat(stage_m1);
+      end;
     end;
 
-    if !stage_p.valid & incoming.valid then
-      stage_p := incoming;
-      if incoming.first then
+    if !stage_p.valid & offered.valid then
+      stage_p := offered;
+      if offered.first then
         sent := sent + 1;
-        stage_p.reserved := free_pages() - reserved >= 1;
-        if stage_p.reserved then
-          reserved := reserved + 1;
-        end;
-        if frag_beats(incoming.frag) > 1 then
-          second.valid := true;
-          second.key   := incoming.key;
-          second.frag  := incoming.frag;
+        if !offered.last then
+          second       := offered;
           second.first := false;
           second.last  := true;
+          undefine second.reserved;
+          undefine second.tried;
         end;
       else
         clear_beat(second);
       end;
     end;
+  end;
+
+-- Inputs that change nothing are left out: out_ready with the FIFO empty,
+-- and a timeout of a context that cannot take one.
+function useful (ready : boolean; timeout : choice_t) : boolean;
+begin
+  return (!ready | fifo > 0)
+       & (timeout = CONTEXTS
+          | (entries[timeout].state = E_VALID & !entries[timeout].aborting));
+end;
+
+ruleset k : key_t; f : frag_t; ready : boolean; timeout : choice_t do
+  rule "cycle, fragment offered"
+    sent < SENDS & !second.valid & useful(ready, timeout)
+  ==>
+  var b : beat_t;
+  begin
+    b.valid    := true;
+    b.command  := false;
+    b.key      := k;
+    b.frag     := f;
+    b.first    := true;
+    b.last     := frag_beats(f) = 1;
+    b.reserved := false;
+    b.tried    := false;
+    cycle(b, ready, timeout);
+  end;
+end;
+
+ruleset ready : boolean; timeout : choice_t do
+  rule "cycle, command offered"
+    sent < SENDS & !second.valid & useful(ready, timeout)
+  ==>
+  var b : beat_t;
+  begin
+    clear_beat(b);
+    b.valid   := true;
+    b.command := true;
+    b.first   := true;
+    b.last    := true;
+    cycle(b, ready, timeout);
+  end;
+end;
+
+ruleset ready : boolean; timeout : choice_t do
+  rule "cycle, second beat offered"
+    second.valid & useful(ready, timeout)
+  ==>
+  begin
+    cycle(second, ready, timeout);
+  end;
+end;
+
+ruleset ready : boolean; timeout : choice_t do
+  rule "cycle, nothing offered"
+    useful(ready, timeout)
+  ==>
+  var b : beat_t;
+  begin
+    clear_beat(b);
+    cycle(b, ready, timeout);
   end;
 end;
 
@@ -1023,14 +1270,16 @@ begin
   return sent = SENDS
        & !second.valid & !stage_p.valid & !stage_m1.valid & !stage_m2.beat.valid
        & !passing.open & !writer.valid
-       & depth = 0 & !reader.busy
-       & !stage_d.valid & !stage_r.valid & !read_req.valid & !read_cap.valid
+       & !granted.valid & depth = 0 & !reader.valid
+       & !stage_d.valid & !stage_r.valid
+       & !read_req.valid & !read_cap.valid & !read_out.valid
        & fifo = 0
+       & armed = ARM_NONE
        & (forall e : ctx_t do entries[e].state = E_FREE endforall);
 end;
 
--- Deadlock is checked as stuttering: a state in which no input changes
--- anything.  The drained state toggles ended so that it is not taken for one.
+-- Deadlock is checked as stuttering, a state that no input changes.  The
+-- drained state toggles ended so that it is not taken for one.
 rule "traffic ends"
   quiet()
 ==>
@@ -1042,28 +1291,19 @@ end;
 -- Invariants and cover points
 -- ============================================================================
 
-function m2_expected () : unit_t;
-begin
-  if m2_hits() then return entries[m2_context()].expected; end;
-  return 0;
-end;
-
 function m2_held () : boolean;
 begin
   return m2_first() & outcome() = D_HOLD;
 end;
 
 cover "held for the output"
-  m2_held() & frag_offset(stage_m2.beat.frag) = m2_expected();
+  m2_held() & m2_in_order();
 
 cover "held for a slot"
-  m2_held() & frag_offset(stage_m2.beat.frag) > m2_expected() & m2_hits() & !free_slot(m2_context());
+  m2_held() & !m2_in_order() & m2_hits() & !free_slot(m2_context());
 
 cover "held for pages"
-  m2_held() & frag_offset(stage_m2.beat.frag) > m2_expected() & (!m2_hits() | free_slot(m2_context()));
-
-cover "cut-through fragment of two beats"
-  cut_owner();
+  m2_held() & !m2_in_order() & (!m2_hits() | free_slot(m2_context()));
 
 invariant "drained state is clean"
   quiet()
@@ -1071,27 +1311,46 @@ invariant "drained state is clean"
      & reserved = 0
      & credits = CREDITS
      & (forall e : ctx_t do hosts[e].closed endforall)
-     & (forall e : ctx_t do forall c : slot_t do slots[e][c].state = S_FREE endforall endforall);
+     & (forall e : ctx_t do !holds_slots(e) endforall);
 
 invariant "reservations covered by free pages"
   reserved <= free_pages();
 
+function holders (p : page_t) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for e : ctx_t do
+    for c : slot_t do
+      if slots[e][c].state != S_FREE & !isundefined(slots[e][c].page) then
+        if slots[e][c].page = p then n := n + 1; end;
+      end;
+    end;
+  end;
+  if granted.valid & !granted.marker then
+    if granted.page = p then n := n + 1; end;
+  end;
+  for i : index_t do
+    if i < depth & !queue[i].marker then
+      if queue[i].page = p then n := n + 1; end;
+    end;
+  end;
+  if reader.valid & !reader.marker then
+    if reader.page = p then n := n + 1; end;
+  end;
+  return n;
+end;
+
 invariant "one owner for each page"
   forall p : page_t do
-    (pages[p].owner = O_FREE
-      -> !(exists e : ctx_t do exists c : slot_t do
-            slots[e][c].state != S_FREE & !isundefined(slots[e][c].page) & slots[e][c].page = p
-          endexists endexists)
-         & !(reader.busy & !reader.marker & !isundefined(reader.page) & reader.page = p))
+    (pages[p].owner = O_FREE -> holders(p) = 0)
+    & (pages[p].owner != O_FREE -> holders(p) = 1)
     & (pages[p].owner = O_WRITER
-      -> slots[pages[p].ctx][pages[p].slot].state = S_WRITING
-         & slots[pages[p].ctx][pages[p].slot].page = p)
+       -> slots[pages[p].ctx][pages[p].slot].state = S_WRITING
+          & slots[pages[p].ctx][pages[p].slot].page = p)
     & (pages[p].owner = O_SLOT
-      -> (slots[pages[p].ctx][pages[p].slot].state = S_WRITTEN
-          | slots[pages[p].ctx][pages[p].slot].state = S_GRANTED)
-         & slots[pages[p].ctx][pages[p].slot].page = p)
-    & (pages[p].owner = O_READER
-      -> reader.busy & !reader.marker & reader.page = p)
+       -> slots[pages[p].ctx][pages[p].slot].state = S_WRITTEN
+          & slots[pages[p].ctx][pages[p].slot].page = p)
   endforall;
 
 invariant "two valid entries never hold one key"
@@ -1100,15 +1359,30 @@ invariant "two valid entries never hold one key"
       -> entries[a].key != entries[b].key
   endforall endforall;
 
-invariant "a released entry holds no live slot"
-  forall e : ctx_t do forall c : slot_t do
-    (entries[e].state != E_VALID & slots[e][c].state != S_FREE)
-      -> slots[e][c].state = S_GRANTED
-         | (slots[e][c].state = S_WRITING & slots[e][c].orphan)
-  endforall endforall;
-
 invariant "slots belong to their entry's datagram"
   forall e : ctx_t do forall c : slot_t do
     (entries[e].state = E_VALID & slots[e][c].state != S_FREE)
       -> slots[e][c].key = entries[e].key
   endforall endforall;
+
+invariant "a free entry holds no slot"
+  forall e : ctx_t do
+    entries[e].state = E_FREE -> !holds_slots(e)
+  endforall;
+
+function in_flight () : credit_t;
+var n : credit_t;
+begin
+  n := fifo;
+  if stage_d.valid then n := n + 1; end;
+  if stage_r.valid then n := n + 1; end;
+  if read_req.valid then n := n + 1; end;
+  if read_cap.valid then n := n + 1; end;
+  if read_out.valid then n := n + 1; end;
+  if stage_m1.valid & stage_m1.command then n := n + 1; end;
+  if stage_m2.beat.valid & stage_m2.beat.command then n := n + 1; end;
+  return n;
+end;
+
+invariant "every east beat holds one credit"
+  credits + in_flight() = CREDITS;
