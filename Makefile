@@ -13,7 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc layout-signoff signoff lock
+.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff signoff lock
 
 help:
 	@echo "make bench            RTL testbench through sign-off (lock, design, bench)"
@@ -58,6 +58,8 @@ early: $(LAYOUT_RESULTS)/3_place.odb
 # signoff/pending lists it.
 LAYOUT_GROUPS := lock,placement,macros,grid,routing,slack
 
+LAYOUT_ROUTED_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+
 # The router writes one 'violation type' line for each violation it leaves.
 LAYOUT_DRC := $(LAYOUT_WORK)/reports/sky130hd/frag_reasm/base/5_route_drc.rpt
 
@@ -65,6 +67,10 @@ route-drc:
 	@test -f $(LAYOUT_DRC) || { echo "route-drc: $(LAYOUT_DRC) is missing"; exit 1; }
 	@count=$$(grep -c '^violation type' $(LAYOUT_DRC) || true); \
 	echo "route-drc: $$count violations in $(LAYOUT_DRC)"; test "$$count" -eq 0
+
+route-check: $(LAYOUT_RESULTS)/6_final.gds
+	CHECK_DEF=$(LAYOUT_ROUTED_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" \
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_routed.tcl
 
 layout-signoff: $(LAYOUT_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff/layout
