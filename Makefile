@@ -52,11 +52,12 @@ coverage:
 early: $(LAYOUT_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff/early
 
-# Placement, macros, supplies, routing and slack of the routed layout. The
+# Placement, macros, supplies and slack of the routed layout. The
 # constraints are judged by the early run on the placed DEF, since their
-# audit on the routed netlist takes over half an hour. A miss fails unless
-# signoff/pending lists it.
-LAYOUT_GROUPS := lock,placement,macros,grid,routing,slack
+# audit on the routed netlist takes over an hour, and the rule check of the
+# routed wires, which took over two hours in run L1, is left to the full
+# sign-off. A miss fails unless signoff/pending lists it.
+LAYOUT_GROUPS := lock,placement,macros,grid,slack
 
 LAYOUT_ROUTED_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 
@@ -99,7 +100,7 @@ ci-function:
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) -k -j4 --output-sync=target layout-check route-drc early layout-signoff eqcheck
+	$(MAKE) -k -j6 --output-sync=target layout-check route-drc route-check early layout-signoff eqcheck
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean build
