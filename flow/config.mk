@@ -66,14 +66,14 @@ export POST_DETAIL_PLACE_TCL         = $(LAYOUT_SOURCE)/channel_clear.tcl
 # ----------------------------------------------------------------------------
 # Clusters of up to 64 sinks within 200 um keep the tree shallow, for the
 # 4.0 ns insertion delay from the south edge to the far end of the west strip.
-# The tree builder trades skew for slack unless it is bounded, so the skew is
-# capped at 0.4 ns to keep 0.2 ns of the 0.6 ns limit for repair and routing.
+# The tree is built for balance alone (-no_timing, -max_skew 0), so that it
+# spends no skew on data paths and timing repair leaves it as built.
 # Port budgets follow the tree, so timing is repaired in the hook once the
 # constraints have been read again with the tree in place.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 64 \
                                 -sink_clustering_max_diameter 200 \
-                                -max_skew 0.40
+                                -max_skew 0 -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LAYOUT_SOURCE)/padding.tcl
 export POST_CTS_TCL           = $(LAYOUT_SOURCE)/post_cts.tcl

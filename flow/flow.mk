@@ -48,7 +48,7 @@ LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,scan_stitch.tcl capture_place.
 LAYOUT_CTS       := $(LAYOUT_SOURCE)/post_cts.tcl
 LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl)
 
-.PHONY: floorplan place cts route final layout-check layout-image layout-timing layout-clean
+.PHONY: floorplan place cts route final views layout-check layout-image layout-timing layout-clean
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place:     $(LAYOUT_RESULTS)/3_place.odb
@@ -87,6 +87,61 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS_DIR      ?= $(LAYOUT_ROOT)/build/views
+VIEWS_WORK     := $(LAYOUT_WORK)/views
+VIEW_CORNERS   := ss tt ff
+VIEW_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEW_RC_RULES  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+VIEW_LIB_ss    := $(VIEW_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+VIEW_LIB_tt    := $(VIEW_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_LIB_ff    := $(VIEW_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+VIEW_RULES_ss  := $(VIEW_RC_RULES).max.calibre
+VIEW_RULES_tt  := $(VIEW_RC_RULES).nom.calibre
+VIEW_RULES_ff  := $(VIEW_RC_RULES).min.calibre
+
+VIEW_PHYSICAL  := sky130_fd_sc_hd__tapvpwrvgnd_1 \
+                  $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size)) \
+                  $(foreach size,3 4 6 8 12,sky130_fd_sc_hd__decap_$(size))
+
+VIEW_RUN = VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+           VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_PHYSICAL_CELLS="$(VIEW_PHYSICAL)" \
+           $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/views.tcl
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/frag_reasm,.gds .sdc .lef .v) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frag_reasm_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/frag_reasm.gds: $(LAYOUT_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/frag_reasm.sdc: $(LAYOUT_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $@
+
+# The written constraints name the slow library in set_driving_cell, which
+# the timing models would count into every arc at every corner.
+$(VIEWS_WORK)/model.sdc: $(LAYOUT_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $@
+
+$(VIEWS_DIR)/frag_reasm.v $(VIEWS_DIR)/frag_reasm.lef &: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_SOURCE)/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEW_CORNER=abstract VIEW_LIBS="$(VIEW_LIB_tt) $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
+	$(VIEW_RUN) > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/frag_reasm_%.lib: $(VIEWS_WORK)/model.sdc $(LAYOUT_SOURCE)/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIB_$*) $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
+	VIEW_RULES=$(VIEW_RULES_$*) \
+	$(VIEW_RUN) > $(VIEWS_WORK)/$*.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$*.log; exit 1; }
+	test -s $@ && test -s $(VIEWS_DIR)/frag_reasm_$*.spef
+
+# ----------------------------------------------------------------------------
 # Floorplan check, pictures and stage timing
 # ----------------------------------------------------------------------------
 LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
@@ -98,11 +153,12 @@ layout-check:
 
 LAYOUT_IMAGE_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
 LAYOUT_IMAGE     ?= $(LAYOUT_ROOT)/runs/place_first.png
+LAYOUT_IMAGE_RES ?= 2.0
 
 layout-image:
 	@mkdir -p $(dir $(LAYOUT_IMAGE))
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_IMAGE_DEF) IMAGE_PNG=$(LAYOUT_IMAGE) \
-	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_RESOLUTION=2.0 \
+	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RES) \
 	$(OPENROAD) -no_init -no_splash -exit $(LAYOUT_SOURCE)/layout_image.tcl
 
 LAYOUT_TIMING_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def

@@ -3,9 +3,11 @@
 # ============================================================================
 
 # The placer reads these values too, and packs cells when they are set
-# early, so they are set only here.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# early, so they are set only here. At 0.35 met2 overflowed by 16,000 tracks
+# in the lower west strip while met4 stayed half empty, and detailed routing
+# still closed, so met2 and met1 keep a smaller reserve.
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 

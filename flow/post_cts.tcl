@@ -7,6 +7,12 @@
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 
+# The tree builder repairs clock nets only, so slew and load on the data
+# nets that the tree changed, such as the enables of copied clock gates,
+# are repaired here before timing.
+estimate_parasitics -placement
+repair_design_helper
+
 estimate_parasitics -placement
 repair_timing_helper
 
