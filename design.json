@@ -51,6 +51,7 @@
       "+test=errors",
       "+test=commands",
       "+test=reset",
+      "+test=contexts",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

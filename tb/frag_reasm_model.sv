@@ -1187,20 +1187,35 @@ package frag_reasm_model_pkg;
     endfunction
 
     // A marker on a tag with no delivered data belongs to a datagram that
-    // delivered nothing; the oldest one that may end that way is taken.
+    // delivered nothing; the oldest one that may end that way is taken. One
+    // that still owes fragments of its chain comes last, because a fragment
+    // decided before the abort request normally leaves ahead of the marker.
     function datagram_record marker_candidate(int reason);
       datagram_record best;
-      best = null;
+      datagram_record owing;
+      best  = null;
+      owing = null;
       foreach (live[id]) begin
         datagram_record d;
         bit             bound;
         d = live[id];
         bound = d.tag >= 0 && tag_owner.exists(d.tag) && tag_owner[d.tag] == d;
         if (!bound && (d.allowed & (1 << reason)) != 0) begin
-          if (best == null || d.first_edge < best.first_edge) best = d;
+          if (owes_chain(d)) begin
+            if (owing == null || d.first_edge < owing.first_edge) owing = d;
+          end else if (best == null || d.first_edge < best.first_edge) begin
+            best = d;
+          end
         end
       end
-      return best;
+      return (best != null) ? best : owing;
+    endfunction
+
+    function bit owes_chain(datagram_record d);
+      foreach (d.fragments[i]) begin
+        if (d.fragments[i].fate == F_CHAIN && !d.fragments[i].settled) return 1;
+      end
+      return 0;
     endfunction
 
     function void response(east_beat_t b);

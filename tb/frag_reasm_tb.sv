@@ -453,14 +453,14 @@ module frag_reasm_tb;
   endtask
 
   // nothing owed on the east port and both ports calm
-  task automatic wait_idle(int limit = 200000);
+  task automatic wait_idle(int limit = 200000, string label = "");
     longint start;
     start = edge_count;
     forever begin
       step();
       if (west_queue.size() == 0 && !model.owes_output() &&
           edge_count - last_east_edge >= 32 && edge_count - last_west_edge >= 8) break;
-      if (edge_count - start > limit) give_up($sformatf("block still owes output after %0d edges", limit));
+      if (edge_count - start > limit) give_up($sformatf("%sblock still owes output after %0d edges", label, limit));
     end
   endtask
 
@@ -472,6 +472,25 @@ module frag_reasm_tb;
       if (edge_count - start > limit) give_up($sformatf("datagram %0d did not end", id));
     end
   endtask
+
+  // until a fragment has sent at least count beats on the east port
+  task automatic wait_out_beats(int id, int offset, int count, int limit = 20000);
+    longint start;
+    start = edge_count;
+    forever begin
+      if (model.datagrams[id].by_offset.exists(offset)) begin
+        if (model.datagrams[id].by_offset[offset].out_beats >= count) break;
+      end
+      step();
+      if (edge_count - start > limit) give_up($sformatf("datagram %0d offset %0d sent fewer than %0d beats", id, offset, count));
+    end
+  endtask
+
+  function automatic void expect_outcome(string label, int id, int outcome);
+    if (model.datagrams[id].state != D_ENDED || model.datagrams[id].outcome != outcome)
+      model.fail($sformatf("%s: datagram %0d has state %0d and outcome %0d, expected outcome %0d",
+                           label, id, model.datagrams[id].state, model.datagrams[id].outcome, outcome));
+  endfunction
 
   task automatic wait_live_empty(int limit = 100000);
     longint start;
@@ -902,6 +921,7 @@ module frag_reasm_tb;
 
     // A reverse-order datagram whose first fragment arrives while the reader
     // is busy, with all four slots taken, must still complete.
+    $display("case R3 at edge %0d: five fragments in reverse order, the first while the reader is busy and every slot taken", edge_count);
     ready_mode    = READY_RANDOM;
     ready_percent = 50;
     x = new_datagram(ALLOW_COMPLETE);
@@ -909,7 +929,9 @@ module frag_reasm_tb;
     void'(push_fragment(x, 186, 1488, 0));
     void'(push_fragment(x, 0, 1488, 1));
     push_pieces(reversed(plan(y, '{16, 16, 64, 16, 40})));
-    wait_idle();
+    wait_idle(20000, "case R3: ");
+    expect_outcome("case R3", x, 0);
+    expect_outcome("case R3", y, 0);
 
     // the same while the output FIFO is full behind a long in-order fragment
     y = new_datagram(ALLOW_COMPLETE);
@@ -1151,6 +1173,9 @@ module frag_reasm_tb;
 
     // The second fragment of a new key is held before its decision: one
     // page is left, the first takes it, and the second waits for the reader.
+    // It must join the entry of the first, so every unit of the datagram
+    // carries one out_ctx and the datagram completes.
+    $display("case R2 at edge %0d: back-to-back one-beat fragments of a new key, one page free, reader busy", edge_count);
     s = new_datagram(ALLOW_COMPLETE);
     void'(push_fragment(s, 4 * 768, 5376, 0));
     for (int k = 3; k >= 1; k--) void'(push_fragment(s, 768 * k, 6144, 1));
@@ -1167,9 +1192,11 @@ module frag_reasm_tb;
     void'(push_fragment(n, 2, 16, 1));
     wait_sent();
     ready_mode = READY_HIGH;
-    wait_idle();
+    wait_idle(20000, "case R2: ");
+    expect_outcome("case R2", n, 0);
     void'(push_fragment(s, 0, 6144, 1));
-    wait_idle();
+    wait_idle(20000, "case R2: ");
+    expect_outcome("case R2", s, 0);
     end_run();
   endtask
 
@@ -1267,9 +1294,57 @@ module frag_reasm_tb;
     longint t0;
     int     streams[4];
     int     stream_index[4];
+    int     c;
+    int     g;
+    int     n;
 
     begin_run();
     warm_up();
+
+    // An abort for a malformed fragment must wait until the reader, the
+    // read queue and the writer are done with the context. The host stops
+    // with the reader at about beat 20 of a 93-beat fragment, so a store of
+    // another datagram would take any page freed too early.
+    $display("case R1 at edge %0d: abort for a malformed fragment while the reader, the read queue and the writer hold pages", edge_count);
+    c = new_datagram(ALLOW_LENGTH);
+    a = new_datagram(ALLOW_LENGTH);
+    b = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(c, 2, 1488, 1));
+    void'(push_fragment(a, 2, 16, 1));
+    wait_sent();
+    step(10);
+    void'(push_fragment(c, 0, 16, 1));
+    void'(push_fragment(a, 0, 16, 1, 4));
+    wait_out_beats(c, 2, 14);
+    ready_mode = READY_LOW;
+    void'(push_fragment(a, 4, 13, 1));
+    void'(push_fragment(c, 188, 1001, 1));
+    void'(push_fragment(b, 2, 1488, 0));
+    wait_sent();
+    step(20);
+    if (model.datagrams[c].by_offset[2].out_beats >= 30)
+      model.fail("case R1: the reader finished before the host stopped");
+    ready_mode = READY_HIGH;
+    wait_idle(20000, "case R1: ");
+    void'(push_fragment(b, 0, 16, 1));
+    wait_idle(20000, "case R1: ");
+    expect_outcome("case R1", c, REASON_LENGTH);
+    expect_outcome("case R1", a, REASON_LENGTH);
+    expect_outcome("case R1", b, 0);
+
+    // the same while the writer still holds the last page of a fragment
+    g = new_datagram(ALLOW_LENGTH);
+    n = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(g, 0, 16, 1));
+    void'(push_fragment(g, 10, 600, 1));
+    void'(push_fragment(g, 90, 13, 1));
+    void'(push_fragment(n, 2, 1000, 0));
+    wait_idle();
+    void'(push_fragment(n, 0, 16, 1));
+    wait_idle();
+    expect_outcome("case R1", g, REASON_LENGTH);
+    expect_outcome("case R1", n, 0);
+    page_leak_check();
 
     // a tick every 10 cycles, timeout after 20 ticks
     write_reg(ADDR_TICK_CYCLES, 9);
@@ -1393,6 +1468,8 @@ module frag_reasm_tb;
     logic [87:0]  base;
     piece_queue_t pieces;
     int           near_bits[12];
+    longint       dropped;
+    longint       started;
 
     near_bits = '{0, 1, 23, 24, 31, 32, 55, 56, 63, 64, 86, 87};
     begin_run();
@@ -1475,18 +1552,35 @@ module frag_reasm_tb;
 
     // Table full: only the new datagram's fragments are dropped, and every
     // datagram that holds an entry goes on to complete.
+    $display("case R4 at edge %0d: a new key while every context entry waits for one fragment", edge_count);
     ids.delete();
     for (int i = 0; i < model.contexts; i++) begin
       ids.push_back(new_datagram(ALLOW_COMPLETE));
       void'(push_fragment(ids[i], 0, 16, 1));
     end
     wait_idle();
+    read_reg(ADDR_COUNTERS + CNT_NO_RESOURCE);
+    wait_idle();
+    dropped = model.last_read[ADDR_COUNTERS + CNT_NO_RESOURCE];
     x = new_datagram(ALLOW_COMPLETE);
     void'(push_fragment(x, 0, 16, 1));
     void'(push_fragment(x, 2, 16, 0));
+    read_reg(ADDR_COUNTERS + CNT_NO_RESOURCE);
+    started = edge_count;
+    while (west_queue.size() != 0 || model.responses.size() != 0) begin
+      step();
+      if (edge_count - started > 40) give_up("case R4: no response within 40 edges, the table-full drop stalls the port");
+    end
     wait_idle();
+    if (model.last_read[ADDR_COUNTERS + CNT_NO_RESOURCE] - dropped != 2)
+      model.fail($sformatf("case R4: frag_no_resource moved by %0d for two fragments of a new key",
+                           model.last_read[ADDR_COUNTERS + CNT_NO_RESOURCE] - dropped));
+    if (model.datagrams[x].fragments.size() != 2 || model.datagrams[x].fragments[0].fate != F_DROPPED ||
+        model.datagrams[x].fragments[1].fate != F_DROPPED)
+      model.fail("case R4: a fragment of the new key was not dropped");
     foreach (ids[i]) void'(push_fragment(ids[i], 2, 16 + i % 16, 0));
     wait_idle();
+    foreach (ids[i]) expect_outcome("case R4", ids[i], 0);
     x2 = new_datagram_key(ALLOW_COMPLETE, model.datagrams[x].key);
     void'(push_fragment(x2, 0, 16, 1));
     void'(push_fragment(x2, 2, 16, 0));
@@ -1791,6 +1885,214 @@ module frag_reasm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // contexts: every slot of every entry, timeouts and recovery by entry
+  // --------------------------------------------------------------------------
+
+  // One datagram per entry, allocated by a stored fragment, so that the
+  // entries are taken in index order. Each datagram stores four fragments in
+  // a random slot order and then completes. With strays set, the four are
+  // strays at offsets of one high bit, and a final fragment at offset 0 would
+  // be a duplicate of any of them whose offset lost its bit.
+  task automatic slot_round(bit strays, int round);
+    localparam int BATCH = 4;
+    int           count;
+    int           ids[72];
+    piece_t       stored[72][4];
+    piece_queue_t later;
+    int           later_first[72];
+    int           later_count[72];
+
+    count = model.contexts;
+    for (int c = 0; c < count; c++) begin
+      int     id;
+      int     offset;
+      int     lengths[5];
+      piece_t chain[5];
+      piece_t stray;
+      piece_t missing;
+      piece_t wave[$];
+      id     = new_datagram(ALLOW_COMPLETE);
+      ids[c] = id;
+      later_first[c] = later.size();
+      stray  = piece(id, 1024 + rand_below(6900), 16, 1);
+      if (strays) begin
+        for (int slot = 0; slot < 4; slot++) stored[c][slot] = piece(id, 1 << (8 + (slot + c + round) % 5), 16, 1);
+        later.push_back(piece(id, 0, rand_range(1, 16), 0));
+        later_count[c] = 1;
+        continue;
+      end
+
+      // a one-beat head, three middle pieces that may be long, a short fourth
+      offset = 0;
+      for (int k = 0; k < 5; k++) begin
+        lengths[k] = (k == 0) ? 16 : (k < 4 && chance(8)) ? 8 * rand_range(33, 64) : 8 * rand_range(1, 32);
+        chain[k]   = piece(id, offset, lengths[k], 1);
+        offset    += units_of(lengths[k]);
+      end
+      case (rand_below(4))
+        0: begin
+          chain[4].length = rand_range(1, 256);
+          chain[4].mf     = 0;
+          stored[c] = '{chain[1], chain[2], chain[3], chain[4]};
+          later.push_back(chain[0]);
+        end
+        1: begin
+          stored[c] = '{chain[1], chain[2], chain[3], stray};
+          later.push_back(chain[0]);
+          later.push_back(piece(id, chain[4].offset, rand_range(1, 256), 0));
+        end
+        2: begin
+          chain[4].length = rand_range(1, 256);
+          chain[4].mf     = 0;
+          stored[c] = '{chain[2], chain[3], chain[4], stray};
+          later.push_back(chain[0]);
+          later.push_back(chain[1]);
+        end
+        default: begin
+          // a second set of four stores once the first has been granted
+          stored[c] = '{chain[1], chain[2], chain[3], chain[4]};
+          later.push_back(chain[0]);
+          wave.delete();
+          for (int k = 0; k < 4; k++) begin
+            wave.push_back(piece(id, offset, (k == 3) ? rand_range(1, 128) : 8 * rand_range(1, 16), k != 3));
+            offset += units_of(wave[k].length);
+          end
+          missing = wave[0];
+          wave[0] = stray;
+          wave = shuffled(wave);
+          foreach (wave[k]) later.push_back(wave[k]);
+          later.push_back(missing);
+        end
+      endcase
+      later_count[c] = later.size() - later_first[c];
+
+      // random slot order, with a one-page fragment taking the entry
+      for (int i = 3; i > 0; i--) begin
+        int     j;
+        piece_t t;
+        j = rand_below(i + 1);
+        t = stored[c][i];
+        stored[c][i] = stored[c][j];
+        stored[c][j] = t;
+      end
+      for (int i = 1; i < 4 && stored[c][0].length > 256; i++) begin
+        piece_t t;
+        t = stored[c][0];
+        stored[c][0] = stored[c][i];
+        stored[c][i] = t;
+      end
+    end
+
+    for (int c = 0; c < count; c++) push_piece(stored[c][0]);
+    for (int first = 0; first < count; first += BATCH) begin
+      for (int c = first; c < first + BATCH && c < count; c++) begin
+        for (int i = 1; i < 4; i++) push_piece(stored[c][i]);
+      end
+      for (int c = first; c < first + BATCH && c < count; c++) begin
+        for (int i = 0; i < later_count[c]; i++) push_piece(later[later_first[c] + i]);
+      end
+      wait_idle(20000);
+    end
+    for (int c = 0; c < count; c++) expect_outcome("slots", ids[c], 0);
+  endtask
+
+  // Every entry holds one or two stored fragments, and a random part of
+  // the datagrams completes before the rest times out together.
+  task automatic timeout_round(int round);
+    int ids[72];
+    bit done[72];
+    for (int c = 0; c < model.contexts; c++) begin
+      done[c] = chance(35);
+      ids[c]  = new_datagram(done[c] ? ALLOW_COMPLETE : ALLOW_TIMEOUT);
+      void'(push_fragment(ids[c], 2 + (c + round) % 3, 16, 1));
+    end
+    for (int c = 0; c < model.contexts; c++) begin
+      if ((c + round) % 2 == 0) void'(push_fragment(ids[c], 8 + rand_below(40), 8 * rand_range(1, 2), 1));
+      if (done[c]) void'(push_fragment(ids[c], 0, 16, 0));
+    end
+    wait_sent();
+    for (int c = 0; c < model.contexts; c++) begin
+      if (!done[c]) model.datagrams[ids[c]].marker_deadline = model.timeout_deadline(ids[c]) + 400;
+    end
+    wait_live_empty(5000);
+    wait_idle(20000);
+    for (int c = 0; c < model.contexts; c++) expect_outcome("timeouts", ids[c], done[c] ? 0 : REASON_TIMEOUT);
+  endtask
+
+  // With every entry in use, two entries hold all pages. A fragment short
+  // of pages then aborts the older holder, and a second one the younger.
+  task automatic recovery_round(int older, int younger);
+    int ids[72];
+    for (int c = 0; c < model.contexts; c++) begin
+      ids[c] = new_datagram(ALLOW_COMPLETE);
+      void'(push_fragment(ids[c], 0, 16, 1));
+    end
+    wait_idle();
+    model.allow(ids[older], ALLOW_RECOVERY);
+    model.allow(ids[younger], ALLOW_RECOVERY);
+    void'(push_fragment(ids[older], 1000, 6144, 1));
+    for (int k = 0; k < 3; k++) void'(push_fragment(ids[younger], 2000 + 800 * k, 6144, 1));
+    wait_sent();
+    step(20);
+
+    model.allow(ids[older + 1], ALLOW_RESOURCE);
+    void'(push_fragment(ids[older + 1], 10, 16, 1));
+    wait_ended(ids[older]);
+    wait_ended(ids[older + 1]);
+    wait_idle();
+    model.allow(ids[older + 2], ALLOW_RESOURCE);
+    void'(push_fragment(ids[older + 2], 10, 6400, 1));
+    wait_ended(ids[younger]);
+    wait_ended(ids[older + 2]);
+    wait_idle();
+
+    for (int c = 0; c < model.contexts; c++) begin
+      if (model.datagrams[ids[c]].state != D_ENDED) void'(push_fragment(ids[c], 2, rand_range(1, 16), 0));
+    end
+    wait_idle();
+    expect_outcome("recovery", ids[older], REASON_RECOVERY);
+    expect_outcome("recovery", ids[younger], REASON_RECOVERY);
+  endtask
+
+  task automatic run_contexts();
+    int ids[72];
+
+    begin_run();
+    warm_up();
+    write_reg(ADDR_TICK_CYCLES, 9);
+    write_reg(ADDR_TIMEOUT_TICKS, 0);
+    wait_idle();
+
+    // stored fragments in every slot of every entry
+    for (int round = 0; round < 3; round++) slot_round(0, round);
+    for (int round = 0; round < 5; round++) slot_round(1, round);
+
+    // timeouts of every entry
+    write_reg(ADDR_TIMEOUT_TICKS, 20);
+    wait_idle();
+    for (int round = 0; round < 3; round++) timeout_round(round);
+    write_reg(ADDR_TIMEOUT_TICKS, 0);
+    wait_idle();
+
+    // recovery of holders at both ends of the age search
+    recovery_round(22, 37);
+    recovery_round(6, 49);
+
+    // every entry is free again
+    for (int c = 0; c < model.contexts; c++) begin
+      ids[c] = new_datagram(ALLOW_COMPLETE);
+      void'(push_fragment(ids[c], 0, 16, 1));
+    end
+    for (int c = 0; c < model.contexts; c++) void'(push_fragment(ids[c], 2, 16, 0));
+    wait_idle();
+    for (int c = 0; c < model.contexts; c++) expect_outcome("refill", ids[c], 0);
+    page_leak_check();
+    write_reg(ADDR_TIMEOUT_TICKS, TIMEOUT_RESET);
+    write_reg(ADDR_TICK_CYCLES, TICK_RESET);
+    end_run();
+  endtask
+
+  // --------------------------------------------------------------------------
   // random: mixed traffic under random back-pressure
   // --------------------------------------------------------------------------
 
@@ -1996,6 +2298,7 @@ module frag_reasm_tb;
       "errors":       run_errors();
       "commands":     run_commands();
       "reset":        run_reset();
+      "contexts":     run_contexts();
       "random":       run_random();
       default:        model.fail($sformatf("unknown test %s", test_name));
     endcase
