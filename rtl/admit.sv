@@ -9,6 +9,7 @@ module admit
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   input  logic                     m1_valid,
   input  lane_beat_t               m1_beat,
@@ -120,6 +121,7 @@ module admit
   logic                    m2_reserved;
   logic                    m2_oversize;
   logic                    advance;
+  logic                    m2_clk;
 
   // Fragment in progress
   mode_t                   mode;
@@ -163,6 +165,8 @@ module admit
   logic                    credit_take;
 
   logic [4:0]              credits;
+  logic [4:0]              credit_base;
+  logic [4:0]              credit_less;
 
   // ==========================================================================
   // M2 register
@@ -178,25 +182,32 @@ module admit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m2_fragment      <= m1_beat.fragment;
-      m2_command       <= m1_beat.command;
-      m2_command_write <= m1_beat.command_write;
-      m2_first         <= m1_beat.first;
-      m2_last          <= m1_beat.last;
-      m2_framing_error <= m1_beat.framing_error;
-      m2_data          <= m1_beat.data;
-      m2_offset        <= m1_beat.offset;
-      m2_mf            <= m1_beat.mf;
-      m2_tstamp        <= m1_beat.tstamp;
-      m2_beats         <= m1_beat.beats;
-      m2_empty         <= m1_beat.empty;
-      m2_pages         <= m1_beat.pages;
-      m2_end           <= m1_end;
-      m2_malformed     <= m1_malformed;
-      m2_oversize      <= (m1_beat.pages > PAGE_COUNT_W'(PAGES));
-    end
+  // The M2 data registers share a gate on the advance, so that the hold
+  // reaches one gate enable and not every flop
+  clock_gate u_m2_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (m2_clk)
+  );
+
+  always_ff @(posedge m2_clk) begin
+    m2_fragment      <= m1_beat.fragment;
+    m2_command       <= m1_beat.command;
+    m2_command_write <= m1_beat.command_write;
+    m2_first         <= m1_beat.first;
+    m2_last          <= m1_beat.last;
+    m2_framing_error <= m1_beat.framing_error;
+    m2_data          <= m1_beat.data;
+    m2_offset        <= m1_beat.offset;
+    m2_mf            <= m1_beat.mf;
+    m2_tstamp        <= m1_beat.tstamp;
+    m2_beats         <= m1_beat.beats;
+    m2_empty         <= m1_beat.empty;
+    m2_pages         <= m1_beat.pages;
+    m2_end           <= m1_end;
+    m2_malformed     <= m1_malformed;
+    m2_oversize      <= (m1_beat.pages > PAGE_COUNT_W'(PAGES));
   end
 
   // A reservation won while the fragment waits is kept for its decision
@@ -334,11 +345,15 @@ module admit
 
   assign credit_take = cut || (data_cut && data_pass);
 
+  // The decision only picks between two counts formed in advance
+  assign credit_base = credits + {4'd0, credit_return} - {4'd0, command_credit_take} - {4'd0, reader_credit_take};
+  assign credit_less = credit_base - 5'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 5'(CREDITS);
     end else begin
-      credits <= credits + {4'd0, credit_return} - {4'd0, credit_take} - {4'd0, command_credit_take} - {4'd0, reader_credit_take};
+      credits <= credit_take ? credit_less : credit_base;
     end
   end
 

@@ -28,7 +28,7 @@ module age_timer
   input  logic                                   claim,
   input  logic                                   candidate_queued,
   input  logic                                   rq_room,
-  input  logic                                   granted_valid,
+  input  logic                                   grant_push,
 
   input  logic                                   recovery_request,
   input  logic [CTX_W-1:0]                       recovery_exclude,
@@ -84,7 +84,8 @@ module age_timer
   // Helpers
   // ==========================================================================
 
-  function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
+  // Prefix OR of logarithmic depth: bit i is set when any bit at or below i is
+  function automatic logic [CONTEXTS-1:0] prefix_or(input logic [CONTEXTS-1:0] bits);
     logic [CONTEXTS-1:0] seen;
     seen = bits;
     for (int distance = 1; distance < CONTEXTS; distance = distance * 2) begin
@@ -92,7 +93,11 @@ module age_timer
         seen[i] = seen[i] | seen[i - distance];
       end
     end
-    return bits & ~{seen[CONTEXTS-2:0], 1'b0};
+    return seen;
+  endfunction
+
+  function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
+    return bits & ~(prefix_or(bits) << 1);
   endfunction
 
   function automatic logic first_older(input logic a_valid, input logic [7:0] a_age, input logic b_valid, input logic [7:0] b_age);
@@ -301,27 +306,24 @@ module age_timer
     end
   end
 
-  assign marker_push = marker_armed && rq_room && !granted_valid && !claim;
+  assign marker_push = marker_armed && rq_room && !grant_push && !claim;
   assign fire        = cleanup_armed || marker_push;
   assign move_on     = !candidate_valid || fire || !candidate_ready;
 
-  always_comb begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      after_candidate[i] = (CTX_W'(i) > candidate_index);
-    end
-  end
-
   assign next_onehot = (|(pending & after_candidate)) ? lowest_one(pending & after_candidate) : lowest_one(pending);
 
+  // The entries above the candidate are kept as a mask beside its index
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid  <= 1'b0;
       candidate_index  <= '0;
       candidate_onehot <= '0;
+      after_candidate  <= ~CONTEXTS'(1);
     end else if (move_on) begin
       candidate_valid  <= |pending;
       candidate_index  <= encode(next_onehot);
       candidate_onehot <= next_onehot;
+      after_candidate  <= (|next_onehot) ? (prefix_or(next_onehot) << 1) : ~CONTEXTS'(1);
     end
   end
 
@@ -365,6 +367,11 @@ module age_timer
       assert (!(fire && !candidate_ready));
       assert (!(marker_armed && !candidate_aborting));
       assert (!(cleanup_armed && candidate_aborting));
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (candidate_valid) begin
+          assert (after_candidate[i] == (CTX_W'(i) > candidate_index));
+        end
+      end
     end
   end
 

@@ -36,6 +36,8 @@ module context_table
   input  logic                                   recovery_valid,
   input  logic [CTX_W-1:0]                       recovery_index,
 
+  output logic [CONTEXTS-1:0]                    hit_next,
+  output logic                                   m2_bypass,
   output logic                                   m2_hit_valid,
   output logic [CONTEXTS-1:0]                    m2_hit_onehot,
   output logic [CONTEXTS-1:0]                    m2_context_onehot,
@@ -47,7 +49,9 @@ module context_table
   output logic                                   m2_grant_stale,
   output logic                                   m2_touched,
   output logic                                   free_valid,
+  output logic [CONTEXTS-1:0]                    free_onehot,
   output logic [CONTEXTS-1:0]                    allocate_onehot,
+  output logic [CONTEXTS-1:0]                    expected_written,
 
   output logic [CONTEXTS-1:0]                    entry_valid,
   output logic [CONTEXTS-1:0]                    entry_aborting,
@@ -61,6 +65,8 @@ module context_table
   localparam int GROUPS = (QUADS + 3) / 4;
 
   logic [CONTEXTS-1:0]            entry_clk;
+  logic [CONTEXTS-1:0]            key_clk;
+  logic                           m2_clk;
   logic [CONTEXTS-1:0]            entry_write;
   logic [CONTEXTS-1:0]            release_onehot;
   logic [CONTEXTS-1:0]            recovery_onehot;
@@ -71,10 +77,11 @@ module context_table
   logic [CONTEXTS-1:0]            m1_equal;
   logic [CONTEXTS-1:0]            m1_below;
   logic                           bypass_equal;
-  logic [CONTEXTS-1:0]            hit_next;
   logic                           advance;
 
   logic [CONTEXTS-1:0]            m2_hit_raw;
+  logic [CONTEXTS-1:0]            m2_bypass_onehot;
+  logic [CONTEXTS-1:0]            m2_hit_any;
   logic [KEY_W-1:0]               m2_key;
   logic [OFFSET_W-1:0]            m2_offset;
   logic [CONTEXTS-1:0]            m2_pre_equal;
@@ -89,6 +96,8 @@ module context_table
   logic                           recalc_equal;
   logic                           recalc_below;
   logic [OFFSET_W-1:0]            hit_expected;
+  logic [OFFSET_W-1:0]            hit_stored;
+  logic [CONTEXTS-1:0][OFFSET_W-1:0] stored_offset;
 
   logic                           own_on_hit;
   logic                           own_equal;
@@ -101,7 +110,6 @@ module context_table
   logic [CONTEXTS-1:0]            free_entries;
   logic [CONTEXTS-1:0]            first_free;
   logic [CONTEXTS-1:0]            second_free;
-  logic [CONTEXTS-1:0]            free_onehot;
 
   // ==========================================================================
   // Helpers
@@ -162,43 +170,53 @@ module context_table
 
   assign bypass_equal = key_equal(m2_key, m1_key);
 
-  // The entry allocated in this cycle is still free in the match, so the
-  // bypass only has to add it when the keys agree.
-  always_comb begin
-    hit_next = '0;
-    if (m1_first) begin
-      hit_next = m1_match;
-      if (alloc && bypass_equal) begin
-        hit_next = free_onehot;
-      end
-    end
-  end
+  assign hit_next = m1_first ? m1_match : '0;
 
   // ==========================================================================
   // M2 registers
   // ==========================================================================
 
+  // The M2 registers share a gate on the advance, so that the hold reaches
+  // one gate enable and not every flop. The gate also opens for the reset.
+  clock_gate u_m2_gate (
+    .clk         (clk),
+    .enable      (advance || reset),
+    .test_enable (scan_en),
+    .gated_clk   (m2_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      m2_hit_raw <= '0;
-      m2_fresh   <= 1'b0;
-      m2_lookup  <= 1'b0;
+      m2_fresh <= 1'b0;
     end else begin
       m2_fresh <= advance;
-      if (advance) begin
-        m2_hit_raw <= hit_next;
-        m2_lookup  <= m1_first;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m2_key       <= m1_key;
-      m2_offset    <= m1_offset;
-      m2_pre_equal <= m1_equal;
-      m2_pre_below <= m1_below;
+  // The entry allocated in this cycle is still free in the match, so the
+  // bypass adds it when the keys agree. It is kept beside the hit vector, so
+  // that the allocation does not reach the hit registers.
+  always_ff @(posedge m2_clk) begin
+    if (reset) begin
+      m2_hit_raw <= '0;
+      m2_bypass  <= 1'b0;
+      m2_lookup  <= 1'b0;
+    end else begin
+      m2_hit_raw <= hit_next;
+      m2_bypass  <= m1_first && alloc && bypass_equal;
+      m2_lookup  <= m1_first;
     end
+  end
+
+
+  assign m2_hit_any = m2_hit_raw | (m2_bypass_onehot & {CONTEXTS{m2_bypass}});
+
+  always_ff @(posedge m2_clk) begin
+    m2_key           <= m1_key;
+    m2_offset        <= m1_offset;
+    m2_pre_equal     <= m1_equal;
+    m2_pre_below     <= m1_below;
+    m2_bypass_onehot <= free_onehot;
   end
 
   // Updates of the previous cycle, for the correction of the precompute
@@ -221,11 +239,13 @@ module context_table
   // A fragment that M2 holds compares against the expected offset as it was
   // in the previous cycle. After a grant to its entry admit waits one cycle.
   always_comb begin
-    hit_expected = '0;
+    hit_stored = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      hit_expected = hit_expected | (expected[i] & {OFFSET_W{m2_hit_raw[i]}});
+      hit_stored = hit_stored | (stored_offset[i] & {OFFSET_W{m2_hit_any[i]}});
     end
   end
+
+  assign hit_expected = (|(m2_hit_any & own_write)) ? own_value : hit_stored;
 
   always_ff @(posedge clk) begin
     recalc_equal <= (m2_offset == hit_expected);
@@ -236,7 +256,7 @@ module context_table
   // M2 select
   // ==========================================================================
 
-  assign m2_hit_onehot  = m2_hit_raw & entry_valid;
+  assign m2_hit_onehot  = m2_hit_any & entry_valid;
   assign m2_hit_valid   = |m2_hit_onehot;
   assign m2_aborting    = |(m2_hit_onehot & entry_aborting);
   assign m2_grant_stale = |(m2_hit_onehot & granted);
@@ -257,8 +277,9 @@ module context_table
   assign m2_context_index  = encode(m2_context_onehot);
 
   // Every entry that the decision may pick, from registers only
-  assign m2_target_onehot  = m2_hit_raw | (free_onehot & {CONTEXTS{m2_lookup}});
+  assign m2_target_onehot  = m2_hit_any | (free_onehot & {CONTEXTS{m2_lookup}});
   assign allocate_onehot   = free_onehot & {CONTEXTS{alloc}};
+  assign expected_written  = own_write;
 
   // ==========================================================================
   // Free entry pick
@@ -295,7 +316,7 @@ module context_table
       recovery_onehot[i] = recovery_valid && (recovery_index == CTX_W'(i));
       completion[i]      = (m2_context_onehot[i] && complete) || (grant[i] && grant_last[i]);
       abort_set[i]       = (m2_context_onehot[i] && abort_request) || timeout[i] || recovery_onehot[i];
-      entry_write[i]     = release_onehot[i] || allocate_onehot[i] || completion[i] || abort_set[i] || grant[i] || (m2_context_onehot[i] && exp_write);
+      entry_write[i]     = release_onehot[i] || allocate_onehot[i] || completion[i] || abort_set[i] || grant[i] || own_write[i];
     end
   end
 
@@ -312,6 +333,14 @@ module context_table
       .enable      (entry_write[i] || reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
+    );
+
+    // The key has a gate of its own, so its flops carry no enable
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (allocate_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk[i])
     );
 
     // Release first: the executor acts only on an entry that nothing else
@@ -338,12 +367,16 @@ module context_table
       end
     end
 
+    always_ff @(posedge key_clk[i]) begin
+      key <= m2_key;
+    end
+
+    // An M2 write of the expected offset reaches the register one cycle
+    // late, from own_value, and the output takes own_value meanwhile. A
+    // grant never falls in that cycle, because the context is stale then.
     always_ff @(posedge entry_clk[i]) begin
-      if (allocate_onehot[i]) begin
-        key <= m2_key;
-      end
-      if (allocate_onehot[i] || (m2_context_onehot[i] && exp_write)) begin
-        offset <= exp_write ? exp_value : '0;
+      if (own_write[i]) begin
+        offset <= own_value;
       end else if (grant[i]) begin
         offset <= grant_end[i];
       end
@@ -361,7 +394,8 @@ module context_table
     assign entry_valid[i]    = valid;
     assign entry_aborting[i] = aborting;
     assign entry_cleanup[i]  = cleanup;
-    assign expected[i]       = offset;
+    assign stored_offset[i]  = offset;
+    assign expected[i]       = own_write[i] ? own_value : offset;
     assign reason[i]         = code;
     assign m1_match[i]       = valid && key_equal(key, m1_key_copy[i / KEY_GROUP]);
 
@@ -379,7 +413,8 @@ module context_table
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert ((m2_hit_raw & (m2_hit_raw - 1'b1)) == '0);
+      assert ((m2_hit_any & (m2_hit_any - 1'b1)) == '0);
+      assert ((own_write & grant) == '0);
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(alloc && !free_valid));
       assert (!(alloc && m2_hit_valid));

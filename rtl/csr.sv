@@ -11,9 +11,6 @@ module csr
   input  logic        reset,
   input  logic        scan_en,
 
-  input  logic        hold,
-  input  logic [7:0]  m1_address,
-
   input  logic        command_valid,
   input  logic        command_write,
   input  logic [7:0]  command_address,
@@ -62,6 +59,7 @@ module csr
   logic [COUNTERS-1:0]       counter_clk;
   logic                      done_twice;
   logic [31:0]               read_value;
+  logic [31:0]               done_ahead;
   logic [7:0]                counter_index;
   logic [COUNTERS-1:0]       select_counter;
   logic                      select_tick_cycles;
@@ -140,23 +138,24 @@ module csr
   // Command response
   // ==========================================================================
 
-  // The read select is decoded from the M1 address and kept beside the
-  // counters, so that only the value travels to the decision register
-  assign counter_index = m1_address - ADDRESS_FIRST_COUNTER;
+  // The read select is decoded from the M2 address, which is a register,
+  // so the select needs no M2 hold
+  assign counter_index = command_address - ADDRESS_FIRST_COUNTER;
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      select_tick_cycles   <= (m1_address == ADDRESS_TICK_CYCLES);
-      select_timeout_ticks <= (m1_address == ADDRESS_TIMEOUT_TICKS);
-      select_contexts      <= (m1_address == ADDRESS_CONTEXTS);
-      for (int c = 0; c < COUNTERS; c++) begin
-        select_counter[c] <= (counter_index == 8'(c));
-      end
+  always_comb begin
+    select_tick_cycles   = (command_address == ADDRESS_TICK_CYCLES);
+    select_timeout_ticks = (command_address == ADDRESS_TIMEOUT_TICKS);
+    select_contexts      = (command_address == ADDRESS_CONTEXTS);
+    for (int c = 0; c < COUNTERS; c++) begin
+      select_counter[c] = (counter_index == 8'(c));
     end
   end
 
   // A completion at a grant is counted one cycle after the grant, so a
-  // read in that cycle adds it in
+  // read in that cycle adds it in. A read is never decided together with a
+  // completion by M2, so one is enough.
+  assign done_ahead = counter[DATAGRAM_DONE] + 32'd1;
+
   always_comb begin
     read_value = '0;
     read_value = read_value | ({16'd0, tick_cycles} & {32{select_tick_cycles}});
@@ -164,7 +163,7 @@ module csr
     read_value = read_value | (32'(CONTEXTS) & {32{select_contexts}});
     for (int c = 0; c < COUNTERS; c++) begin
       if ((c == DATAGRAM_DONE) && count_done_splice) begin
-        read_value = read_value | (counter_next[c] & {32{select_counter[c]}});
+        read_value = read_value | (done_ahead & {32{select_counter[c]}});
       end else begin
         read_value = read_value | (counter[c] & {32{select_counter[c]}});
       end

@@ -5,55 +5,66 @@
 module egress
   import frag_reasm_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_q1,
-  input  logic       rst_q2,
-  input  logic       scan_en,
+  input  logic                    clk,
+  input  logic                    rst_q1,
+  input  logic                    rst_q2,
+  input  logic                    scan_en,
 
-  input  logic       ws_valid,
-  input  east_beat_t ws_beat,
-  input  logic       rs_valid,
-  input  east_beat_t rs_beat,
+  input  logic                    ws_valid,
+  input  east_beat_t              ws_beat,
+  input  logic                    rs_valid,
+  input  logic [MERGE_COPIES-1:0] rs_select,
+  input  east_beat_t              rs_beat,
 
-  output logic       out_valid,
-  input  logic       out_ready,
-  output east_beat_t out_beat,
-  output logic       credit_return
+  output logic                    out_valid,
+  input  logic                    out_ready,
+  output east_beat_t              out_beat,
+  output logic                    credit_return
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH  = 16;
+  localparam int BEAT_W = $bits(east_beat_t);
 
-  logic       repeat_valid;
-  east_beat_t repeat_beat;
-  logic       merge_valid;
-  east_beat_t merge_beat;
-  logic [4:0] head;
-  logic [4:0] tail;
-  logic       fifo_empty;
-  logic       output_load;
-  logic       bypass;
-  logic       push;
-  logic       pop;
-  logic [DEPTH-1:0] entry_write;
-  logic [DEPTH-1:0] entry_clk;
-  east_beat_t entry [DEPTH];
+  logic [BEAT_W-1:0] decision_bits;
+  logic [BEAT_W-1:0] reader_bits;
+  logic [BEAT_W-1:0] merge_bits;
+  logic              merge_valid;
+  east_beat_t        merge_beat;
+  logic [4:0]        head;
+  logic [4:0]        tail;
+  logic              fifo_empty;
+  logic              output_load;
+  logic              bypass;
+  logic              push;
+  logic              pop;
+  logic [DEPTH-1:0]  entry_write;
+  logic [DEPTH-1:0]  entry_clk;
+  east_beat_t        entry [DEPTH];
 
-  // Repeater stage
-  always_ff @(posedge clk) begin
-    if (rst_q2) begin
-      repeat_valid <= 1'b0;
-    end else begin
-      repeat_valid <= ws_valid;
+  // Merge register
+  // The two sources are merged into a register, so that the wire from
+  // admit and from the reader ends at a register and the cycle after it
+  // holds only the FIFO. The sources never offer a beat in the same cycle.
+  assign decision_bits = ws_beat;
+  assign reader_bits   = rs_beat;
+
+  always_comb begin
+    for (int b = 0; b < BEAT_W; b++) begin
+      merge_bits[b] = rs_select[b / MERGE_GROUP] ? reader_bits[b] : decision_bits[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    repeat_beat <= ws_beat;
+    if (rst_q2) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= ws_valid || rs_valid;
+    end
   end
 
-  // Merge
-  assign merge_valid = repeat_valid || rs_valid;
-  assign merge_beat  = repeat_valid ? repeat_beat : rs_beat;
+  always_ff @(posedge clk) begin
+    merge_beat <= merge_bits;
+  end
 
   // FIFO control
   // out_ready goes straight to the load enable and the FIFO read, so that a
@@ -126,7 +137,8 @@ module egress
   // Invariants
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
-      assert (!(repeat_valid && rs_valid));
+      assert (!(ws_valid && rs_valid));
+      assert (rs_select == {MERGE_COPIES{rs_valid}});
       assert (!(push && (tail - head == 5'(DEPTH))));
     end
   end

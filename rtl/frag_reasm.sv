@@ -69,6 +69,8 @@ module frag_reasm
   logic                                   abort_request;
   logic [REASON_CODE_W-1:0]               abort_reason;
   logic                                   touch;
+  logic [CONTEXTS-1:0]                    hit_next;
+  logic                                   m2_bypass;
   logic                                   m2_hit_valid;
   logic [CONTEXTS-1:0]                    m2_hit_onehot;
   logic [CONTEXTS-1:0]                    m2_context_onehot;
@@ -80,7 +82,9 @@ module frag_reasm
   logic                                   m2_grant_stale;
   logic                                   m2_touched;
   logic                                   free_valid;
+  logic [CONTEXTS-1:0]                    free_onehot;
   logic [CONTEXTS-1:0]                    allocate_onehot;
+  logic [CONTEXTS-1:0]                    expected_written;
   logic [CONTEXTS-1:0]                    entry_valid;
   logic [CONTEXTS-1:0]                    entry_aborting;
   logic [CONTEXTS-1:0]                    entry_cleanup;
@@ -102,10 +106,11 @@ module frag_reasm
   logic [SLOT_W-1:0]                      m2_free_slot;
   logic                                   m2_has_match;
   logic [CONTEXTS-1:0]                    slot_request;
+  logic                                   ready_any;
   logic [CONTEXTS-1:0][OFFSET_W-1:0]      grant_end;
   logic [CONTEXTS-1:0]                    grant_last;
-  logic [SLOT_W-1:0]                      granted_slot;
-  read_entry_t                            granted_entry;
+  logic [SLOT_W-1:0]                      staged_slot;
+  read_entry_t                            staged_entry;
   logic [CONTEXTS-1:0]                    writing;
   logic [CONTEXTS-1:0]                    holding;
 
@@ -113,8 +118,8 @@ module frag_reasm
   logic                                   claim;
   logic [CONTEXTS-1:0]                    grant;
   logic                                   granted_valid;
+  logic                                   staged_valid;
   logic [CONTEXTS-1:0]                    granted_onehot;
-  logic [CTX_W-1:0]                       granted_index;
   logic                                   count_done_splice;
   logic                                   rq_valid;
   read_entry_t                            rq_entry;
@@ -207,6 +212,7 @@ module frag_reasm
   logic                                   ws_valid;
   east_beat_t                             ws_beat;
   logic                                   rs_valid;
+  logic [MERGE_COPIES-1:0]                rs_select;
   east_beat_t                             rs_beat;
   east_beat_t                             out_beat;
   logic                                   credit_return;
@@ -236,6 +242,7 @@ module frag_reasm
     .clk                 (clk),
     .rst_q1              (rst_q1),
     .reset               (rst_q2),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_data             (in_data),
@@ -291,6 +298,8 @@ module frag_reasm
     .timeout           (timeout),
     .recovery_valid    (recovery_valid),
     .recovery_index    (recovery_index),
+    .hit_next          (hit_next),
+    .m2_bypass         (m2_bypass),
     .m2_hit_valid      (m2_hit_valid),
     .m2_hit_onehot     (m2_hit_onehot),
     .m2_context_onehot (m2_context_onehot),
@@ -302,7 +311,9 @@ module frag_reasm
     .m2_grant_stale    (m2_grant_stale),
     .m2_touched        (m2_touched),
     .free_valid        (free_valid),
+    .free_onehot       (free_onehot),
     .allocate_onehot   (allocate_onehot),
+    .expected_written  (expected_written),
     .entry_valid       (entry_valid),
     .entry_aborting    (entry_aborting),
     .entry_cleanup     (entry_cleanup),
@@ -316,6 +327,7 @@ module frag_reasm
   ) u_admit (
     .clk                 (clk),
     .reset               (rst_q2),
+    .scan_en             (scan_en),
     .m1_valid            (m1_valid),
     .m1_beat             (m1_beat),
     .m1_end              (m1_end),
@@ -402,11 +414,17 @@ module frag_reasm
     .scan_en           (scan_en),
     .hold              (hold),
     .m1_offset         (m1_beat.offset),
+    .hit_next          (hit_next),
+    .m2_bypass         (m2_bypass),
+    .m2_hit_valid      (m2_hit_valid),
     .m2_hit_onehot     (m2_hit_onehot),
     .m2_context_onehot (m2_context_onehot),
+    .free_valid        (free_valid),
+    .free_onehot       (free_onehot),
     .m2_target_onehot  (m2_target_onehot),
     .m2_touched        (m2_touched),
     .expected          (expected),
+    .expected_written  (expected_written),
     .entry_grantable   (entry_grantable),
     .store_valid       (store_valid),
     .store_slot        (store_slot),
@@ -422,7 +440,6 @@ module frag_reasm
     .written_head      (written_head),
     .grant             (grant),
     .granted_valid     (granted_valid),
-    .granted_onehot    (granted_onehot),
     .release_valid     (release_valid),
     .release_index     (release_index),
     .m2_duplicate      (m2_duplicate),
@@ -430,10 +447,11 @@ module frag_reasm
     .m2_free_slot      (m2_free_slot),
     .m2_has_match      (m2_has_match),
     .slot_request      (slot_request),
+    .ready_any         (ready_any),
     .grant_end         (grant_end),
     .grant_last        (grant_last),
-    .granted_slot      (granted_slot),
-    .granted_entry     (granted_entry),
+    .staged_slot       (staged_slot),
+    .staged_entry      (staged_entry),
     .writing           (writing),
     .holding           (holding)
   );
@@ -444,11 +462,15 @@ module frag_reasm
     .clk               (clk),
     .reset             (rst_q2),
     .slot_request      (slot_request),
+    .entry_grantable   (entry_grantable),
+    .expected_written  (expected_written),
+    .ready_any         (ready_any),
     .claim             (claim),
     .marker_armed      (marker_armed),
     .marker_push       (marker_push),
     .marker_entry      (marker_entry),
-    .granted_entry     (granted_entry),
+    .grant_last        (grant_last),
+    .staged_entry      (staged_entry),
     .rq_pop            (rq_pop),
     .reader_busy       (reader_busy),
     .reader_ctx        (reader_ctx),
@@ -457,7 +479,7 @@ module frag_reasm
     .grant             (grant),
     .granted_valid     (granted_valid),
     .granted_onehot    (granted_onehot),
-    .granted_index     (granted_index),
+    .staged_valid      (staged_valid),
     .count_done_splice (count_done_splice),
     .rq_valid          (rq_valid),
     .rq_entry          (rq_entry),
@@ -488,9 +510,9 @@ module frag_reasm
     .link_valid           (link_valid),
     .link_page            (link_page),
     .free_page            (free_page),
-    .mark_valid           (granted_valid),
-    .mark_ctx             (granted_index),
-    .mark_slot            (granted_slot),
+    .mark_valid           (staged_valid),
+    .mark_ctx             (staged_entry.ctx),
+    .mark_slot            (staged_slot),
     .next_page_query      (next_page_query),
     .next_page_answer     (next_page_answer),
     .reader_release_valid (reader_release_valid),
@@ -556,6 +578,7 @@ module frag_reasm
     .rd_beat            (rd_beat),
     .rd_data            (rd_data),
     .rs_valid           (rs_valid),
+    .rs_select          (rs_select),
     .rs_beat            (rs_beat)
   );
 
@@ -584,7 +607,7 @@ module frag_reasm
     .claim               (claim),
     .candidate_queued    (candidate_queued),
     .rq_room             (rq_room),
-    .granted_valid       (granted_valid),
+    .grant_push          (staged_valid),
     .recovery_request    (recovery_request),
     .recovery_exclude    (recovery_exclude),
     .timeout             (timeout),
@@ -608,8 +631,6 @@ module frag_reasm
     .clk                 (clk),
     .reset               (rst_q2),
     .scan_en             (scan_en),
-    .hold                (hold),
-    .m1_address          (m1_beat.data[7:0]),
     .command_valid       (command_valid),
     .command_write       (command_write),
     .command_address     (command_address),
@@ -642,6 +663,7 @@ module frag_reasm
     .ws_valid      (ws_valid),
     .ws_beat       (ws_beat),
     .rs_valid      (rs_valid),
+    .rs_select     (rs_select),
     .rs_beat       (rs_beat),
     .out_valid     (out_valid),
     .out_ready     (out_ready),

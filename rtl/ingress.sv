@@ -10,6 +10,7 @@ module ingress
   input  logic                    clk,
   input  logic                    rst_q1,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   input  logic                    in_valid,
   output logic                    in_ready,
@@ -48,7 +49,13 @@ module ingress
     logic                    first;
     logic                    last;
     logic                    framing_error;
-    logic [FRAG_BEATS_W-1:0] pad_after;
+    logic                    empty_by_length;
+    logic                    empty_by_frame;
+    logic [3:0]              empty;
+    logic [3:0]              frame_empty;
+    logic                    pad_by_length;
+    logic                    pad_by_remaining;
+    logic [FRAG_BEATS_W-1:0] remaining;
     logic [KEY_W-1:0]        key;
     logic [OFFSET_W-1:0]     offset;
     logic                    mf;
@@ -72,7 +79,6 @@ module ingress
   logic                    in_single;
   logic [FRAG_BEATS_W-1:0] in_remaining;
   logic [3:0]              in_last_empty;
-  logic                    in_empty_wrong;
   logic                    keep;
   west_beat_t              port_beat;
 
@@ -102,6 +108,8 @@ module ingress
   logic                    pad_pending_next;
 
   // Decode and M1
+  logic                    p_empty_wrong;
+  logic [FRAG_BEATS_W-1:0] p_pad_after;
   logic [BEATS_W-1:0]      p_beats;
   logic [PAGE_COUNT_W-1:0] p_pages;
   logic [END_W-1:0]        p_units;
@@ -112,6 +120,8 @@ module ingress
   logic                    m1_length_bad;
   logic [END_W-1:0]        m1_sum;
   logic                    m1_overflow;
+  logic                    m1_clk;
+  logic [KEY_COPIES-1:0]   key_copy_clk;
 
   // ==========================================================================
   // Framing at the port
@@ -124,7 +134,6 @@ module ingress
   assign in_single      = (in_length <= 16'd16);
   assign in_remaining   = {1'b0, in_length[15:4] - {11'd0, (in_length[3:0] == 4'd0)}};
   assign in_last_empty  = 4'd0 - in_length[3:0];
-  assign in_empty_wrong = (in_length != 16'd0) && (in_empty != in_last_empty);
 
   always_comb begin
     state_next              = state;
@@ -138,6 +147,9 @@ module ingress
     port_beat.mf            = in_mf;
     port_beat.length        = in_length;
     port_beat.tstamp        = in_tstamp;
+    port_beat.empty         = in_empty;
+    port_beat.frame_empty   = frame_empty;
+    port_beat.remaining     = remaining;
 
     case (state)
       IDLE: begin
@@ -150,12 +162,13 @@ module ingress
           frame_empty_next   = in_last_empty;
           remaining_next     = in_remaining;
           if (in_single) begin
-            port_beat.last          = 1'b1;
-            port_beat.framing_error = !in_eop || in_empty_wrong;
-            state_next              = in_eop ? IDLE : DISCARD;
+            port_beat.last            = 1'b1;
+            port_beat.framing_error   = !in_eop;
+            port_beat.empty_by_length = 1'b1;
+            state_next                = in_eop ? IDLE : DISCARD;
           end else if (in_eop) begin
             port_beat.framing_error = 1'b1;
-            port_beat.pad_after     = in_remaining;
+            port_beat.pad_by_length = 1'b1;
           end else begin
             state_next = FRAGMENT;
           end
@@ -178,12 +191,13 @@ module ingress
         port_beat.last     = (remaining == 13'd1);
         remaining_next     = remaining - 13'd1;
         if (remaining == 13'd1) begin
-          port_beat.framing_error = !in_eop || (in_empty != frame_empty);
-          state_next              = in_eop ? IDLE : DISCARD;
+          port_beat.framing_error  = !in_eop;
+          port_beat.empty_by_frame = 1'b1;
+          state_next               = in_eop ? IDLE : DISCARD;
         end else if (in_eop) begin
-          port_beat.framing_error = 1'b1;
-          port_beat.pad_after     = remaining - 13'd1;
-          state_next              = IDLE;
+          port_beat.framing_error    = 1'b1;
+          port_beat.pad_by_remaining = 1'b1;
+          state_next                 = IDLE;
         end
       end
 
@@ -280,6 +294,19 @@ module ingress
   // Descriptor decode and requests from P
   // ==========================================================================
 
+  // The empty check and the padding count of a short fragment are worked
+  // out from P, so that the west pins see only the framing state
+  assign p_empty_wrong = (p_beat.empty_by_length && (p_beat.length != 16'd0) && (p_beat.empty != (4'd0 - p_beat.length[3:0]))) || (p_beat.empty_by_frame && (p_beat.empty != p_beat.frame_empty));
+
+  always_comb begin
+    p_pad_after = '0;
+    if (p_beat.pad_by_length) begin
+      p_pad_after = {1'b0, p_beat.length[15:4] - {11'd0, (p_beat.length[3:0] == 4'd0)}};
+    end else if (p_beat.pad_by_remaining) begin
+      p_pad_after = p_beat.remaining - 13'd1;
+    end
+  end
+
   // Only a fragment that fits the store needs its beat count, so the count
   // keeps the low bits
   assign p_beats = (p_beat.length == 16'd0) ? 11'd1 : p_beat.length[14:4] + {10'd0, (p_beat.length[3:0] != 4'd0)};
@@ -315,7 +342,7 @@ module ingress
       if (padding) begin
         pad_count <= pad_count - 13'd1;
       end else if (p_take) begin
-        pad_count <= p_beat.pad_after;
+        pad_count <= p_pad_after;
       end
     end
   end
@@ -341,7 +368,7 @@ module ingress
       out_beat.command_write = p_beat.command_write;
       out_beat.first         = p_beat.first;
       out_beat.last          = p_beat.last;
-      out_beat.framing_error = p_beat.framing_error;
+      out_beat.framing_error = p_beat.framing_error || p_empty_wrong;
       out_beat.data          = p_beat.data;
     end
   end
@@ -358,15 +385,39 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m1_beat          <= out_beat;
-      m1_key           <= p_beat.key;
-      m1_key_copy      <= {KEY_COPIES{p_beat.key}};
-      m1_units         <= p_units;
-      m1_units_rounded <= (p_beat.length[2:0] != 3'd0);
-      m1_length_bad    <= (p_beat.length == 16'd0) || (p_beat.mf && (p_beat.length[2:0] != 3'd0));
+  // The M1 registers and each key copy are clocked through gates on the
+  // advance, so that the late hold reaches a few gate enables and not the
+  // enable of every flop
+  clock_gate u_m1_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (m1_clk)
+  );
+
+  always_ff @(posedge m1_clk) begin
+    m1_beat          <= out_beat;
+    m1_key           <= p_beat.key;
+    m1_units         <= p_units;
+    m1_units_rounded <= (p_beat.length[2:0] != 3'd0);
+    m1_length_bad    <= (p_beat.length == 16'd0) || (p_beat.mf && (p_beat.length[2:0] != 3'd0));
+  end
+
+  for (genvar k = 0; k < KEY_COPIES; k++) begin : g_key_copy
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gated_clk   (key_copy_clk[k])
+    );
+
+    logic [KEY_W-1:0] copy;
+
+    always_ff @(posedge key_copy_clk[k]) begin
+      copy <= p_beat.key;
     end
+
+    assign m1_key_copy[k] = copy;
   end
 
   // ==========================================================================

@@ -65,15 +65,15 @@ module page_alloc
   logic [COUNT_W-1:0]                 minus_retry;
 
   logic                               unreserve_event;
-  logic [PAGE_COUNT_W-1:0]            unreserve_event_pages;
+  logic [PAGE_COUNT_W-1:0]            unreserve_give;
   logic                               reader_event;
   logic [COUNT_W-1:0]                 give_sum;
+  logic [6:0]                         bulk_give;
 
   logic [PAGES-1:0]                   bulk_released;
   logic                               bulk_stage_one;
   logic [QUARTERS-1:0][4:0]           bulk_partial;
   logic                               bulk_stage_two;
-  logic [6:0]                         bulk_count;
   logic                               bulk_stage_three;
   logic                               bulk_stage_four;
 
@@ -138,12 +138,17 @@ module page_alloc
     end else begin
       unreserve_event <= unreserve_valid;
       reader_event    <= reader_release_valid;
-      give_sum        <= (unreserve_event ? {1'b0, unreserve_event_pages} : '0) + {9'd0, reader_event} + (bulk_stage_three ? {3'd0, bulk_count} : '0);
+      give_sum        <= {1'b0, unreserve_give} + {9'd0, reader_event} + {3'd0, bulk_give};
     end
   end
 
+  // The addends are zero when they carry no event, so the sum has no select
   always_ff @(posedge clk) begin
-    unreserve_event_pages <= unreserve_pages;
+    if (reset || !unreserve_valid) begin
+      unreserve_give <= '0;
+    end else begin
+      unreserve_give <= unreserve_pages;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -250,7 +255,14 @@ module page_alloc
     for (int q = 0; q < QUARTERS; q++) begin
       bulk_partial[q] <= count_quarter(bulk_released[QUARTER*q +: QUARTER]);
     end
-    bulk_count <= {2'd0, bulk_partial[0]} + {2'd0, bulk_partial[1]} + {2'd0, bulk_partial[2]} + {2'd0, bulk_partial[3]} + {2'd0, bulk_partial[4]} + {2'd0, bulk_partial[5]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !bulk_stage_two) begin
+      bulk_give <= '0;
+    end else begin
+      bulk_give <= {2'd0, bulk_partial[0]} + {2'd0, bulk_partial[1]} + {2'd0, bulk_partial[2]} + {2'd0, bulk_partial[3]} + {2'd0, bulk_partial[4]} + {2'd0, bulk_partial[5]};
+    end
   end
 
   // Released pages reach the count up to four cycles late. Until then admit
@@ -268,7 +280,7 @@ module page_alloc
       assert (!(reserve_take && retry_take));
       assert (!(reader_release_valid && free_map[reader_release_page]));
       assert (!(reader_release_valid && !queued[reader_release_page]));
-      assert (!(mark_valid && alloc_valid && (alloc_ctx == mark_ctx) && (alloc_slot == mark_slot)));
+      assert ((mark_onehot & alloc_onehot) == '0);
       assert ($countones(free_map) >= 32'(available));
     end
   end

@@ -18,8 +18,8 @@ module page_store (
   logic [2:0]   bank_read;
   logic [8:0]   write_address;
   logic [8:0]   read_address;
-  logic [1:0]   read_bank_q1;
-  logic [1:0]   read_bank_q2;
+  logic [2:0]       read_select_q1;
+  logic [3:0][2:0]  read_select_q2;
   logic [127:0] macro_data  [3];
   logic [127:0] capture     [3];
 
@@ -159,18 +159,22 @@ module page_store (
   // Each macro output drives only its capture register, because dout1 is
   // rated for 27.6 fF. The bank select follows the registers.
   always_ff @(posedge clk) begin
-    read_bank_q1 <= rd_page[6:5];
-    read_bank_q2 <= read_bank_q1;
-    capture      <= macro_data;
+    read_select_q1 <= bank_read;
+    read_select_q2 <= {4{read_select_q1}};
+    capture        <= macro_data;
   end
 
   // Bank select
+  // The select is one-hot and empty for a cycle without a read, so rd_data
+  // is zero then and the reader needs no mux for markers. Each lane has its
+  // own copy of the select, beside its macros.
   always_comb begin
-    case (read_bank_q2)
-      2'd0:    rd_data = capture[0];
-      2'd1:    rd_data = capture[1];
-      default: rd_data = capture[2];
-    endcase
+    rd_data = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int b = 0; b < 3; b++) begin
+        rd_data[32*lane +: 32] = rd_data[32*lane +: 32] | (capture[b][32*lane +: 32] & {32{read_select_q2[lane][b]}});
+      end
+    end
   end
 
 endmodule

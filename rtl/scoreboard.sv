@@ -13,11 +13,17 @@ module scoreboard
 
   input  logic                              hold,
   input  logic [OFFSET_W-1:0]               m1_offset,
+  input  logic [CONTEXTS-1:0]               hit_next,
+  input  logic                              m2_bypass,
+  input  logic                              m2_hit_valid,
   input  logic [CONTEXTS-1:0]               m2_hit_onehot,
   input  logic [CONTEXTS-1:0]               m2_context_onehot,
+  input  logic                              free_valid,
+  input  logic [CONTEXTS-1:0]               free_onehot,
   input  logic [CONTEXTS-1:0]               m2_target_onehot,
   input  logic                              m2_touched,
   input  logic [CONTEXTS-1:0][OFFSET_W-1:0] expected,
+  input  logic [CONTEXTS-1:0]               expected_written,
   input  logic [CONTEXTS-1:0]               entry_grantable,
 
   input  logic                              store_valid,
@@ -36,7 +42,6 @@ module scoreboard
 
   input  logic [CONTEXTS-1:0]               grant,
   input  logic                              granted_valid,
-  input  logic [CONTEXTS-1:0]               granted_onehot,
   input  logic                              release_valid,
   input  logic [CTX_W-1:0]                  release_index,
 
@@ -46,19 +51,30 @@ module scoreboard
   output logic                              m2_has_match,
 
   output logic [CONTEXTS-1:0]               slot_request,
+  output logic                              ready_any,
   output logic [CONTEXTS-1:0][OFFSET_W-1:0] grant_end,
   output logic [CONTEXTS-1:0]               grant_last,
-  output logic [SLOT_W-1:0]                 granted_slot,
-  output read_entry_t                       granted_entry,
+  output logic [SLOT_W-1:0]                 staged_slot,
+  output read_entry_t                       staged_entry,
   output logic [CONTEXTS-1:0]               writing,
   output logic [CONTEXTS-1:0]               holding
 );
+
+  // The granted slot is read out in two steps, first within groups of
+  // contexts and then across the groups
+  localparam int READ_GROUP  = 10;
+  localparam int READ_GROUPS = (CONTEXTS + READ_GROUP - 1) / READ_GROUP;
 
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_valid;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_first_free;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_written;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_match;
   logic [CONTEXTS-1:0][SLOTS-1:0]                slot_ready;
+  logic [CONTEXTS-1:0][SLOTS-1:0]                slot_due;
+  logic [CONTEXTS-1:0][SLOTS-1:0]                slot_equal;
+  logic [CONTEXTS-1:0][SLOTS-1:0]                slot_known;
+  logic [CONTEXTS-1:0][SLOTS-1:0]                slot_granted;
+  logic [SLOT_W-1:0]                             granted_slot;
   logic [CONTEXTS-1:0][SLOTS-1:0]                m1_same;
   logic [CONTEXTS-1:0][SLOTS-1:0][OFFSET_W-1:0]  slot_offset;
   logic [CONTEXTS-1:0][SLOTS-1:0][OFFSET_W-1:0]  slot_end;
@@ -69,12 +85,15 @@ module scoreboard
   logic [CONTEXTS-1:0][SLOTS-1:0][31:0]          slot_tstamp;
 
   logic                                          advance;
+  logic                                          m2_clk;
+  logic [CONTEXTS-1:0]                           local_hit_raw;
+  logic [CONTEXTS-1:0]                           local_bypass;
+  logic [CONTEXTS-1:0]                           local_hit;
   logic [CONTEXTS-1:0][SLOTS-1:0]                m2_same;
   logic [OFFSET_W-1:0]                           m2_offset;
   logic [CONTEXTS-1:0]                           match_any;
   logic [CONTEXTS-1:0]                           match_any_q;
-  logic [CONTEXTS-1:0][SLOT_W-1:0]               last_granted;
-  logic [CONTEXTS-1:0]                           last_granted_eod;
+  logic [CONTEXTS-1:0]                           context_due;
 
   logic                                          own_valid;
   logic [CONTEXTS-1:0]                           own_onehot;
@@ -86,13 +105,7 @@ module scoreboard
   logic [SLOTS-1:0]                              own_mask;
   logic [SLOTS-1:0]                              target_free;
 
-  logic [CTX_W-1:0]                              granted_index;
-  logic [PAGE_W-1:0]                             granted_head;
-  logic [BEATS_W-1:0]                            granted_beats;
-  logic [3:0]                                    granted_empty;
-  logic [OFFSET_W-1:0]                           granted_offset;
-  logic [31:0]                                   granted_tstamp;
-  logic                                          granted_last;
+  read_entry_t [READ_GROUPS-1:0]                 group_entry;
 
   // ==========================================================================
   // Slots
@@ -115,6 +128,9 @@ module scoreboard
       logic                grant_here;
       logic                release_here;
       logic                slot_clk;
+      logic                follow_equal;
+      logic                known;
+      logic                granted;
 
       assign store_here   = store_valid && m2_context_onehot[i] && (store_slot == SLOT_W'(s));
       assign load_here    = m2_target_onehot[i] && slot_first_free[i][s];
@@ -170,10 +186,26 @@ module scoreboard
       assign slot_last[i][s]    = last;
       assign slot_tstamp[i][s]  = tstamp;
 
-      // Ready compare for the splice loop, and the M1 duplicate precompute
-      assign slot_match[i][s] = valid && (offset == expected[i]);
-      assign slot_ready[i][s] = slot_match[i][s] && written;
+      // Offset compares, and the M1 duplicate precompute
+      assign slot_equal[i][s] = (offset == expected[i]);
+      assign slot_match[i][s] = valid && slot_equal[i][s];
+      assign slot_due[i][s]   = slot_match[i][s] && written;
       assign m1_same[i][s]    = (m1_offset == offset);
+      assign follow_equal     = (offset == grant_end[i]);
+
+      // The splice loop reads the offset match from a register, so the
+      // compare stays out of it. A grant moves the expected offset to the
+      // granted end, which is compared in the same cycle. After an M2 write
+      // of the expected offset the register is one cycle stale, and the
+      // scheduler passes the context over for that cycle.
+      always_ff @(posedge clk) begin
+        known   <= grant[i] ? follow_equal : slot_equal[i][s];
+        granted <= grant_here;
+      end
+
+      assign slot_known[i][s]   = known;
+      assign slot_ready[i][s]   = valid && written && known;
+      assign slot_granted[i][s] = granted;
     end
   end
 
@@ -194,10 +226,12 @@ module scoreboard
   end
 
   // The duplicate check keeps offsets unique within a context, so at most
-  // one slot of a context is ready. An aborting context gets no grant.
+  // one slot of a context is ready. The scheduler applies the aborting and
+  // stale masks beside the arbiter.
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      slot_request[i] = entry_grantable[i] && (|slot_ready[i]);
+      slot_request[i] = |slot_ready[i];
+      context_due[i]  = entry_grantable[i] && (|(slot_valid[i] & slot_written[i] & (slot_known[i] | {SLOTS{expected_written[i]}})));
       grant_end[i]    = '0;
       grant_last[i]   = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -210,18 +244,46 @@ module scoreboard
     end
   end
 
+  // Ready work for the page wait. A stale context counts when it has a
+  // written slot, which can only make a fragment wait one cycle longer.
+  assign ready_any = |context_due;
+
   // ==========================================================================
   // M2: duplicate, free slot and slot wait
   // ==========================================================================
 
   assign advance = !hold;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m2_same   <= m1_same;
-      m2_offset <= m1_offset;
+  // The M2 registers share a gate on the advance, so that the hold reaches
+  // one gate enable and not every flop. The gate also opens for the reset.
+  clock_gate u_m2_gate (
+    .clk         (clk),
+    .enable      (advance || reset),
+    .test_enable (scan_en),
+    .gated_clk   (m2_clk)
+  );
+
+  always_ff @(posedge m2_clk) begin
+    m2_same      <= m1_same;
+    m2_offset    <= m1_offset;
+    local_bypass <= free_onehot;
+    own_onehot   <= m2_context_onehot;
+    own_slot     <= store_slot;
+    own_offset   <= store_offset;
+  end
+
+  // A copy of the M2 hit vector is kept beside the slots, so that the slot
+  // state of the hit context is gathered without a trip to the table. It
+  // stands for the hit only while the table reports one.
+  always_ff @(posedge m2_clk) begin
+    if (reset) begin
+      local_hit_raw <= '0;
+    end else begin
+      local_hit_raw <= hit_next;
     end
   end
+
+  assign local_hit = local_hit_raw | (local_bypass & {CONTEXTS{m2_bypass}});
 
   // The store decided together with the advance into M2 came too late for
   // the M1 precompute, so its slot is compared again here
@@ -233,31 +295,23 @@ module scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      own_onehot <= m2_context_onehot;
-      own_slot   <= store_slot;
-      own_offset <= store_offset;
-    end
-  end
-
   assign own_equal = (m2_offset == own_offset);
 
   always_comb begin
-    hit_valid   = '0;
-    hit_same    = '0;
-    target_free = '0;
+    hit_valid = '0;
+    hit_same  = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      hit_valid   = hit_valid | (slot_valid[i] & {SLOTS{m2_hit_onehot[i]}});
-      hit_same    = hit_same | (m2_same[i] & {SLOTS{m2_hit_onehot[i]}});
-      target_free = target_free | (~slot_valid[i] & {SLOTS{m2_context_onehot[i]}});
+      hit_valid = hit_valid | (slot_valid[i] & {SLOTS{local_hit[i]}});
+      hit_same  = hit_same | (m2_same[i] & {SLOTS{local_hit[i]}});
     end
     for (int s = 0; s < SLOTS; s++) begin
-      own_mask[s] = own_valid && (own_slot == SLOT_W'(s)) && (|(own_onehot & m2_hit_onehot));
+      own_mask[s] = own_valid && (own_slot == SLOT_W'(s)) && (|(own_onehot & local_hit));
     end
   end
 
-  assign m2_duplicate = |(hit_valid & ((hit_same & ~own_mask) | (own_mask & {SLOTS{own_equal}})));
+  // A free entry holds no slot, so a new context has all four
+  assign target_free  = m2_hit_valid ? ~hit_valid : {SLOTS{free_valid}};
+  assign m2_duplicate = m2_hit_valid && (|(hit_valid & ((hit_same & ~own_mask) | (own_mask & {SLOTS{own_equal}}))));
 
   always_comb begin
     m2_free_slot = '0;
@@ -277,54 +331,61 @@ module scoreboard
     match_any_q <= match_any;
   end
 
-  assign m2_has_match = m2_touched || (|(m2_hit_onehot & match_any_q));
+  assign m2_has_match = m2_touched || (|(local_hit & match_any_q));
 
   // ==========================================================================
-  // Granted slot, read in the cycle after the grant
+  // Granted slot, read in the two cycles after the grant
   // ==========================================================================
-
-  for (genvar i = 0; i < CONTEXTS; i++) begin : g_last_granted
-    always_ff @(posedge clk) begin
-      if (grant[i]) begin
-        last_granted[i]     <= {slot_ready[i][2] || slot_ready[i][3], slot_ready[i][1] || slot_ready[i][3]};
-        last_granted_eod[i] <= grant_last[i];
-      end
-    end
-  end
 
   always_comb begin
-    granted_index  = '0;
-    granted_slot   = '0;
-    granted_head   = '0;
-    granted_beats  = '0;
-    granted_empty  = '0;
-    granted_offset = '0;
-    granted_tstamp = '0;
-    granted_last   = 1'b0;
+    granted_slot = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (granted_onehot[i]) begin
-        granted_index  = granted_index | CTX_W'(i);
-        granted_slot   = granted_slot | last_granted[i];
-        granted_head   = granted_head | slot_head[i][last_granted[i]];
-        granted_beats  = granted_beats | slot_beats[i][last_granted[i]];
-        granted_empty  = granted_empty | slot_empty[i][last_granted[i]];
-        granted_offset = granted_offset | slot_offset[i][last_granted[i]];
-        granted_tstamp = granted_tstamp | slot_tstamp[i][last_granted[i]];
-        granted_last   = granted_last | last_granted_eod[i];
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_granted[i][s]) begin
+          granted_slot = granted_slot | SLOT_W'(s);
+        end
       end
     end
   end
 
+  // The slot number goes with the read-out, for the page mark
+  always_ff @(posedge clk) begin
+    staged_slot <= granted_slot;
+  end
+
+  for (genvar g = 0; g < READ_GROUPS; g++) begin : g_read
+    read_entry_t gathered;
+
+    always_comb begin
+      gathered = '0;
+      for (int i = g * READ_GROUP; i < (g + 1) * READ_GROUP; i++) begin
+        if (i < CONTEXTS) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_granted[i][s]) begin
+              gathered.ctx       = gathered.ctx | CTX_W'(i);
+              gathered.head_page = gathered.head_page | slot_head[i][s];
+              gathered.beats     = gathered.beats | slot_beats[i][s];
+              gathered.empty     = gathered.empty | slot_empty[i][s];
+              gathered.offset    = gathered.offset | slot_offset[i][s];
+              gathered.tstamp    = gathered.tstamp | slot_tstamp[i][s];
+              gathered.eod       = gathered.eod | slot_last[i][s];
+            end
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_entry[g] <= gathered;
+    end
+  end
+
   always_comb begin
-    granted_entry           = '0;
-    granted_entry.ctx       = granted_index;
-    granted_entry.head_page = granted_head;
-    granted_entry.beats     = granted_beats;
-    granted_entry.empty     = granted_empty;
-    granted_entry.offset    = granted_offset;
-    granted_entry.tstamp    = granted_tstamp;
-    granted_entry.sod       = (granted_offset == '0);
-    granted_entry.eod       = granted_last;
+    staged_entry = '0;
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      staged_entry = staged_entry | group_entry[g];
+    end
+    staged_entry.sod = (staged_entry.offset == '0);
   end
 
   // ==========================================================================
@@ -334,7 +395,20 @@ module scoreboard
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        assert ((slot_ready[i] & (slot_ready[i] - 1'b1)) == '0);
+        if (!expected_written[i]) begin
+          assert ((slot_ready[i] & (slot_ready[i] - 1'b1)) == '0);
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_valid[i][s] && slot_written[i][s] && !expected_written[i]) begin
+            assert (slot_known[i][s] == slot_equal[i][s]);
+          end
+        end
+        if (free_valid && free_onehot[i]) begin
+          assert (slot_valid[i] == '0);
+        end
+      end
+      if (m2_hit_valid) begin
+        assert (local_hit == m2_hit_onehot);
       end
       assert (!(store_valid && !m2_free_valid));
       for (int i = 0; i < CONTEXTS; i++) begin
@@ -347,7 +421,7 @@ module scoreboard
           end
         end
       end
-      assert (!(granted_valid && (granted_onehot == '0)));
+      assert (granted_valid == (|slot_granted));
     end
   end
 

@@ -28,6 +28,7 @@ module splice_reader
   input  logic [127:0]  rd_data,
 
   output logic          rs_valid,
+  output logic [MERGE_COPIES-1:0] rs_select,
   output east_beat_t    rs_beat
 );
 
@@ -68,7 +69,6 @@ module splice_reader
   // The credit check is registered so that the path from the credit counter
   // ends here. It holds back the credit taken in the same cycle.
   assign fire      = unit_valid && credit_ok;
-  assign unit_last = unit_marker || (unit_left == 11'd1);
   assign page_last = (unit_beat == 4'd15);
   assign load      = rq_valid && (!unit_valid || (fire && unit_last));
 
@@ -97,6 +97,8 @@ module splice_reader
   end
 
   // A marker keeps its reason in the empty field up to the output stage.
+  // The last-beat flag is kept in a register, so that the queue pop does
+  // not wait for the beat count compare.
   always_ff @(posedge clk) begin
     if (load) begin
       unit_marker <= rq_entry.is_marker;
@@ -110,10 +112,12 @@ module splice_reader
       unit_tstamp <= rq_entry.tstamp;
       unit_sod    <= rq_entry.sod;
       unit_eod    <= rq_entry.eod;
+      unit_last   <= rq_entry.is_marker || (rq_entry.beats == 11'd1);
     end else if (fire) begin
       unit_first <= 1'b0;
       unit_beat  <= unit_beat + 4'd1;
       unit_left  <= unit_left - 11'd1;
+      unit_last  <= unit_marker || (unit_left == 11'd2);
       if (page_last) begin
         unit_page <= next_page_answer;
       end
@@ -151,13 +155,16 @@ module splice_reader
     issue_tag.tstamp = unit_tstamp;
   end
 
+  // rs_select copies rs_valid for the egress merge select
   always_ff @(posedge clk) begin
     if (rst_q2) begin
       tag_valid <= '0;
       rs_valid  <= 1'b0;
+      rs_select <= '0;
     end else begin
       tag_valid <= {tag_valid[1:0], fire};
       rs_valid  <= tag_valid[2];
+      rs_select <= {MERGE_COPIES{tag_valid[2]}};
     end
   end
 
@@ -168,8 +175,9 @@ module splice_reader
   end
 
   // Output beat
+  // A marker issues no read, so the page store gives zeros above its reason
   always_ff @(posedge clk) begin
-    rs_beat.data   <= tag[2].marker ? {124'd0, tag[2].empty} : rd_data;
+    rs_beat.data   <= {rd_data[127:4], tag[2].marker ? tag[2].empty : rd_data[3:0]};
     rs_beat.sop    <= tag[2].sop;
     rs_beat.eop    <= tag[2].eop;
     rs_beat.empty  <= tag[2].marker ? 4'd0 : tag[2].empty;
@@ -195,6 +203,7 @@ module splice_reader
     if (!rst_q2) begin
       assert (!(load && !rq_entry.is_marker && (rq_entry.beats == 11'd0)));
       assert (!(unit_valid && !unit_marker && (unit_left == 11'd0)));
+      assert (!unit_valid || (unit_last == (unit_marker || (unit_left == 11'd1))));
     end
   end
 
