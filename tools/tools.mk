@@ -10,6 +10,7 @@ LAYPNR       ?= laypnr
 POPPY        ?= poppy
 EQCHECK      ?= eqcheck
 PYTHON       ?= python3
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
 # OpenROAD-flow-scripts runs on the router's executable.
 export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
@@ -32,7 +33,7 @@ BENCH_FILES  ?= $(call design_list,['bench']['files'])
 SRAM_VIEWS    = $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
                 $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth sim sim-netlist eqcheck eqcheck-synth FORCE
+.PHONY: synth sim sim-netlist equivalence eqcheck eqcheck-synth FORCE
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -80,6 +81,8 @@ sim-netlist: $(SYNTH_NETLIST)
 EQ_RUN        = $(PYTHON) tools/eqcheck_run.py --kit $(KIT_DIR) --contexts $(CONTEXTS) \
                 --threads $(THREADS) --budget $(EQ_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) \
                 $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages)
+
+equivalence: eqcheck
 
 # The flow's last netlist carries the stitched chains.
 eqcheck: $(FLOW_NETLIST) $(SRAM_VIEWS)
