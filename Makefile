@@ -23,7 +23,7 @@ help:
 	@echo "make early            early sign-off on the placed DEF"
 	@echo "make layout-check     floorplan and scan targets on the placed DEF"
 	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
-	@echo "make eqcheck          last netlist of the flow against the RTL"
+	@echo "make equivalence      last netlist of the flow against the RTL"
 	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off from a clean build (outside CI)"
@@ -79,7 +79,7 @@ layout-signoff: $(LAYOUT_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_COMMANDS := signoff gatesyn laypnr eqcheck openroad verilator klayout python3 tclsh
+CI_COMMANDS := signoff $(TOOL_COMMANDS) openroad verilator klayout python3 tclsh
 CI_PACKAGES := make git python3 tcl time
 
 ci-deps:
@@ -100,13 +100,13 @@ ci-function:
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) -k -j6 --output-sync=target layout-check route-drc route-check early layout-signoff eqcheck
+	$(MAKE) -k -j6 --output-sync=target layout-check route-drc route-check early layout-signoff equivalence
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean build
 # ----------------------------------------------------------------------------
 signoff:
-	rm -rf build/synth build/flow build/kit build/views build/eqcheck
+	rm -rf build/synth build/flow build/kit build/views $(EQ_DIR)
 	$(MAKE) final
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)
