@@ -726,6 +726,11 @@ the reset can be transferred at edge m + 3. A command taken at that edge sees
 the reset values. out_valid stays low until traffic after the reset produces
 output.
 
+After edge e + 1 the east outputs out_sop, out_eop, out_empty, out_kind,
+out_ctx, out_sod and out_eod are 0. They keep that value until the port offers
+its first beat after the reset, so none of them is unknown after a reset.
+out_data, out_offset and out_tstamp have no reset value.
+
 
 10 Latency and throughput
 =========================

@@ -164,9 +164,11 @@ module admit
   logic                    command_go;
   logic                    credit_take;
 
+  logic                    pages_unreserved;
+
   logic [4:0]              credits;
-  logic [4:0]              credit_base;
-  logic [4:0]              credit_less;
+  logic [1:0]              credit_spent;
+  logic [3:0][4:0]         credit_option;
 
   // ==========================================================================
   // M2 register
@@ -234,8 +236,18 @@ module admit
   assign pages_ok     = m2_reserved || retry_taken;
 
   // Pages still come back while the reader works or an abort or a release
-  // is under way, so a fragment short of pages waits for them
-  assign pages_coming = ready_work || rq_busy || reader_busy || pages_releasing || release_pending;
+  // is under way, so a fragment short of pages waits for them. The page
+  // count learns of an unreservation two cycles late, and the release flag
+  // of the page map does not cover the first of them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pages_unreserved <= 1'b0;
+    end else begin
+      pages_unreserved <= unreserve_valid;
+    end
+  end
+
+  assign pages_coming = ready_work || rq_busy || reader_busy || pages_releasing || release_pending || pages_unreserved;
   assign output_free  = !rq_busy && !reader_busy && (credits != 5'd0);
 
   // Checks in order: length rule, lookup, aborting context, duplicate, in
@@ -328,8 +340,11 @@ module admit
     end
   end
 
+  // Loaded with every first beat, decided or held, so that the late
+  // decision stays off the enables. Only the load at the decision is ever
+  // read, by the data beats that follow it.
   always_ff @(posedge clk) begin
-    if (decided) begin
+    if (first_beat) begin
       frag_ctx    <= m2_context_index;
       frag_slot   <= m2_free_slot;
       frag_offset <= m2_offset;
@@ -345,15 +360,21 @@ module admit
 
   assign credit_take = cut || (data_cut && data_pass);
 
-  // The decision only picks between two counts formed in advance
-  assign credit_base = credits + {4'd0, credit_return} - {4'd0, command_credit_take} - {4'd0, reader_credit_take};
-  assign credit_less = credit_base - 5'd1;
+  // The takes of the decision, of P and of the reader all come late, so
+  // they only pick one of four counts formed in advance
+  always_comb begin
+    for (int spent = 0; spent < 4; spent++) begin
+      credit_option[spent] = credits + {4'd0, credit_return} - 5'(spent);
+    end
+  end
+
+  assign credit_spent = {1'b0, credit_take} + {1'b0, command_credit_take} + {1'b0, reader_credit_take};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 5'(CREDITS);
     end else begin
-      credits <= credit_take ? credit_less : credit_base;
+      credits <= credit_option[credit_spent];
     end
   end
 

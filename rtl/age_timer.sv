@@ -77,7 +77,9 @@ module age_timer
   logic                         fire;
   logic                         cleanup_armed;
   logic [CONTEXTS-1:0]          after_candidate;
+  logic                         next_later;
   logic [CONTEXTS-1:0]          next_onehot;
+  logic [CTX_W-1:0]             next_index;
   logic                         move_on;
 
   // ==========================================================================
@@ -98,6 +100,23 @@ module age_timer
 
   function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
     return bits & ~(prefix_or(bits) << 1);
+  endfunction
+
+  // Index of the lowest set bit, from a tree of pairs, so that the index
+  // does not wait for the one-hot pick
+  function automatic logic [CTX_W-1:0] lowest_index(input logic [CONTEXTS-1:0] bits);
+    logic [(2**CTX_W)-1:0]            found;
+    logic [(2**CTX_W)-1:0][CTX_W-1:0] index;
+    found                = '0;
+    index                = '0;
+    found[CONTEXTS-1:0]  = bits;
+    for (int level = 0; level < CTX_W; level++) begin
+      for (int n = 0; n < 2 ** (CTX_W - level - 1); n++) begin
+        index[n] = found[2*n] ? index[2*n] : (index[2*n+1] | CTX_W'(2 ** level));
+        found[n] = found[2*n] || found[2*n+1];
+      end
+    end
+    return found[0] ? index[0] : '0;
   endfunction
 
   function automatic logic first_older(input logic a_valid, input logic [7:0] a_age, input logic b_valid, input logic [7:0] b_age);
@@ -310,7 +329,9 @@ module age_timer
   assign fire        = cleanup_armed || marker_push;
   assign move_on     = !candidate_valid || fire || !candidate_ready;
 
-  assign next_onehot = (|(pending & after_candidate)) ? lowest_one(pending & after_candidate) : lowest_one(pending);
+  assign next_later  = |(pending & after_candidate);
+  assign next_onehot = next_later ? lowest_one(pending & after_candidate) : lowest_one(pending);
+  assign next_index  = next_later ? lowest_index(pending & after_candidate) : lowest_index(pending);
 
   // The entries above the candidate are kept as a mask beside its index
   always_ff @(posedge clk) begin
@@ -321,7 +342,7 @@ module age_timer
       after_candidate  <= ~CONTEXTS'(1);
     end else if (move_on) begin
       candidate_valid  <= |pending;
-      candidate_index  <= encode(next_onehot);
+      candidate_index  <= next_index;
       candidate_onehot <= next_onehot;
       after_candidate  <= (|next_onehot) ? (prefix_or(next_onehot) << 1) : ~CONTEXTS'(1);
     end
@@ -367,6 +388,7 @@ module age_timer
       assert (!(fire && !candidate_ready));
       assert (!(marker_armed && !candidate_aborting));
       assert (!(cleanup_armed && candidate_aborting));
+      assert (next_index == encode(next_onehot));
       for (int i = 0; i < CONTEXTS; i++) begin
         if (candidate_valid) begin
           assert (after_candidate[i] == (CTX_W'(i) > candidate_index));

@@ -80,7 +80,12 @@ module context_table
   logic                           advance;
 
   logic [CONTEXTS-1:0]            m2_hit_raw;
+  logic [KEY_COPIES-1:0]          m2_bypass_group;
   logic [CONTEXTS-1:0]            m2_bypass_onehot;
+  logic [CTX_W-1:0]               m2_bypass_index;
+  logic                           m2_raw_found;
+  logic                           m2_bypass_found;
+  logic [CTX_W-1:0]               free_index;
   logic [CONTEXTS-1:0]            m2_hit_any;
   logic [KEY_W-1:0]               m2_key;
   logic [OFFSET_W-1:0]            m2_offset;
@@ -195,21 +200,28 @@ module context_table
 
   // The entry allocated in this cycle is still free in the match, so the
   // bypass adds it when the keys agree. It is kept beside the hit vector, so
-  // that the allocation does not reach the hit registers.
+  // that the allocation does not reach the hit registers. Each key group
+  // of entries gets its own copy of the bypass flag, to keep the wide
+  // fan-out off the M2 select.
   always_ff @(posedge m2_clk) begin
     if (reset) begin
-      m2_hit_raw <= '0;
-      m2_bypass  <= 1'b0;
-      m2_lookup  <= 1'b0;
+      m2_hit_raw      <= '0;
+      m2_bypass       <= 1'b0;
+      m2_bypass_group <= '0;
+      m2_lookup       <= 1'b0;
     end else begin
-      m2_hit_raw <= hit_next;
-      m2_bypass  <= m1_first && alloc && bypass_equal;
-      m2_lookup  <= m1_first;
+      m2_hit_raw      <= hit_next;
+      m2_bypass       <= m1_first && alloc && bypass_equal;
+      m2_bypass_group <= {KEY_COPIES{m1_first && alloc && bypass_equal}};
+      m2_lookup       <= m1_first;
     end
   end
 
-
-  assign m2_hit_any = m2_hit_raw | (m2_bypass_onehot & {CONTEXTS{m2_bypass}});
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      m2_hit_any[i] = m2_hit_raw[i] || (m2_bypass_onehot[i] && m2_bypass_group[i / KEY_GROUP]);
+    end
+  end
 
   always_ff @(posedge m2_clk) begin
     m2_key           <= m1_key;
@@ -217,6 +229,7 @@ module context_table
     m2_pre_equal     <= m1_equal;
     m2_pre_below     <= m1_below;
     m2_bypass_onehot <= free_onehot;
+    m2_bypass_index  <= free_index;
   end
 
   // Updates of the previous cycle, for the correction of the precompute
@@ -256,8 +269,13 @@ module context_table
   // M2 select
   // ==========================================================================
 
+  // The hit and its index are formed apart for the match and the bypass,
+  // so that the bypass flag joins them at the last gate
+  assign m2_raw_found    = |(m2_hit_raw & entry_valid);
+  assign m2_bypass_found = m2_bypass && (|(m2_bypass_onehot & entry_valid));
+
   assign m2_hit_onehot  = m2_hit_any & entry_valid;
-  assign m2_hit_valid   = |m2_hit_onehot;
+  assign m2_hit_valid   = m2_raw_found || m2_bypass_found;
   assign m2_aborting    = |(m2_hit_onehot & entry_aborting);
   assign m2_grant_stale = |(m2_hit_onehot & granted);
   assign m2_touched     = |(m2_hit_onehot & touched);
@@ -274,7 +292,7 @@ module context_table
   assign m2_below    = m2_hit_valid && known_below;
 
   assign m2_context_onehot = m2_hit_valid ? m2_hit_onehot : free_onehot;
-  assign m2_context_index  = encode(m2_context_onehot);
+  assign m2_context_index  = m2_raw_found ? encode(m2_hit_raw) : (m2_bypass_found ? m2_bypass_index : free_index);
 
   // Every entry that the decision may pick, from registers only
   assign m2_target_onehot  = m2_hit_any | (free_onehot & {CONTEXTS{m2_lookup}});
@@ -288,6 +306,7 @@ module context_table
   // The pick is registered. An allocation in this cycle takes the current
   // pick, so the next one is the lowest other free entry.
   assign free_entries = ~entry_valid & ~entry_cleanup;
+  assign free_index   = encode(free_onehot);
   assign first_free   = lowest_one(free_entries);
   assign second_free  = lowest_one(free_entries & ~free_onehot);
 
@@ -414,6 +433,8 @@ module context_table
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert ((m2_hit_any & (m2_hit_any - 1'b1)) == '0);
+      assert (m2_bypass_group == {KEY_COPIES{m2_bypass}});
+      assert (m2_context_index == encode(m2_context_onehot));
       assert ((own_write & grant) == '0);
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(alloc && !free_valid));

@@ -33,6 +33,8 @@ module egress
   logic [4:0]        head;
   logic [4:0]        tail;
   logic              fifo_empty;
+  logic              offer;
+  east_beat_t        head_beat;
   logic              output_load;
   logic              bypass;
   logic              push;
@@ -120,13 +122,37 @@ module egress
     if (rst_q1 || rst_q2) begin
       out_valid <= 1'b0;
     end else if (output_load) begin
-      out_valid <= merge_valid || !fifo_empty;
+      out_valid <= offer;
     end
   end
 
+  assign offer     = merge_valid || !fifo_empty;
+  assign head_beat = fifo_empty ? merge_beat : entry[head[3:0]];
+
+  // The flags are reset and load only with a beat, so that the stale
+  // merge register never puts unknown flags on the port after a reset
   always_ff @(posedge clk) begin
     if (output_load) begin
-      out_beat <= fifo_empty ? merge_beat : entry[head[3:0]];
+      out_beat.data   <= head_beat.data;
+      out_beat.offset <= head_beat.offset;
+      out_beat.tstamp <= head_beat.tstamp;
+    end
+    if (rst_q1 || rst_q2) begin
+      out_beat.sop    <= 1'b0;
+      out_beat.eop    <= 1'b0;
+      out_beat.empty  <= '0;
+      out_beat.kind   <= '0;
+      out_beat.ctx    <= '0;
+      out_beat.sod    <= 1'b0;
+      out_beat.eod    <= 1'b0;
+    end else if (output_load && offer) begin
+      out_beat.sop    <= head_beat.sop;
+      out_beat.eop    <= head_beat.eop;
+      out_beat.empty  <= head_beat.empty;
+      out_beat.kind   <= head_beat.kind;
+      out_beat.ctx    <= head_beat.ctx;
+      out_beat.sod    <= head_beat.sod;
+      out_beat.eod    <= head_beat.eod;
     end
   end
 

@@ -110,6 +110,7 @@ module frag_reasm
   logic [CONTEXTS-1:0][OFFSET_W-1:0]      grant_end;
   logic [CONTEXTS-1:0]                    grant_last;
   logic [SLOT_W-1:0]                      staged_slot;
+  logic [CTX_W-1:0]                       staged_ctx;
   read_entry_t                            staged_entry;
   logic [CONTEXTS-1:0]                    writing;
   logic [CONTEXTS-1:0]                    holding;
@@ -480,6 +481,7 @@ module frag_reasm
     .granted_valid     (granted_valid),
     .granted_onehot    (granted_onehot),
     .staged_valid      (staged_valid),
+    .staged_ctx        (staged_ctx),
     .count_done_splice (count_done_splice),
     .rq_valid          (rq_valid),
     .rq_entry          (rq_entry),
@@ -511,7 +513,7 @@ module frag_reasm
     .link_page            (link_page),
     .free_page            (free_page),
     .mark_valid           (staged_valid),
-    .mark_ctx             (staged_entry.ctx),
+    .mark_ctx             (staged_ctx),
     .mark_slot            (staged_slot),
     .next_page_query      (next_page_query),
     .next_page_answer     (next_page_answer),

@@ -64,7 +64,6 @@ module page_alloc
   logic [COUNT_W-1:0]                 minus_reserve;
   logic [COUNT_W-1:0]                 minus_retry;
 
-  logic                               unreserve_event;
   logic [PAGE_COUNT_W-1:0]            unreserve_give;
   logic                               reader_event;
   logic [COUNT_W-1:0]                 give_sum;
@@ -132,13 +131,11 @@ module page_alloc
   // pessimistic.
   always_ff @(posedge clk) begin
     if (reset) begin
-      unreserve_event <= 1'b0;
-      reader_event    <= 1'b0;
-      give_sum        <= '0;
+      reader_event <= 1'b0;
+      give_sum     <= '0;
     end else begin
-      unreserve_event <= unreserve_valid;
-      reader_event    <= reader_release_valid;
-      give_sum        <= {1'b0, unreserve_give} + {9'd0, reader_event} + {3'd0, bulk_give};
+      reader_event <= reader_release_valid;
+      give_sum     <= {1'b0, unreserve_give} + {9'd0, reader_event} + {3'd0, bulk_give};
     end
   end
 
@@ -266,8 +263,17 @@ module page_alloc
   end
 
   // Released pages reach the count up to four cycles late. Until then admit
-  // keeps a fragment that waits for pages instead of dropping it.
-  assign release_pending = bulk_stage_one || bulk_stage_two || bulk_stage_three || bulk_stage_four || unreserve_event || reader_event || (give_sum != '0);
+  // keeps a fragment that waits for pages instead of dropping it. The flag
+  // is registered from the next state of each stage, so that it leaves a
+  // flop for admit. Admit adds the unreservation of the previous cycle
+  // itself, because that one comes from its own late decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= bulk_valid || bulk_stage_one || bulk_stage_two || bulk_stage_three || reader_release_valid || reader_event || (unreserve_give != '0) || (bulk_give != '0);
+    end
+  end
 
   // ==========================================================================
   // Invariants

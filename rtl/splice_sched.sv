@@ -30,6 +30,7 @@ module splice_sched
   output logic                granted_valid,
   output logic [CONTEXTS-1:0] granted_onehot,
   output logic                staged_valid,
+  output logic [CTX_W-1:0]    staged_ctx,
   output logic                count_done_splice,
   output logic                rq_valid,
   output read_entry_t         rq_entry,
@@ -83,6 +84,17 @@ module splice_sched
 
   function automatic logic [CONTEXTS-1:0] lowest_one(input logic [CONTEXTS-1:0] bits);
     return bits & ~(prefix_or(bits) << 1);
+  endfunction
+
+  function automatic logic [CTX_W-1:0] encode(input logic [CONTEXTS-1:0] onehot);
+    logic [CTX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (onehot[i]) begin
+        index = index | CTX_W'(i);
+      end
+    end
+    return index;
   endfunction
 
   // ==========================================================================
@@ -144,6 +156,13 @@ module splice_sched
     end
   end
 
+  // The context of the staged slot is kept here as well, so that the abort
+  // lookup and the page mark do not wait for the read-out across the
+  // scoreboard
+  always_ff @(posedge clk) begin
+    staged_ctx <= encode(granted_onehot);
+  end
+
   assign push       = staged_valid || marker_push;
   assign push_entry = staged_valid ? staged_entry : marker_entry;
 
@@ -199,7 +218,7 @@ module splice_sched
 
   assign queue_fill = write_pointer - read_pointer;
 
-  assign candidate_queued = (|queue_holds) || (granted_valid && (|(granted_onehot & candidate_onehot))) || (staged_valid && (staged_entry.ctx == candidate_index)) || (reader_busy && (reader_ctx == candidate_index));
+  assign candidate_queued = (|queue_holds) || (granted_valid && (|(granted_onehot & candidate_onehot))) || (staged_valid && (staged_ctx == candidate_index)) || (reader_busy && (reader_ctx == candidate_index));
 
   // ==========================================================================
   // Invariants
@@ -216,6 +235,7 @@ module splice_sched
       assert ((grant & (grant - 1'b1)) == '0);
       assert (grant_any == (|grant));
       assert (!(granted_done && !granted_valid));
+      assert (!(staged_valid && (staged_ctx != staged_entry.ctx)));
     end
   end
 

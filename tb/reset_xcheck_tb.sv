@@ -251,20 +251,22 @@ module reset_xcheck_tb;
 
   // Checked in the middle of every cycle from the first edge at which rst_n
   // is sampled high.
-  string names [6] = '{"in_ready", "out_valid", "out_sop", "out_eop", "out_sod", "out_eod"};
-  int    unknown_cycles [6];
-  int    unknown_offered [6];
-  int    first_unknown [6] = '{-1, -1, -1, -1, -1, -1};
+  string names [9] = '{"in_ready", "out_valid", "out_sop", "out_eop", "out_sod", "out_eod", "out_empty", "out_kind", "out_ctx"};
+  int    unknown_cycles [9];
+  int    unknown_offered [9];
+  int    first_unknown [9] = '{-1, -1, -1, -1, -1, -1, -1, -1, -1};
   int    checked;
   int    shown;
 
   always @(negedge clk) begin
-    logic [5:0] control;
-    control = {out_eod, out_sod, out_eop, out_sop, out_valid, in_ready};
+    logic [8:0] unknown;
+    unknown = {$isunknown(out_ctx), $isunknown(out_kind), $isunknown(out_empty), $isunknown(out_eod),
+               $isunknown(out_sod), $isunknown(out_eop), $isunknown(out_sop), $isunknown(out_valid),
+               $isunknown(in_ready)};
     if (reset_end >= 0) begin
       checked++;
-      for (int index = 0; index < 6; index++) begin
-        if (!$isunknown(control[index]))
+      for (int index = 0; index < 9; index++) begin
+        if (!unknown[index])
           continue;
         unknown_cycles[index]++;
         if (out_valid === 1'b1)
@@ -273,8 +275,8 @@ module reset_xcheck_tb;
           first_unknown[index] = edge_count;
         if (shown < SHOWN) begin
           shown++;
-          $display("FAIL  %s is %b after edge %0d, %0d edges after reset ended, out_valid %b", names[index],
-                   control[index], edge_count, edge_count - reset_end, out_valid);
+          $display("FAIL  %s is unknown after edge %0d, %0d edges after reset ended, out_valid %b", names[index],
+                   edge_count, edge_count - reset_end, out_valid);
         end
       end
     end
