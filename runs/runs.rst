@@ -42,3 +42,33 @@ standard-cell area after the last stage reached.
      - 0
      - 2.252
      - ``layout_first.rst``
+   * - P5
+     - 8fa646a
+     - placement
+     - -1.052
+     - -5.4
+     - 0.49
+     -
+     -
+     -
+     - ``signoff_r5.rst``
+   * - R5
+     - 8fa646a
+     - detailed route, GDS, full sign-off
+     - -1.97 (sign-off -2.45)
+     - -86.4
+     - -0.08 (sign-off -0.127)
+     - 8,893
+     - 0
+     - 2.284
+     - ``signoff_r5.rst``
+   * - P6
+     - 7b7287e
+     - placement
+     - -0.350
+     - -1.76
+     - 0.53
+     -
+     -
+     -
+     - ``signoff_r5.rst``
