@@ -2075,8 +2075,9 @@ module frag_reasm_tb;
     wait_idle();
 
     // recovery of holders at both ends of the age search
-    recovery_round(22, 37);
-    recovery_round(6, 49);
+    // (the younger holder of the second round is the last entry)
+    recovery_round(model.contexts / 2, model.contexts * 5 / 6);
+    recovery_round(6, model.contexts - 1);
 
     // every entry is free again
     for (int c = 0; c < model.contexts; c++) begin
