@@ -15,13 +15,13 @@ that is tracked by the block ends either with a fragment flagged as its last
 (out_eod) or with an abort marker.
 
 The block has one clock (clk) and one synchronous reset (rst_n). Its size is
-set by one parameter, which this design fixes at 50, and the other
+set by one parameter, which this design fixes at 44, and the other
 capacities are fixed. They are listed in the following table.
 
 ============  ==========  =====  ==========================================
 Name          Value       Range  Meaning
 ============  ==========  =====  ==========================================
-CONTEXTS      50          32-72  context entries (datagrams tracked at once)
+CONTEXTS      44          32-72  context entries (datagrams tracked at once)
 SLOTS         4           fixed  stored fragments per context
 PAGES         96          fixed  pages of 256 bytes (16 beats) in the store
 ============  ==========  =====  ==========================================
@@ -640,7 +640,7 @@ counter counts every event, also when two of its events fall in one cycle.
      - CONTEXTS
      - ro
      - 8
-     - 50
+     - 44
      - number of context entries
    * - 0x10
      - frag_accepted

@@ -28,23 +28,22 @@ out as one level, with twelve SRAM macros. One beat per cycle in each
 direction gives 12.8 Gb/s, so one-beat fragments can arrive in every cycle.
 
 The parameter CONTEXTS sets the number of entries. Its accepted range is 32
-to 72, and it is fixed at 50, the value whose synthesized cell count came
-nearest to the planned 90,000 cells. The trial syntheses are listed in the
-following table.
+to 72, and it is fixed at 44, the value whose synthesized cell count comes
+nearest to the planned 90,000 cells. The syntheses of the RTL at freeze are
+listed in the following table.
 
-========  ========
-CONTEXTS  Cells
-========  ========
-40        76,293
-48        87,974
-49        88,629
-50        90,951
-64        109,724
-========  ========
+========  ========  ========
+CONTEXTS  Cells     Flops
+========  ========  ========
+43        88,228    30,533
+44        90,711    31,007
+45        92,505    31,481
+50        99,187    33,851
+========  ========  ========
 
-The present RTL synthesizes at 50 entries to 92,422 cells, of which 32,937
-are flops and 326 are clock gates, with an area of 4.745 mm2 including the
-macros.
+At 44 entries the synthesized area is 4.620 mm2, of which 3.414 mm2 are
+the twelve macros. The unit counts of section 4 were taken at 50 entries
+and scale with CONTEXTS.
 
 
 2 Interfaces

@@ -5,7 +5,7 @@
 module frag_reasm
   import frag_reasm_pkg::*;
 #(
-  parameter int CONTEXTS = 50
+  parameter int CONTEXTS = 44
 ) (
   input  logic          clk,
   input  logic          rst_n,

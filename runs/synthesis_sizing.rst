@@ -39,3 +39,22 @@ add the armed release registers, which moved the count at 50 to 92,422.
 At this commit 48 entries come nearest to 90,000 (90,192). The value is
 kept at 50 while the timing work on the match and grant paths goes on,
 and is set again from the count of the RTL at freeze.
+
+3 Sizing at freeze
+==================
+
+The RTL of commit 7b7287e was synthesized again at 43, 44 and 45 entries
+with the same script and four threads, after the timing changes of commits
+8fa646a and 7b7287e had moved the count at 50 entries to 99,187.
+
+========  ========  =======  ==============
+CONTEXTS  Cells     Flops    Area (mm2)
+========  ========  =======  ==============
+43        88,228    30,533   4.595
+44        90,711    31,007   4.620
+45        92,505    31,481   4.642
+50        99,187    33,851   4.737
+========  ========  =======  ==============
+
+CONTEXTS is fixed at 44, whose count lies 711 cells above 90,000, against
+1,772 below at 43.
