@@ -19,7 +19,7 @@ export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 # Settings
 # ----------------------------------------------------------------------------
 THREADS      ?= 8
-CONTEXTS     ?= 50
+CONTEXTS     ?= 44
 KIT_DIR      ?= build/kit
 SYNTH_DIR    ?= build/synth
 EQ_DIR       ?= build/eqcheck
