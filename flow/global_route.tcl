@@ -4,9 +4,13 @@
 
 # The placer reads these values too, and packs cells when they are set
 # early, so they are set only here. At 0.35 met2 overflowed by 16,000 tracks
-# in the lower west strip while met4 stayed half empty, and detailed routing
-# still closed, so met2 and met1 keep a smaller reserve.
-set_global_routing_layer_adjustment met1 0.40
+# in the lower west strip while met4 stayed half empty, so met2 keeps a
+# smaller reserve. The remaining overflow is horizontal, in the south band
+# below the macro block's south-west corner, where the detailed router runs
+# half of the crossing wires on met1. A met1 reserve of 0.20 in place of 0.40
+# cut the overflow from 11,462 to 3,118 tracks and detailed routing from
+# 6.8 to 4.9 minutes, still with no violation (run R7).
+set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
