@@ -72,3 +72,23 @@ standard-cell area after the last stage reached.
      -
      -
      - ``signoff_r5.rst``
+   * - P7
+     - bae0e23
+     - placement
+     - -0.881
+     - -132.1
+     - 0.36
+     -
+     -
+     -
+     - ``layout_r7.rst``
+   * - R7
+     - bae0e23
+     - detailed route, GDS, layout checks
+     - -0.70 (sign-off -1.097)
+     - -12.9
+     - -0.874 (sign-off, ss)
+     - 11,462
+     - 0
+     - 2.077
+     - ``layout_r7.rst``
