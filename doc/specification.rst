@@ -35,13 +35,13 @@ listed in the following table.
 ========  ========  ========
 CONTEXTS  Cells     Flops
 ========  ========  ========
-43        88,228    30,533
-44        90,711    31,007
-45        92,505    31,481
-50        99,187    33,851
+43        88,797    30,579
+44        90,366    31,054
+45        92,781    31,529
+50        99,871    33,904
 ========  ========  ========
 
-At 44 entries the synthesized area is 4.620 mm2, of which 3.414 mm2 are
+At 44 entries the synthesized area is 4.617 mm2, of which 3.414 mm2 are
 the twelve macros. The unit counts of section 4 were taken at 50 entries
 and scale with CONTEXTS.
 
@@ -305,9 +305,11 @@ An abort marker passes the same registers without a read request and takes
 one credit like a data beat.
 
 The egress merges the R register of the admission path with the reader
-output register. The merged beat goes straight to the O register when the
-FIFO is empty and O is free or being emptied, and into the FIFO otherwise.
-The FIFO has 16 entries, and the O register comes on top of them.
+output register. Each of the two registers holds zero in a cycle in which
+the other offers a beat, so the merge is an OR of the two and needs no
+select. The merged beat goes straight to the O register when the FIFO is
+empty and O is free or being emptied, and into the FIFO otherwise. The FIFO
+has 16 entries, and the O register comes on top of them.
 
 The two sources reach the merge well apart. When a slot is granted in the
 first cycle after the eop of a cut-through fragment has passed M2, which is
@@ -505,7 +507,7 @@ ports are collected again in the interface specification, section 11.
        ready, the read queue or the reader holds work, an aborting or
        completed context still owns slots, the search for the oldest
        context runs, or released pages have not yet reached the count of
-       free pages, which takes up to four cycles. When none of these holds,
+       free pages, which takes up to five cycles. When none of these holds,
        the fragment is dropped. The oldest of the other contexts that own
        slots and are not aborting is then aborted too (reason 4). The
        search takes a few cycles, picks the lower index on equal ages, and
@@ -576,12 +578,14 @@ ports are collected again in the interface specification, section 11.
        reader holds anything of it. Readiness is registered one cycle ahead
        (marker armed). The marker is then pushed when the read queue has
        room, no grant was made in the previous cycle and admit does not
-       claim the output. That push frees the context's slots and their
-       pages in one cycle and counts the abort. The entry stays out of use
-       until a second pass finds that the marker has left the reader, and
-       that pass frees it. Only one abort or cleanup is carried out at a
-       time. Grants pause while a marker is armed, because a grant and a
-       marker would need the single write port of the read queue.
+       claim the output. That push frees the context's slots and counts
+       the abort, and the page map frees their pages in the next cycle,
+       because the push comes late in its cycle. No page can be given to
+       the context in between. The entry stays out of use until a second
+       pass finds that the marker has left the reader, and that pass frees
+       it. Only one abort or cleanup is carried out at a time. Grants pause
+       while a marker is armed, because a grant and a marker would need the
+       single write port of the read queue.
    * - aborting context
      - Every fragment of the context that reaches a decision in M2 is
        dropped and counted in frag_no_resource, a fragment already held
@@ -990,7 +994,7 @@ What each model leaves out is listed in the following table.
        page or of more than two beats. The drop for want of a slot and a
        held fragment that wins its page retry, which its fragments cannot
        reach, although the message model reaches the drop. The delay of up
-       to four cycles before released pages reach the free count, and the
+       to five cycles before released pages reach the free count, and the
        cycles of the search for the oldest context, because the free count
        is exact and the other context is flagged in the cycle of the drop.
        The credit_return register, so a credit comes back in the cycle of

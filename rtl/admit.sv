@@ -84,6 +84,7 @@ module admit
   output logic                     count_framing,
   output logic                     count_done,
 
+  input  logic                     reader_offer_next,
   output logic                     ws_valid,
   output east_beat_t               ws_beat,
   output logic                     st_valid,
@@ -415,35 +416,39 @@ module admit
     end
   end
 
+  // D is zero in the cycle in which the reader offers its beat to the
+  // egress, which merges the two by an OR
   always_ff @(posedge clk) begin
     ws_beat <= '0;
-    if (command_beat) begin
-      ws_beat.data[7:0]   <= m2_data[7:0];
-      ws_beat.data[63:32] <= command_value;
-      ws_beat.sop         <= 1'b1;
-      ws_beat.eop         <= 1'b1;
-      ws_beat.kind        <= m2_command_write ? OUT_ACK : OUT_REPORT;
-    end else if (first_beat) begin
-      ws_beat.data   <= m2_data;
-      ws_beat.sop    <= 1'b1;
-      ws_beat.eop    <= m2_last;
-      ws_beat.empty  <= m2_last ? m2_empty : 4'd0;
-      ws_beat.kind   <= OUT_DATA;
-      ws_beat.ctx    <= m2_context_index;
-      ws_beat.sod    <= (m2_offset == '0);
-      ws_beat.eod    <= !m2_mf;
-      ws_beat.offset <= m2_offset;
-      ws_beat.tstamp <= m2_tstamp;
-    end else begin
-      ws_beat.data   <= m2_data;
-      ws_beat.eop    <= m2_last;
-      ws_beat.empty  <= m2_last ? frag_empty : 4'd0;
-      ws_beat.kind   <= OUT_DATA;
-      ws_beat.ctx    <= frag_ctx;
-      ws_beat.sod    <= (frag_offset == '0);
-      ws_beat.eod    <= frag_eod;
-      ws_beat.offset <= frag_offset;
-      ws_beat.tstamp <= frag_tstamp;
+    if (!reader_offer_next) begin
+      if (command_beat) begin
+        ws_beat.data[7:0]   <= m2_data[7:0];
+        ws_beat.data[63:32] <= command_value;
+        ws_beat.sop         <= 1'b1;
+        ws_beat.eop         <= 1'b1;
+        ws_beat.kind        <= m2_command_write ? OUT_ACK : OUT_REPORT;
+      end else if (first_beat) begin
+        ws_beat.data   <= m2_data;
+        ws_beat.sop    <= 1'b1;
+        ws_beat.eop    <= m2_last;
+        ws_beat.empty  <= m2_last ? m2_empty : 4'd0;
+        ws_beat.kind   <= OUT_DATA;
+        ws_beat.ctx    <= m2_context_index;
+        ws_beat.sod    <= (m2_offset == '0);
+        ws_beat.eod    <= !m2_mf;
+        ws_beat.offset <= m2_offset;
+        ws_beat.tstamp <= m2_tstamp;
+      end else begin
+        ws_beat.data   <= m2_data;
+        ws_beat.eop    <= m2_last;
+        ws_beat.empty  <= m2_last ? frag_empty : 4'd0;
+        ws_beat.kind   <= OUT_DATA;
+        ws_beat.ctx    <= frag_ctx;
+        ws_beat.sod    <= (frag_offset == '0);
+        ws_beat.eod    <= frag_eod;
+        ws_beat.offset <= frag_offset;
+        ws_beat.tstamp <= frag_tstamp;
+      end
     end
   end
 

@@ -77,6 +77,8 @@ module age_timer
   logic                         fire;
   logic                         cleanup_armed;
   logic [CONTEXTS-1:0]          after_candidate;
+  logic [CTX_W-1:0]             cut_compare_index;
+  logic                         candidate_clk;
   logic                         next_later;
   logic [CONTEXTS-1:0]          next_onehot;
   logic [CTX_W-1:0]             next_index;
@@ -307,7 +309,7 @@ module age_timer
   assign candidate_pending  = candidate_valid && (|(pending & candidate_onehot));
   assign candidate_aborting = |(entry_aborting & candidate_onehot);
   assign candidate_writing  = |(writing & candidate_onehot);
-  assign candidate_cut      = cut_active && (cut_ctx == candidate_index);
+  assign candidate_cut      = cut_active && (cut_ctx == cut_compare_index);
   assign candidate_ready    = candidate_pending && !candidate_writing && !candidate_cut && !candidate_queued;
 
   // The release is armed from registers one cycle ahead, so that neither the
@@ -333,18 +335,33 @@ module age_timer
   assign next_onehot = next_later ? lowest_one(pending & after_candidate) : lowest_one(pending);
   assign next_index  = next_later ? lowest_index(pending & after_candidate) : lowest_index(pending);
 
-  // The entries above the candidate are kept as a mask beside its index
-  always_ff @(posedge clk) begin
+  // The candidate registers share a gate on move_on, so that the late
+  // readiness reaches one gate enable and not every flop. The gate also
+  // opens for the reset.
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (move_on || reset),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  // The entries above the candidate are kept as a mask beside its index.
+  // The compare with the cut-through context has its own copy of the
+  // index, because release_index fans out across the table and the page
+  // map.
+  always_ff @(posedge candidate_clk) begin
     if (reset) begin
-      candidate_valid  <= 1'b0;
-      candidate_index  <= '0;
-      candidate_onehot <= '0;
-      after_candidate  <= ~CONTEXTS'(1);
-    end else if (move_on) begin
-      candidate_valid  <= |pending;
-      candidate_index  <= next_index;
-      candidate_onehot <= next_onehot;
-      after_candidate  <= (|next_onehot) ? (prefix_or(next_onehot) << 1) : ~CONTEXTS'(1);
+      candidate_valid   <= 1'b0;
+      candidate_index   <= '0;
+      cut_compare_index <= '0;
+      candidate_onehot  <= '0;
+      after_candidate   <= ~CONTEXTS'(1);
+    end else begin
+      candidate_valid   <= |pending;
+      candidate_index   <= next_index;
+      cut_compare_index <= next_index;
+      candidate_onehot  <= next_onehot;
+      after_candidate   <= (|next_onehot) ? (prefix_or(next_onehot) << 1) : ~CONTEXTS'(1);
     end
   end
 
@@ -389,6 +406,7 @@ module age_timer
       assert (!(marker_armed && !candidate_aborting));
       assert (!(cleanup_armed && candidate_aborting));
       assert (next_index == encode(next_onehot));
+      assert (cut_compare_index == candidate_index);
       for (int i = 0; i < CONTEXTS; i++) begin
         if (candidate_valid) begin
           assert (after_candidate[i] == (CTX_W'(i) > candidate_index));

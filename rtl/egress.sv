@@ -13,7 +13,6 @@ module egress
   input  logic                    ws_valid,
   input  east_beat_t              ws_beat,
   input  logic                    rs_valid,
-  input  logic [MERGE_COPIES-1:0] rs_select,
   input  east_beat_t              rs_beat,
 
   output logic                    out_valid,
@@ -46,15 +45,12 @@ module egress
   // Merge register
   // The two sources are merged into a register, so that the wire from
   // admit and from the reader ends at a register and the cycle after it
-  // holds only the FIFO. The sources never offer a beat in the same cycle.
+  // holds only the FIFO. The sources never offer a beat in the same cycle,
+  // and each is zero while the other offers, so an OR merges them without
+  // a select.
   assign decision_bits = ws_beat;
   assign reader_bits   = rs_beat;
-
-  always_comb begin
-    for (int b = 0; b < BEAT_W; b++) begin
-      merge_bits[b] = rs_select[b / MERGE_GROUP] ? reader_bits[b] : decision_bits[b];
-    end
-  end
+  assign merge_bits    = decision_bits | reader_bits;
 
   always_ff @(posedge clk) begin
     if (rst_q2) begin
@@ -164,7 +160,8 @@ module egress
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
       assert (!(ws_valid && rs_valid));
-      assert (rs_select == {MERGE_COPIES{rs_valid}});
+      assert (rs_valid || (rs_beat == '0));
+      assert (!rs_valid || (ws_beat == '0));
       assert (!(push && (tail - head == 5'(DEPTH))));
     end
   end

@@ -212,8 +212,8 @@ module frag_reasm
   // East stream and credits
   logic                                   ws_valid;
   east_beat_t                             ws_beat;
+  logic                                   reader_offer_next;
   logic                                   rs_valid;
-  logic [MERGE_COPIES-1:0]                rs_select;
   east_beat_t                             rs_beat;
   east_beat_t                             out_beat;
   logic                                   credit_return;
@@ -393,6 +393,7 @@ module frag_reasm
     .count_no_resource   (count_no_resource),
     .count_framing       (count_framing),
     .count_done          (count_done),
+    .reader_offer_next   (reader_offer_next),
     .ws_valid            (ws_valid),
     .ws_beat             (ws_beat),
     .st_valid            (st_valid),
@@ -579,8 +580,8 @@ module frag_reasm
     .rd_page            (rd_page),
     .rd_beat            (rd_beat),
     .rd_data            (rd_data),
+    .offer_next         (reader_offer_next),
     .rs_valid           (rs_valid),
-    .rs_select          (rs_select),
     .rs_beat            (rs_beat)
   );
 
@@ -665,7 +666,6 @@ module frag_reasm
     .ws_valid      (ws_valid),
     .ws_beat       (ws_beat),
     .rs_valid      (rs_valid),
-    .rs_select     (rs_select),
     .rs_beat       (rs_beat),
     .out_valid     (out_valid),
     .out_ready     (out_ready),

@@ -63,10 +63,6 @@ package frag_reasm_pkg;
     logic [31:0]         tstamp;
   } east_beat_t;
 
-  // The egress merge select has one copy for each group of beat bits
-  localparam int MERGE_GROUP  = 16;
-  localparam int MERGE_COPIES = ($bits(east_beat_t) + MERGE_GROUP - 1) / MERGE_GROUP;
-
   typedef struct packed {
     logic                is_marker;
     logic [CTX_W-1:0]    ctx;

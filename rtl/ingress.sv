@@ -92,9 +92,9 @@ module ingress
   logic                    accept_keep;
   logic                    early_end;
   logic                    p_take;
+  logic                    p_ready;
   logic                    p_free;
   logic                    p_load;
-  logic                    skid_load;
   logic                    advance;
   logic                    p_stalled;
   logic                    p_tried;
@@ -106,6 +106,9 @@ module ingress
   logic                    pad_done;
   logic                    pad_pending;
   logic                    pad_pending_next;
+  logic                    pad_clk;
+  logic                    ready_advancing;
+  logic                    ready_holding;
 
   // Decode and M1
   logic                    p_empty_wrong;
@@ -232,17 +235,8 @@ module ingress
   assign early_end   = accept && in_eop && (((state == IDLE) && in_sop && (in_kind == KIND_FRAGMENT) && !in_single) || ((state == FRAGMENT) && (remaining != 13'd1)));
   assign p_free      = !p_valid || p_take;
   assign p_load      = p_free && (skid_valid || accept_keep);
-  assign skid_load   = accept_keep && !p_free;
 
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (skid_valid && p_free) begin
-      skid_valid_next = 1'b0;
-    end
-    if (skid_load) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  assign skid_valid_next = (skid_valid || accept_keep) && !p_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -282,11 +276,16 @@ module ingress
     end
   end
 
+  // The hold from M2 comes late, so in_ready is worked out for both of its
+  // values and the hold picks one at the end
+  assign ready_advancing = !((skid_valid || accept_keep) && p_valid && !p_ready) && !(pad_pending && (pad_count != 13'd1)) && !early_end;
+  assign ready_holding   = !((skid_valid || accept_keep) && p_valid) && !pad_pending && !early_end;
+
   always_ff @(posedge clk) begin
     if (rst_q1 || reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !skid_valid_next && !pad_pending_next;
+      in_ready <= advance ? ready_advancing : ready_holding;
     end
   end
 
@@ -317,7 +316,8 @@ module ingress
   assign padding   = (pad_count != '0);
   assign pad_done  = advance && (pad_count == 13'd1);
   assign p_stalled = p_beat.command && !command_credit_ok;
-  assign p_take    = advance && p_valid && !padding && !p_stalled;
+  assign p_ready   = p_valid && !padding && !p_stalled;
+  assign p_take    = advance && p_ready;
 
   assign command_credit_take = p_take && p_beat.command;
 
@@ -335,15 +335,23 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The padding count moves only on the advance, so it is clocked through
+  // a gate that keeps the late hold off its data. The gate also opens for
+  // the reset.
+  clock_gate u_pad_gate (
+    .clk         (clk),
+    .enable      (advance || reset),
+    .test_enable (scan_en),
+    .gated_clk   (pad_clk)
+  );
+
+  always_ff @(posedge pad_clk) begin
     if (reset) begin
       pad_count <= '0;
-    end else if (advance) begin
-      if (padding) begin
-        pad_count <= pad_count - 13'd1;
-      end else if (p_take) begin
-        pad_count <= p_pad_after;
-      end
+    end else if (padding) begin
+      pad_count <= pad_count - 13'd1;
+    end else if (p_ready) begin
+      pad_count <= p_pad_after;
     end
   end
 

@@ -69,6 +69,8 @@ module page_alloc
   logic [COUNT_W-1:0]                 give_sum;
   logic [6:0]                         bulk_give;
 
+  logic                               bulk_request;
+  logic [CTX_W-1:0]                   bulk_owner;
   logic [PAGES-1:0]                   bulk_released;
   logic                               bulk_stage_one;
   logic [QUARTERS-1:0][4:0]           bulk_partial;
@@ -164,11 +166,27 @@ module page_alloc
   // Page map
   // ==========================================================================
 
+  // The release of an owner's pages is carried out one cycle after the
+  // request, because the marker push that requests it comes late in its
+  // cycle. The owner's slots are freed in the cycle of the request, and
+  // nothing can give the owner a page before the release.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bulk_request <= 1'b0;
+    end else begin
+      bulk_request <= bulk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bulk_owner <= bulk_ctx;
+  end
+
   always_comb begin
     for (int p = 0; p < PAGES; p++) begin
       alloc_onehot[p]  = alloc_valid && pick[p];
       reader_onehot[p] = reader_release_valid && (reader_release_page == PAGE_W'(p));
-      bulk_onehot[p]   = bulk_valid && !free_map[p] && !queued[p] && (owner_ctx[p] == bulk_ctx);
+      bulk_onehot[p]   = bulk_request && !free_map[p] && !queued[p] && (owner_ctx[p] == bulk_owner);
       mark_onehot[p]   = mark_valid && !free_map[p] && (owner_ctx[p] == mark_ctx) && (owner_slot[p] == mark_slot);
     end
   end
@@ -240,7 +258,7 @@ module page_alloc
       bulk_stage_three <= 1'b0;
       bulk_stage_four  <= 1'b0;
     end else begin
-      bulk_stage_one   <= bulk_valid;
+      bulk_stage_one   <= bulk_request;
       bulk_stage_two   <= bulk_stage_one;
       bulk_stage_three <= bulk_stage_two;
       bulk_stage_four  <= bulk_stage_three;
@@ -262,7 +280,7 @@ module page_alloc
     end
   end
 
-  // Released pages reach the count up to four cycles late. Until then admit
+  // Released pages reach the count up to five cycles late. Until then admit
   // keeps a fragment that waits for pages instead of dropping it. The flag
   // is registered from the next state of each stage, so that it leaves a
   // flop for admit. Admit adds the unreservation of the previous cycle
@@ -271,7 +289,7 @@ module page_alloc
     if (reset) begin
       release_pending <= 1'b0;
     end else begin
-      release_pending <= bulk_valid || bulk_stage_one || bulk_stage_two || bulk_stage_three || reader_release_valid || reader_event || (unreserve_give != '0) || (bulk_give != '0);
+      release_pending <= bulk_valid || bulk_request || bulk_stage_one || bulk_stage_two || bulk_stage_three || reader_release_valid || reader_event || (unreserve_give != '0) || (bulk_give != '0);
     end
   end
 

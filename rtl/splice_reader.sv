@@ -27,8 +27,8 @@ module splice_reader
   output logic [3:0]    rd_beat,
   input  logic [127:0]  rd_data,
 
+  output logic          offer_next,
   output logic          rs_valid,
-  output logic [MERGE_COPIES-1:0] rs_select,
   output east_beat_t    rs_beat
 );
 
@@ -155,16 +155,17 @@ module splice_reader
     issue_tag.tstamp = unit_tstamp;
   end
 
-  // rs_select copies rs_valid for the egress merge select
+  // offer_next copies tag_valid[2] for admit, which lies far from the
+  // reader, so that the copy can be placed beside the D register
   always_ff @(posedge clk) begin
     if (rst_q2) begin
-      tag_valid <= '0;
-      rs_valid  <= 1'b0;
-      rs_select <= '0;
+      tag_valid  <= '0;
+      offer_next <= 1'b0;
+      rs_valid   <= 1'b0;
     end else begin
-      tag_valid <= {tag_valid[1:0], fire};
-      rs_valid  <= tag_valid[2];
-      rs_select <= {MERGE_COPIES{tag_valid[2]}};
+      tag_valid  <= {tag_valid[1:0], fire};
+      offer_next <= tag_valid[1];
+      rs_valid   <= tag_valid[2];
     end
   end
 
@@ -175,18 +176,23 @@ module splice_reader
   end
 
   // Output beat
-  // A marker issues no read, so the page store gives zeros above its reason
+  // A marker issues no read, so the page store gives zeros above its reason.
+  // The beat is zero between beats, because the egress merges it with the
+  // admission beat by an OR.
   always_ff @(posedge clk) begin
-    rs_beat.data   <= {rd_data[127:4], tag[2].marker ? tag[2].empty : rd_data[3:0]};
-    rs_beat.sop    <= tag[2].sop;
-    rs_beat.eop    <= tag[2].eop;
-    rs_beat.empty  <= tag[2].marker ? 4'd0 : tag[2].empty;
-    rs_beat.kind   <= tag[2].marker ? OUT_MARKER : OUT_DATA;
-    rs_beat.ctx    <= tag[2].ctx;
-    rs_beat.sod    <= tag[2].sod;
-    rs_beat.eod    <= tag[2].eod;
-    rs_beat.offset <= tag[2].offset;
-    rs_beat.tstamp <= tag[2].tstamp;
+    rs_beat <= '0;
+    if (tag_valid[2]) begin
+      rs_beat.data   <= {rd_data[127:4], tag[2].marker ? tag[2].empty : rd_data[3:0]};
+      rs_beat.sop    <= tag[2].sop;
+      rs_beat.eop    <= tag[2].eop;
+      rs_beat.empty  <= tag[2].marker ? 4'd0 : tag[2].empty;
+      rs_beat.kind   <= tag[2].marker ? OUT_MARKER : OUT_DATA;
+      rs_beat.ctx    <= tag[2].ctx;
+      rs_beat.sod    <= tag[2].sod;
+      rs_beat.eod    <= tag[2].eod;
+      rs_beat.offset <= tag[2].offset;
+      rs_beat.tstamp <= tag[2].tstamp;
+    end
   end
 
   // Busy from the pop until the last beat has been offered to the egress
@@ -201,6 +207,7 @@ module splice_reader
   // Invariants
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
+      assert (offer_next == tag_valid[2]);
       assert (!(load && !rq_entry.is_marker && (rq_entry.beats == 11'd0)));
       assert (!(unit_valid && !unit_marker && (unit_left == 11'd0)));
       assert (!unit_valid || (unit_last == (unit_marker || (unit_left == 11'd1))));

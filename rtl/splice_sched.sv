@@ -50,7 +50,7 @@ module splice_sched
   logic [CONTEXTS-1:0]    pick;
   logic                   grant_enable;
   logic                   grant_any;
-  logic                   granted_done;
+  logic [CONTEXTS-1:0]    granted_last;
 
   read_entry_t            queue [QUEUE_DEPTH];
   logic [COUNT_W-1:0]     count;
@@ -123,23 +123,26 @@ module splice_sched
     end
   end
 
-  // The completion flag is registered beside the arbiter, so that the
-  // counter read does not wait for the slot read-out
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid  <= 1'b0;
       granted_onehot <= '0;
-      granted_done   <= 1'b0;
       ready_work     <= 1'b0;
     end else begin
       granted_valid  <= grant_any;
       granted_onehot <= grant;
-      granted_done   <= grant_enable && (|(pick & grant_last));
       ready_work     <= ready_any;
     end
   end
 
-  assign count_done_splice = granted_done;
+  // The last flags are registered for every context, so that the
+  // completion count is picked by the granted context in the next cycle
+  // and the grant does not reach the counter
+  always_ff @(posedge clk) begin
+    granted_last <= grant_last;
+  end
+
+  assign count_done_splice = |(granted_onehot & granted_last);
 
   // ==========================================================================
   // Read queue
@@ -234,7 +237,7 @@ module splice_sched
       assert (queue_fill == count[POINTER_W-1:0]);
       assert ((grant & (grant - 1'b1)) == '0);
       assert (grant_any == (|grant));
-      assert (!(granted_done && !granted_valid));
+      assert (!(count_done_splice && !granted_valid));
       assert (!(staged_valid && (staged_ctx != staged_entry.ctx)));
     end
   end

@@ -58,3 +58,19 @@ CONTEXTS  Cells     Flops    Area (mm2)
 
 CONTEXTS is fixed at 44, whose count lies 711 cells above 90,000, against
 1,772 below at 43.
+
+The timing changes that followed placement P7 changed the count again. The
+RTL of the freeze was synthesized at 43, 44, 45 and 50 entries with the
+same script.
+
+========  ========  =======  ==============
+CONTEXTS  Cells     Flops    Area (mm2)
+========  ========  =======  ==============
+43        88,797    30,579   4.596
+44        90,366    31,054   4.617
+45        92,781    31,529   4.644
+50        99,871    33,904   4.739
+========  ========  =======  ==============
+
+CONTEXTS stays at 44, which lies 366 cells above 90,000, against 1,203
+below at 43.
