@@ -138,6 +138,7 @@ module frag_reasm_tb;
   east_beat_t      east_held;
 
   int              next_datagram;
+  int              entry_owner[72];
   int              next_serial;
   bit              finished;
   longint          watch_from;
@@ -1516,11 +1517,21 @@ module frag_reasm_tb;
     void'(push_fragment(f, 8191, 16, 1));
     wait_idle();
 
-    // top of the offset range: a wrap past 65,535 bytes, and an end at 8192
+    // top of the offset range: a wrap past 65,535 bytes, one byte past it
+    // with and without a partial last unit, and an end at 8192
     c = new_datagram(ALLOW_LENGTH);
     void'(push_fragment(c, 0, 1480, 1));
     void'(push_fragment(c, 8100, 1480, 1));
     wait_idle();
+    c = new_datagram(ALLOW_LENGTH);
+    void'(push_fragment(c, 0, 16, 1));
+    void'(push_fragment(c, 8190, 17, 0));
+    d = new_datagram(ALLOW_LENGTH);
+    void'(push_fragment(d, 0, 16, 1));
+    void'(push_fragment(d, 8190, 16, 0));
+    wait_idle(4000, "one byte past 65,535: ");
+    expect_outcome("one byte past 65,535", c, REASON_LENGTH);
+    expect_outcome("one byte past 65,535", d, REASON_LENGTH);
     u = new_datagram(ALLOW_COMPLETE);
     void'(push_fragment(u, 8185, 55, 0));
     wait_sent();
@@ -2054,6 +2065,110 @@ module frag_reasm_tb;
     expect_outcome("recovery", ids[younger], REASON_RECOVERY);
   endtask
 
+  // Every entry takes a datagram whose head is cut through, and the entry
+  // of each one is then known from the out_ctx of its head.
+  task automatic fill_table();
+    int ids[72];
+    for (int c = 0; c < model.contexts; c++) begin
+      ids[c] = new_datagram(ALLOW_COMPLETE);
+      void'(push_fragment(ids[c], 0, 16, 1));
+    end
+    wait_idle();
+    for (int e = 0; e < 72; e++) entry_owner[e] = -1;
+    for (int c = 0; c < model.contexts; c++) begin
+      int tag;
+      tag = model.datagrams[ids[c]].tag;
+      if (tag < 0 || tag >= model.contexts || entry_owner[tag] >= 0)
+        model.fail($sformatf("datagram %0d took ctx %0d, so the table is not one datagram per entry", ids[c], tag));
+      else
+        entry_owner[tag] = ids[c];
+    end
+  endtask
+
+  // the datagrams of fill_table that are still open end with a last fragment
+  task automatic close_table(int offset, string label);
+    for (int e = 0; e < model.contexts; e++) begin
+      if (entry_owner[e] >= 0 && model.datagrams[entry_owner[e]].state == D_LIVE)
+        void'(push_fragment(entry_owner[e], offset, 1 + e % 16, 0));
+    end
+    wait_idle(20000, label);
+    for (int e = 0; e < model.contexts; e++) begin
+      if (entry_owner[e] >= 0 && (model.datagrams[entry_owner[e]].allowed & ALLOW_COMPLETE))
+        expect_outcome(label, entry_owner[e], 0);
+    end
+  endtask
+
+  // One stored fragment per entry becomes ready on its own, entry by entry
+  // downwards and then upwards, so that the rotating grant meets a single
+  // request below and then above its last grant at every entry.
+  task automatic grant_sweep();
+    fill_table();
+    for (int e = 0; e < model.contexts; e++) void'(push_fragment(entry_owner[e], 4, 16, 1));
+    wait_idle();
+    for (int e = model.contexts - 1; e >= 0; e--) void'(push_fragment(entry_owner[e], 2, 16, 1, 8));
+    wait_idle(20000, "grant sweep down: ");
+    for (int e = 0; e < model.contexts; e++) void'(push_fragment(entry_owner[e], 8, 16, 1));
+    wait_idle();
+    for (int e = 0; e < model.contexts; e++) void'(push_fragment(entry_owner[e], 6, 16, 1, 8));
+    wait_idle(20000, "grant sweep up: ");
+    close_table(10, "grant sweep: ");
+  endtask
+
+  // Four one-unit fragments per entry wait behind a gap and then leave as a
+  // chain, each granted in the cycle after the one before. Slot s holds
+  // offset 3 + (s + 3 - round) mod 4, so over four rounds the last fragment
+  // sits once in every slot, and in round 1 slot 0 holds the fragment one
+  // unit beyond the even end granted just before it.
+  task automatic chain_round(int round);
+    localparam int BATCH = 8;
+    fill_table();
+    for (int first = 0; first < model.contexts; first += BATCH) begin
+      for (int e = first; e < first + BATCH && e < model.contexts; e++) begin
+        for (int s = 0; s < 4; s++) begin
+          int offset;
+          offset = 3 + (s + 3 - round) % 4;
+          void'(push_fragment(entry_owner[e], offset, (offset == 6) ? 1 + e % 8 : 8, offset != 6));
+        end
+      end
+      for (int e = first; e < first + BATCH && e < model.contexts; e++) void'(push_fragment(entry_owner[e], 2, 8, 1, 12));
+      wait_idle(20000, "chains: ");
+    end
+    for (int e = 0; e < model.contexts; e++) expect_outcome("chains", entry_owner[e], 0);
+  endtask
+
+  // Two aborts wait in the executor at once. The upper entry is held by the
+  // reader, which the host has stopped, so the search for the next entry to
+  // carry out wraps from it to the lower one. Each marker must carry the
+  // expected offset of its own context.
+  task automatic abort_wrap();
+    int pairs[2][2];
+    pairs = '{'{4, 11}, '{2, model.contexts - 1}};
+    foreach (pairs[p]) begin
+      int upper;
+      int lower;
+      fill_table();
+      lower = entry_owner[pairs[p][0]];
+      upper = entry_owner[pairs[p][1]];
+      model.allow(upper, ALLOW_LENGTH);
+      model.allow(lower, ALLOW_LENGTH);
+      void'(push_fragment(upper, 4, 1488, 1));
+      wait_sent();
+      step(10);
+      void'(push_fragment(upper, 2, 16, 1));
+      wait_out_beats(upper, 4, 14);
+      ready_mode = READY_LOW;
+      void'(push_fragment(upper, 400, 13, 1));
+      void'(push_fragment(lower, 400, 13, 1));
+      wait_sent();
+      step(40);
+      ready_mode = READY_HIGH;
+      wait_idle(20000, "abort wrap: ");
+      expect_outcome("abort wrap", upper, REASON_LENGTH);
+      expect_outcome("abort wrap", lower, REASON_LENGTH);
+      close_table(2, "abort wrap: ");
+    end
+  endtask
+
   task automatic run_contexts();
     int ids[72];
 
@@ -2079,12 +2194,19 @@ module frag_reasm_tb;
     recovery_round(model.contexts / 2, model.contexts * 5 / 6);
     recovery_round(6, model.contexts - 1);
 
-    // every entry is free again
+    // grants, chains and aborts by entry
+    grant_sweep();
+    for (int round = 0; round < 4; round++) chain_round(round);
+    abort_wrap();
+
+    // Every entry is free again. Each new key sends a second fragment right
+    // behind its first, which must join the entry that the first allocates.
     for (int c = 0; c < model.contexts; c++) begin
       ids[c] = new_datagram(ALLOW_COMPLETE);
       void'(push_fragment(ids[c], 0, 16, 1));
+      void'(push_fragment(ids[c], 2, 16, 1));
     end
-    for (int c = 0; c < model.contexts; c++) void'(push_fragment(ids[c], 2, 16, 0));
+    for (int c = 0; c < model.contexts; c++) void'(push_fragment(ids[c], 4, 16, 0));
     wait_idle();
     for (int c = 0; c < model.contexts; c++) expect_outcome("refill", ids[c], 0);
     page_leak_check();
