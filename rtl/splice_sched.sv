@@ -108,7 +108,7 @@ module splice_sched
   // An aborting context and one whose expected offset was rewritten by M2
   // in the previous cycle are masked here, next to the arbiter.
   assign request       = slot_request & entry_grantable & ~expected_written;
-  assign after_pointer = ~prefix_or(pointer);
+  assign after_pointer = prefix_or(pointer) << 1;
   assign upper_request = request & after_pointer;
   assign pick          = (|upper_request) ? lowest_one(upper_request) : lowest_one(request);
   assign grant_enable  = !reset && !claim && !marker_armed && rq_room;
@@ -227,8 +227,33 @@ module splice_sched
   // Invariants
   // ==========================================================================
 
+  // Rotation by index: the grant goes to the first requester after the
+  // last grant, wrapping round to entry 0.
+  function automatic logic [CONTEXTS-1:0] rotation_pick(input logic [CONTEXTS-1:0] requests,
+                                                        input logic [CONTEXTS-1:0] last);
+    int last_index;
+    int candidate;
+    logic [CONTEXTS-1:0] onehot;
+    last_index = -1;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (last[i]) begin
+        last_index = i;
+      end
+    end
+    onehot = '0;
+    for (int step = CONTEXTS; step >= 1; step--) begin
+      candidate = (last_index + step) % CONTEXTS;
+      if (requests[candidate]) begin
+        onehot = '0;
+        onehot[candidate] = 1'b1;
+      end
+    end
+    return onehot;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!grant_any || (grant == rotation_pick(request, pointer)));
       assert (!(staged_valid && marker_push));
       assert (!(push && !ring_write));
       assert (!(rq_pop && !rq_valid));
