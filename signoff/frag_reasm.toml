@@ -47,3 +47,146 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# SRAM pins
+# ----------------------------------------------------------------------------
+# The SRAM's Liberty limits its address and mask pins to 0.04 ns of slew,
+# which no cell of the library can drive. They are held to the 0.5 ns of the
+# constraints instead (set_max_transition), as every other pin.
+[[timing.macro_pin]]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, below what any sky130_fd_sc_hd driver gives; held to the constraints' 0.5 ns"
+name = [
+  "u_page_store.u_bank_0_lane_0.u_macro/addr0[0]", "u_page_store.u_bank_0_lane_0.u_macro/addr0[1]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr0[2]", "u_page_store.u_bank_0_lane_0.u_macro/addr0[3]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr0[4]", "u_page_store.u_bank_0_lane_0.u_macro/addr0[5]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr0[6]", "u_page_store.u_bank_0_lane_0.u_macro/addr0[7]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr0[8]", "u_page_store.u_bank_0_lane_0.u_macro/addr1[0]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr1[1]", "u_page_store.u_bank_0_lane_0.u_macro/addr1[2]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr1[3]", "u_page_store.u_bank_0_lane_0.u_macro/addr1[4]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr1[5]", "u_page_store.u_bank_0_lane_0.u_macro/addr1[6]",
+  "u_page_store.u_bank_0_lane_0.u_macro/addr1[7]", "u_page_store.u_bank_0_lane_0.u_macro/addr1[8]",
+  "u_page_store.u_bank_0_lane_0.u_macro/wmask0[0]", "u_page_store.u_bank_0_lane_0.u_macro/wmask0[1]",
+  "u_page_store.u_bank_0_lane_0.u_macro/wmask0[2]", "u_page_store.u_bank_0_lane_0.u_macro/wmask0[3]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr0[0]", "u_page_store.u_bank_0_lane_1.u_macro/addr0[1]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr0[2]", "u_page_store.u_bank_0_lane_1.u_macro/addr0[3]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr0[4]", "u_page_store.u_bank_0_lane_1.u_macro/addr0[5]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr0[6]", "u_page_store.u_bank_0_lane_1.u_macro/addr0[7]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr0[8]", "u_page_store.u_bank_0_lane_1.u_macro/addr1[0]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr1[1]", "u_page_store.u_bank_0_lane_1.u_macro/addr1[2]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr1[3]", "u_page_store.u_bank_0_lane_1.u_macro/addr1[4]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr1[5]", "u_page_store.u_bank_0_lane_1.u_macro/addr1[6]",
+  "u_page_store.u_bank_0_lane_1.u_macro/addr1[7]", "u_page_store.u_bank_0_lane_1.u_macro/addr1[8]",
+  "u_page_store.u_bank_0_lane_1.u_macro/wmask0[0]", "u_page_store.u_bank_0_lane_1.u_macro/wmask0[1]",
+  "u_page_store.u_bank_0_lane_1.u_macro/wmask0[2]", "u_page_store.u_bank_0_lane_1.u_macro/wmask0[3]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr0[0]", "u_page_store.u_bank_0_lane_2.u_macro/addr0[1]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr0[2]", "u_page_store.u_bank_0_lane_2.u_macro/addr0[3]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr0[4]", "u_page_store.u_bank_0_lane_2.u_macro/addr0[5]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr0[6]", "u_page_store.u_bank_0_lane_2.u_macro/addr0[7]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr0[8]", "u_page_store.u_bank_0_lane_2.u_macro/addr1[0]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr1[1]", "u_page_store.u_bank_0_lane_2.u_macro/addr1[2]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr1[3]", "u_page_store.u_bank_0_lane_2.u_macro/addr1[4]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr1[5]", "u_page_store.u_bank_0_lane_2.u_macro/addr1[6]",
+  "u_page_store.u_bank_0_lane_2.u_macro/addr1[7]", "u_page_store.u_bank_0_lane_2.u_macro/addr1[8]",
+  "u_page_store.u_bank_0_lane_2.u_macro/wmask0[0]", "u_page_store.u_bank_0_lane_2.u_macro/wmask0[1]",
+  "u_page_store.u_bank_0_lane_2.u_macro/wmask0[2]", "u_page_store.u_bank_0_lane_2.u_macro/wmask0[3]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr0[0]", "u_page_store.u_bank_0_lane_3.u_macro/addr0[1]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr0[2]", "u_page_store.u_bank_0_lane_3.u_macro/addr0[3]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr0[4]", "u_page_store.u_bank_0_lane_3.u_macro/addr0[5]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr0[6]", "u_page_store.u_bank_0_lane_3.u_macro/addr0[7]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr0[8]", "u_page_store.u_bank_0_lane_3.u_macro/addr1[0]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr1[1]", "u_page_store.u_bank_0_lane_3.u_macro/addr1[2]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr1[3]", "u_page_store.u_bank_0_lane_3.u_macro/addr1[4]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr1[5]", "u_page_store.u_bank_0_lane_3.u_macro/addr1[6]",
+  "u_page_store.u_bank_0_lane_3.u_macro/addr1[7]", "u_page_store.u_bank_0_lane_3.u_macro/addr1[8]",
+  "u_page_store.u_bank_0_lane_3.u_macro/wmask0[0]", "u_page_store.u_bank_0_lane_3.u_macro/wmask0[1]",
+  "u_page_store.u_bank_0_lane_3.u_macro/wmask0[2]", "u_page_store.u_bank_0_lane_3.u_macro/wmask0[3]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr0[0]", "u_page_store.u_bank_1_lane_0.u_macro/addr0[1]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr0[2]", "u_page_store.u_bank_1_lane_0.u_macro/addr0[3]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr0[4]", "u_page_store.u_bank_1_lane_0.u_macro/addr0[5]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr0[6]", "u_page_store.u_bank_1_lane_0.u_macro/addr0[7]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr0[8]", "u_page_store.u_bank_1_lane_0.u_macro/addr1[0]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr1[1]", "u_page_store.u_bank_1_lane_0.u_macro/addr1[2]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr1[3]", "u_page_store.u_bank_1_lane_0.u_macro/addr1[4]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr1[5]", "u_page_store.u_bank_1_lane_0.u_macro/addr1[6]",
+  "u_page_store.u_bank_1_lane_0.u_macro/addr1[7]", "u_page_store.u_bank_1_lane_0.u_macro/addr1[8]",
+  "u_page_store.u_bank_1_lane_0.u_macro/wmask0[0]", "u_page_store.u_bank_1_lane_0.u_macro/wmask0[1]",
+  "u_page_store.u_bank_1_lane_0.u_macro/wmask0[2]", "u_page_store.u_bank_1_lane_0.u_macro/wmask0[3]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr0[0]", "u_page_store.u_bank_1_lane_1.u_macro/addr0[1]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr0[2]", "u_page_store.u_bank_1_lane_1.u_macro/addr0[3]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr0[4]", "u_page_store.u_bank_1_lane_1.u_macro/addr0[5]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr0[6]", "u_page_store.u_bank_1_lane_1.u_macro/addr0[7]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr0[8]", "u_page_store.u_bank_1_lane_1.u_macro/addr1[0]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr1[1]", "u_page_store.u_bank_1_lane_1.u_macro/addr1[2]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr1[3]", "u_page_store.u_bank_1_lane_1.u_macro/addr1[4]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr1[5]", "u_page_store.u_bank_1_lane_1.u_macro/addr1[6]",
+  "u_page_store.u_bank_1_lane_1.u_macro/addr1[7]", "u_page_store.u_bank_1_lane_1.u_macro/addr1[8]",
+  "u_page_store.u_bank_1_lane_1.u_macro/wmask0[0]", "u_page_store.u_bank_1_lane_1.u_macro/wmask0[1]",
+  "u_page_store.u_bank_1_lane_1.u_macro/wmask0[2]", "u_page_store.u_bank_1_lane_1.u_macro/wmask0[3]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr0[0]", "u_page_store.u_bank_1_lane_2.u_macro/addr0[1]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr0[2]", "u_page_store.u_bank_1_lane_2.u_macro/addr0[3]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr0[4]", "u_page_store.u_bank_1_lane_2.u_macro/addr0[5]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr0[6]", "u_page_store.u_bank_1_lane_2.u_macro/addr0[7]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr0[8]", "u_page_store.u_bank_1_lane_2.u_macro/addr1[0]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr1[1]", "u_page_store.u_bank_1_lane_2.u_macro/addr1[2]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr1[3]", "u_page_store.u_bank_1_lane_2.u_macro/addr1[4]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr1[5]", "u_page_store.u_bank_1_lane_2.u_macro/addr1[6]",
+  "u_page_store.u_bank_1_lane_2.u_macro/addr1[7]", "u_page_store.u_bank_1_lane_2.u_macro/addr1[8]",
+  "u_page_store.u_bank_1_lane_2.u_macro/wmask0[0]", "u_page_store.u_bank_1_lane_2.u_macro/wmask0[1]",
+  "u_page_store.u_bank_1_lane_2.u_macro/wmask0[2]", "u_page_store.u_bank_1_lane_2.u_macro/wmask0[3]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr0[0]", "u_page_store.u_bank_1_lane_3.u_macro/addr0[1]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr0[2]", "u_page_store.u_bank_1_lane_3.u_macro/addr0[3]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr0[4]", "u_page_store.u_bank_1_lane_3.u_macro/addr0[5]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr0[6]", "u_page_store.u_bank_1_lane_3.u_macro/addr0[7]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr0[8]", "u_page_store.u_bank_1_lane_3.u_macro/addr1[0]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr1[1]", "u_page_store.u_bank_1_lane_3.u_macro/addr1[2]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr1[3]", "u_page_store.u_bank_1_lane_3.u_macro/addr1[4]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr1[5]", "u_page_store.u_bank_1_lane_3.u_macro/addr1[6]",
+  "u_page_store.u_bank_1_lane_3.u_macro/addr1[7]", "u_page_store.u_bank_1_lane_3.u_macro/addr1[8]",
+  "u_page_store.u_bank_1_lane_3.u_macro/wmask0[0]", "u_page_store.u_bank_1_lane_3.u_macro/wmask0[1]",
+  "u_page_store.u_bank_1_lane_3.u_macro/wmask0[2]", "u_page_store.u_bank_1_lane_3.u_macro/wmask0[3]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr0[0]", "u_page_store.u_bank_2_lane_0.u_macro/addr0[1]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr0[2]", "u_page_store.u_bank_2_lane_0.u_macro/addr0[3]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr0[4]", "u_page_store.u_bank_2_lane_0.u_macro/addr0[5]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr0[6]", "u_page_store.u_bank_2_lane_0.u_macro/addr0[7]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr0[8]", "u_page_store.u_bank_2_lane_0.u_macro/addr1[0]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr1[1]", "u_page_store.u_bank_2_lane_0.u_macro/addr1[2]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr1[3]", "u_page_store.u_bank_2_lane_0.u_macro/addr1[4]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr1[5]", "u_page_store.u_bank_2_lane_0.u_macro/addr1[6]",
+  "u_page_store.u_bank_2_lane_0.u_macro/addr1[7]", "u_page_store.u_bank_2_lane_0.u_macro/addr1[8]",
+  "u_page_store.u_bank_2_lane_0.u_macro/wmask0[0]", "u_page_store.u_bank_2_lane_0.u_macro/wmask0[1]",
+  "u_page_store.u_bank_2_lane_0.u_macro/wmask0[2]", "u_page_store.u_bank_2_lane_0.u_macro/wmask0[3]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr0[0]", "u_page_store.u_bank_2_lane_1.u_macro/addr0[1]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr0[2]", "u_page_store.u_bank_2_lane_1.u_macro/addr0[3]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr0[4]", "u_page_store.u_bank_2_lane_1.u_macro/addr0[5]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr0[6]", "u_page_store.u_bank_2_lane_1.u_macro/addr0[7]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr0[8]", "u_page_store.u_bank_2_lane_1.u_macro/addr1[0]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr1[1]", "u_page_store.u_bank_2_lane_1.u_macro/addr1[2]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr1[3]", "u_page_store.u_bank_2_lane_1.u_macro/addr1[4]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr1[5]", "u_page_store.u_bank_2_lane_1.u_macro/addr1[6]",
+  "u_page_store.u_bank_2_lane_1.u_macro/addr1[7]", "u_page_store.u_bank_2_lane_1.u_macro/addr1[8]",
+  "u_page_store.u_bank_2_lane_1.u_macro/wmask0[0]", "u_page_store.u_bank_2_lane_1.u_macro/wmask0[1]",
+  "u_page_store.u_bank_2_lane_1.u_macro/wmask0[2]", "u_page_store.u_bank_2_lane_1.u_macro/wmask0[3]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr0[0]", "u_page_store.u_bank_2_lane_2.u_macro/addr0[1]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr0[2]", "u_page_store.u_bank_2_lane_2.u_macro/addr0[3]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr0[4]", "u_page_store.u_bank_2_lane_2.u_macro/addr0[5]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr0[6]", "u_page_store.u_bank_2_lane_2.u_macro/addr0[7]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr0[8]", "u_page_store.u_bank_2_lane_2.u_macro/addr1[0]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr1[1]", "u_page_store.u_bank_2_lane_2.u_macro/addr1[2]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr1[3]", "u_page_store.u_bank_2_lane_2.u_macro/addr1[4]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr1[5]", "u_page_store.u_bank_2_lane_2.u_macro/addr1[6]",
+  "u_page_store.u_bank_2_lane_2.u_macro/addr1[7]", "u_page_store.u_bank_2_lane_2.u_macro/addr1[8]",
+  "u_page_store.u_bank_2_lane_2.u_macro/wmask0[0]", "u_page_store.u_bank_2_lane_2.u_macro/wmask0[1]",
+  "u_page_store.u_bank_2_lane_2.u_macro/wmask0[2]", "u_page_store.u_bank_2_lane_2.u_macro/wmask0[3]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr0[0]", "u_page_store.u_bank_2_lane_3.u_macro/addr0[1]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr0[2]", "u_page_store.u_bank_2_lane_3.u_macro/addr0[3]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr0[4]", "u_page_store.u_bank_2_lane_3.u_macro/addr0[5]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr0[6]", "u_page_store.u_bank_2_lane_3.u_macro/addr0[7]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr0[8]", "u_page_store.u_bank_2_lane_3.u_macro/addr1[0]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr1[1]", "u_page_store.u_bank_2_lane_3.u_macro/addr1[2]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr1[3]", "u_page_store.u_bank_2_lane_3.u_macro/addr1[4]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr1[5]", "u_page_store.u_bank_2_lane_3.u_macro/addr1[6]",
+  "u_page_store.u_bank_2_lane_3.u_macro/addr1[7]", "u_page_store.u_bank_2_lane_3.u_macro/addr1[8]",
+  "u_page_store.u_bank_2_lane_3.u_macro/wmask0[0]", "u_page_store.u_bank_2_lane_3.u_macro/wmask0[1]",
+  "u_page_store.u_bank_2_lane_3.u_macro/wmask0[2]", "u_page_store.u_bank_2_lane_3.u_macro/wmask0[3]",
+]
