@@ -35,13 +35,13 @@ listed in the following table.
 ========  ========  ========
 CONTEXTS  Cells     Flops
 ========  ========  ========
-43        88,797    30,579
-44        90,366    31,054
-45        92,781    31,529
-50        99,871    33,904
+43        88,622    30,578
+44        90,971    31,053
+45        92,100    31,528
+50        99,440    33,903
 ========  ========  ========
 
-At 44 entries the synthesized area is 4.617 mm2, of which 3.414 mm2 are
+At 44 entries the synthesized area is 4.619 mm2, of which 3.414 mm2 are
 the twelve macros. The unit counts of section 4 were taken at 50 entries
 and scale with CONTEXTS.
 

@@ -59,18 +59,19 @@ CONTEXTS  Cells     Flops    Area (mm2)
 CONTEXTS is fixed at 44, whose count lies 711 cells above 90,000, against
 1,772 below at 43.
 
-The timing changes that followed placement P7 changed the count again. The
-RTL of the freeze was synthesized at 43, 44, 45 and 50 entries with the
-same script.
+The timing changes that followed placement P7 (commit 4f8a95d, 90,366
+cells at 44 entries) and the rotation fix of the splice grant changed the
+count again. The RTL of the freeze (commit 8667147) was synthesized at 43,
+44, 45 and 50 entries with the same script.
 
 ========  ========  =======  ==============
 CONTEXTS  Cells     Flops    Area (mm2)
 ========  ========  =======  ==============
-43        88,797    30,579   4.596
-44        90,366    31,054   4.617
-45        92,781    31,529   4.644
-50        99,871    33,904   4.739
+43        88,622    30,578   4.595
+44        90,971    31,053   4.619
+45        92,100    31,528   4.638
+50        99,440    33,903   4.737
 ========  ========  =======  ==============
 
-CONTEXTS stays at 44, which lies 366 cells above 90,000, against 1,203
+CONTEXTS stays at 44, which lies 971 cells above 90,000, against 1,378
 below at 43.
