@@ -66,14 +66,11 @@ export POST_DETAIL_PLACE_TCL         = $(LAYOUT_SOURCE)/channel_clear.tcl
 # ----------------------------------------------------------------------------
 # Clusters of up to 64 sinks within 200 um keep the tree shallow, for the
 # 4.0 ns insertion delay from the south edge to the far end of the west strip.
-# The tree is built for balance alone (-no_timing, -max_skew 0), so that it
-# spends no skew on data paths and timing repair leaves it as built.
+# The tree is built for balance alone, so that it spends no skew on data
+# paths. Those options of the tree stage are the router's own, so CTS_ARGS
+# comes from the tool include.
 # Port budgets follow the tree, so timing is repaired in the hook once the
 # constraints have been read again with the tree in place.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 64 \
-                                -sink_clustering_max_diameter 200 \
-                                -max_skew 0 -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LAYOUT_SOURCE)/padding.tcl
 export POST_CTS_TCL           = $(LAYOUT_SOURCE)/post_cts.tcl
