@@ -92,8 +92,9 @@ ci-deps:
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
+# Coverage joins the function checks from RTL freeze on.
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # The checks of the built layout run side by side, and all of them run
 # even when one fails.
