@@ -92,3 +92,43 @@ standard-cell area after the last stage reached.
      - 0
      - 2.077
      - ``layout_r7.rst``
+   * - P8
+     - 4f8a95d
+     - placement
+     - -0.407
+     - -5.68
+     - 0.51
+     -
+     -
+     -
+     - ``layout_r9.rst``
+   * - R8
+     - 4f8a95d
+     - detailed route, GDS, layout checks
+     - -0.00 (sign-off -0.244)
+     - 0.00
+     - met (sign-off)
+     - 784
+     - 0
+     - 2.085
+     - ``layout_r9.rst``
+   * - P9
+     - 8667147
+     - placement
+     - -0.292
+     - -6.69
+     - 0.50
+     -
+     -
+     -
+     - ``layout_r9.rst``
+   * - R9
+     - 8667147
+     - detailed route, GDS, full sign-off
+     - -0.34 (sign-off -0.707)
+     - -5.24
+     - 0.065 (sign-off)
+     - 3,169
+     - 0
+     - 2.083
+     - ``layout_r9.rst``
