@@ -35,6 +35,16 @@ The scoreboard still spreads over the whole west strip and part of the
 context table over the south band, so the splice loop and the M2 decision
 are the paths that come back.
 
+The design review's findings B2 and B5 were checked on the P9 placement,
+from the worst placed path between the named registers (slow corner,
+ideal clock, estimated wires). The crossing from the decision register D
+next to admit to the egress register R has 2.089 ns to spare
+(``u_admit.ws_beat`` to ``u_egress.merge_beat``). The cycle into D, which
+carries the M2 decision and the beat, misses by 0.141 ns
+(``u_admit.m2_data`` to ``u_admit.ws_beat``). The end offset of M1, whose
+prefix adder B5 asked for, reaches ``u_admit.m2_end`` with 1.316 ns to
+spare.
+
 2 Routing
 =========
 
@@ -112,7 +122,8 @@ The full sign-off run on R9 (``signoff run signoff/frag_reasm.toml -j 8
 Hold passes at every corner (worst 0.065 ns), and the port skew of both
 modes is within its bar. The worst setup path runs from a context-table
 valid flag to a scoreboard slot's clock-gate enable. The SRAM address and
-mask pins are now held to the constraints' 0.5 ns slew, which no longer
-counts the 216 SRAM pins that an electrical run on the R8 layout found. The SRAM timing and
+mask pins are now held to the constraints' 0.5 ns slew, so the 216 SRAM
+pins that an electrical run on the R8 layout counted are no longer misses.
+The SRAM timing and
 power are estimates, since the kit gives typical views only. The figures
 are in ``signoff.csv``.
