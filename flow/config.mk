@@ -38,9 +38,11 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_UTILIZATION    = 55
-export CORE_ASPECT_RATIO   = 1.25
-export CORE_MARGIN         = 10
+# The outline was fixed at RTL freeze: 1.205 mm2 of cells and 3.414 mm2 of
+# macros at 55 % utilization and a height of 1.25 times the width give a
+# core of 2592 x 3240 um, inside a 10 um margin.
+export DIE_AREA            = 0 0 2612 3260
+export CORE_AREA           = 10 10 2602 3250
 
 export IO_CONSTRAINTS      = $(LAYOUT_SOURCE)/io_pins.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SOURCE)/macro_place.tcl

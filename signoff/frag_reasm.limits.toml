@@ -71,3 +71,10 @@ max    = 7
 figure = "cut_through_spread"
 value  = "bench_max_cut_through_cycles - bench_min_cut_through_cycles"
 max    = 0
+
+# Outline at RTL freeze: 1.205 mm2 of cells and 3.414 mm2 of macros at 55%
+# utilization give a core of 2592 x 3240 um in a die of 2612 x 3260 um
+[[goal]]
+figure = "die_area_um2"
+min    = 8500000
+max    = 8530000
