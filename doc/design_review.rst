@@ -218,3 +218,76 @@ testbench run or layout check that covers it. No requirement was relaxed.
 The counterexamples that the model checking of the ordering rules found are
 listed in the frag_reasm specification, section 11.2, with the rules that
 fixed them.
+
+
+2 Floorplan revision 2
+======================
+
+The first routed layouts missed the 4.0 ns insertion limit by far, so the
+floorplan was revised: the macros moved to three columns of four rows
+against the north edge, and the logic to a region the full width of the
+core's south part. The revision was reviewed for budgets and physical
+feasibility. The following table lists the findings and the runs and checks
+that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock pins of the top macro row lie 4.40 mm from the clock pin
+       and their capture registers 4.47 mm. At 0.5 mm a stage they need
+       about ten stages, 3.5 to 4.4 ns at the slow corner, against about
+       3.2 ns for the register tree, so either the insertion limit or the
+       0.6 ns skew limit fails.
+     - serious
+     - The tree has two branches from a root buffer. The SRAM branch
+       carries only the 24 SRAM clock pins and the 384 capture registers
+       on lightly loaded stages of about 1 mm, and is padded to the
+       register branch. Each branch has a stage table in the
+       specification.
+     - trial tree on the first placement; clock check at ss, tt and ff on
+       the routed layout
+   * - F2
+     - The context table and the scoreboard hold 18,744 of 31,000 flops.
+       Split at the middle of the region, the west half would run at about
+       76%, as dense as the strip of the first floorplan, whose routing
+       overflowed.
+     - serious
+     - The boundary between the west and east units follows their placed
+       area, about two thirds of the width for the west units.
+     - density and unit spread of the first placement, global-route
+       overflow against run R9
+   * - F3
+     - A capture register 300 um from its dout1 pin loads the pin with 38
+       to 53 fF against its 27.6 fF limit, and the soft channel blockages
+       would leave the registers 0.4 to 1.9 mm away.
+     - serious
+     - The capture registers are placed by script in the channel directly
+       above their pins, within about 150 um of wire, and fixed.
+     - electrical check of sign-off on the dout1 nets; floorplan check of
+       the capture distance
+   * - F4
+     - Unmuxed read data of a bank descending the channel west of a column
+       needs about 181 vertical nets in 216 met2 and met4 tracks, 84%
+       before clock and power.
+     - minor
+     - The nets of each column channel are counted from the netlist. Above
+       about 70%, each lane's three-bank read mux is placed in its row
+       channel, or the column channels are widened into the east strip.
+     - global-route congestion of the column channels; floorplan check of
+       the channel count
+   * - F5
+     - The egress port registers were planned in the south half of the
+       east strip, which runs beside the macro block and is kept free of
+       logic.
+     - minor
+     - The egress port registers stay in the east part of the logic
+       region, and the east edge between the out_* pins and the core's
+       middle is kept clear for the moved nets.
+     - floorplan check of the corridor

@@ -657,42 +657,62 @@ it can carry the abort out.
 
 The core is 1.25 times as tall as it is wide. Utilization starts at 55%,
 taken as the area of the standard cells and the macros over the core area at
-floorplan. The following table derives the outline.
+floorplan. From RTL freeze the outline is fixed by coordinates and no longer
+follows the cell area. The following table derives it from the syntheses of
+the frozen RTL.
 
 ======================================  ===================================
 Item                                    Value
 ======================================  ===================================
 macro                                   683.1 x 416.54 um, 0.2845 mm2
-macros                                  12 x 0.2845 = 3.41 mm2
-standard cells (synthesis, 50 entries)  4.745 - 3.41 = 1.33 mm2
-core area                               (3.41 + 1.33) / 0.55 = 8.62 mm2
-core width                              (8.62 / 1.25)^0.5 = 2.63 mm
-core height                             1.25 x 2.63 = 3.28 mm
+macros                                  12 x 0.2845 = 3.414 mm2
+standard cells (synthesis, 44 entries)  1.205 mm2
+core area                               (3.414 + 1.205) / 0.55 = 8.398 mm2
+core width                              (8.398 / 1.25)^0.5 = 2.592 mm
+core height                             1.25 x 2.592 = 3.240 mm
+die                                     2,612 x 3,260 um, 10 um margin
 ======================================  ===================================
 
-The floorplan rounds the core to whole sites and rows, 2,627 x 3,280 um.
-Scan insertion and repair add several points of utilization after the
-floorplan. The macro block keeps its size when the cell area changes, and
-the west strip and the south band take up the difference.
+Scan flops, taps, the clock tree and repair add to the cell area after the
+floorplan, so the logic region must hold about 1.6 times the synthesized
+area (section 7.3).
 
 7.2 Macro block
 ---------------
 
-The twelve macros stand in two columns of six rows, all in orientation R0,
-at the north edge of the core, with bank b in rows 2b and 2b + 1. Every row
-has a channel of 66.46 um above it, the top row included, because each macro
-has pins on its top edge as well as its bottom edge. A channel of the same
-width separates the two columns. The sizes of the block follow:
+The twelve macros form three columns and four rows in orientation R0
+against the north edge of the core. Column c holds bank c, and row l,
+counted from the south, holds lane l of every bank, so the 32-bit write data
+of a lane is one bus along its row. A channel lies west of every column and
+above every row, the top row included, because each macro has pins on its
+top edge as well as its bottom edge. The sizes of the block follow:
 
-- row pitch 416.54 + 66.46 = 483.0 um, exactly 70 x 6.9 um, so the top edges
-  of all rows sit at the same position relative to the 6.9 um grid that the
-  SRAM routing needs
-- block height 6 x 483.0 = 2,898 um, including the channel above the top row
-- block width 2 x 683.1 + 66.46 = 1,433 um
+- row channels of 66.46 um, so the row pitch is 416.54 + 66.46 = 483.0 um,
+  exactly 70 x 6.9 um, and the top edges of all rows sit 1.2 um above a
+  line of the 6.9 um grid that the SRAM routing needs
+- block height 4 x 483.0 = 1,932 um, including the channel above the top row
+- column channels of 110 um, so the column pitch is 683.1 + 110 = 793.1 um,
+  rounded up to whole sites (793.5 um), and the block is 3 x 793.5 =
+  2,380.5 um wide with its west channel
+- south edge of the block 1,309.7 um above the die's south edge, which
+  leaves 1,300 um of core below it
 
 Global placement is kept out of the channels by soft blockages. Buffers,
-clock cells and the read capture registers can still be legalized into them,
-because dout1 cannot drive a longer wire.
+clock cells and the read path can still be legalized into them. Each of the
+384 read-capture registers is placed by script in the channel directly above
+its dout1 pin and fixed there, because 27.6 fF allows only about 150 um of
+wire at about 0.15 fF/um.
+
+The column channels carry the write data of lanes 1 to 3, the read data of
+every lane and the shared addresses and controls. Unmuxed, the read data
+alone needs 96 nets a lane, and the first placement overflowed the channels
+by 55,600 tracks in global routing. The three-bank read mux of each lane
+(an AND-OR of the three captures with the lane's copy of the bank selects)
+is therefore placed by script in the row channel above its captures, which
+leaves 32 read nets a lane. The channels beside row 0 still overflowed on
+met2 by up to 50% at 66.46 um, so the column channels were widened to 110 um
+from the east strip (run records P11 and R12). The project's floorplan check
+counts the nets of each column channel from the netlist.
 
 7.3 Regions
 -----------
@@ -701,43 +721,44 @@ The regions of the core are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 58
+   :widths: 16 30 54
 
    * - Region
      - Place and size
      - Contents
-   * - west strip
-     - about 894 um wide, from the south to the north edge
-     - ingress, admit, context_table, scoreboard, page_alloc, splice_sched,
-       store_writer, age_timer, csr
+   * - logic region
+     - full width, the south 1,300 um, 2,592 x 1,300 um (3.37 mm2)
+     - every unit but page_store, with ingress, context_table, admit and
+       scoreboard in the west, splice_reader, egress and page_alloc in the
+       east, store_writer along the north side under the macro block
    * - macro block
-     - 1,433 x 2,898 um, at the north edge
-     - page_store
+     - 2,380.5 x 1,932 um, north-west corner
+     - page_store, its read-capture registers and its read mux
    * - east strip
-     - about 300 um wide, from the south to the north edge
-     - egress and splice_reader in its southern half, with the northern half
-       kept free for routing
-   * - south band
-     - about 380 um tall, below the macro block
-     - the R register and the 190-bit bus from admit to the egress, the
-       clock and reset pins
+     - 211 um wide, east of the macro block
+     - logic south of the core's middle (1,630 um), free of cells north of
+       it as the routing corridor of the next stepping
 
-The widths add up to the core, 894 + 1,433 + 300 = 2,627 um, and the south
-band is what the macro block leaves of the height, about 3,280 - 2,898 =
-382 um less the snap of the top row to the 6.9 um grid.
-The M2 loop and the splice loop limit how far apart their parts may be, so
-the context table and the scoreboard are kept together as one dense region
-in the lower west strip, near the descriptor pins. The bus from admit to the
-egress runs through the south band and is about 3.4 mm long.
+The routed layout of the first floorplan held 2.01 mm2 of standard cells,
+so the logic region runs at about 60%. The context table and the scoreboard
+hold about 60% of the flops, so the west units take most of the region's
+width, and the boundary between west and east units follows their placed
+area. No fence divides the region. Placement is timing driven and the pins
+pull ingress to the west edge and egress to the east edge. The run records
+give the placed spread of each unit.
 
 7.4 Pins and layers
 -------------------
 
-West pins occupy the lower middle of the west edge, east pins the southern
-half of the east edge, and south pins the middle of the south edge around
-clk. At the met3 pitch of 0.68 um, the 288 west pins need at least 196 um of
-edge and the 192 east pins 131 um, so both sets can be spread out. Signal
-routing uses met1 to met4, and met5 is kept for power.
+The in_* pins are spread over the west edge between 0.05 and 0.38 of its
+height (163 to 1,239 um), beside ingress. The out_* pins are spread over the
+east edge over the same span, beside egress. At the met3 pitch of 0.68 um,
+the 288 west pins need at least 196 um of edge and the 192 east pins 131 um.
+clk is at the middle of the south edge, with rst_n and the scan ports
+within 150 um of it. The east edge between the top of the out_* pins and the
+middle of the core is kept free of cells over a 60 um strip, as part of the
+corridor of the next stepping (section 10). Signal routing uses met1 to
+met4, and met5 is kept for power.
 
 7.5 Power grid
 --------------

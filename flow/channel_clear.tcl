@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 }
 # Rows stop short of the macros, so a cell that overlaps the macro block
 # stands in one of its channels.
-set west   [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] xMin }]]
+set west   [[$block getCoreArea] xMin]
 set east   [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
 set bottom [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] yMin }]]
 
@@ -40,7 +40,7 @@ set moved  0
 foreach inst [$block getInsts] {
   set master  [$inst getMaster]
   set allowed [expr {[regexp {__((clk)?(buf|inv)|dly|s?dlclkp|conb)} [$master getName]] ||
-                     ([$master isSequential] && [string match u_page_store* [$inst getName]])}]
+                     [odb::dbBoolProperty_find $inst read_path] ne "NULL"}]
   if {[$inst isFixed] || [$master isBlock] || $allowed} {
     continue
   }
@@ -73,3 +73,19 @@ if {$moved} {
   detailed_placement
   check_placement -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Read capture registers
+# ----------------------------------------------------------------------------
+# Legalized beside their dout1 pins, the captures are fixed so that no later
+# repair moves them out of reach of the 27.6 fF limit.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential] &&
+      [odb::dbBoolProperty_find $inst read_path] ne "NULL" &&
+      [string match {u_page_store.capture*} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+utl::info FLW 934 "$fixed read capture registers fixed."

@@ -15,16 +15,17 @@ proc edge_span {edge from to} {
 # ----------------------------------------------------------------------------
 # West: fragment stream and descriptor
 # ----------------------------------------------------------------------------
-# Lower middle of the edge, beside the context table and the scoreboard
+# Beside ingress, in the logic region under the macro block
 set_io_pin_constraint -pin_names {in_*} \
-  -region [edge_span left [expr {0.20 * $height}] [expr {0.50 * $height}]]
+  -region [edge_span left [expr {0.05 * $height}] [expr {0.38 * $height}]]
 
 # ----------------------------------------------------------------------------
 # East: host stream
 # ----------------------------------------------------------------------------
-# South half only, since the north half is kept for the next stepping
+# Beside egress, in the south half. The edge above them up to the middle
+# is kept for the next stepping.
 set_io_pin_constraint -pin_names {out_*} \
-  -region [edge_span right [expr {0.05 * $height}] [expr {0.45 * $height}]]
+  -region [edge_span right [expr {0.05 * $height}] [expr {0.38 * $height}]]
 
 # ----------------------------------------------------------------------------
 # South: clock, reset and scan
