@@ -132,3 +132,73 @@ standard-cell area after the last stage reached.
      - 0
      - 2.083
      - ``layout_r9.rst``
+   * - P10
+     - 8667147, flow before 83ebf8e
+     - global route (failed)
+     - +0.120 (placed)
+     - 0.00
+     - 0.50
+     - 55,648
+     - -
+     - -
+     - ``floorplan_r2.rst``
+   * - R11
+     - 8667147, flow before 83ebf8e
+     - detailed route, stock tree
+     - -0.45 (global route)
+     - -0.59
+     - -
+     - 2,827
+     - 0
+     - -
+     - ``floorplan_r2.rst``
+   * - P13
+     - 8667147, flow before 83ebf8e
+     - placement
+     - +0.161
+     - 0.00
+     - 0.50
+     - -
+     - -
+     - 1.883
+     - ``floorplan_r2.rst``
+   * - R13
+     - 8667147, flow before 83ebf8e
+     - detailed route, stock tree
+     - +0.68 (global route)
+     - 0.00
+     - -
+     - 1,115
+     - 0
+     - -
+     - ``floorplan_r2.rst``
+   * - P14
+     - 8667147, flow 83ebf8e
+     - placement
+     - -0.187
+     - -0.24
+     - 0.50
+     - -
+     - -
+     - 1.883
+     - ``floorplan_r2.rst``
+   * - R14
+     - 8667147, flow 83ebf8e
+     - detailed route, stock tree
+     - +0.22 (global route)
+     - 0.00
+     - -
+     - 707
+     - 0
+     - 2.017
+     - ``floorplan_r2.rst``
+   * - P15
+     - 8667147, GPL_KEEP_OVERFLOW = 0
+     - placement
+     - -1.408
+     - -479.8
+     - 0.46
+     - -
+     - -
+     - 1.685
+     - ``floorplan_r2.rst``
