@@ -21,7 +21,7 @@ help:
 	@echo "make synth            synthesis into build/synth"
 	@echo "make floorplan|place|cts|route|final   layout stages into build/flow"
 	@echo "make early            early sign-off on the placed DEF"
-	@echo "make layout-check     floorplan and scan targets on the placed DEF"
+	@echo "make layout-check     floorplan and scan targets on the placed DEF (CHECK_REVISION=eco for the next stepping)"
 	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
 	@echo "make equivalence      last netlist of the flow against the RTL"
 	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"

@@ -774,14 +774,135 @@ activity of the sustained workload run of the testbench.
 8 Clock tree
 ============
 
-clk enters at the middle of the south edge. The tree serves about 33,000
-registers, the 24 clock pins of the SRAMs and 326 clock gates. Its
-insertion delay is limited to 4.0 ns and its skew to 0.6 ns at all corners,
-the SRAM clock pins included, because the clock balancing of the top level
-assumes these values. The farthest sink, in the north-west corner, is about
-1.31 + 3.28 = 4.6 mm from the clock pin. At about 0.7 ns per mm of buffered
-wire at the slow corner this takes about 3.2 ns, which leaves about 0.8 ns of
-the insertion limit for the clock gates and the last buffers.
+clk enters at the middle of the south edge. A root buffer at the pin drives
+two branches: the register branch, an H-tree over the logic region, and the
+SRAM branch, which climbs the channels of the macro block. The register
+branch serves 30,669 registers through 345 clock gates and 184 buffers that
+stand in for a clock gate over ungated registers. The SRAM branch serves the
+24 SRAM clock pins and the 384 read capture registers. Clock gates are nodes
+of the tree, so skew is taken over the register and SRAM clock pins alone.
+The limits are an insertion delay of 4.0 ns and a skew of 0.6 ns at every
+corner, a clock pin slew of 150 ps at the typical corner and a slew of
+0.5 ns on every pin at the slow corner.
+
+The tree is built by a script of the layout flow ahead of the tree stage,
+which then keeps it. All figures in this section are from the trial tree on
+the first placement of floorplan revision 2, before routing and without
+derating, with the clock wires estimated on met3 as the clock tree check
+does. The stage tables are at the slow corner, and their loads are the pin
+capacitance plus the spanning tree of the net at 0.215 fF/um.
+
+8.1 Register branch
+-------------------
+
+The H-tree halves the logic region (2592 um wide, 1299 um up to the macro
+block) at every level. Branch points lie at levels 1 and 3, and the buffers
+of level 3 drive the clock gates and stand-ins of squares of 162 um
+(level 7). Every branch point holds one buffer for each branch that leaves
+it, so that each buffer drives a single wire to the next branch point and
+the long wires of the upper levels carry no fan-out.
+
+Each clock gate is placed at the centroid of its registers and drives their
+leaf buffers directly where that load stays within 60 fF (83 gates).
+Placement spreads the registers of most gates over up to 1.9 mm, so the
+other 262 gates drive fan buffers beside them, each of which drives a part
+of the leaves within 0.26 pF, and a leaf too far away for one fan gets a
+chain of two. The 20 gates with 150 registers or more would be one stage
+late through their fans, so they are fed from the level-1 points by buffers
+of their own, up to four gates on each buffer from the root.
+
+The stages of the register branch are given in the following table.
+
+=========================  ===================  =====  ==========  ==========  ============
+Stage                      Cell                 Count  Wire (mm)   Load (pF)   Delay (ns)
+=========================  ===================  =====  ==========  ==========  ============
+root buffer                clkbuf_16            1      0.07        0.04        0.26
+level-1 branch             clkbuf_16            2      1.30        0.30        0.56-0.59
+level-3 branch             clkbuf_16            8      0.68-0.73   0.18-0.23   0.44-0.64
+162 um square              clkbuf_8, clkbuf_16  113    0.08-0.92   0.02-0.24   0.27-0.56
+clock gate or stand-in     sdlclkp_4, clkbuf_4  529    0-0.20      0.00-0.07   0.21-0.60
+fan of a spread gate       clkbuf_16            680    0.02-1.44   0.03-0.32   0.29-0.62
+leaf                       clkbuf_4 to _16      3,036  0-0.54      0.00-0.12   0.20-0.47
+large gates, first buffer  clkbuf_16            5      1.30-1.34   0.29-0.32   0.55-0.59
+large gates, second        clkbuf_8, clkbuf_16  20     0.16-1.11   0.04-0.24   0.28-0.67
+=========================  ===================  =====  ==========  ==========  ============
+
+A clock gate is clocked 0.53 to 1.10 ns (median 0.62 ns) before its
+registers where it drives the leaves itself, and 1.0 to 2.0 ns (median
+1.27 ns) where it drives fans.
+
+8.2 SRAM branch
+---------------
+
+The SRAM branch runs from the root up the logic region to a point 10 um
+below the macro block, between the two column channels that lie between the
+macro columns. From there one buffer feeds each branch point, which lies in
+a column channel at the row channel between macro rows 0 and 1 or between
+rows 2 and 3. Each branch point holds one buffer for each leaf that hangs
+from it, and each leaf hangs from the branch point nearest to it. No stage
+drives more than 1.2 mm of wire, so the head and the feeders of the upper
+branch points have a repeater each. The channel west of the block and the
+routing corridor east of it hold no clock cell. The read capture registers
+are held in place above their dout1 pins, so that timing repair cannot move
+them away from the leaves.
+
+The stages of the SRAM branch are given in the following table.
+
+=========================  ===================  =====  ==========  ==========  ============
+Stage                      Cell                 Count  Wire (mm)   Load (pF)   Delay (ns)
+=========================  ===================  =====  ==========  ==========  ============
+head                       clkbuf_16            1      0.71        0.16        0.41
+head repeater              clkbuf_16            1      0.73        0.18        0.49
+branch point feeder        clkbuf_16            4      0.88-0.91   0.20-0.25   0.50-0.54
+upper feeder repeater      clkbuf_16            2      0.94-0.95   0.26        0.61
+leaf feeder                clkbuf_4 to _16      48     0.07-1.15   0.02-0.25   0.26-0.64
+leaf                       clkbuf_4, clkbuf_16  48     0-0.23      0.01-0.08   0.25-0.39
+=========================  ===================  =====  ==========  ==========  ============
+
+8.3 Leaves
+----------
+
+Clock pins are clustered by recursive bisection at the median of the longer
+side of their bounding box, until a cluster holds at most 32 pins and loads
+its leaf with at most 0.12 pF. The leaf is a clkbuf_4 up to 25 fF, a
+clkbuf_8 up to 50 fF and a clkbuf_16 above. Each SRAM clock pin has a leaf
+of its own. The clusters are given in the following table.
+
+=============================  ======  ======  ===================
+Sinks                          Pins    Leaves  Pins per leaf
+=============================  ======  ======  ===================
+registers behind clock gates   24,695  2,686   1 to 28, median 10
+ungated registers              5,974   350     5 to 24, median 23
+read capture registers         384     24      16
+SRAM clock pins                24      24      1
+=============================  ======  ======  ===================
+
+8.4 Balance
+-----------
+
+Both branches are padded to the latest leaf with delay cells (clkbuf_2 and
+clkdlybuf4s15_2, s25_2 and s50_2, of about 0.28 to 0.98 ns at the slow
+corner). A node is padded only when all the leaves below it are early by
+at least 0.28 ns, so the cells stand as high in the tree as possible. The
+arrivals are taken as the mean of two estimates: clock wires on met3 alone,
+as the clock tree check prices them, and vertical wires on met4, as they
+are routed, which makes the SRAM branch about 0.2 ns earlier. The tree then
+holds 5,168 cells, 1,015 of them delay cells, in 0.095 mm2.
+
+The trial tree gives the arrivals in the following table (ns).
+
+=======  ===========  ===========  =========  =====  ===============  ===========
+Corner   Registers    SRAM pins    Insertion  Skew   Clock pin slew   Gates
+=======  ===========  ===========  =========  =====  ===============  ===========
+slow     3.292-3.655  3.348-3.616  3.655      0.363  0.180            1.401-2.991
+typical  1.858-2.115  1.892-2.108  2.115      0.257  0.121            0.824-1.713
+fast     1.263-1.459  1.290-1.461  1.461      0.198  0.096            0.575-1.172
+=======  ===========  ===========  =========  =====  ===============  ===========
+
+With the vertical wires on met4, the slow corner gives 3.362 ns insertion
+and 0.391 ns skew. The level-1 branches and the first buffers of the large
+gates drive 1.3 mm each, and their loads see a slew of 0.46 to 0.49 ns at
+the slow corner on the met3 estimate, close to the 0.5 ns limit.
 
 
 9 Budgets

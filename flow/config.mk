@@ -66,15 +66,15 @@ export POST_DETAIL_PLACE_TCL         = $(LAYOUT_SOURCE)/channel_clear.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Clusters of up to 64 sinks within 200 um keep the tree shallow, for the
-# 4.0 ns insertion delay from the south edge to the far end of the west strip.
-# The tree is built for balance alone, so that it spends no skew on data
-# paths. Those options of the tree stage are the router's own, so CTS_ARGS
-# comes from the tool include.
+# The hook builds the tree: an H-tree over the logic region for the
+# registers and a branch up the macro channels for the SRAMs and their read
+# capture registers, balanced against each other by delay cells. The tree
+# stage then keeps that tree. The option that tells it so is the router's
+# own, so CTS_ARGS comes from the tool include.
 # Port budgets follow the tree, so timing is repaired in the hook once the
 # constraints have been read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(LAYOUT_SOURCE)/padding.tcl
+export PRE_CTS_TCL            = $(LAYOUT_SOURCE)/clock_tree.tcl
 export POST_CTS_TCL           = $(LAYOUT_SOURCE)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.10
 

@@ -45,7 +45,7 @@ LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sd
 LAYOUT_COMMON    := $(addprefix $(LAYOUT_SOURCE)/,config.mk layout.sdc)
 LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_SOURCE)/,io_pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
 LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,scan_stitch.tcl capture_place.tcl padding.tcl channel_clear.tcl)
-LAYOUT_CTS       := $(LAYOUT_SOURCE)/post_cts.tcl
+LAYOUT_CTS       := $(addprefix $(LAYOUT_SOURCE)/,clock_tree.tcl padding.tcl post_cts.tcl)
 LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl)
 
 .PHONY: floorplan place cts route final views layout-check layout-image layout-timing layout-clean
@@ -144,11 +144,14 @@ $(VIEWS_DIR)/frag_reasm_%.lib: $(VIEWS_WORK)/model.sdc $(LAYOUT_SOURCE)/views.tc
 # ----------------------------------------------------------------------------
 # Floorplan check, pictures and stage timing
 # ----------------------------------------------------------------------------
-LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
+# CHECK_REVISION=eco holds a DEF of the next stepping to its own pin sides.
+LAYOUT_CHECK_DEF     ?= $(LAYOUT_RESULTS)/3_place.odb.def
+LAYOUT_CHECK_NETLIST ?= $(LAYOUT_RESULTS)/1_2_yosys.v
+CHECK_REVISION       ?= base
 
 layout-check:
 	CHECK_DEF=$(LAYOUT_CHECK_DEF) CHECK_SETTINGS=$(LAYOUT_SOURCE)/config.mk \
-	CHECK_LEFS="$(LAYOUT_LEFS)" \
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_NETLIST=$(LAYOUT_CHECK_NETLIST) CHECK_REVISION=$(CHECK_REVISION) \
 	$(OPENROAD) -no_init -no_splash -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 LAYOUT_IMAGE_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def

@@ -88,8 +88,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # Sinks
 # ----------------------------------------------------------------------------
 # The clock is followed from its port through buffers, inverters and clock
-# gates. Every other pin that it reaches must be a clock pin of a register,
-# a clock gate or an SRAM.
+# gates. Every other pin that it reaches must be a clock pin of a register
+# or an SRAM. Clock gates are nodes of the tree, so their arrivals are
+# reported apart and kept out of the insertion delay and the skew.
 set register_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -103,6 +104,7 @@ set repeaters  0
 set diodes     0
 set strays     0
 set visited    [dict create]
+set tree_nets  {}
 set queue      [list [get_nets [$root_net getName]]]
 while {[llength $queue]} {
   set queue [lassign $queue net]
@@ -114,6 +116,7 @@ while {[llength $queue]} {
     continue
   }
   dict set visited $name 1
+  lappend tree_nets $net
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell   [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
@@ -139,6 +142,29 @@ while {[llength $queue]} {
   }
 }
 
+# Extracted parasitics must cover every net of the tree, or its arrivals
+# would be taken from wires of no length.
+set bare_parasitics 0
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  set tree_pins [dict create [$root getName] 1]
+  foreach net $tree_nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      dict set tree_pins [string map {\\ ""} [get_full_name $pin]] 1
+    }
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  foreach line [split $annotation \n] {
+    if {[dict exists $tree_pins [string map {\\ ""} [string trim $line]]]} {
+      incr bare_parasitics
+    }
+  }
+  if {![regexp {Found \d+ unannotated} $annotation]} {
+    abort "the parasitic annotation report could not be read"
+  }
+}
+
 set counts [dict create register 0 gate 0 sram 0]
 dict for {pin kind} $sinks {
   dict incr counts $kind
@@ -148,7 +174,7 @@ set unreached [expr {[dict size $register_pins] - [dict get $counts register]}]
 # ----------------------------------------------------------------------------
 # Latency
 # ----------------------------------------------------------------------------
-# Rising arrival at each sink, with the pins that set each kind's range
+# Rising arrival at each pin, with the pins that set each kind's range
 sta::find_timing_cmd 1
 set unclocked 0
 set ranges    [dict create]
@@ -174,16 +200,18 @@ dict for {pin kind} $sinks {
   }
   dict set ranges $kind [list $low $low_pin $high $high_pin]
 }
-if {![dict size $ranges]} {
-  abort "no sink has a clock arrival"
-}
 
 set earliest 1e30
 set latest   -1e30
-dict for {kind range} $ranges {
-  lassign $range low low_pin high high_pin
-  set earliest [expr {min($earliest, $low)}]
-  set latest   [expr {max($latest, $high)}]
+foreach kind {register sram} {
+  if {[dict exists $ranges $kind]} {
+    lassign [dict get $ranges $kind] low low_pin high high_pin
+    set earliest [expr {min($earliest, $low)}]
+    set latest   [expr {max($latest, $high)}]
+  }
+}
+if {$latest < $earliest} {
+  abort "no register or SRAM clock pin has a clock arrival"
 }
 set skew [expr {$latest - $earliest}]
 
@@ -209,6 +237,9 @@ if {[dict get $counts gate] == 0} {
 if {$unclocked} {
   lappend problems "$unclocked sinks have no clock arrival"
 }
+if {$bare_parasitics} {
+  lappend problems "$bare_parasitics pins of the clock nets have no extracted parasitics in $::env(CLOCK_SPEF)"
+}
 if {$latest > $insertion_limit} {
   lappend problems [format "insertion delay %.3f ns is above %.1f ns" $latest $insertion_limit]
 }
@@ -218,11 +249,17 @@ if {$skew > $skew_limit} {
 
 puts "clock_tree: $corner corner, $::env(CLOCK_DEF)"
 puts "clock_tree: parasitics $parasitics, $repeaters buffers and inverters and $diodes diodes on the clock"
-dict for {kind range} $ranges {
-  lassign $range low low_pin high high_pin
-  puts [format "clock_tree: %-8s %6d sinks  %6.3f to %6.3f ns  (%s, %s)" $kind [dict get $counts $kind] \
+foreach {kind label} {register registers sram "SRAM pins" gate "gates"} {
+  if {![dict exists $ranges $kind]} {
+    puts [format "clock_tree: %-10s %6d pins  no arrival" $label [dict get $counts $kind]]
+    continue
+  }
+  lassign [dict get $ranges $kind] low low_pin high high_pin
+  puts [format "clock_tree: %-10s %6d pins  %6.3f to %6.3f ns  (%s, %s)" $label [dict get $counts $kind] \
     $low $high [get_full_name $low_pin] [get_full_name $high_pin]]
 }
+puts [format "clock_tree: %s insertion %.3f ns (limit %.1f), skew over registers and SRAM pins %.3f ns (limit %.1f)" \
+  $corner $latest $insertion_limit $skew $skew_limit]
 foreach problem $problems {
   puts "FAIL  clock_tree: $corner: $problem"
 }
