@@ -29,13 +29,9 @@ FLOW_NETLIST ?= build/flow/results/sky130hd/frag_reasm/base/6_final.v
 # ----------------------------------------------------------------------------
 # Clock tree options of the router
 # ----------------------------------------------------------------------------
-# The tree stage clusters up to 64 sinks within 200 um. With no skew limit
-# (-max_skew 0) and no view of the data paths (-no_timing) it builds for
-# balance alone, and timing repair leaves the tree as built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -sink_clustering_size 64 \
-                  -sink_clustering_max_diameter 200 \
-                  -max_skew 0 -no_timing
+# The layout hook builds the whole tree, so the tree stage keeps it as it
+# stands. With no skew limit given, timing repair leaves it as built too.
+export CTS_ARGS = -keep_tree
 
 design_list   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
 RTL_FILES    ?= $(call design_list,['files'])
