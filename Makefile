@@ -24,7 +24,7 @@ help:
 	@echo "make layout-check     floorplan and scan targets on the placed DEF (CHECK_REVISION=eco for the next stepping)"
 	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
 	@echo "make equivalence      last netlist of the flow against the RTL"
-	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make views            hand-off views of both revisions, read back (build/views)"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off from a clean build (outside CI)"
 

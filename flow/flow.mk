@@ -89,11 +89,27 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-VIEWS_DIR      ?= $(LAYOUT_ROOT)/build/views
-VIEWS_WORK     := $(LAYOUT_WORK)/views
-VIEW_CORNERS   := ss tt ff
+# Each revision's views are written from its routed results as they stand,
+# so make views starts no layout stage. The routed database stands for the
+# results in the prerequisites, because the base GDS has a rule of its own
+# that would rerun the flow.
+VIEWS_DIR       ?= $(LAYOUT_ROOT)/build/views
+VIEWS_WORK      := $(LAYOUT_WORK)/views
+VIEW_REVISIONS  := frag_reasm frag_reasm_eco
+VIEW_CORNERS    := ss tt ff
+VIEW_MODES      := func shift
+
+ECO_RESULTS     ?= $(LAYOUT_WORK)/results/sky130hd/frag_reasm/eco
+ECO_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/eco
+
+VIEW_RESULTS_frag_reasm         := $(LAYOUT_RESULTS)
+VIEW_RESULTS_frag_reasm_eco     := $(ECO_RESULTS)
+VIEW_CONSTRAINTS_frag_reasm     := $(LAYOUT_ROOT)/constraints
+VIEW_CONSTRAINTS_frag_reasm_eco := $(ECO_CONSTRAINTS)
+
 VIEW_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEW_RC_RULES  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_SRAM_LIB  := $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib
 
 VIEW_LIB_ss    := $(VIEW_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 VIEW_LIB_tt    := $(VIEW_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -106,40 +122,77 @@ VIEW_PHYSICAL  := sky130_fd_sc_hd__tapvpwrvgnd_1 \
                   $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size)) \
                   $(foreach size,3 4 6 8 12,sky130_fd_sc_hd__decap_$(size))
 
-VIEW_RUN = VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
-           VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_PHYSICAL_CELLS="$(VIEW_PHYSICAL)" \
-           $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/views.tcl
+# The timing models are of mode func, which holds scan_en at 0.
+VIEW_UNTIMED   := scan_en
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/frag_reasm,.gds .sdc .lef .v) \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frag_reasm_$(corner).lib)
+KLAYOUT        ?= klayout
+VIEW_TIMER     ?= /usr/bin/time
 
-views: $(VIEW_FILES)
+view_files = $(addprefix $(VIEWS_DIR)/$(1)/frag_reasm,.gds .lef .v \
+               $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
-$(VIEWS_DIR)/frag_reasm.gds: $(LAYOUT_RESULTS)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
+# One session of the router on revision $(1): step $(2), log $(3) and
+# libraries $(4), after the step's own variables.
+view_session = VIEW_STEP=$(2) VIEW_ODB=$(VIEW_RESULTS_$(1))/6_final.odb VIEW_DIR=$(VIEWS_DIR)/$(1) \
+               VIEW_LIBS="$(4)" VIEW_PHYSICAL_CELLS="$(VIEW_PHYSICAL)" \
+               $(VIEW_TIMER) -f '$(1) $(3): %e s, %M kB' -o $(VIEWS_WORK)/$(1)/$(3).time \
+               $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/views.tcl \
+               > $(VIEWS_WORK)/$(1)/$(3).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$(1)/$(3).log; exit 1; }; \
+               cat $(VIEWS_WORK)/$(1)/$(3).time
 
-$(VIEWS_DIR)/frag_reasm.sdc: $(LAYOUT_RESULTS)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $(LAYOUT_RESULTS)/6_final.sdc $@
+# Checks of revision $(1) in the open tools, session $(2)
+view_check = CHECK_STEP=$(2) CHECK_VIEW_DIR=$(VIEWS_DIR)/$(1) CHECK_REVISION=$(1) \
+             CHECK_CORNERS="$(VIEW_CORNERS)" CHECK_MODES="$(VIEW_MODES)" CHECK_UNTIMED="$(VIEW_UNTIMED)" \
+             CHECK_TECH_LEF=$(firstword $(LAYOUT_LEFS)) CHECK_LEFS="$(LAYOUT_LEFS)" \
+             CHECK_LIBS="$(VIEW_LIB_tt) $(VIEW_SRAM_LIB)" \
+             timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) \
+             $(LAYOUT_ROOT)/scripts/check_views.tcl
 
-# The written constraints name the slow library in set_driving_cell, which
-# the timing models would count into every arc at every corner.
-$(VIEWS_WORK)/model.sdc: $(LAYOUT_RESULTS)/6_final.gds
-	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $@
+define view_revision
+views-$(1): $(call view_files,$(1)) $(LAYOUT_VIEWS)
+	timeout $(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(LAYOUT_ROOT)/scripts/check_view_gds.py \
+	    -rd gds=$(VIEWS_DIR)/$(1)/frag_reasm.gds -rd lef=$(VIEWS_DIR)/$(1)/frag_reasm.lef
+	$(call view_check,$(1),abstract)
+	$(call view_check,$(1),flat)
+	@cat $(VIEWS_WORK)/$(1)/*.time
+	@ls -l $(call view_files,$(1))
 
-$(VIEWS_DIR)/frag_reasm.v $(VIEWS_DIR)/frag_reasm.lef &: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_SOURCE)/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEW_CORNER=abstract VIEW_LIBS="$(VIEW_LIB_tt) $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
-	$(VIEW_RUN) > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
+$(VIEWS_DIR)/$(1)/frag_reasm.gds: $(VIEW_RESULTS_$(1))/6_final.odb $(LAYOUT_SOURCE)/view_gds.py
+	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	$(KLAYOUT) -b -r $(LAYOUT_SOURCE)/view_gds.py \
+	    -rd source=$(VIEW_RESULTS_$(1))/6_final.gds -rd target=$$@
 
-$(VIEWS_DIR)/frag_reasm_%.lib: $(VIEWS_WORK)/model.sdc $(LAYOUT_SOURCE)/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIB_$*) $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
-	VIEW_RULES=$(VIEW_RULES_$*) \
-	$(VIEW_RUN) > $(VIEWS_WORK)/$*.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$*.log; exit 1; }
-	test -s $@ && test -s $(VIEWS_DIR)/frag_reasm_$*.spef
+$(VIEWS_DIR)/$(1)/frag_reasm.lef $(VIEWS_DIR)/$(1)/frag_reasm.v &: $(VIEW_RESULTS_$(1))/6_final.odb \
+    $(LAYOUT_SOURCE)/views.tcl $(LAYOUT_VIEWS)
+	@test -n "$(OPENROAD_EXE)" || { echo "flow.mk: OPENROAD_EXE is not set, see tools/tools.mk"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	$(call view_session,$(1),abstract,abstract,$(VIEW_LIB_tt) $(VIEW_SRAM_LIB))
+
+# The constraints name the slow library in set_driving_cell, which the
+# timing models would count into every arc at every corner.
+$(VIEWS_WORK)/$(1)/model.sdc: $(VIEW_CONSTRAINTS_$(1))/func.sdc
+	@mkdir -p $(VIEWS_WORK)/$(1)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(VIEWS_DIR)/$(1)/frag_reasm_%.lib $(VIEWS_DIR)/$(1)/frag_reasm_%.spef: $(VIEWS_WORK)/$(1)/model.sdc \
+    $(VIEW_RESULTS_$(1))/6_final.odb $(LAYOUT_SOURCE)/views.tcl $(LAYOUT_VIEWS)
+	@test -n "$(OPENROAD_EXE)" || { echo "flow.mk: OPENROAD_EXE is not set, see tools/tools.mk"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)/$(1)
+	VIEW_CORNER=$$* VIEW_LIBRARY=$(1)_$$* VIEW_RULES=$$(VIEW_RULES_$$*) VIEW_SDC=$$< \
+	$(call view_session,$(1),corner,$$*,$$(VIEW_LIB_$$*) $(VIEW_SRAM_LIB))
+
+$(VIEWS_DIR)/$(1)/frag_reasm_%.sdc: $(VIEW_CONSTRAINTS_$(1))/%.sdc $(VIEWS_DIR)/$(1)/frag_reasm_ss.spef \
+    $(LAYOUT_SOURCE)/views.tcl
+	VIEW_MODE=$$* VIEW_SDC=$$< VIEW_SPEF=$(VIEWS_DIR)/$(1)/frag_reasm_ss.spef \
+	$(call view_session,$(1),mode,$$*,$(VIEW_LIB_ss) $(VIEW_SRAM_LIB))
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_revision,$(revision))))
+
+.PHONY: $(VIEW_REVISIONS:%=views-%)
+
+views: $(VIEW_REVISIONS:%=views-%)
 
 # ----------------------------------------------------------------------------
 # Floorplan check, pictures and stage timing

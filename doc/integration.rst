@@ -1,0 +1,280 @@
+===============================
+frag_reasm integration notes
+===============================
+
+1 Design
+========
+
+frag_reasm reassembles IPv4 fragments for one 10 Gb/s capture port. It is
+handed to the chip as one hardened sky130hd block of 2612.025 x 3260.030 um
+with twelve SRAM macros, clocked by clk at 100 MHz and reset by the
+synchronous rst_n. The capture parser feeds it from the west and the host
+DMA engine takes its output on the east. What is seen at the ports is
+specified in the frag_reasm interface specification.
+
+Two revisions ship. frag_reasm is the base, for the present top level.
+frag_reasm_eco is the next stepping, made as an ECO on the routed base for
+the top whose host DMA block has moved. Both have the same module name, ports,
+outline, logic and clock tree. The ECO moves the east pins to the north,
+buffers the nets that lead to them and has port budgets of its own.
+
+
+2 Pins
+======
+
+2.1 Pin map
+-----------
+
+Places are given as shares of the edge's length, measured from its south or
+west end. The following table gives the signal pins of each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 30 30 26
+
+   * - Edge
+     - Pins
+     - Ports
+     - frag_reasm
+     - frag_reasm_eco
+   * - west
+     - 288
+     - in_* (287 inputs) and in_ready
+     - 0.05 to 0.38 of the height (163 to 1239 um)
+     - as the base
+   * - east
+     - 192
+     - out_* (191 outputs) and out_ready
+     - 0.05 to 0.38 of the height (163 to 1239 um)
+     - north half (above 1630 um)
+   * - south
+     - 19
+     - clk, rst_n, scan_en, scan_in[7:0], scan_out[7:0]
+     - clk at the middle (1306 um), the others within 300 um of clk
+     - as the base
+   * - north
+     - 0
+     - none
+     -
+     -
+
+The west and east pins are on met3 and the south pins on met2. Signals are
+routed on met1 to met4 inside the block, and met5 carries the supply straps.
+The LEF abstract blocks met1 to met5 over the whole outline apart from the
+pins, so the top routes nothing across the block. Run R9 was routed with an
+earlier spread of the west pins (0.20 to 0.50 of the height) and of the east
+pins (0.23 to 0.45), so its views do not match this table.
+
+2.2 Port budgets
+----------------
+
+Every input other than clk and out_ready lands in a port register, and every
+output comes from one. out_ready drives the load enable of the east output
+register and the read of the egress FIFO directly. Port delays are counted
+from the mean clock arrival at the block's port registers, so the top must
+launch and capture the port signals with its clock balanced to that mean.
+Each input is taken to be driven by a sky130_fd_sc_hd__buf_4 and each output
+to see 20 fF. The minimum delay is 0 ns on every port, in both revisions.
+
+The following table gives the outside delay of each group, which is the
+top's share, and the time left inside the 10.0 ns period after the
+outside delay and the 0.3 ns setup uncertainty.
+
+=========================  ====  ========  ========  ========  ========
+Ports                      Dir   Base      Base      ECO       ECO
+                                 outside   inside    outside   inside
+=========================  ====  ========  ========  ========  ========
+in_* except in_ready       in    4.0 ns    5.7 ns    5.0 ns    4.7 ns
+in_ready                   out   4.0 ns    5.7 ns    4.0 ns    5.7 ns
+out_* except out_ready     out   4.0 ns    5.7 ns    5.5 ns    4.2 ns
+out_ready                  in    4.0 ns    5.7 ns    4.0 ns    5.7 ns
+rst_n, scan_en, scan_in    in    5.0 ns    4.7 ns    5.0 ns    4.7 ns
+scan_out                   out   5.0 ns    4.7 ns    5.0 ns    4.7 ns
+=========================  ====  ========  ========  ========  ========
+
+The budgets are the same in the shift mode, whose 40.0 ns period leaves
+scan_en 34.7 ns for its fan-out. In the ECO the east outputs spend about
+2.0 ns of their 4.2 ns inside on up to 2.7 mm of buffered wire, from the
+egress port registers, which stay in place, to the moved pins.
+
+
+3 Clock
+=======
+
+clk enters at the middle of the south edge and reaches every register, the
+clock gates and the 24 SRAM clock pins. The top's clock balancing assumes an
+insertion delay of at most 4.0 ns and a skew of at most 0.6 ns at every
+corner, with the SRAM clock pins counted. The timing models give the latency
+of each corner as their clock tree paths.
+
+The following table gives the latest measured figures, from the project's
+clock check on run R9 (commit 8667147). Run R9 misses the insertion limit at
+the slow corner and the skew limit at every corner, and the table will be
+replaced by the figures of the final run.
+
+=======  ==============  =========  =================  =======
+Corner   Conditions      Insertion  Registers          Skew
+=======  ==============  =========  =================  =======
+ss       1.60 V, 100 C   6.93 ns    5.44 to 6.77 ns    2.91 ns
+tt       1.80 V, 25 C    3.97 ns    3.13 to 3.86 ns    1.63 ns
+ff       1.95 V, -40 C   2.75 ns    2.17 to 2.67 ns    1.12 ns
+=======  ==============  =========  =================  =======
+
+The insertion is the latest arrival at a register or SRAM clock pin, and the
+registers column gives the spread of the register clock pins alone. The skew
+also counts the clock-gate pins, which arrive earliest. The two revisions
+share the tree, since the ECO leaves it as it is.
+
+
+4 Reset
+=======
+
+rst_n is active low and synchronous to clk. A port register at the south
+edge samples it at every rising edge and a second register gives the
+internal reset, so the top must drive rst_n from logic clocked by clk
+within its 5.0 ns budget, and clk must run while rst_n is low. A single edge
+with rst_n low is a complete reset. It frees every context, slot and page,
+restores the registers and clears the counters, and it sends no abort
+marker. The SRAM contents and the data registers are not reset.
+
+The following table gives the port behaviour, where e is the first edge at
+which rst_n is sampled low and m the first edge after it at which rst_n is
+sampled high.
+
+===================  ========================================================
+Edge                 Ports
+===================  ========================================================
+up to e + 1          transfers on both streams take place as usual
+after e + 1          in_ready and out_valid low, and out_sop, out_eop,
+                     out_empty, out_kind, out_ctx, out_sod and out_eod at 0
+m + 2                in_ready rises
+m + 3                first west transfer after the reset
+===================  ========================================================
+
+A unit that was not transferred in full on the east port by edge e + 1 is
+cut off, and nothing accepted before the reset leaves after it. The frag_reasm
+interface specification, section 9, gives the full rules.
+
+
+5 Scan
+======
+
+The block has full scan in eight chains, scan_in[i] to scan_out[i]. The
+chains are stitched by location after global placement, so their order
+changes with every layout, and the list of each chain's flops is written
+beside the routed results (scan_chains.txt). In run R9 the chains hold 3,881
+or 3,882 flops each, 31,053 in all, and the project's scan shift simulation
+passed through all eight on the routed netlist. The SRAMs are not in the
+chains.
+
+In shift, scan_en is high and clk runs at up to 25 MHz (40.0 ns), so a full
+load takes 3,882 cycles, about 155 us. The clock gates
+(sky130_fd_sc_hd__sdlclkp) take scan_en as their test enable, so every gated
+clock runs during shift. In operation scan_en must be held low, scan_in is
+ignored and scan_out carries no function.
+
+
+6 Power
+=======
+
+6.1 Supplies
+------------
+
+The block has one supply pair, named VDD and VSS in the layout. Their pins
+are the met5 straps that cross the core from x = 10.12 to 2601.76 um, 1.6 um
+wide, 119 per rail at a pitch of 27.2 um, with the two rails 13.6 um apart.
+Inside the block the cells' VPWR and VGND rails and the SRAMs' vccd1 and
+vssd1 pins are joined to them, through met4 straps over the standard cells
+and the met4 rings of the macros. The supply is 1.80 V nominal, 1.60 V at
+the slow corner and 1.95 V at the fast one.
+
+6.2 Power and IR drop
+---------------------
+
+The sign-off of run R9 gives 279 mW at the typical corner, with the activity
+of the sustained workload run in mode func and 6 mW for each SRAM. The chip
+allows a static IR drop of 3 % of the supply on each rail, and the drops of
+the top and of the block add, so the block's own drop is its share of that
+limit. It was measured with every met5 strap held at the supply, and the top
+must therefore connect every strap of both rails.
+
+The following table gives the block's share, from the sign-off of run R9
+(commit 8667147).
+
+=====  ============  ================  ===================
+Rail   Block drop    Share of 3 %      Left for the top
+=====  ============  ================  ===================
+VDD    0.057 %       1.9 %             2.94 % of supply
+VSS    0.057 %       1.9 %             2.94 % of supply
+=====  ============  ================  ===================
+
+
+7 Views
+=======
+
+The views of each revision are written from its routed results by::
+
+    make views
+
+into ``build/views/frag_reasm/`` and ``build/views/frag_reasm_eco/``. The
+base is read from ``build/flow/results/sky130hd/frag_reasm/base/`` and the
+ECO from ``build/flow/results/sky130hd/frag_reasm/eco/`` (``ECO_RESULTS``).
+The target starts no layout stage, so the routed results must be built first.
+It then reads every view back: the GDS in KLayout against the LEF, and the
+LEF, the timing models, the netlist, the parasitics and the constraints in
+OpenROAD. The views are never committed.
+
+The following table lists the files of one revision.
+
+==============================  ============================================
+File                            Contents
+==============================  ============================================
+frag_reasm.gds                  layout with the SRAM layouts merged, pin
+                                shapes also on the drawing datatype
+frag_reasm.lef                  abstract: outline, pins with antenna figures,
+                                met1 to met5 blocked elsewhere
+frag_reasm.v                    netlist without tap and fill cells, antenna
+                                diodes kept
+frag_reasm_{ss,tt,ff}.lib       timing model of mode func at each corner,
+                                library named REVISION_CORNER
+frag_reasm_{ss,tt,ff}.spef      parasitics with coupling, from the PDK's max
+                                RC rules at ss, nominal at tt and min at ff
+frag_reasm_{func,shift}.sdc     constraints of each mode as read on the
+                                routed block at ss
+==============================  ============================================
+
+Each timing model is written in a session of its own, from the func
+constraints without their driving cells, which the model would add to every
+arc. The port checks of the models hold the block's on-chip variation
+derates (at ss, the setup of in_valid is -1.55 ns with them and -2.01 ns
+without), and the clock-to-output arcs carry none. scan_en has no arc in the
+models, because mode func holds it at 0, so shift timing across the boundary
+needs the netlist, the parasitics and the shift constraints. The written
+constraints refer the port budgets to one register clock pin near the mean
+arrival, so they can be read without the sign-off's helper.
+
+On run R9, with two threads, each corner took 24 to 30 s (about 17 s of it
+extraction), each mode 4 s, the abstract and netlist 1 s and the GDS about
+20 s, and reading the views back took about 2.5 minutes, so one revision
+takes about 4 minutes. The parasitics take 335 to 366 MB a corner and the GDS
+289 MB.
+
+
+8 Estimates
+===========
+
+The SRAM macros come with a timing view for the typical corner alone, which
+is used at every corner with a 10 % derate. The port budgets and the timing
+models' port arcs do not pass through an SRAM, since every port goes to or
+from a register. The following table lists the figures that rest on the
+typical view and are therefore estimates.
+
+==================================  ==========================================
+Figure                              Reason
+==================================  ==========================================
+slack at the SRAM pins, ss and ff   read data after the falling edge, setup
+                                    and hold of the macro, typical values
+power                               6 mW assumed for each SRAM
+IR drop share                       follows the power above
+SRAM branch of the clock tree       clock pin load of the typical view
+==================================  ==========================================
