@@ -106,17 +106,23 @@ CHECK_TIMEOUT ?= 900
 
 .PHONY: clock-check scan-check xcheck xcheck-rtl xcheck-netlist
 
-# Clock tree, one corner a run
+# Clock tree, one corner a run. A routed layout needs the extracted
+# parasitics of each corner: CLOCK_SPEF_DIR names the folder of the views,
+# whose frag_reasm_ss.spef, _tt and _ff are read at the matching corner.
 CLOCK_DEF         ?= $(LAYOUT_RESULTS)/4_cts.odb.def
-CLOCK_SPEF        ?=
+CLOCK_SPEF_DIR    ?=
 CLOCK_CORNERS     ?= slow typical fast
 CLOCK_LIB_slow    := ss_100C_1v60
 CLOCK_LIB_typical := tt_025C_1v80
 CLOCK_LIB_fast    := ff_n40C_1v95
+CLOCK_VIEW_slow    := ss
+CLOCK_VIEW_typical := tt
+CLOCK_VIEW_fast    := ff
+clock_spef = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/frag_reasm_$(CLOCK_VIEW_$(1)).spef)
 
 $(CHECK_DIR)/clock_%.log: FORCE
 	@mkdir -p $(CHECK_DIR)
-	CLOCK_CORNER=$* CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc \
+	CLOCK_CORNER=$* CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(call clock_spef,$*) CLOCK_SDC=constraints/func.sdc \
 	CLOCK_LEFS="$(LAYOUT_LEFS)" \
 	CLOCK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(CLOCK_LIB_$*).lib \
 	            $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
