@@ -112,6 +112,6 @@ signoff:
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) layout-check
-	$(MAKE) clock-check
+	$(MAKE) clock-check CLOCK_DEF=$(LAYOUT_ROUTED_DEF) CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm
 	$(MAKE) scan-check
 	$(MAKE) xcheck

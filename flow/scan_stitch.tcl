@@ -75,6 +75,24 @@ proc source_port {iterm} {
   return ""
 }
 
+# Read capture registers are ordered where they will stand, above their
+# dout1 pins, since the capture script moves them only after stitching. A
+# chain then climbs each column channel once instead of crossing it at
+# every capture.
+proc place_for_order {inst} {
+  if {![regexp {^u_page_store\.capture\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> bank bit]} {
+    return [centre $inst]
+  }
+  set block [ord::get_db_block]
+  set lane  [expr {$bit / 32}]
+  set macro [$block findInst u_page_store.u_bank_${bank}_lane_${lane}.u_macro]
+  if {$macro eq "NULL"} {
+    return [centre $inst]
+  }
+  set pin [[$macro findITerm "dout1\[[expr {$bit % 32}]\]"] getBBox]
+  list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[[$macro getBBox] yMax] + 5000}]
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
@@ -86,7 +104,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
     continue
   }
-  lappend flops [list $inst {*}[centre $inst]]
+  lappend flops [list $inst {*}[place_for_order $inst]]
   if {[source_port [$inst findITerm D]] eq "rst_n"} {
     lappend synchronizers $inst
   }
