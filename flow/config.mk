@@ -56,7 +56,12 @@ export POST_FLOORPLAN_TCL  = $(LAYOUT_SOURCE)/scan_replace.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.50
 export GPL_TIMING_DRIVEN             = 1
-export GPL_ROUTABILITY_DRIVEN        = 0
+# The logic in the middle of the region, between the context table and
+# the scoreboard, overflowed global routing on met3 and met1 by 1,831
+# tracks (run R17). Routability-driven placement, which swells cells where
+# routes crowd, aiming at 80 % of the capacity, brought it to 187 (R20).
+export GPL_ROUTABILITY_DRIVEN        = 1
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.8
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SOURCE)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SOURCE)/capture_place.tcl
