@@ -949,29 +949,39 @@ uncertainty.
 
 In the next stepping of the controller the host DMA block moves at the top
 level. The host stream then leaves on the northern half of the east edge, the
-west input delay grows to 5.0 ns and the east output delay to 5.5 ns. The
-present top keeps the base pinout, so both revisions ship. The next stepping
-is made as an ECO on the routed base. The clock tree, the flop placement and
-the logic stay frozen, and the ECO may touch no more than 3% of the
-instances, about 2,800 of the 92,422 cells of synthesis.
+west input delay grows to 5.0 ns and the east output delay to 5.5 ns, while
+in_ready and out_ready keep 4.0 ns. The present top keeps the base pinout,
+so both revisions ship. The next stepping is made as an ECO on the routed
+base. The clock tree, the flop placement and the logic stay frozen, and the
+ECO may touch no more than 3% of the instances of the routed base.
 
-The east port registers remain in the southern half of the east strip. In the
-base the northern half of that strip holds no logic, so the moved nets and
-their buffers have a free corridor. The margins of the next stepping are
-derived in the following table.
+The east port registers stay in the east part of the logic region, beside
+the base out_* pins. The east strip north of the core's middle and a 60 um
+strip of the east edge from the top of the out_* pins up to the middle hold
+no cells in the base, so the moved nets and their buffers have a free
+corridor. The margins of the next stepping are derived in the following
+table.
 
 =========================  ============  ===========  ==================
 Ports                      Port delay    Left inside  Main use
 =========================  ============  ===========  ==================
 west stream, input         5.0 ns        4.7 ns       pin to port register
-east stream, output        5.5 ns        4.2 ns       about 3.4 mm of wire
-                                                      to the farthest pin,
-                                                      about 2.4 ns
+east stream, output        5.5 ns        4.2 ns       up to about 2.7 mm of
+                                                      wire to the farthest
+                                                      pin, about 2.0 ns
+out_ready, input           4.0 ns        5.7 ns       about 2 mm more wire
+                                                      to the FIFO read and
+                                                      the load enables
 =========================  ============  ===========  ==================
 
-That leaves the east outputs about 1.8 ns for clock-to-output and margin. The
-west port registers stay where they are, so the west side only loses 1.0 ns
-of its margin.
+The ECO can only add buffers, so the base layout is built to these budgets
+already: its layout constraints time in_* at 5.0 ns and out_* at 5.5 ns,
+and out_ready at 6.5 ns, which keeps 2.5 ns of its slack in hand for the
+longer wire. Sign-off times the base with its own 4.0 ns budgets. Some west
+inputs pass logic before their registers: in_length feeds the decrement
+that gives the count of beats still to come, and in_valid, in_sop, in_eop,
+in_kind and in_length decide the framing state and the next in_ready. The
+layout must fit these paths into the tighter budget.
 
 
 11 Verification
