@@ -33,6 +33,18 @@ FLOW_NETLIST ?= build/flow/results/sky130hd/frag_reasm/base/6_final.v
 # stands. With no skew limit given, timing repair leaves it as built too.
 export CTS_ARGS = -keep_tree
 
+# The tree script balances its branches on the router's estimate of the
+# routed clock wires, with the vertical ones on met4.
+export CLOCK_WIRE_ESTIMATE = set_global_route_estimate taut
+
+# ----------------------------------------------------------------------------
+# Repair options of the router in the ECO
+# ----------------------------------------------------------------------------
+# The ECO's setup repair may size and buffer only: no rebuilt logic, no
+# cell moves and no new placement, and none of the last steps that change
+# the clock tree.
+export ECO_REPAIR_ARGS = -skip_remap -skip_last_gasp -skip_cell_moves -skip_placing_again
+
 design_list   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
 RTL_FILES    ?= $(call design_list,['files'])
 BENCH_FILES  ?= $(call design_list,['bench']['files'])
