@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] padding.tcl]
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are declared global.
 global block dbu core wire_cap trunk_cell fan_cells leaf_cells pad_cells feed_wire stage_load \
+       stage_wire group_reach trunk_feeds \
        leaf_sinks leaf_load gate_load fan_load logic_region \
        tree_cells leaf_count chain_count hub_count pad_count \
        children sinks_of mean_of latest_of input_caps stacks
@@ -22,7 +23,7 @@ set core  [$block getCoreArea]
 set cell_prefix     sky130_fd_sc_hd__
 set trunk_cell      ${cell_prefix}clkbuf_16
 set group_cell      ${cell_prefix}clkbuf_4
-set leaf_cells      [list ${cell_prefix}clkbuf_4 0.025 ${cell_prefix}clkbuf_8 0.050 ${cell_prefix}clkbuf_16 1.0]
+set leaf_cells      [list ${cell_prefix}clkbuf_4 0.015 ${cell_prefix}clkbuf_8 0.050 ${cell_prefix}clkbuf_16 1.0]
 
 # Delay cells for balancing, with their delay at the slow corner when they
 # drive one clock input (ns), longest first
@@ -39,14 +40,21 @@ set leaf_load       0.120
 
 # Load limits (pF) of a clock gate, or of the buffer that stands in for one
 # over ungated registers, and of the fan buffers of a spread clock gate
-set gate_load       0.060
+set gate_load       0.100
 set fan_load        0.260
-set fan_cells       [list ${cell_prefix}clkbuf_4 0.040 ${cell_prefix}clkbuf_8 0.120 ${cell_prefix}clkbuf_16 1.0]
+set fan_cells       [list ${cell_prefix}clkbuf_4 0.020 ${cell_prefix}clkbuf_8 0.060 ${cell_prefix}clkbuf_16 1.0]
 
 # Largest load of one clkbuf_16 within the slew limit of 0.5 ns at the slow
 # corner (pF), and the longest wire of one stage where a branch runs far (um)
 set stage_load      0.320
 set feed_wire       1200.0
+
+# Longest wire of one stage below the branch points (um), and the reach of
+# a group of loads that one repeater takes over (um). Fans and the feeds of
+# the large gates of 1.18 to 2.35 mm broke the 0.5 ns slew limit at the
+# slow corner once extracted, and none under 1.1 mm did (run R23).
+set stage_wire      1100.0
+set group_reach     200.0
 
 # Clock gates with at least this many registers need two levels of fans, so
 # they are fed from the level-1 branch points directly, at most
@@ -249,12 +257,15 @@ proc pick_cell {cells load} {
 # each stage keeps within the slew limit. The last buffer is of the given
 # cell and drives the target's loads. Returns the first buffer and the net
 # of the last.
-proc buffer_chain {start target order prefix cell} {
+proc buffer_chain {start target order prefix cell {piece_wire {}}} {
   global feed_wire trunk_cell
+  if {$piece_wire eq ""} {
+    set piece_wire $feed_wire
+  }
   lassign $start x0 y0
   lassign $target x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set pieces [expr {max(1, int(ceil($length / $feed_wire)))}]
+  set pieces [expr {max(1, int(ceil($length / $piece_wire)))}]
   lassign [expr {$order eq "xy" ? [list $x1 $y0] : [list $x0 $y1]}] xc yc
   set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
   set head  {}
@@ -344,6 +355,32 @@ foreach sram $srams {
       }
     }
   }
+}
+
+# Other registers in the macro channels, such as the lanes' copies of the
+# bank selects, hang from the SRAM nearest to them on the same branch.
+set block_south 1e30
+set block_east  0.0
+foreach sram $srams {
+  set block_south [expr {min($block_south, [[$sram getBBox] yMin] / double($dbu))}]
+  set block_east  [expr {max($block_east, [[$sram getBBox] xMax] / double($dbu))}]
+}
+foreach iterm $free_pins {
+  set inst [$iterm getInst]
+  lassign [pin_point $iterm] x y
+  if {[dict exists $capture_regs $inst] || $y < $block_south || $x > $block_east} {
+    continue
+  }
+  set best ""
+  foreach sram $srams {
+    lassign [inst_point $sram] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best    $sram
+      set nearest $distance
+    }
+  }
+  dict set capture_regs $inst $best
 }
 
 set sram_sinks {}
@@ -552,6 +589,7 @@ proc grow_htree {region hub net drivers steps} {
     } else {
       set feed [tree_cell $::trunk_cell clk_reg_hub_[incr hub_count] {*}$hub]
       attach [input_of $feed] $net
+      lappend ::trunk_feeds $feed
       grow_htree $part $target [output_net $feed] $inside $steps
     }
   }
@@ -561,7 +599,11 @@ proc grow_htree {region hub net drivers steps} {
 set root [tree_cell $trunk_cell clk_root $root_x [expr {$root_y + 5.0}]]
 attach [input_of $root] $root_net
 set root_out [output_net $root]
-set root_hub [list $root_x [expr {$root_y + 10.0}]]
+# The branch point of the root stands 300 um up the logic region, so that
+# the first branches of the H-tree stay within the slew limit (they reached
+# 0.51 to 0.53 ns at the slow corner from the pin, run R23).
+set trunk_feeds {}
+set root_hub [list $root_x [expr {$root_y + 300.0}]]
 grow_htree $logic_region $root_hub $root_out $group_drivers $hub_steps
 
 # The large clock gates skip the later branch points.
@@ -674,6 +716,81 @@ dict for {hub leaves} $hub_leaves {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Long stages
+# ----------------------------------------------------------------------------
+# Loads of the register branch that lie too far from their driver are
+# grouped by place, and each far group is reached through a chain of
+# repeaters of its own.
+proc reach_groups {points reach} {
+  set count [llength $points]
+  if {$count <= 1 || [span_length [concat [list [centroid $points]] $points]] <= $reach} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half   [expr {$count / 2}]
+  concat [reach_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+         [reach_groups [lrange $sorted $half end] $reach]
+}
+
+set repeated 0
+foreach driver [concat $tree_cells $gates] {
+  if {[string match clk_sram* [$driver getName]] || [string match clk_root* [$driver getName]] ||
+      $driver in $trunk_feeds} {
+    continue
+  }
+  set net [output_net $driver]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set origin [inst_point $driver]
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [sink_of $iterm]
+    }
+  }
+  if {![llength $loads] || [span_length [concat [list $origin] $loads]] <= $stage_wire} {
+    continue
+  }
+  foreach group [reach_groups $loads $group_reach] {
+    lassign [centroid $group] gx gy
+    set distance [expr {abs($gx - [lindex $origin 0]) + abs($gy - [lindex $origin 1])}]
+    set span     [span_length [concat [list $origin] $group]]
+    if {$span <= $stage_wire} {
+      continue
+    }
+    # Repeaters stand at even steps of the way, rows first, the last of
+    # them sized for its wire and the group.
+    set segments [expr {max(2, int(ceil($span / $stage_wire)))}]
+    set feed     $net
+    lassign $origin x0 y0
+    set turn [expr {abs($gx - $x0)}]
+    for {set step 1} {$step < $segments} {incr step} {
+      set along [expr {$distance * $step / $segments}]
+      if {$along <= $turn} {
+        set point [list [expr {$x0 + ($gx > $x0 ? $along : -$along)}] $y0]
+      } else {
+        set rise [expr {$along - $turn}]
+        set point [list $gx [expr {$y0 + ($gy > $y0 ? $rise : -$rise)}]]
+      }
+      set cell [expr {$step == $segments - 1 ? [pick_cell $fan_cells [net_load $group $point]] : $trunk_cell}]
+      set repeater [tree_cell $cell clk_reach_[incr ::chain_count] {*}$point]
+      attach [input_of $repeater] $feed
+      set feed [output_net $repeater]
+    }
+    foreach load $group {
+      attach [lindex $load 3] $feed
+    }
+    incr repeated
+  }
+}
+utl::info FLW 959 "Long clock stages split: $repeated groups of loads moved onto repeaters."
+
 utl::info FLW 955 "Clock tree cells placed: [llength $tree_cells]."
 
 # ----------------------------------------------------------------------------
@@ -708,29 +825,27 @@ proc walk_tree {root} {
 }
 
 # Mean clock arrival at the pins of each leaf, and the latest below each
-# node. The clock tree check prices clock wires on met3 alone, while the
-# router puts the vertical ones on met4, which makes the SRAM branch, most
-# of whose wire is vertical, about 0.2 ns earlier at the slow corner. The
-# tree is balanced on the mean of the two estimates, so that neither the
-# trial tree nor the routed one carries the whole difference.
+# node. The router puts the vertical clock wires on met4, which makes the
+# SRAM branch, most of whose wire is vertical, earlier than an estimate on
+# met3 alone. Balanced on the mean of both estimates, the routed SRAM branch
+# came 0.2 ns early and the skew at the slow corner was 0.645 ns (run R25),
+# so the tree is balanced on the router's own estimate, which the tool
+# include names in CLOCK_WIRE_ESTIMATE.
 proc measure_tree {root} {
   global children sinks_of mean_of latest_of
   walk_tree $root
   array unset mean_of
-  foreach estimate {centers taut} {
-    set_global_route_estimate $estimate
-    estimate_parasitics -placement
-    foreach node [array names sinks_of] {
-      if {![llength $sinks_of($node)]} {
-        continue
-      }
-      set total 0.0
-      foreach pin $sinks_of($node) {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-      }
-      set mean [expr {$total / [llength $sinks_of($node)] / 2.0}]
-      set mean_of($node) [expr {[info exists mean_of($node)] ? $mean_of($node) + $mean : $mean}]
+  eval $::env(CLOCK_WIRE_ESTIMATE)
+  estimate_parasitics -placement
+  foreach node [array names sinks_of] {
+    if {![llength $sinks_of($node)]} {
+      continue
     }
+    set total 0.0
+    foreach pin $sinks_of($node) {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set mean_of($node) [expr {$total / [llength $sinks_of($node)]}]
   }
   latest_below $root
 }

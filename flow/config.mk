@@ -92,6 +92,7 @@ export MAX_ROUTING_LAYER     = met4
 
 export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_SOURCE)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SOURCE)/antenna.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_SOURCE)/route_repair.tcl
 
 # The hook repairs antennas after global routing, with a margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -46,7 +46,7 @@ LAYOUT_COMMON    := $(addprefix $(LAYOUT_SOURCE)/,config.mk layout.sdc)
 LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_SOURCE)/,io_pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
 LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,scan_stitch.tcl capture_place.tcl padding.tcl channel_clear.tcl)
 LAYOUT_CTS       := $(addprefix $(LAYOUT_SOURCE)/,clock_tree.tcl padding.tcl post_cts.tcl)
-LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl)
+LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl route_repair.tcl)
 
 .PHONY: floorplan place cts route final views layout-check layout-image layout-timing layout-clean
 
@@ -100,7 +100,7 @@ VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
 
 ECO_RESULTS     ?= $(LAYOUT_WORK)/results/sky130hd/frag_reasm/eco
-ECO_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/eco
+ECO_CONSTRAINTS ?= $(VIEWS_WORK)/eco_constraints
 
 VIEW_RESULTS_frag_reasm         := $(LAYOUT_RESULTS)
 VIEW_RESULTS_frag_reasm_eco     := $(ECO_RESULTS)
@@ -189,6 +189,11 @@ $(VIEWS_DIR)/$(1)/frag_reasm_%.sdc: $(VIEW_CONSTRAINTS_$(1))/%.sdc $(VIEWS_DIR)/
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_revision,$(revision))))
+
+# A mode of the next stepping is the base's mode with its port budgets.
+$(ECO_CONSTRAINTS)/%.sdc: $(LAYOUT_ROOT)/constraints/%.sdc $(LAYOUT_ROOT)/constraints/eco/ports.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
 
 .PHONY: $(VIEW_REVISIONS:%=views-%)
 
