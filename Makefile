@@ -12,6 +12,7 @@ SIGNOFF       ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff signoff lock
 
@@ -25,6 +26,8 @@ help:
 	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
 	@echo "make equivalence      last netlist of the flow against the RTL"
 	@echo "make views            hand-off views of both revisions, read back (build/views)"
+	@echo "make eco              next stepping, an ECO on the routed base, into build/flow"
+	@echo "make eco-touched      instances that the ECO touched against the base"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off from a clean build (outside CI)"
 
@@ -101,7 +104,8 @@ ci-function:
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) -k -j6 --output-sync=target layout-check route-drc route-check early layout-signoff equivalence
+	$(MAKE) -k -j6 --output-sync=target layout-check route-drc route-check early layout-signoff equivalence \
+	    eco-route-drc eco-route-check eco-early eco-touched eco-equivalence
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean build
@@ -109,9 +113,19 @@ ci-layout:
 signoff:
 	rm -rf build/synth build/flow build/kit build/views $(EQ_DIR)
 	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) layout-check
-	$(MAKE) clock-check CLOCK_DEF=$(LAYOUT_ROUTED_DEF) CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm
-	$(MAKE) scan-check
-	$(MAKE) xcheck
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) layout-check || status=1; \
+	$(MAKE) clock-check CLOCK_DEF=$(LAYOUT_ROUTED_DEF) CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	$(MAKE) eco-touched || status=1; \
+	$(MAKE) layout-check CHECK_REVISION=eco LAYOUT_CHECK_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) clock-check CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm_eco \
+	    CHECK_DIR=$(CHECK_DIR)/eco || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
+	    CHECK_DIR=$(CHECK_DIR)/eco || status=1; \
+	exit $$status

@@ -202,3 +202,13 @@ standard-cell area after the last stage reached.
      - -
      - 1.685
      - ``floorplan_r2.rst``
+   * - E9
+     - 8667147
+     - ECO of the next stepping on R9, detailed route, GDS
+     - -0.34
+     - -5.45
+     - 0.040
+     -
+     - 0
+     - 2.092
+     - ``eco_r9.rst``
