@@ -1029,8 +1029,9 @@ the power analysis.
        straight after a timeout at full output load
    * - errors
      - duplicates, overlaps, the length rule, the top of the offset range,
-       framing errors, kind 3, a late duplicate after completion, and a full
-       context table
+       framing errors, a command without in_eop that waits in the decision
+       stage behind a splice, kind 3, a late duplicate after completion, and
+       a full context table
    * - commands
      - every register and counter
    * - reset

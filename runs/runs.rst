@@ -212,3 +212,13 @@ standard-cell area after the last stage reached.
      - 0
      - 2.092
      - ``eco_r9.rst``
+   * - V1
+     - 8667147
+     - mutants and coverage on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``

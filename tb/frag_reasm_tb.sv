@@ -1471,6 +1471,7 @@ module frag_reasm_tb;
     int           near_bits[12];
     longint       dropped;
     longint       started;
+    longint       framed;
 
     near_bits = '{0, 1, 23, 24, 31, 32, 55, 56, 63, 64, 86, 87};
     begin_run();
@@ -1560,6 +1561,33 @@ module frag_reasm_tb;
     push_command(KIND_WRITE, ADDR_TIMEOUT_TICKS, TIMEOUT_RESET, 1);
     read_reg(ADDR_COUNTERS + CNT_FRAMING);
     wait_idle();
+
+    // A counter read with in_eop low waits in the decision stage while a
+    // stored fragment is read out. Its framing fault counts once, however
+    // long it waits, and its response follows the spliced fragment.
+    $display("framing case at edge %0d: a command without in_eop held behind a splice", edge_count);
+    framed = model.last_read[ADDR_COUNTERS + CNT_FRAMING];
+    a = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(a, 10, 1480, 0));
+    wait_sent();
+    step(10);
+    void'(push_fragment(a, 0, 80, 1));
+    wait_out_beats(a, 10, 2);
+    push_command(KIND_READ, ADDR_COUNTERS + CNT_FRAMING, 0, 1);
+    started = edge_count;
+    while (west_queue.size() != 0 || model.responses.size() != 0) begin
+      step();
+      if (edge_count - started > 400) give_up("framing case: no response within 400 edges");
+    end
+    if (model.datagrams[a].by_offset[10].out_beats != model.datagrams[a].by_offset[10].beat_total)
+      model.fail($sformatf("framing case: the response left after %0d of %0d beats of the spliced fragment",
+                           model.datagrams[a].by_offset[10].out_beats, model.datagrams[a].by_offset[10].beat_total));
+    wait_idle();
+    read_reg(ADDR_COUNTERS + CNT_FRAMING);
+    wait_idle();
+    if (model.last_read[ADDR_COUNTERS + CNT_FRAMING] - framed != 1)
+      model.fail($sformatf("framing case: framing_error moved by %0d for one command without in_eop",
+                           model.last_read[ADDR_COUNTERS + CNT_FRAMING] - framed));
 
     // Table full: only the new datagram's fragments are dropped, and every
     // datagram that holds an entry goes on to complete.

@@ -1,0 +1,110 @@
+====================================
+Mutant survivors of the frozen RTL
+====================================
+
+The mutant group of the sign-off (``make mutants``, ``-j 4``) was run on the
+RTL at freeze (commit 8667147) with the testbench of commit deffaf4. It
+caught 28 of 30 drawn mutants and 20 of 20 control mutants, with these two
+survivors::
+
+    note: survivor 6 (all): rtl/admit.sv:402: u_admit.u_m2_gate.enable stuck at 1
+          in 'm2_valid && m2_framing_error && advance', in the logic of u_admit.count_framing
+    note: survivor 15 (all): rtl/frag_reasm.sv:273: u_admit.m1_beat[204] stuck at 1
+          in 'm1_valid && m1_beat.fragment', in the logic of u_context_table.m1_first
+
+The RTL was not changed. Mutant 6 is now caught by a new case of the errors
+run, and mutant 15 is equivalent, as argued in section 2.
+
+1 Mutant 6: framing counter enable
+==================================
+
+The mutant drops the advance term from the event of the framing_error
+counter, so the counter counts once for every cycle in which a beat with a
+framing fault stands in the decision stage, instead of once for the beat.
+The difference shows only when such a beat is held there. No run held one,
+because the three beats that can carry a fault into the decision stage are
+held only in narrow cases: a first beat without in_eop while it waits for the
+output, a slot or pages, a cut-through data beat that ends its fragment
+wrongly while the credit count is zero, and a command without in_eop while a
+stored fragment or marker is queued or read. A host stall does not hold a
+command in the decision stage, since the command waits for its credits in P,
+ahead of the counter's event.
+
+The interface specification states that every framing case adds exactly one
+to framing_error (section 4.2), and that a command waits in the decision
+stage until no stored fragment or marker is queued or read (section 7.4).
+The errors run now drives that case. A fragment of 1,480 bytes at offset 10
+is stored, and the fragment at offset 0 is cut through, so the stored one is
+granted and read out. Once two of its 93 beats have left, a counter read of
+framing_error with in_eop low and one tail beat is sent. The run checks that
+the response leaves after the last spliced beat, and that framing_error,
+read again once the block is idle, has moved by exactly one. The model also
+checks both values read.
+
+With the mutation made by hand in a copy of ``rtl/admit.sv`` (``&& advance``
+replaced by ``&& 1'b1`` on line 402), the errors run fails in Verilator and
+in the simulator with the same lines::
+
+    framing case at edge 8441: a command without in_eop held behind a splice
+    BENCH FAIL edge 8657: register 16 reads 97, expected 11 to 12
+    BENCH FAIL edge 8696: register 16 reads 98, expected 12
+    BENCH FAIL edge 8728: framing case: framing_error moved by 87 for one command without in_eop
+
+The command waited 86 cycles in the decision stage. With the real RTL the
+run passes in both. The sign-off's own mutant 6 fails in the same run, at
+the same edges. The case lengthens the errors run from 9,036 to 9,323 edges.
+No other run changed.
+
+2 Mutant 15: command beats at the match
+=======================================
+
+The mutant raises m1_first for a command in M1, which is the only beat with
+first set and fragment clear. The context table then registers the match of
+the command's in_key and its lookup flag, so that while the command stands
+in M2 the table can report a hit and m2_target_onehot can name an entry.
+Every use of the lookup in admit (alloc, exp_write, complete, abort_request,
+touch, store_valid, stale_wait, claim, the frag_* and st_* loads) is
+qualified by first_beat, which is low for a command, and the scoreboard's
+own_mask is qualified by own_valid, which is low behind a command. The only
+other effect is load_here on the lowest free slot of that entry, which
+reloads the fields of a slot whose valid bit is low. No logic reads those
+fields while valid is low, because slot_match, slot_ready, the grant and
+the duplicate compare all include it. A store reloads the fields at the
+same edge at which valid rises, and written stays low for at least one
+further cycle, by which time the slot's offset compare (known) has been
+taken again from the new fields. Every first beat in M2 already reloads the
+free slot whether or not it is stored, so the fields were arbitrary before
+the mutant as well. No reachable state therefore makes a port differ, and
+mutant 15 is equivalent. The sign-off's proof did not finish within its
+time, so the mutant is still reported as a survivor.
+
+As a cross-check, all twelve runs pass with the mutation made by hand. In a
+copy of the testbench that was not kept, commands carried the key of the
+newest datagram and offsets below 64. Over the twelve runs, a command stood
+in M2 with a valid hit in 1,363 cycles, with a target entry in 2,486 and
+held in 1,927, and the port trace (every control output, out_data[31:0] and
+the west handshake) was the same at every edge with and without the mutant.
+
+3 Results
+=========
+
+The following table compares the mutant group and the coverage before and
+after the new case. Coverage is that of the R9 sign-off before and of
+``make coverage`` after.
+
+===========================  ==================  ==================
+Figure                       Before              After
+===========================  ==================  ==================
+Mutants caught (bar 26/30)   28/30 (93.3 %)      29/30 (96.7 %)
+Control mutants (bar 14/20)  20/20               20/20
+Survivors                    6, 15               15 (equivalent)
+Errors run length            9,036 edges         9,323 edges
+Mutant group time            648 s               672 s
+Line coverage                99.8 %              99.821 %
+Branch coverage              99.7 %              99.734 %
+===========================  ==================  ==================
+
+The equivalence of mutant 15 rests on the argument above and on the trace
+comparison, not on a proof. The first-beat hold of a fragment without
+in_eop and the credit hold of a faulty cut-through beat are still not driven
+by any run. Lines 111 and 112 of ``rtl/csr.sv`` stay uncovered.
