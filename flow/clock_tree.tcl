@@ -42,7 +42,7 @@ set leaf_load       0.120
 # over ungated registers, and of the fan buffers of a spread clock gate
 set gate_load       0.100
 set fan_load        0.260
-set fan_cells       [list ${cell_prefix}clkbuf_4 0.020 ${cell_prefix}clkbuf_8 0.060 ${cell_prefix}clkbuf_16 1.0]
+set fan_cells       [list ${cell_prefix}clkbuf_4 0.020 ${cell_prefix}clkbuf_8 0.120 ${cell_prefix}clkbuf_16 1.0]
 
 # Largest load of one clkbuf_16 within the slew limit of 0.5 ns at the slow
 # corner (pF), and the longest wire of one stage where a branch runs far (um)
