@@ -563,6 +563,58 @@ foreach bterm $host_pins {
 }
 utl::info ECO 114 "$swapped hold delay cells on moved outputs swapped for $repair_cell."
 
+# A weak buffer that the base put on a moved output's path, such as a hold
+# buffer of size 1, now drives the wire to the corridor. Where the port
+# still misses, such a buffer takes the largest size that fits where it
+# stands, kept only while the port holds the flow's hold margin.
+set upsizes [list sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2]
+set upsized 0
+foreach bterm $host_pins {
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] ne "OUTPUT" || [get_property $port slack_max] >= $setup_margin} {
+    continue
+  }
+  foreach inst [port_path $bterm] {
+    set master [$inst getMaster]
+    if {![regexp {__buf_(1|2)$} [$master getName]]} {
+      continue
+    }
+    set y [[$inst getBBox] yMin]
+    lassign [free_span $inst] left right
+    lassign [dict get $levels $y] site orient origin
+    set pitch [$site getWidth]
+    foreach name $upsizes {
+      set width [[[ord::get_db] findMaster $name] getWidth]
+      if {$width <= [$master getWidth] || $width > $right - $left} {
+        continue
+      }
+      set old_x [[$inst getBBox] xMin]
+      set x [expr {min(max($old_x, $left), $right - $width)}]
+      set x [expr {$origin + ($x - $origin) / $pitch * $pitch}]
+      replace_cell [$inst getName] $name
+      $inst setLocation $x $y
+      if {[get_property $port slack_min] < $hold_margin} {
+        replace_cell [$inst getName] [$master getName]
+        $inst setLocation $old_x $y
+        continue
+      }
+      dict set cell_rows $y [lmap cell [dict get $cell_rows $y] {
+        expr {[lindex $cell 2] eq $inst ? [list $x [expr {$x + $width}] $inst] : $cell}
+      }]
+      lappend resized $inst
+      incr upsized
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      break
+    }
+    if {[get_property $port slack_max] >= $setup_margin} {
+      break
+    }
+  }
+}
+utl::info ECO 116 "$upsized weak buffers on moved outputs upsized in place."
+
 # Paths from the in_* inputs that miss their tighter budget are left to the
 # router's repair, fenced to their own combinational cells and nets.
 # Registers, the clock tree and all other logic stay untouched, and the

@@ -27,8 +27,11 @@ set_multicycle_path -hold  3 -to   [get_ports scan_out*]
 # the east outputs. out_ready keeps its 4.0 ns there but moves about 2 mm
 # north, so the base keeps 2.5 ns of its slack in hand. Sign-off times the
 # base with its own constraints.
-set next_inputs  [get_ports -filter "direction == input"  in_*]
-set next_outputs [get_ports -filter "direction == output" {out_*}]
-set_input_delay  {*}$outside -max 5.0 $next_inputs
-set_output_delay {*}$outside -max 5.5 $next_outputs
-set_input_delay  {*}$outside -max 6.5 [get_ports out_ready]
+# The ECO itself reads its own budgets from its constraints.
+if {![info exists ::env(FLOW_VARIANT)] || $::env(FLOW_VARIANT) ne "eco"} {
+  set next_inputs  [get_ports -filter "direction == input"  in_*]
+  set next_outputs [get_ports -filter "direction == output" {out_*}]
+  set_input_delay  {*}$outside -max 5.0 $next_inputs
+  set_output_delay {*}$outside -max 5.5 $next_outputs
+  set_input_delay  {*}$outside -max 6.5 [get_ports out_ready]
+}
