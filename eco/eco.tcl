@@ -442,9 +442,8 @@ proc free_span {inst} {
 }
 
 # The port driver, a buffer or a hold delay cell beside the old pin, takes
-# the strongest buffer that fits where it stands, since it drives the wire
-# towards the lane. A driver that stays weak, or is no buffer, gets the
-# chain's first buffer beside it.
+# the strongest buffer, since it drives the wire towards the lane. A driver
+# that is no buffer gets the chain's first buffer beside it.
 set buffer_like  {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)}
 set strong_like  {__(buf|clkbuf|bufbuf)_(8|12|16)$}
 set driver_sizes [list \
@@ -474,15 +473,20 @@ foreach bterm $host_pins {
     lassign [free_span $inst] left right
     lassign [dict get $levels $y] site orient origin
     set pitch [$site getWidth]
+    # The largest size is taken, and where its row has no room beside the
+    # driver, the legalizer moves it to the nearest site.
     foreach {name microns} $driver_sizes {
       set width [[[ord::get_db] findMaster $name] getWidth]
-      if {$width > $right - $left} {
-        continue
-      }
-      set x [expr {min(max([[$inst getBBox] xMin], $left), $right - $width)}]
+      set old_x [[$inst getBBox] xMin]
+      set x [expr {min(max($old_x, $left), $right - $width)}]
       set x [expr {$origin + ($x - $origin) / $pitch * $pitch}]
       replace_cell [$inst getName] $name
       $inst setLocation $x $y
+      if {[get_property [get_ports [$bterm getName]] slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+        replace_cell [$inst getName] $master
+        $inst setLocation $old_x $y
+        continue
+      }
       dict set cell_rows $y [lmap cell [dict get $cell_rows $y] {
         expr {[lindex $cell 2] eq $inst ? [list $x [expr {$x + $width}] $inst] : $cell}
       }]
@@ -496,7 +500,7 @@ foreach bterm $host_pins {
   }
   insert_chain [get_ports [$bterm getName]] [chain_points {*}[centre $inst] $pin_y $reach]
 }
-utl::info ECO 110 "[llength $new_cells] buffers inserted, [llength $resized] port drivers resized in place."
+utl::info ECO 110 "[llength $new_cells] buffers inserted, [llength $resized] port drivers resized."
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -564,14 +568,15 @@ foreach bterm $host_pins {
 utl::info ECO 114 "$swapped hold delay cells on moved outputs swapped for $repair_cell."
 
 # A weak buffer that the base put on a moved output's path, such as a hold
-# buffer of size 1, now drives the wire to the corridor. Where the port
-# still misses, such a buffer takes the largest size that fits where it
-# stands, kept only while the port holds the flow's hold margin.
+# buffer of size 1, now drives the wire to the corridor. The estimate here
+# missed one such net by 0.5 ns against the extraction (out_data[48]), so
+# every such buffer takes the size of 4, or 2 where 4 breaks hold, and the
+# legalizer moves it to the nearest site where its row has no room.
 set upsizes [list sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2]
 set upsized 0
 foreach bterm $host_pins {
   set port [get_ports [$bterm getName]]
-  if {[$bterm getIoType] ne "OUTPUT" || [get_property $port slack_max] >= $setup_margin} {
+  if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
   foreach inst [port_path $bterm] {
@@ -585,9 +590,10 @@ foreach bterm $host_pins {
     set pitch [$site getWidth]
     foreach name $upsizes {
       set width [[[ord::get_db] findMaster $name] getWidth]
-      if {$width <= [$master getWidth] || $width > $right - $left} {
+      if {$width <= [$master getWidth]} {
         continue
       }
+      # Where the row has no room, the legalizer finds the nearest site.
       set old_x [[$inst getBBox] xMin]
       set x [expr {min(max($old_x, $left), $right - $width)}]
       set x [expr {$origin + ($x - $origin) / $pitch * $pitch}]
@@ -608,12 +614,9 @@ foreach bterm $host_pins {
       }
       break
     }
-    if {[get_property $port slack_max] >= $setup_margin} {
-      break
-    }
   }
 }
-utl::info ECO 116 "$upsized weak buffers on moved outputs upsized in place."
+utl::info ECO 116 "$upsized weak buffers on moved outputs upsized."
 
 # Paths from the in_* inputs that miss their tighter budget are left to the
 # router's repair, fenced to their own combinational cells and nets.
