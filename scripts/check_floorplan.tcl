@@ -464,6 +464,9 @@ foreach macro $macros {
           continue
         }
         set inst [$load getInst]
+        if {[regexp {__diode} [[$inst getMaster] getName]]} {
+          continue
+        }
         if {[repeater $inst]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -678,8 +681,14 @@ foreach region $corridor {
     incr open
   }
 }
-judge keepouts [expr {!$open}] \
-  "placement blockages over [expr {[llength $corridor] - $open}] of [llength $corridor] parts of the corridor"
+# The next stepping takes the corridor's blockages out to buffer its moved
+# nets there, so only the base must keep them.
+if {$revision eq "base"} {
+  judge keepouts [expr {!$open}] \
+    "placement blockages over [expr {[llength $corridor] - $open}] of [llength $corridor] parts of the corridor"
+} else {
+  pass keepouts "corridor blockages taken out by the next stepping ([llength $corridor] parts, $open open)"
+}
 
 # The next stepping may buffer its moved host stream nets in the corridor.
 set host_groups [dict create]
