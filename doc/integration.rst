@@ -61,15 +61,16 @@ west end. The following table gives the signal pins of each edge.
 The west and east pins are on met3 and the south pins on met2. Signals are
 routed on met1 to met4 inside the block, and met5 carries the supply straps.
 The LEF abstract blocks met1 to met5 over the whole outline apart from the
-pins, so the top routes nothing across the block. Run R9 was routed with an
-earlier spread of the west pins (0.20 to 0.50 of the height) and of the east
-pins (0.23 to 0.45), so its views do not match this table.
+pins, so the top routes nothing across the block. The pins of run R29
+follow this table.
 
 2.2 Port budgets
 ----------------
 
-Every input other than clk and out_ready lands in a port register, and every
-output comes from one. out_ready drives the load enable of the east output
+Every output comes from a port register. Most inputs land in a port
+register, and in_length, in_valid, in_sop, in_eop and in_kind also pass the
+framing logic of ingress before theirs; the base is laid out so that these
+paths meet the next stepping's 5.0 ns input budget too. out_ready drives the load enable of the east output
 register and the read of the egress FIFO directly. Port delays are counted
 from the mean clock arrival at the block's port registers, so the top must
 launch and capture the port signals with its clock balanced to that mean.
@@ -107,22 +108,22 @@ insertion delay of at most 4.0 ns and a skew of at most 0.6 ns at every
 corner, with the SRAM clock pins counted. The timing models give the latency
 of each corner as their clock tree paths.
 
-The following table gives the latest measured figures, from the project's
-clock check on run R9 (commit 8667147). Run R9 misses the insertion limit at
-the slow corner and the skew limit at every corner, and the table will be
-replaced by the figures of the final run.
+The following table gives the figures of the project's clock check on the
+routed base of run R29 (commit 8c42b41), with the extracted parasitics of
+each corner. The slow corner is 7 ps over the 4.0 ns limit, which stays open.
 
 =======  ==============  =========  =================  =======
 Corner   Conditions      Insertion  Registers          Skew
 =======  ==============  =========  =================  =======
-ss       1.60 V, 100 C   6.93 ns    5.44 to 6.77 ns    2.91 ns
-tt       1.80 V, 25 C    3.97 ns    3.13 to 3.86 ns    1.63 ns
-ff       1.95 V, -40 C   2.75 ns    2.17 to 2.67 ns    1.12 ns
+ss       1.60 V, 100 C   4.007 ns   3.455 to 4.007 ns  0.551 ns
+tt       1.80 V, 25 C    2.186 ns   1.908 to 2.186 ns  0.282 ns
+ff       1.95 V, -40 C   1.434 ns   1.246 to 1.434 ns  0.188 ns
 =======  ==============  =========  =================  =======
 
 The insertion is the latest arrival at a register or SRAM clock pin, and the
 registers column gives the spread of the register clock pins alone. The skew
-also counts the clock-gate pins, which arrive earliest. The two revisions
+is taken over register and SRAM clock pins. The clock gates are nodes of the
+tree and arrive 1.6 to 3.3 ns at the slow corner. The two revisions
 share the tree, since the ECO leaves it as it is.
 
 
@@ -162,7 +163,7 @@ interface specification, section 9, gives the full rules.
 The block has full scan in eight chains, scan_in[i] to scan_out[i]. The
 chains are stitched by location after global placement, so their order
 changes with every layout, and the list of each chain's flops is written
-beside the routed results (scan_chains.txt). In run R9 the chains hold 3,881
+beside the routed results (scan_chains.txt). In run R29 the chains hold 3,881
 or 3,882 flops each, 31,053 in all, and the project's scan shift simulation
 passed through all eight on the routed netlist. The SRAMs are not in the
 chains.

@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 Runs P10 to P16: first placements of floorplan revision 2
-=======================================================
+=========================================================
 
 Commit deffaf4 fixed the die and core by coordinates (2,612 x 3,260 um),
 and the runs below took the frozen RTL (8667147, CONTEXTS = 44) through
@@ -70,19 +70,19 @@ The placed spread of each unit on P13 is given in the following table, as
 the x and y of the 10th, 50th and 90th percentile of its cells in um (the
 review's finding F2).
 
-================  ======  ===============  ===============
-Unit              Cells   x (10/50/90)     y (10/50/90)
-================  ======  ===============  ===============
-ingress           1,413   26 / 131 / 323   230 / 869 / 1206
-context_table     5,238   60 / 229 / 845   105 / 505 / 940
-admit             620     185 / 461 / 2192 779 / 1160 / 1253
-scoreboard        15,943  689 / 1707 / 2176  88 / 507 / 1092
-csr               354     284 / 376 / 433  994 / 1095 / 1198
-splice_sched      474     899 / 1811 / 2253  434 / 866 / 918
+================  ======  ==================  ==================
+Unit              Cells   x (10/50/90)        y (10/50/90)
+================  ======  ==================  ==================
+ingress           1,413   26 / 131 / 323      230 / 869 / 1206
+context_table     5,238   60 / 229 / 845      105 / 505 / 940
+admit             620     185 / 461 / 2192    779 / 1160 / 1253
+scoreboard        15,943  689 / 1707 / 2176   88 / 507 / 1092
+csr               354     284 / 376 / 433     994 / 1095 / 1198
+splice_sched      474     899 / 1811 / 2253   434 / 866 / 918
 splice_reader     485     1233 / 1892 / 2270  845 / 948 / 1242
 egress            3,449   2263 / 2433 / 2549  872 / 1122 / 1432
 page_alloc        2,006   2348 / 2466 / 2583  97 / 472 / 755
-================  ======  ===============  ===============
+================  ======  ==================  ==================
 
 The west units (ingress, context_table, admit, scoreboard) fill the region
 up to about x = 2,200 um, and the east units (egress, page_alloc) the last

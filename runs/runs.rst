@@ -222,3 +222,63 @@ standard-cell area after the last stage reached.
      -
      -
      - ``mutants.rst``
+   * - R17
+     - 8667147, flow f0165b7
+     - detailed route, scripted tree
+     - -0.35 (global route)
+     - -2.77
+     - -
+     - 1,831
+     - 0
+     - -
+     - ``layout_r29.rst``
+   * - R20
+     - 8667147, flow before 597cefe
+     - detailed route
+     - +0.17 (global route)
+     - 0.00
+     - -
+     - 187
+     - 0
+     - -
+     - ``layout_r29.rst``
+   * - R23
+     - 8667147, flow before 597cefe
+     - detailed route, GDS, quick sign-off
+     - +0.29 (flow), sign-off met
+     - 0.00
+     - +0.084 (sign-off)
+     - 187
+     - 0
+     - 2.027
+     - ``layout_r29.rst``
+   * - R25
+     - 8667147, a72fdef
+     - detailed route, GDS, quick sign-off
+     - -1.02 (sign-off)
+     - -1.97
+     - -
+     - 199
+     - 0
+     - -
+     - ``layout_r29.rst``
+   * - R29
+     - 8667147, 8c42b41
+     - detailed route, GDS, full sign-off at d9bc695
+     - met (sign-off)
+     - 0.00
+     - met (sign-off)
+     - 119
+     - 0
+     - 2.032
+     - ``layout_r29.rst``
+   * - E29
+     - 8667147, a043bcf
+     - ECO of the next stepping on R29, detailed route, GDS
+     - +0.10 (ECO report)
+     - 0.00
+     - +0.084
+     - -
+     - 0
+     - -
+     - ``layout_r29.rst``
