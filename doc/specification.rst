@@ -905,6 +905,31 @@ gates drive 1.3 mm each, and their loads see a slew of 0.46 to 0.49 ns at
 the slow corner on the met3 estimate, close to the 0.5 ns limit.
 
 
+8.5 Routed tree
+---------------
+
+Once routed and extracted, stages that drove more than about 1.1 mm broke
+the 0.5 ns slew limit at the slow corner, so loads of the register branch
+whose stage spans more than 1.1 mm are reached through repeaters at even
+steps, and the branches are balanced on the router's estimate of the
+routed clock wires. The root's branch point stands 300 um up the logic
+region. The routed tree of the base gives the figures in the following
+table, with the extracted parasitics of each corner (the project's clock
+check). The ECO leaves the tree as it is.
+
+=======  =============  =========  =====
+Corner   Registers      Insertion  Skew
+=======  =============  =========  =====
+slow     3.455-4.007    4.007      0.551
+typical  1.904-2.186    2.186      0.282
+fast     1.246-1.434    1.434      0.188
+=======  =============  =========  =====
+
+The slow corner is 7 ps over the 4.0 ns insertion limit. The latest
+registers sit behind clock gates whose registers are spread over up to
+1.9 mm, so the gate drives fans and the farthest fan needs a repeater.
+
+
 9 Budgets
 =========
 
