@@ -62,6 +62,12 @@ final:     $(LAYOUT_RESULTS)/6_final.gds
 $(LAYOUT_VIEWS) &: $(LAYOUT_SOURCE)/make_sram_views.py
 	$(PYTHON) $< --out $(KIT_DIR)
 
+# Synthesis writes the netlist and its constraints under their relative
+# names (tools/tools.mk), so that make final runs it first on a clean build.
+ifneq ($(abspath $(SYNTH_NETLIST)),$(SYNTH_NETLIST))
+$(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS): $(SYNTH_NETLIST) ;
+endif
+
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) $(LAYOUT_VIEWS) $(LAYOUT_COMMON)
 	@test -n "$(OPENROAD_EXE)" || { echo "flow.mk: OPENROAD_EXE is not set, see tools/tools.mk"; exit 1; }
 	$(LAYOUT_MAKE) synth
