@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are declared global.
-global block dbu core wire_cap trunk_cell fan_cells leaf_cells pad_cells feed_wire stage_load \
+global block dbu core hub_drivers wire_cap trunk_cell fan_cells leaf_cells pad_cells feed_wire stage_load \
        stage_wire group_reach trunk_feeds \
        leaf_sinks leaf_load gate_load fan_load logic_region \
        tree_cells leaf_count chain_count hub_count pad_count \
@@ -61,6 +61,12 @@ set group_reach     200.0
 # express_fanout of them on each buffer from the root.
 set express_size    150
 set express_fanout  4
+
+# Group drivers (clock gates and their stand-ins) on one buffer of the last
+# branch points. The 44 key gates of the context table and the ingress
+# stand at nearly one point, and one buffer drove 39 of them at 0.506 to
+# 0.518 ns of slew at the slow corner once extracted (run R29).
+set hub_drivers     12
 
 # Rounds of balancing by delay cells
 set balance_rounds  3
@@ -580,11 +586,13 @@ proc grow_htree {region hub net drivers steps} {
     }
     set target [region_center $part]
     if {![llength $steps]} {
-      set load [net_load $inside $hub]
-      set feed [tree_cell [pick_cell $::fan_cells $load] clk_reg_hub_[incr hub_count] {*}$hub]
-      attach [input_of $feed] $net
-      foreach driver $inside {
-        attach [lindex $driver 3] [output_net $feed]
+      foreach group [bisect $inside $::hub_drivers $::fan_load $hub] {
+        set load [net_load $group $hub]
+        set feed [tree_cell [pick_cell $::fan_cells $load] clk_reg_hub_[incr hub_count] {*}$hub]
+        attach [input_of $feed] $net
+        foreach driver $group {
+          attach [lindex $driver 3] [output_net $feed]
+        }
       }
     } else {
       set feed [tree_cell $::trunk_cell clk_reg_hub_[incr hub_count] {*}$hub]
