@@ -28,7 +28,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 # Extraction for the slow corner with maximum RC and the fast corner with
 # minimum RC, as sign-off times them
+source [file join [file dirname $::env(LAYOUT_SDC)] via_resistance.tcl]
+
 proc extract_corners {} {
+  via_resistances
   foreach {corner rules} [list slow $::env(ECO_RC_MAX) fast $::env(ECO_RC_MIN)] {
     set spef $::env(OBJECTS_DIR)/eco_$corner.spef
     extract_parasitics -ext_model_file $rules

@@ -46,7 +46,7 @@ LAYOUT_COMMON    := $(addprefix $(LAYOUT_SOURCE)/,config.mk layout.sdc)
 LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_SOURCE)/,io_pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
 LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,scan_stitch.tcl capture_place.tcl padding.tcl channel_clear.tcl)
 LAYOUT_CTS       := $(addprefix $(LAYOUT_SOURCE)/,clock_tree.tcl padding.tcl post_cts.tcl)
-LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl route_repair.tcl)
+LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl route_repair.tcl via_resistance.tcl)
 
 .PHONY: floorplan place cts route final views layout-check layout-image layout-timing layout-clean
 
@@ -182,7 +182,7 @@ $(VIEWS_WORK)/$(1)/model.sdc: $(VIEW_CONSTRAINTS_$(1))/func.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(VIEWS_DIR)/$(1)/frag_reasm_%.lib $(VIEWS_DIR)/$(1)/frag_reasm_%.spef: $(VIEWS_WORK)/$(1)/model.sdc \
-    $(VIEW_RESULTS_$(1))/6_final.odb $(LAYOUT_SOURCE)/views.tcl $(LAYOUT_VIEWS)
+    $(VIEW_RESULTS_$(1))/6_final.odb $(LAYOUT_SOURCE)/views.tcl $(LAYOUT_SOURCE)/via_resistance.tcl $(LAYOUT_VIEWS)
 	@test -n "$(OPENROAD_EXE)" || { echo "flow.mk: OPENROAD_EXE is not set, see tools/tools.mk"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)/$(1)
 	VIEW_CORNER=$$* VIEW_LIBRARY=$(1)_$$* VIEW_RULES=$$(VIEW_RULES_$$*) VIEW_SDC=$$< \

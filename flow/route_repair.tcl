@@ -247,25 +247,7 @@ proc trim_clock {} {
 # sees an extraction only once it has been written and read back as SPEF;
 # run R29 extracted without that, so its repair worked on estimated wires
 # and left two enables of scoreboard clock gates at 0.507 and 0.559 ns.
-# The technology LEF gives its cut layers no resistance, so the extraction
-# would count every via as a short. Each one gets the resistance of one
-# contact of its kind from the kit's own extraction rules (Magic's technology
-# file, in milliohms). Without them, this extraction of a first layout of
-# run R30 found no pin over 0.5 ns at the slow corner, where sign-off found
-# the inputs of three clock leaf buffers at 0.515 ns.
-proc via_resistances {} {
-  set file [file join $::env(PDK_ROOT) sky130A libs.tech magic sky130A.tech]
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set tech [[ord::get_db] getTech]
-  foreach {layer contact} {mcon mcon via m2c via2 m3c via3 via3 via4 via4} {
-    if {![regexp -line "^\\s*contact\\s+$contact\\s+(\\d+)\\s*$" $text line milliohms]} {
-      utl::error FLW 965 "$file gives no resistance of contact $contact."
-    }
-    [$tech findLayer $layer] setResistance [expr {$milliohms / 1000.0}]
-  }
-}
+source [file join [file dirname [info script]] via_resistance.tcl]
 
 proc extract_corners {} {
   via_resistances
@@ -298,11 +280,12 @@ proc repair_round {round} {
   # chains of up to six buffers on the nets to the east outputs, each
   # round's one-drive buffers over the limit in the next, and the outputs
   # lost 2.2 ns against the next stepping's budget, so those buffers are
-  # kept out of the repair. The extraction agrees with sign-off's once the
-  # vias have their resistance, so the repair keeps a margin of 5 %.
+  # kept out of the repair. With the vias' resistance this extraction still
+  # reads about 5 % under sign-off's (0.489 against 0.515 ns on one clock
+  # net of run R30), so the repair keeps a margin of 10 %.
   set weak [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
   set_dont_use $weak
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 10 -cap_margin 10
   unset_dont_use $weak
 
   # Cells that stand as they stood are locked while the others are legalized.

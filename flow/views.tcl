@@ -45,6 +45,8 @@ if {$step eq "mode"} {
 # corner's mean clock arrival.
 set corner $::env(VIEW_CORNER)
 
+source [file join [file dirname [info script]] via_resistance.tcl]
+via_resistances
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $out/${name}_$corner.spef
 read_spef $out/${name}_$corner.spef
