@@ -61,7 +61,7 @@ west end. The following table gives the signal pins of each edge.
 The west and east pins are on met3 and the south pins on met2. Signals are
 routed on met1 to met4 inside the block, and met5 carries the supply straps.
 The LEF abstract blocks met1 to met5 over the whole outline apart from the
-pins, so the top routes nothing across the block. The pins of run R29
+pins, so the top routes nothing across the block. The pins of run R30
 follow this table.
 
 2.2 Port budgets
@@ -109,21 +109,21 @@ corner, with the SRAM clock pins counted. The timing models give the latency
 of each corner as their clock tree paths.
 
 The following table gives the figures of the project's clock check on the
-routed base of run R29 (commit 8c42b41), with the extracted parasitics of
-each corner. The slow corner is 7 ps over the 4.0 ns limit, which stays open.
+routed base of run R30 (commit a3c9f27), with the extracted parasitics of
+each corner.
 
 =======  ==============  =========  =================  =======
 Corner   Conditions      Insertion  Registers          Skew
 =======  ==============  =========  =================  =======
-ss       1.60 V, 100 C   4.007 ns   3.455 to 4.007 ns  0.551 ns
-tt       1.80 V, 25 C    2.186 ns   1.908 to 2.186 ns  0.282 ns
-ff       1.95 V, -40 C   1.434 ns   1.246 to 1.434 ns  0.188 ns
+ss       1.60 V, 100 C   3.965 ns   3.473 to 3.965 ns  0.492 ns
+tt       1.80 V, 25 C    2.174 ns   1.922 to 2.174 ns  0.259 ns
+ff       1.95 V, -40 C   1.419 ns   1.252 to 1.419 ns  0.167 ns
 =======  ==============  =========  =================  =======
 
 The insertion is the latest arrival at a register or SRAM clock pin, and the
 registers column gives the spread of the register clock pins alone. The skew
 is taken over register and SRAM clock pins. The clock gates are nodes of the
-tree and arrive 1.6 to 3.3 ns at the slow corner. The two revisions
+tree and arrive 1.6 to 3.2 ns at the slow corner. The two revisions
 share the tree, since the ECO leaves it as it is.
 
 
@@ -163,7 +163,7 @@ interface specification, section 9, gives the full rules.
 The block has full scan in eight chains, scan_in[i] to scan_out[i]. The
 chains are stitched by location after global placement, so their order
 changes with every layout, and the list of each chain's flops is written
-beside the routed results (scan_chains.txt). In run R29 the chains hold 3,881
+beside the routed results (scan_chains.txt). In run R30 the chains hold 3,881
 or 3,882 flops each, 31,053 in all, and the project's scan shift simulation
 passed through all eight on the routed netlist. The SRAMs are not in the
 chains.
@@ -192,22 +192,22 @@ the slow corner and 1.95 V at the fast one.
 6.2 Power and IR drop
 ---------------------
 
-The sign-off of run R9 gives 279 mW at the typical corner, with the activity
-of the sustained workload run in mode func and 6 mW for each SRAM. The chip
-allows a static IR drop of 3 % of the supply on each rail, and the drops of
-the top and of the block add, so the block's own drop is its share of that
-limit. It was measured with every met5 strap held at the supply, and the top
-must therefore connect every strap of both rails.
+The sign-off of run R30 (commit a3c9f27) gives 272 mW at the typical
+corner, with the activity of the sustained workload run in mode func and
+6 mW for each SRAM. The chip allows a static IR drop of 3 % of the supply on
+each rail, and the drops of the top and of the block add, so the block's own
+drop is its share of that limit. It was measured with every met5 strap held
+at the supply, and the top must therefore connect every strap of both
+rails.
 
-The following table gives the block's share, from the sign-off of run R9
-(commit 8667147).
+The following table gives the block's share, from the same sign-off run.
 
-=====  ============  ================  ===================
-Rail   Block drop    Share of 3 %      Left for the top
-=====  ============  ================  ===================
-VDD    0.057 %       1.9 %             2.94 % of supply
-VSS    0.057 %       1.9 %             2.94 % of supply
-=====  ============  ================  ===================
+=====  ======================  ================  ===================
+Rail   Block drop              Share of 3 %      Left for the top
+=====  ======================  ================  ===================
+VDD    1.02 mV, 0.057 %        1.9 %             2.94 % of supply
+VSS    1.03 mV, 0.057 %        1.9 %             2.94 % of supply
+=====  ======================  ================  ===================
 
 
 7 Views

@@ -913,21 +913,31 @@ the 0.5 ns slew limit at the slow corner, so loads of the register branch
 whose stage spans more than 1.1 mm are reached through repeaters at even
 steps, and the branches are balanced on the router's estimate of the
 routed clock wires. The root's branch point stands 300 um up the logic
-region. The routed tree of the base gives the figures in the following
-table, with the extracted parasitics of each corner (the project's clock
-check). The ECO leaves the tree as it is.
+region. Each buffer of the last branch points drives at most twelve clock
+gates, since the 49 key gates of the context table and ingress stand at
+nearly one point.
+
+The balance on estimated wires puts delay cells where the routed tree is
+late, so the repair after detailed routing takes out every delay cell above
+clock pins later than 3.90 ns at the slow corner, where the registers and
+gates below keep 50 ps of setup and hold slack beyond the cut at both
+corners and stay no earlier than the earliest clock pin. The routed tree of
+the base gives the figures in the following table, with the extracted
+parasitics of each corner (the project's clock check on run R30, commit
+a3c9f27). The ECO leaves the tree as it is.
 
 =======  =============  =========  =====
 Corner   Registers      Insertion  Skew
 =======  =============  =========  =====
-slow     3.455-4.007    4.007      0.551
-typical  1.904-2.186    2.186      0.282
-fast     1.246-1.434    1.434      0.188
+slow     3.473-3.965    3.965      0.492
+typical  1.922-2.174    2.174      0.259
+fast     1.252-1.419    1.419      0.167
 =======  =============  =========  =====
 
-The slow corner is 7 ps over the 4.0 ns insertion limit. The latest
-registers sit behind clock gates whose registers are spread over up to
-1.9 mm, so the gate drives fans and the farthest fan needs a repeater.
+The latest registers sit behind scoreboard slot gates whose registers
+spread over up to 1.9 mm, so each gate drives fans, and the farthest fans
+reach about 1.0 mm; the three leaves of one such fan read 0.515 ns of slew
+at the slow corner in sign-off, which stays open.
 
 
 9 Budgets

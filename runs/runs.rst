@@ -282,3 +282,23 @@ standard-cell area after the last stage reached.
      - 0
      - -
      - ``layout_r29.rst``
+   * - R30
+     - 8667147, a3c9f27
+     - detailed route, GDS, full sign-off
+     - +0.146 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - 155
+     - 0
+     - -
+     - ``layout_r30.rst``, ``release_1_0.rst``
+   * - E30
+     - 8667147, a3c9f27
+     - ECO of the next stepping on R30, detailed route, GDS, quick sign-off
+     - +0.053 (ECO report)
+     - 0.00
+     - +0.077 (ECO report)
+     - -
+     - 0
+     - -
+     - ``release_1_0.rst``
