@@ -127,7 +127,8 @@ module scoreboard
       logic                written_here;
       logic                grant_here;
       logic                release_here;
-      logic                slot_clk;
+      logic                compare_clk;
+      logic                readout_clk;
       logic                follow_equal;
       logic                known;
       logic                granted;
@@ -138,14 +139,25 @@ module scoreboard
       assign grant_here   = grant[i] && slot_ready[i][s];
       assign release_here = release_valid && (release_index == CTX_W'(i));
 
-      clock_gate u_gate (
+      // Compare and read-out fields are placed apart, the first beside the
+      // offset compares in the west and the second beside the read mux in
+      // the east, so each group has its own gate. Only the compare group
+      // holds reset state.
+      clock_gate u_compare_gate (
         .clk         (clk),
         .enable      (load_here || written_here || grant_here || release_here || reset),
         .test_enable (scan_en),
-        .gated_clk   (slot_clk)
+        .gated_clk   (compare_clk)
       );
 
-      always_ff @(posedge slot_clk) begin
+      clock_gate u_readout_gate (
+        .clk         (clk),
+        .enable      (load_here || written_here),
+        .test_enable (scan_en),
+        .gated_clk   (readout_clk)
+      );
+
+      always_ff @(posedge compare_clk) begin
         if (reset) begin
           valid   <= 1'b0;
           written <= 1'b0;
@@ -162,14 +174,19 @@ module scoreboard
       // The fields of a free slot mean nothing, so the slot that a store
       // would take loads them in every cycle that M2 may decide one. Only
       // valid waits for the decision, which keeps it off the wide enables.
-      always_ff @(posedge slot_clk) begin
+      always_ff @(posedge compare_clk) begin
         if (load_here) begin
           offset     <= store_offset;
           end_offset <= store_end;
-          beats      <= store_beats;
-          empty      <= store_empty;
-          last       <= store_last;
-          tstamp     <= store_tstamp;
+        end
+      end
+
+      always_ff @(posedge readout_clk) begin
+        if (load_here) begin
+          beats  <= store_beats;
+          empty  <= store_empty;
+          last   <= store_last;
+          tstamp <= store_tstamp;
         end
         if (written_here) begin
           head <= written_head;
