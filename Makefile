@@ -14,7 +14,7 @@ include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
 
-.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff signoff lock
+.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups signoff lock
 
 help:
 	@echo "make bench            RTL testbench through sign-off (lock, design, bench)"
@@ -24,6 +24,7 @@ help:
 	@echo "make early            early sign-off on the placed DEF"
 	@echo "make layout-check     floorplan and scan targets on the placed DEF (CHECK_REVISION=eco for the next stepping)"
 	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
+	@echo "make clock-gate-groups  register boxes and fields of every clock gate (GROUPS_DB)"
 	@echo "make equivalence      last netlist of the flow against the RTL"
 	@echo "make views            hand-off views of both revisions, read back (build/views)"
 	@echo "make eco              next stepping, an ECO on the routed base, into build/flow"
@@ -78,6 +79,18 @@ route-check: $(LAYOUT_RESULTS)/6_final.gds
 
 layout-signoff: $(LAYOUT_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff/layout
+
+# ----------------------------------------------------------------------------
+# Clock gate groups
+# ----------------------------------------------------------------------------
+GROUPS_DB     ?= $(LAYOUT_RESULTS)/3_place.odb
+GROUPS_CSV    ?= build/scripts/clock_gate_groups.csv
+GROUPS_FIELDS ?= build/scripts/clock_gate_fields.csv
+
+clock-gate-groups:
+	@mkdir -p $(dir $(GROUPS_CSV)) $(dir $(GROUPS_FIELDS))
+	GROUPS_DB=$(GROUPS_DB) GROUPS_CSV=$(GROUPS_CSV) GROUPS_FIELDS=$(GROUPS_FIELDS) \
+	$(OPENROAD_EXE) -no_init -no_splash -exit scripts/clock_gate_groups.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
