@@ -88,9 +88,13 @@ module egress
   end
 
   // FIFO entries
+  // The tail entry takes every merged beat, also one that bypasses the FIFO,
+  // so that out_ready stays off the entry gates' enables. The tail entry is
+  // free whenever a beat is merged, since the credits keep a full FIFO from
+  // receiving one, and a bypassed beat leaves tail where it was.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_write[i] = push && (tail[3:0] == 4'(i));
+      entry_write[i] = merge_valid && (tail[3:0] == 4'(i));
     end
   end
 
@@ -163,6 +167,7 @@ module egress
       assert (rs_valid || (rs_beat == '0));
       assert (!rs_valid || (ws_beat == '0));
       assert (!(push && (tail - head == 5'(DEPTH))));
+      assert (!(merge_valid && (tail - head == 5'(DEPTH))));
     end
   end
 

@@ -142,7 +142,8 @@ module scoreboard
       // Compare and read-out fields are placed apart, the first beside the
       // offset compares in the west and the second beside the read mux in
       // the east, so each group has its own gate. Only the compare group
-      // holds reset state.
+      // holds reset state. The last flag joins the compare group, because
+      // the grant reads it for the completion beside the compares.
       clock_gate u_compare_gate (
         .clk         (clk),
         .enable      (load_here || written_here || grant_here || release_here || reset),
@@ -178,6 +179,7 @@ module scoreboard
         if (load_here) begin
           offset     <= store_offset;
           end_offset <= store_end;
+          last       <= store_last;
         end
       end
 
@@ -185,7 +187,6 @@ module scoreboard
         if (load_here) begin
           beats  <= store_beats;
           empty  <= store_empty;
-          last   <= store_last;
           tstamp <= store_tstamp;
         end
         if (written_here) begin
