@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] padding.tcl]
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are declared global.
 global block dbu core hub_drivers wire_cap trunk_cell fan_cells leaf_cells pad_cells feed_wire stage_load \
-       stage_wire group_reach trunk_feeds \
-       leaf_sinks leaf_load gate_load fan_load logic_region \
+       stage_wire group_reach trunk_feeds copy_span \
+       leaf_sinks leaf_load gate_load stand_in_load fan_load logic_region \
        tree_cells leaf_count chain_count hub_count pad_count \
        children sinks_of mean_of latest_of input_caps stacks
 
@@ -39,8 +39,11 @@ set leaf_sinks      32
 set leaf_load       0.120
 
 # Load limits (pF) of a clock gate, or of the buffer that stands in for one
-# over ungated registers, and of the fan buffers of a spread clock gate
-set gate_load       0.100
+# over ungated registers, and of the fan buffers of a spread clock gate. An
+# sdlclkp_4 has about a quarter of a clkbuf_16's drive, so above 25 fF a
+# gate drives one fan beside it, which drives the leaves.
+set gate_load       0.025
+set stand_in_load   0.100
 set fan_load        0.260
 set fan_cells       [list ${cell_prefix}clkbuf_4 0.020 ${cell_prefix}clkbuf_8 0.120 ${cell_prefix}clkbuf_16 1.0]
 
@@ -55,6 +58,12 @@ set feed_wire       1200.0
 # slow corner once extracted, and none under 1.1 mm did (run R23).
 set stage_wire      1100.0
 set group_reach     200.0
+
+# Longest side of the box of registers behind one clock gate (um). The
+# registers of a wider gate are split into parts within it, and each part
+# gets a copy of the gate at its centroid, with the same enable and test
+# enable, so that no gate drives more than one stage of about 400 um.
+set copy_span       400.0
 
 # Clock gates with at least this many registers need two levels of fans, so
 # they are fed from the level-1 branch points directly, at most
@@ -174,6 +183,23 @@ proc bisect {points max_count max_load {origin {}}} {
   set half   [expr {$count / 2}]
   concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_load $origin] \
          [bisect [lrange $sorted $half end] $max_count $max_load $origin]
+}
+
+# Recursive bisection at the median of the longer side, until the box of
+# every part is at most max_span on its longer side
+proc split_span {points max_span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= 1 || max($width, $height) <= $max_span} {
+    return [list $points]
+  }
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half   [expr {[llength $points] / 2}]
+  concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+         [split_span [lrange $sorted $half end] $max_span]
 }
 
 # A placed clock cell on the row nearest to (x, y), and the net that it
@@ -421,6 +447,37 @@ foreach gate $gates {
   dict set gate_sinks $gate $sinks
 }
 
+# Copies of the wide clock gates
+set copy_count 0
+foreach gate $gates {
+  set parts [split_span [dict get $gate_sinks $gate] $copy_span]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  dict set gate_sinks $gate [lindex $parts 0]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy[incr index]"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gate getName]_copy${index}_clk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $part {
+      attach [lindex $sink 3] $net
+    }
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    dict set gate_sinks $copy $part
+    incr copy_count
+  }
+}
+if {$copy_count} {
+  lappend gates {*}$copies
+}
+utl::info FLW 960 "Clock gates wider than $copy_span um: $copy_count copies added."
+
 utl::info FLW 954 "Clock sinks: [llength $reg_sinks] ungated registers, [llength $gates] clock gates\
   with [llength [concat {*}[dict values $gate_sinks]]] registers, [llength $sram_pins] SRAM clock pins\
   and [dict size $capture_regs] read capture registers."
@@ -509,7 +566,7 @@ foreach gate $gates {
 # Ungated registers get a buffer in place of the clock gate, so that gated
 # and ungated registers have the same number of stages.
 set free_count 0
-foreach group [bisect [make_leaves $reg_sinks clk_free] 1000 $gate_load] {
+foreach group [bisect [make_leaves $reg_sinks clk_free] 1000 $stand_in_load] {
   lassign [centroid $group] x y
   set stand_in [tree_cell $group_cell clk_free_group_[incr free_count] $x $y]
   foreach load $group {
