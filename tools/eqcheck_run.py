@@ -75,6 +75,8 @@ def main():
                         help="an x of the RTL may take any value (mode replace)")
     parser.add_argument("--no-control-rule", action="store_true",
                         help="leave out eqcheck's check for new pulses on clocks and clears")
+    parser.add_argument("--cloned-gates", action="store_true",
+                        help="a register may sit behind a copy of its RTL clock gate")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--budget", default="7200", help="wall time in seconds")
     parser.add_argument("--gatesyn", default="gatesyn")
@@ -150,6 +152,10 @@ def main():
     # not yet found. The block has one clock and synchronous resets only.
     if arguments.no_control_rule:
         lines.append("control_rule: off")
+    # The layout copies wide clock gates per placement cluster, with the
+    # enable and test enable of the gate in the RTL.
+    if arguments.cloned_gates:
+        lines.append("cloned_gates: allow")
     if arguments.stages:
         shutil.copytree(os.path.realpath(arguments.stages), os.path.join(inputs, "stages"))
         lines.append("hints: ['in/stages']")

@@ -105,7 +105,7 @@ equivalence: eqcheck
 
 # The flow's last netlist carries the stitched chains.
 eqcheck: $(FLOW_NETLIST) $(SRAM_VIEWS)
-	$(EQ_RUN) --scan --no-control-rule --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
+	$(EQ_RUN) --scan --no-control-rule --cloned-gates --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
 
 eqcheck-synth: $(SYNTH_NETLIST) $(SRAM_VIEWS)
 	$(EQ_RUN) --netlist $(SYNTH_NETLIST) --work $(EQ_DIR)/synth $(RTL_FILES)
