@@ -153,9 +153,11 @@ def main():
     if arguments.no_control_rule:
         lines.append("control_rule: off")
     # The layout copies wide clock gates per placement cluster, with the
-    # enable and test enable of the gate in the RTL.
+    # enable and test enable of the gate in the RTL. Strict mode pairs the
+    # copies only where each gate is read as the enable of its flip-flops.
     if arguments.cloned_gates:
         lines.append("cloned_gates: allow")
+        lines.append("clock_gates: as_enables")
     if arguments.stages:
         shutil.copytree(os.path.realpath(arguments.stages), os.path.join(inputs, "stages"))
         lines.append("hints: ['in/stages']")
