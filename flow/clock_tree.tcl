@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are declared global.
-global block dbu core hub_drivers wire_cap trunk_cell fan_cells leaf_cells pad_cells feed_wire stage_load \
+global block dbu core hub_drivers hub_feeds feed_nets wire_cap trunk_cell fan_cells leaf_cells pad_cells feed_wire stage_load \
        stage_wire group_reach trunk_feeds copy_span \
        leaf_sinks leaf_load gate_load stand_in_load fan_load logic_region \
        tree_cells leaf_count chain_count hub_count pad_count \
@@ -76,6 +76,12 @@ set express_fanout  4
 # stand at nearly one point, and one buffer drove 39 of them at 0.506 to
 # 0.518 ns of slew at the slow corner once extracted (run R29).
 set hub_drivers     12
+
+# Buffers of the last branch points on one wire from the level above. With
+# the gates copied per cluster, one level-3 wire fed up to 30 of them at
+# 0.53 ns of slew at the slow corner (run R31e), so the buffer above is
+# doubled beside itself for every further hub_feeds of them.
+set hub_feeds       16
 
 # Rounds of balancing by delay cells
 set balance_rounds  3
@@ -633,6 +639,29 @@ proc drivers_in {region drivers} {
 # drive the group drivers of regions at level 7 (162 um square).
 set hub_steps {1 2 4}
 set hub_count 0
+
+# The net that takes the next buffer of a last branch point. After every
+# hub_feeds buffers, the buffer that drives the wire from above is doubled
+# beside itself, and the copy takes the next ones.
+proc feed_net {net} {
+  global feed_nets
+  set key [$net getName]
+  if {![info exists feed_nets($key)]} {
+    set feed_nets($key) [list $net 0]
+  }
+  lassign $feed_nets($key) current count
+  if {$count == $::hub_feeds} {
+    set parent [[$net getFirstOutput] getInst]
+    set copy [tree_cell [[$parent getMaster] getName] clk_reg_hub_[incr ::hub_count] {*}[inst_point $parent]]
+    attach [input_of $copy] [[input_of $parent] getNet]
+    lappend ::trunk_feeds $copy
+    set current [output_net $copy]
+    set count 0
+  }
+  set feed_nets($key) [list $current [expr {$count + 1}]]
+  return $current
+}
+
 proc grow_htree {region hub net drivers steps} {
   global hub_count
   set steps [lassign $steps step]
@@ -646,7 +675,7 @@ proc grow_htree {region hub net drivers steps} {
       foreach group [bisect $inside $::hub_drivers $::fan_load $hub] {
         set load [net_load $group $hub]
         set feed [tree_cell [pick_cell $::fan_cells $load] clk_reg_hub_[incr hub_count] {*}$hub]
-        attach [input_of $feed] $net
+        attach [input_of $feed] [feed_net $net]
         foreach driver $group {
           attach [lindex $driver 3] [output_net $feed]
         }
