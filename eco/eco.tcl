@@ -309,38 +309,49 @@ utl::info ECO 109 [format "%d host stream pins moved north by %.2f um." \
   [llength $host_pins] [to_microns $shift]]
 
 # ----------------------------------------------------------------------------
-# Buffer chains
+# Room for new cells
 # ----------------------------------------------------------------------------
-# Each moved net is buffered along the east edge, with at most 450 um of wire
-# a stage. Buffers north of the base pins stand in the corridor lane, and
-# those further south in the logic region beside the edge.
-set buffer_cell sky130_fd_sc_hd__buf_8
-set stage       [to_dbu 450.0]
-set lane_x      [expr {[$core xMax] - [to_dbu 20.0]}]
+# Fill cells by row, so that they can be taken out where new cells go
+set fill_masters [dict create]
+foreach name $::env(FILL_CELLS) {
+  dict set fill_masters $name 1
+}
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [dict exists $fill_masters [[$inst getMaster] getName]]} {
+    dict lappend fill_rows [[$inst getBBox] yMin] $inst
+  }
+}
 
-# Points {x y} between a driver at x, y and its load at height to, in that
-# order. The driver reaches reach um of wire, across to the lane first. A
-# driver that can't reach the lane gets a buffer beside it.
-proc chain_points {x y to reach {stage ""}} {
-  if {$stage eq ""} {
-    set stage $::stage
+# Fill cells in the row at y between x1 and x2 are taken out.
+set cleared 0
+proc clear_span {y x1 x2} {
+  if {![dict exists $::fill_rows $y]} {
+    return
   }
-  set points {}
-  set across [expr {abs($::lane_x - $x)}]
-  if {$across >= $reach} {
-    lappend points [list $x $y]
-    set reach $stage
+  set kept {}
+  foreach fill [dict get $::fill_rows $y] {
+    set edge [$fill getBBox]
+    if {[$edge xMax] > $x1 && [$edge xMin] < $x2} {
+      odb::dbInst_destroy $fill
+      incr ::cleared
+    } else {
+      lappend kept $fill
+    }
   }
-  set start [expr {$reach - $across}]
-  if {abs($to - $y) <= $start} {
-    return $points
+  dict set ::fill_rows $y $kept
+}
+
+# Fill cells near x, y make room for a cell that the repair placed there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base   [tcl::mathfunc::min {*}[dict keys $levels]]
+proc clear_fill {x y} {
+  set window [to_dbu 30.0]
+  set row [expr {$::row_base + ($y - $::row_base) / $::row_height * $::row_height}]
+  for {set level [expr {$row - 2 * $::row_height}]} {$level <= $row + 2 * $::row_height} \
+      {incr level $::row_height} {
+    clear_span $level [expr {$x - $window}] [expr {$x + $window}]
   }
-  set start [expr {$y + ($to > $y ? $start : -$start)}]
-  set count [expr {int(ceil(abs($to - $start) / double($stage))) - 1}]
-  for {set k 0} {$k <= $count} {incr k} {
-    lappend points [list $::lane_x [expr {$start + ($to - $start) * $k / ($count + 1)}]]
-  }
-  return $points
 }
 
 proc centre {object} {
@@ -348,278 +359,386 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Inserted from the load end, so that each new buffer drives the one
-# inserted before it and the driver keeps no other load behind the chain.
-set new_cells {}
-proc insert_chain {loads points {cell ""}} {
-  if {$cell eq ""} {
-    set cell $::buffer_cell
-  }
-  foreach point [lreverse $points] {
-    lassign $point x y
-    clear_fill $x $y
-    set inst [insert_buffer -load_pins $loads -buffer_cell $cell \
-      -location [list [to_microns $x] [to_microns $y]] \
-      -buffer_name eco_host_buf -net_name eco_host_net]
-    set loads [get_pins [get_full_name $inst]/A]
-    set inst  [[ord::get_db_block] findInst [get_full_name $inst]]
-    lappend ::new_cells $inst
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-  }
-}
+# The rows beside the port registers are nearly full: within 30 um and two
+# rows of a register lie about 8 um of fill cells, in short pieces. Left to
+# the legalizer, new buffers there landed up to 455 um from their places. So
+# the new buffers are placed here, on free sites of the east part of the
+# core, where fill cells count as free.
+set east [expr {[$core xMax] - [to_dbu 400.0]}]
 
-# Placed cells by row, fill cells apart, for the room around a driver
-set fill_masters [dict create]
-foreach name $::env(FILL_CELLS) {
-  dict set fill_masters $name 1
-}
-set fill_rows [dict create]
-set cell_rows [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
-    dict lappend fill_rows [$box yMin] $inst
-  } else {
-    dict lappend cell_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set row_spans [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-# Fill cells near x, y make room for a new or grown cell there. Both the
-# buffer insertion and the legalizer then find sites close by.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_base   [tcl::mathfunc::min {*}[dict keys $levels]]
-set cleared 0
-proc clear_fill {x y} {
-  set window [to_dbu 30.0]
-  set row [expr {$::row_base + ($y - $::row_base) / $::row_height * $::row_height}]
-  for {set level [expr {$row - 2 * $::row_height}]} {$level <= $row + 2 * $::row_height} \
-      {incr level $::row_height} {
-    if {![dict exists $::fill_rows $level]} {
+proc free_spans {} {
+  set taken [dict create]
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMax] <= $::east ||
+        [dict exists $::fill_masters [[$inst getMaster] getName]]} {
       continue
     }
-    set kept {}
-    foreach fill [dict get $::fill_rows $level] {
-      set edge [$fill getBBox]
-      if {[$edge xMax] > $x - $window && [$edge xMin] < $x + $window} {
-        odb::dbInst_destroy $fill
-        incr ::cleared
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set ::fill_rows $level $kept
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
-}
-
-# Free span around a cell in its row once the fill cells are taken out
-proc free_span {inst} {
-  set box [$inst getBBox]
-  foreach span [dict get $::row_spans [$box yMin]] {
-    lassign $span left right
-    if {$left <= [$box xMin] && $right >= [$box xMax]} {
-      break
-    }
-  }
-  foreach cell [dict get $::cell_rows [$box yMin]] {
-    lassign $cell x1 x2 other
-    if {$other eq $inst} {
+  set spans [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $::east} {
       continue
     }
-    if {$x2 <= [$box xMin]} {
-      set left [expr {max($left, $x2)}]
-    } elseif {$x1 >= [$box xMax]} {
-      set right [expr {min($right, $x1)}]
-    }
-  }
-  list $left $right
-}
-
-# The port driver, a buffer or a hold delay cell beside the old pin, takes
-# the strongest buffer, since it drives the wire towards the lane. A driver
-# that is no buffer gets the chain's first buffer beside it.
-set buffer_like  {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)}
-set strong_like  {__(buf|clkbuf|bufbuf)_(8|12|16)$}
-set driver_sizes [list \
-  sky130_fd_sc_hd__buf_8 350.0 sky130_fd_sc_hd__buf_6 250.0 sky130_fd_sc_hd__buf_4 160.0]
-set resized {}
-foreach bterm $host_pins {
-  set net [$bterm getNet]
-  lassign [centre $bterm] pin_x pin_y
-  # out_ready gets its first buffer at the pin, since the driver outside is
-  # only as strong as the constraints' driving cell. Its path has the least
-  # slack, so its chain takes larger buffers and longer stages.
-  if {[$bterm getIoType] eq "INPUT"} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set far [tcl::mathfunc::min {*}[lmap iterm $loads { lindex [centre [$iterm getInst]] 1 }]]
-    set port [get_ports [$bterm getName]]
-    insert_chain [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] \
-      [chain_points $pin_x $pin_y $far 0 [to_dbu 900.0]] sky130_fd_sc_hd__buf_16
-    continue
-  }
-  set inst   [[$net getFirstOutput] getInst]
-  set master [[$inst getMaster] getName]
-  set reach  0
-  if {[regexp $strong_like $master]} {
-    set reach [to_dbu 350.0]
-  } elseif {[regexp $buffer_like $master]} {
-    set y [[$inst getBBox] yMin]
-    lassign [free_span $inst] left right
-    lassign [dict get $levels $y] site orient origin
-    set pitch [$site getWidth]
-    # The largest size is taken, and where its row has no room beside the
-    # driver, the legalizer moves it to the nearest site.
-    foreach {name microns} $driver_sizes {
-      set width [[[ord::get_db] findMaster $name] getWidth]
-      set old_x [[$inst getBBox] xMin]
-      set x [expr {min(max($old_x, $left), $right - $width)}]
-      set x [expr {$origin + ($x - $origin) / $pitch * $pitch}]
-      replace_cell [$inst getName] $name
-      $inst setLocation $x $y
-      if {[get_property [get_ports [$bterm getName]] slack_min] < $::env(HOLD_SLACK_MARGIN)} {
-        replace_cell [$inst getName] $master
-        $inst setLocation $old_x $y
+    set y [$box yMin]
+    set x [expr {max([$box xMin], $::east)}]
+    set cells [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x1 x2
+      if {$x2 <= $x || $x1 >= [$box xMax]} {
         continue
       }
-      dict set cell_rows $y [lmap cell [dict get $cell_rows $y] {
-        expr {[lindex $cell 2] eq $inst ? [list $x [expr {$x + $width}] $inst] : $cell}
-      }]
-      lappend resized $inst
-      foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
+      if {$x1 > $x} {
+        dict lappend spans $y [list $x $x1 $row]
       }
-      set reach [to_dbu $microns]
+      set x $x2
+    }
+    if {[$box xMax] > $x} {
+      dict lappend spans $y [list $x [$box xMax] $row]
+    }
+  }
+  return $spans
+}
+
+# Nearest free place for a cell of width to x, y, searched within 60 rows
+# first: its row, the index of its span there, x, the row and the distance
+proc nearest_place {width x y} {
+  foreach reach [list [expr {60 * $::row_height}] [$::core dy]] {
+    set best      ""
+    set best_cost 1e18
+    dict for {row_y list} $::spans {
+      if {abs($row_y - $y) > $reach} {
+        continue
+      }
+      set index -1
+      foreach span $list {
+        incr index
+        lassign $span x1 x2 row
+        set pitch  [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set low    [expr {$origin + int(ceil(($x1 - $origin) / double($pitch))) * $pitch}]
+        set high   [expr {$origin + int(floor(($x2 - $width - $origin) / double($pitch))) * $pitch}]
+        if {$high < $low} {
+          continue
+        }
+        set at   [expr {$origin + int(round((min(max($x, $low), $high) - $origin) / double($pitch))) * $pitch}]
+        set at   [expr {min(max($at, $low), $high)}]
+        set cost [expr {abs($at - $x) + abs($row_y - $y)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $row_y $index $at $row $cost]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return ""
+}
+
+# Free place for a cell of width within reach of x, y that leaves the
+# shortest route to x2, y2
+proc farthest_place {width x y reach x2 y2} {
+  set best      ""
+  set best_cost 1e18
+  dict for {row_y list} $::spans {
+    set side [expr {$reach - abs($row_y - $y)}]
+    if {$side < 0} {
+      continue
+    }
+    set index -1
+    foreach span $list {
+      incr index
+      lassign $span left right row
+      set pitch  [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set low    [expr {$origin + int(ceil((max($left, $x - $side) - $origin) / double($pitch))) * $pitch}]
+      set high   [expr {$origin + int(floor((min($right - $width, $x + $side) - $origin) / double($pitch))) * $pitch}]
+      if {$high < $low} {
+        continue
+      }
+      set at   [expr {$origin + int(round((min(max($::lane_x, $low), $high) - $origin) / double($pitch))) * $pitch}]
+      set at   [expr {min(max($at, $low), $high)}]
+      set cost [route_length [expr {$at + $width / 2}] $row_y $x2 $y2]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $row_y $index $at $row $cost]
+      }
+    }
+  }
+  return $best
+}
+
+# The cell takes the place that one of the searches above found.
+proc occupy {inst place} {
+  set width [[$inst getMaster] getWidth]
+  lassign $place row_y index at row
+  set list [dict get $::spans $row_y]
+  lassign [lindex $list $index] x1 x2
+  set parts {}
+  if {$at > $x1} {
+    lappend parts [list $x1 $at $row]
+  }
+  if {$at + $width < $x2} {
+    lappend parts [list [expr {$at + $width}] $x2 $row]
+  }
+  dict set ::spans $row_y [lreplace $list $index $index {*}$parts]
+  clear_span $row_y $at [expr {$at + $width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $at $row_y
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Buffer chains
+# ----------------------------------------------------------------------------
+# A moved net runs across to a lane along the east edge, along it, and out
+# to its far end. Buffers north of the base pins stand in the corridor lane,
+# and those further south in the logic region beside the edge.
+set lane_x [expr {[$core xMax] - [to_dbu 20.0]}]
+
+proc route_length {x1 y1 x2 y2} {
+  expr {abs($::lane_x - $x1) + abs($y2 - $y1) + abs($x2 - $::lane_x)}
+}
+
+# Route each buffer drives at most, at the slow corner. A buf_8 at 500 um
+# came to 0.48 to 0.51 ns of slew on the extracted wires of a first trial,
+# against 0.45 ns, the limit less 10 %, so 400 um is taken. The other sizes
+# reach in proportion to the load at which the library gives them 0.45 ns.
+set reach [dict create \
+  sky130_fd_sc_hd__buf_2  [to_dbu 140.0] \
+  sky130_fd_sc_hd__buf_4  [to_dbu 200.0] \
+  sky130_fd_sc_hd__buf_8  [to_dbu 400.0] \
+  sky130_fd_sc_hd__buf_12 [to_dbu 540.0] \
+  sky130_fd_sc_hd__buf_16 [to_dbu 620.0]]
+
+# New buffer of master at the place that a search found
+set new_cells {}
+set new_nets  0
+proc new_buffer {master place} {
+  if {$place eq ""} {
+    utl::error ECO 124 "No free sites for a new $master in the east part of the core."
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] eco_port_buf_[llength $::new_cells]]
+  occupy $inst $place
+  lappend ::new_cells $inst
+  return $inst
+}
+
+# Repeaters from driver towards x2, y2, the last driving net sink. The
+# logic region beside the east edge south of the corridor has almost no free
+# sites, so each repeater takes the free place within 85 % of its driver's
+# reach that leaves the shortest route, and the next is sought from where it
+# landed. Of masters, the one whose own reach then gets nearest to the load
+# is taken. Where none finds a place, the search widens to the whole reach,
+# then to 1.3 and 3 times it, and the check of changed nets judges the slew
+# that results.
+proc build_chain {driver x2 y2 sink masters} {
+  while {1} {
+    lassign [centre $driver] x y
+    set reach  [dict get $::reach [[$driver getMaster] getName]]
+    set length [route_length $x $y $x2 $y2]
+    if {$length <= $reach} {
+      [$driver findITerm X] connect $sink
+      touch $sink
+      return
+    }
+    set found ""
+    foreach share {0.85 1.0 1.3 3.0} {
+      set best_cost $length
+      foreach master $masters {
+        set width [[[ord::get_db] findMaster $master] getWidth]
+        set candidate [farthest_place $width $x $y [expr {$share * $reach}] $x2 $y2]
+        if {$candidate eq "" || [lindex $candidate 4] >= $length} {
+          continue
+        }
+        set cost [expr {[lindex $candidate 4] - 0.85 * [dict get $::reach $master]}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set found $master
+          set place $candidate
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found eq ""} {
+      utl::error ECO 125 [format "No free place within reach of %s (%s at %.1f, %.1f um) gets nearer to its\
+        load at %.1f, %.1f um." [$driver getName] [[$driver getMaster] getName] [to_microns $x] [to_microns $y] \
+        [to_microns $x2] [to_microns $y2]]
+    }
+    set inst [new_buffer $found $place]
+    set net  [odb::dbNet_create $::block eco_port_net_[incr ::new_nets]]
+    [$driver findITerm X] connect $net
+    [$inst findITerm A] connect $net
+    touch $net
+    set driver $inst
+  }
+}
+
+# A cell that no longer drives anything is taken out, and so is every
+# buffer before it that then drives nothing.
+set removed 0
+proc take_out {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    incr ::removed
+    set loads  [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] || [llength [$net getBTerms]] || $driver eq "NULL" ||
+        [[[$driver getInst] getMaster] isSequential]} {
+      touch $net
+      return
+    }
+    set inst [$driver getInst]
+    dict unset ::touched_nets [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Output branches
+# ----------------------------------------------------------------------------
+# Each moved output gets a branch of its own from its port register: a
+# buffer beside the register, then repeaters along the lane, the last of
+# which drives the pin. Every other load of the register keeps its net as it
+# stands: the hold buffers there and the next flop's scan input hold the
+# shift path at the fast corner. The base's buffers that served the pin
+# alone are taken out. Run E30 moved the port buffer north instead, and left
+# one-drive hold buffers driving up to 429 um of wire to it, at up to 2.0 ns
+# of slew.
+set path_like {__(buf|clkbuf|bufbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)_}
+
+set branches {}
+foreach bterm $host_pins {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set net      $port_net
+  set inverted 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error ECO 121 "[$bterm getName] has no driver."
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+    if {![regexp $path_like $master]} {
+      utl::error ECO 122 "[$bterm getName] is driven through [$inst getName] ($master), not from a register."
+    }
+    if {[string match *inv* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$inverted} {
+    utl::error ECO 123 "[$bterm getName] is the complement of its register [$inst getName]."
+  }
+  set register $inst
+
+  set old [$port_net getFirstOutput]
+  $old disconnect
+  if {[$old getInst] ne $register} {
+    take_out [$old getInst]
+  }
+  lappend branches $bterm $register $net
+}
+
+# The first buffers are placed before any repeater takes room. The logic
+# region south of the corridor is nearly full, so the first buffer is the
+# largest of buf_8, buf_4 and buf_2 that fits within 60 um of its register,
+# or a buf_2 at the nearest free place, and the registers whose nearest free
+# place lies farthest choose first.
+# Where a register's Q net took more than about 70 um of wire to its first
+# buffer in a trial, its slew passed the limit.
+set branch_cells [lmap size {2 4 8 12} { expr {"sky130_fd_sc_hd__buf_$size"} }]
+
+set spans [free_spans]
+set order {}
+foreach {bterm register q_net} $branches {
+  set box [$register getBBox]
+  lappend order [list [lindex [nearest_place [[[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] getWidth] \
+    [$box xMax] [$box yMin]] 4] $bterm $register $q_net]
+}
+set firsts {}
+foreach item [lsort -real -decreasing -index 0 $order] {
+  lassign $item cost bterm register q_net
+  set box [$register getBBox]
+  foreach size {8 4 2} {
+    set master sky130_fd_sc_hd__buf_$size
+    set place  [nearest_place [[[ord::get_db] findMaster $master] getWidth] [$box xMax] [$box yMin]]
+    if {$place ne "" && [lindex $place 4] <= [to_dbu 60.0]} {
       break
     }
   }
-  insert_chain [get_ports [$bterm getName]] [chain_points {*}[centre $inst] $pin_y $reach]
+  set first [new_buffer $master $place]
+  [$first findITerm A] connect $q_net
+  touch $q_net
+  lappend firsts $bterm $register $first
 }
-utl::info ECO 110 "[llength $new_cells] buffers inserted, [llength $resized] port drivers resized."
+
+# The branches with the longest way to the corridor take their repeaters
+# first, since the free sites south of it run short.
+set order {}
+foreach {bterm register first} $firsts {
+  lassign [centre $bterm] pin_x pin_y
+  lappend order [list [route_length {*}[centre $first] $pin_x $pin_y] $bterm $first]
+}
+foreach item [lsort -real -decreasing -index 0 $order] {
+  lassign $item length bterm first
+  lassign [centre $bterm] pin_x pin_y
+  build_chain $first $pin_x $pin_y [$bterm getNet] $branch_cells
+}
+utl::info ECO 110 [format "%d output branches built with %d buffers, %d cells of the old port paths taken out." \
+  [expr {[llength $firsts] / 3}] [llength $new_cells] $removed]
+
+# ----------------------------------------------------------------------------
+# Input chain
+# ----------------------------------------------------------------------------
+# out_ready gets its first buffer at the pin, since the driver outside is
+# only as strong as the constraints' driving cell. Its loads, the base's
+# input buffer among them, move to the end of the chain.
+set input_cell sky130_fd_sc_hd__buf_16
+foreach bterm $host_pins {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set far_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [$iterm getInst]] 0 }]] / [llength $loads]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [$iterm getInst]] 1 }]] / [llength $loads]}]
+  set sink [odb::dbNet_create $block eco_port_net_[incr new_nets]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $sink
+  }
+  lassign [centre $bterm] pin_x pin_y
+  set first [new_buffer $input_cell [nearest_place [[[ord::get_db] findMaster $input_cell] getWidth] $lane_x $pin_y]]
+  [$first findITerm A] connect $port_net
+  touch $port_net
+  build_chain $first $far_x $far_y $sink [concat $branch_cells $input_cell]
+}
+utl::info ECO 117 "[llength $new_cells] buffers on the moved ports in all."
+
+utl::info ECO 118 "$cleared fill cells taken out for the new buffers."
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Unchanged nets keep the base's extraction and changed ones are estimated,
-# which read about 0.1 ns below the later extraction on the outputs.
+# Unchanged nets keep the base's extraction and changed ones are estimated.
 set setup_margin 0.10
-set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set inputs       [get_ports -filter "direction == input" in_*]
-
-# The chains meet the new output budget by construction where the base
-# paths allow it. Where a moved output still misses it, the hold delay cells
-# that the base put on its path are swapped for buffers no wider than they
-# are, one at a time, while the port keeps the flow's hold margin. They stay
-# where they stand.
-set delay_like  {__(dlygate|clkdlybuf|dlymetal)}
-set repair_cell sky130_fd_sc_hd__buf_4
-
-# Buffers and delay cells between a port and the cell that drives its path
-proc port_path {bterm} {
-  set cells {}
-  set net [$bterm getNet]
-  while {[llength $cells] < 16} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![regexp $::buffer_like [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend cells $inst
-    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
-  }
-  return $cells
-}
-
-set repair_master [[ord::get_db] findMaster $repair_cell]
-set swapped 0
-foreach bterm $host_pins {
-  set port [get_ports [$bterm getName]]
-  if {[$bterm getIoType] ne "OUTPUT" || [get_property $port slack_max] >= $setup_margin} {
-    continue
-  }
-  foreach inst [port_path $bterm] {
-    set master [$inst getMaster]
-    if {![regexp $delay_like [$master getName]] || [$repair_master getWidth] > [$master getWidth]} {
-      continue
-    }
-    replace_cell [$inst getName] $repair_cell
-    if {[get_property $port slack_min] < $hold_margin} {
-      replace_cell [$inst getName] [$master getName]
-      continue
-    }
-    lappend resized $inst
-    incr swapped
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-    if {[get_property $port slack_max] >= $setup_margin} {
-      break
-    }
-  }
-}
-utl::info ECO 114 "$swapped hold delay cells on moved outputs swapped for $repair_cell."
-
-# A weak buffer that the base put on a moved output's path, such as a hold
-# buffer of size 1, now drives the wire to the corridor. The estimate here
-# missed one such net by 0.5 ns against the extraction (out_data[48]), so
-# every such buffer takes the size of 4, or 2 where 4 breaks hold, and the
-# legalizer moves it to the nearest site where its row has no room.
-set upsizes [list sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2]
-set upsized 0
-foreach bterm $host_pins {
-  set port [get_ports [$bterm getName]]
-  if {[$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  foreach inst [port_path $bterm] {
-    set master [$inst getMaster]
-    if {![regexp {__buf_(1|2)$} [$master getName]]} {
-      continue
-    }
-    set y [[$inst getBBox] yMin]
-    lassign [free_span $inst] left right
-    lassign [dict get $levels $y] site orient origin
-    set pitch [$site getWidth]
-    foreach name $upsizes {
-      set width [[[ord::get_db] findMaster $name] getWidth]
-      if {$width <= [$master getWidth]} {
-        continue
-      }
-      # Where the row has no room, the legalizer finds the nearest site.
-      set old_x [[$inst getBBox] xMin]
-      set x [expr {min(max($old_x, $left), $right - $width)}]
-      set x [expr {$origin + ($x - $origin) / $pitch * $pitch}]
-      replace_cell [$inst getName] $name
-      $inst setLocation $x $y
-      if {[get_property $port slack_min] < $hold_margin} {
-        replace_cell [$inst getName] [$master getName]
-        $inst setLocation $old_x $y
-        continue
-      }
-      dict set cell_rows $y [lmap cell [dict get $cell_rows $y] {
-        expr {[lindex $cell 2] eq $inst ? [list $x [expr {$x + $width}] $inst] : $cell}
-      }]
-      lappend resized $inst
-      incr upsized
-      foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-      }
-      break
-    }
-  }
-}
-utl::info ECO 116 "$upsized weak buffers on moved outputs upsized."
+set resized      {}
+set repaired     {}
 
 # Paths from the in_* inputs that miss their tighter budget are left to the
 # router's repair, fenced to their own combinational cells and nets.
@@ -674,7 +793,7 @@ if {[dict size $fence]} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
-      lappend new_cells $inst
+      lappend repaired $inst
     } elseif {[dict get $masters $name] ne [$inst getMaster]} {
       lappend resized $inst
     } else {
@@ -690,15 +809,16 @@ utl::info ECO 115 "[dict size $fence] cells on in_* paths that miss offered to r
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# Fill cells around each new and resized cell make room for it. Every other
-# placed cell is locked, so that only new and resized cells move.
-foreach inst [concat $new_cells $resized] {
+# Cells that the repair added or resized get room from the fill cells
+# around them. Every other placed cell is locked, so that only those and the
+# new buffers, which already stand on free sites, are legalized.
+foreach inst [concat $repaired $resized] {
   clear_fill {*}[centre $inst]
 }
-utl::info ECO 111 "$cleared fill cells taken out beside the new and resized cells."
+utl::info ECO 111 "$cleared fill cells taken out in all."
 
 set movable [dict create]
-foreach inst [concat $new_cells $resized] {
+foreach inst [concat $new_cells $repaired $resized] {
   dict set movable [$inst getName] 1
 }
 set locked {}
@@ -715,7 +835,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-foreach inst [concat $new_cells $resized] {
+set distances {}
+foreach {bterm register first} $firsts {
+  lassign [centre $first] x1 y1
+  lassign [centre $register] x2 y2
+  lappend distances [to_microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+set distances [lsort -real $distances]
+utl::info ECO 113 [format "First buffers stand %.1f um from their registers at the median, %.1f um at most,\
+  %d of them over 70 um." [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] \
+  [llength [lmap distance $distances { expr {$distance > 70.0 ? 1 : [continue]} }]]]
+
+foreach inst [concat $new_cells $repaired $resized] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
