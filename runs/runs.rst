@@ -302,3 +302,13 @@ standard-cell area after the last stage reached.
      - 0
      - -
      - ``release_1_0.rst``
+   * - E31
+     - 8667147, 41757b6
+     - ECO of the next stepping on R30, detailed route; its check of changed nets fails (93 slew misses)
+     - +0.067 (ECO report)
+     - 0.00
+     - +0.077 (ECO report)
+     - -
+     - 0
+     - -
+     - ``eco_e31.rst``
