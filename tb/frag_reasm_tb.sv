@@ -429,9 +429,14 @@ module frag_reasm_tb;
     $display("FIGURE cycles %0d", edge_count);
     $display("run %s: %0d fragments out, %0d checked as uncontended cut-through, %0d errors",
              test_name, model.fragments_out, model.cut_measured, model.errors);
-    if (model.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      // A failed run also exits nonzero, so that make stops on it
+      $display("BENCH FAIL");
+      $fatal(1, "run %s: %0d errors", test_name, model.errors);
+    end
   endfunction
 
   task automatic step(int count = 1);
