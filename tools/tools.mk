@@ -88,11 +88,24 @@ SRAM_MODEL   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_s
 POPPY_SIM     = $(POPPY) sim --threads $(THREADS) --seed $(SIM_SEED) --top $(SIM_TOP) \
                 $(CELL_MODELS) $(SRAM_MODEL)
 
+# A run passes when the simulator exits 0 and the last verdict of the
+# testbench is BENCH PASS. $(1) names the log and $(2) holds the design.
+define sim_run
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(POPPY_SIM) $(2) $(BENCH_FILES) $(SIM_ARGS) > $(CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(FIGURE|run |BENCH|FATAL)' $(CHECK_DIR)/$(1).log || true; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(CHECK_DIR)/$(1).log | tail -n 1 || true); \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $(CHECK_DIR)/$(1).log; then \
+	    echo "FAIL  $(1): the simulator exited $$status, last verdict '$$verdict', see $(CHECK_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
 sim:
-	$(POPPY_SIM) $(RTL_FILES) $(BENCH_FILES) $(SIM_ARGS)
+	$(call sim_run,sim,$(RTL_FILES))
 
 sim-netlist: $(SYNTH_NETLIST)
-	$(POPPY_SIM) $(SYNTH_NETLIST) $(BENCH_FILES) $(SIM_ARGS)
+	$(call sim_run,sim_netlist,$(SYNTH_NETLIST))
 
 # ----------------------------------------------------------------------------
 # Equivalence
