@@ -116,6 +116,9 @@ EQ_RUN        = $(PYTHON) tools/eqcheck_run.py --kit $(KIT_DIR) --contexts $(CON
 
 equivalence: eqcheck
 
+# The line of the checker that reports a difference, for the equivalence case
+EQ_NOT_EQUAL := \] Found difference
+
 # The flow's last netlist carries the stitched chains.
 eqcheck: $(FLOW_NETLIST) $(SRAM_VIEWS)
 	$(EQ_RUN) --scan --no-control-rule --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
