@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include tests/cases/cases.mk
 
 .PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff signoff lock
 
@@ -28,6 +29,7 @@ help:
 	@echo "make views            hand-off views of both revisions, read back (build/views)"
 	@echo "make eco              next stepping, an ECO on the routed base, into build/flow"
 	@echo "make eco-touched      instances that the ECO touched against the base"
+	@echo "make cases            every project check on its bad input, each expected to fail"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off from a clean build (outside CI)"
 

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bad_inputs.py : bad inputs for the project's own checks
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+
+class InputError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            return handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(text)
+    print(f"bad_inputs: wrote {path}")
+
+
+def replace_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        raise InputError(f"{where}: '{old}' found {count} times, wanted once")
+    return text.replace(old, new)
+
+
+# ----------------------------------------------------------------------------
+# RTL mutant
+# ----------------------------------------------------------------------------
+def rtl(options):
+    text = replace_once(read(options.source), options.old, options.new, options.source)
+    write(options.out, text)
+
+
+# ----------------------------------------------------------------------------
+# Placed DEF with one macro turned
+# ----------------------------------------------------------------------------
+def macro(options):
+    pattern = re.compile(r"^(\s*- " + re.escape(options.instance) + r" \S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\S+)( ;)$")
+    found = 0
+    with open(options.source, encoding="utf-8", errors="replace") as source, \
+         open(options.out, "w", encoding="utf-8") as target:
+        for line in source:
+            match = pattern.match(line.rstrip("\n"))
+            if match:
+                found += 1
+                line = f"{match.group(1)}{options.orient}{match.group(3)}\n"
+            target.write(line)
+    if found != 1:
+        raise InputError(f"{options.source}: macro {options.instance} found {found} times, wanted once")
+    print(f"bad_inputs: wrote {options.out}, {options.instance} turned to {options.orient}")
+
+
+# ----------------------------------------------------------------------------
+# Clock tree DEF with one buffer's output cut
+# ----------------------------------------------------------------------------
+# The driver's pin is taken off the net, so the registers behind the buffer
+# lose their clock while the buffer itself stays placed.
+def clock(options):
+    net_start = re.compile(r"^\s*- (\S+)")
+    in_nets = False
+    current = None
+    cut = 0
+    with open(options.source, encoding="utf-8", errors="replace") as source, \
+         open(options.out, "w", encoding="utf-8") as target:
+        for line in source:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets:
+                start = net_start.match(line)
+                if start:
+                    current = start.group(1)
+                if current == options.net:
+                    pruned = re.sub(r"\( \S+ X \)", "", line)
+                    if pruned != line:
+                        cut += 1
+                        line = pruned
+            target.write(line)
+    if cut != 1:
+        raise InputError(f"{options.source}: net {options.net} has {cut} driver pins X, wanted one")
+    print(f"bad_inputs: wrote {options.out}, driver of {options.net} cut")
+
+
+# ----------------------------------------------------------------------------
+# Netlist with one scan chain broken
+# ----------------------------------------------------------------------------
+def chain(options):
+    names = []
+    for line in read(options.chains).splitlines():
+        if line.startswith("chain "):
+            if names:
+                break
+            continue
+        names.append(line.strip().replace("\\", ""))
+    if len(names) < 3:
+        raise InputError(f"{options.chains}: the first chain has fewer than three flops")
+    victim = names[2]
+
+    text = read(options.source)
+    header = f"\\{victim}  ("
+    start = text.find(header)
+    if start < 0 or text.find(header, start + 1) >= 0:
+        raise InputError(f"{options.source}: instance {victim} not found once")
+    end = text.index(";", start)
+    instance = text[start:end]
+    broken, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", instance)
+    if count != 1:
+        raise InputError(f"{options.source}: {victim} has {count} SCD pins")
+    write(options.out, text[:start] + broken + text[end:])
+    print(f"bad_inputs: scan input of {victim} tied low")
+
+
+# ----------------------------------------------------------------------------
+# Netlist with one gate inverted
+# ----------------------------------------------------------------------------
+# The first synthesized inv_1 becomes a buffer, so one function changes.
+def gate(options):
+    text = read(options.source)
+    match = re.search(r"^ sky130_fd_sc_hd__inv_1 (_\d+_) \(\.A\(([^()]*)\),\s*\.Y\(([^()]*)\)\);", text, re.M)
+    if not match:
+        raise InputError(f"{options.source}: no synthesized inv_1 found")
+    buffer = f" sky130_fd_sc_hd__buf_1 {match.group(1)} (.A({match.group(2)}),\n    .X({match.group(3)}));"
+    write(options.out, text[:match.start()] + buffer + text[match.end():])
+    print(f"bad_inputs: {match.group(1)} turned from inv_1 into buf_1")
+
+
+# ----------------------------------------------------------------------------
+# Hand-off views with the fast model made slow and a LEF pin renamed
+# ----------------------------------------------------------------------------
+# The fast model takes the slow clk to out_valid table, which is what a
+# session with several corners loaded wrote.
+def views(options):
+    os.makedirs(options.out, exist_ok=True)
+    for name in sorted(os.listdir(options.source)):
+        link = os.path.join(options.out, name)
+        if os.path.lexists(link):
+            os.remove(link)
+        if name in ("frag_reasm_ff.lib", "frag_reasm.lef"):
+            continue
+        os.symlink(os.path.abspath(os.path.join(options.source, name)), link)
+
+    slow = read(os.path.join(options.source, "frag_reasm_ss.lib"))
+    fast = read(os.path.join(options.source, "frag_reasm_ff.lib"))
+    table = re.compile(r"(cell_rise\([^)]*\)\s*\{\s*values\(\")([0-9., ]+)")
+    at = slow.find('pin("out_valid")')
+    slow_values = table.search(slow, at) if at >= 0 else None
+    at = fast.find('pin("out_valid")')
+    fast_values = table.search(fast, at) if at >= 0 else None
+    if not slow_values or not fast_values:
+        raise InputError("no clk to out_valid table in the ss or ff model")
+    fast = fast[:fast_values.start(2)] + slow_values.group(2) + fast[fast_values.end(2):]
+    write(os.path.join(options.out, "frag_reasm_ff.lib"), fast)
+
+    lef = read(os.path.join(options.source, "frag_reasm.lef"))
+    lef = replace_once(lef, "PIN out_valid\n", "PIN out_valid_lost\n", "frag_reasm.lef")
+    lef = replace_once(lef, "END out_valid\n", "END out_valid_lost\n", "frag_reasm.lef")
+    write(os.path.join(options.out, "frag_reasm.lef"), lef)
+
+
+# ----------------------------------------------------------------------------
+# Base and ECO placements with too many instances touched
+# ----------------------------------------------------------------------------
+def touched(options):
+    def component(index, master, x):
+        return f"    - cell{index} {master} + PLACED ( {x} 2720 ) N ;\n"
+
+    def design(cells):
+        text = "VERSION 5.8 ;\nDESIGN frag_reasm ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+        text += f"COMPONENTS {len(cells)} ;\n" + "".join(cells) + "END COMPONENTS\nEND DESIGN\n"
+        return text
+
+    base = [component(i, "sky130_fd_sc_hd__nand2_1", 460 * i) for i in range(options.count)]
+    added = [component(options.count + i, "sky130_fd_sc_hd__buf_4", 460 * (options.count + i))
+             for i in range(options.added)]
+    write(os.path.join(options.out, "base.def"), design(base))
+    write(os.path.join(options.out, "eco.def"), design(base + added))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("rtl", help="RTL file with one text replaced")
+    command.add_argument("--source", required=True)
+    command.add_argument("--old", required=True)
+    command.add_argument("--new", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=rtl)
+
+    command = commands.add_parser("macro", help="DEF with one macro in another orientation")
+    command.add_argument("--source", required=True)
+    command.add_argument("--instance", required=True)
+    command.add_argument("--orient", default="FS")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=macro)
+
+    command = commands.add_parser("clock", help="DEF with the driver of one clock net cut")
+    command.add_argument("--source", required=True)
+    command.add_argument("--net", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=clock)
+
+    command = commands.add_parser("chain", help="netlist with the first scan chain broken")
+    command.add_argument("--source", required=True)
+    command.add_argument("--chains", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=chain)
+
+    command = commands.add_parser("gate", help="netlist with one inverter made a buffer")
+    command.add_argument("--source", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=gate)
+
+    command = commands.add_parser("views", help="views with a slow fast model and a renamed LEF pin")
+    command.add_argument("--source", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=views)
+
+    command = commands.add_parser("touched", help="base and ECO DEFs with instances added")
+    command.add_argument("--count", type=int, default=100)
+    command.add_argument("--added", type=int, default=4)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=touched)
+
+    options = parser.parse_args()
+    try:
+        options.run(options)
+    except (InputError, OSError) as error:
+        print(f"FAIL  bad_inputs {options.command}: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
