@@ -248,11 +248,34 @@ Each timing model is written in a session of its own, from the func
 constraints without their driving cells, which the model would add to every
 arc. The port checks of the models hold the block's on-chip variation
 derates (at ss, the setup of in_valid is -1.55 ns with them and -2.01 ns
-without), and the clock-to-output arcs carry none. scan_en has no arc in the
+without), but the clock-to-output arcs carry none. scan_en has no arc in the
 models, because mode func holds it at 0, so shift timing across the boundary
 needs the netlist, the parasitics and the shift constraints. The written
 constraints refer the port budgets to one register clock pin near the mean
 arrival, so they can be read without the sign-off's helper.
+
+The block's own port checks take 5% on-chip variation on every cell and
+net, late paths times 1.05 and early paths times 0.95, and the clock path
+inside the block is part of each clock-to-output arc. The integrator must
+therefore add this derate to the models' clock-to-output arcs, either by
+derating the model cells as cell delays (late 1.05, early 0.95), which
+leaves their checks as they are, or by adding the figures below. They were measured on the routed base of run R30
+with its ss and ff parasitics and func constraints, as the arrival at each
+of the 192 outputs (out_* and in_ready) with the derates less the arrival
+without them. A later arrival counts against the top's setup check and an
+earlier one against its hold check.
+
+======  ==================  ======================  ======================
+Corner  Latest arrival      Late arrival added      Early arrival removed
+======  ==================  ======================  ======================
+ss      5.14 to 5.77 ns     0.257 to 0.289 ns       0.249 to 0.284 ns
+ff      1.73 to 1.98 ns     0.087 to 0.099 ns       0.086 to 0.097 ns
+======  ==================  ======================  ======================
+
+Each figure is 5% of its arc, so the tt model takes 5% of its own arcs too.
+The derate is not written into the models, since the model writer leaves
+it off these arcs and one Liberty table holds one value per arc, while the
+top needs the late value for setup and the early one for hold.
 
 On run R9, with two threads, each corner took 24 to 30 s (about 17 s of it
 extraction), each mode 4 s, the abstract and netlist 1 s and the GDS about
