@@ -728,9 +728,10 @@ The regions of the core are given in the following table.
      - Contents
    * - logic region
      - full width, the south 1,300 um, 2,592 x 1,300 um (3.37 mm2)
-     - every unit but page_store, with ingress, context_table, admit and
-       scoreboard in the west, splice_reader, egress and page_alloc in the
-       east, store_writer along the north side under the macro block
+     - every unit but page_store, with ingress, context_table, admit,
+       scoreboard, age_timer and csr in the west, splice_reader, egress and
+       page_alloc in the east, store_writer along the north side under the
+       macro block
    * - macro block
      - 2,380.5 x 1,932 um, north-west corner
      - page_store, its read-capture registers and its read mux
@@ -746,6 +747,17 @@ width, and the boundary between west and east units follows their placed
 area. No fence divides the region. Placement is timing driven and the pins
 pull ingress to the west edge and egress to the east edge. The run records
 give the placed spread of each unit.
+
+csr is placed in the west, beside ingress and under the macro block, and
+not in the east. Its command port and eight of its eleven event inputs
+come from admit, two more from age_timer, and its two configuration
+registers drive age_timer, so the placement pulls it to those two west
+units. Only the completion event of splice_sched comes from the east. A
+counter value read by a command goes back to admit and leaves east
+through the decision register like any other beat, so the west place adds
+no crossing of the region. On the placement of run R30 its registers lie
+between x = 270 and 436 um and y = 1,015 and 1,197 um (10th to 90th
+percentile, ``scripts/unit_spread.tcl``).
 
 7.4 Pins and layers
 -------------------

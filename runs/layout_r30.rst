@@ -92,6 +92,35 @@ not kept.
 The figures of the full sign-off, the clock check, the ECO E30 and the
 project's checks on R30 are in ``release_1_0.rst``.
 
+4 Unit spread
+=============
+
+The following table gives the placed spread of each unit's registers and
+the cells named after them on R30's placed DEF (``3_place.odb.def``), read
+with ``scripts/unit_spread.tcl``. Logic gates carry no unit name and are
+not counted.
+
+===============  ======  =====================  =====================
+Unit              Cells  x 10/50/90 (um)        y 10/50/90 (um)
+===============  ======  =====================  =====================
+ingress           1,413  18 / 105 / 235         228 / 963 / 1,219
+context_table     5,237  38 / 164 / 856         136 / 571 / 957
+csr                 354  270 / 359 / 436        1,015 / 1,093 / 1,197
+age_timer           916  278 / 379 / 687        558 / 762 / 933
+store_writer        175  194 / 342 / 2,357      729 / 1,208 / 1,273
+admit               620  176 / 535 / 2,334      813 / 1,161 / 1,251
+page_store          459  328 / 1,215 / 2,094    1,733 / 2,225 / 3,182
+scoreboard       15,934  595 / 1,908 / 2,264    68 / 500 / 1,064
+splice_sched        474  862 / 1,960 / 2,357    422 / 577 / 653
+splice_reader       485  1,574 / 2,073 / 2,384  617 / 764 / 1,219
+egress            3,449  2,370 / 2,473 / 2,564  843 / 1,102 / 1,474
+page_alloc        2,006  2,374 / 2,481 / 2,577  73 / 471 / 726
+===============  ======  =====================  =====================
+
+csr stands in the west beside ingress, as on the placement of floorplan
+revision 2, pulled there by admit and age_timer. The specification now
+says so.
+
 .. image:: layout_r30.png
    :width: 600
    :alt: routed frag_reasm of run R30
