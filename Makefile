@@ -14,6 +14,7 @@ include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
 include tests/cases/cases.mk
+include formal/formal.mk
 
 .PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff signoff lock
 
@@ -30,6 +31,7 @@ help:
 	@echo "make eco              next stepping, an ECO on the routed base, into build/flow"
 	@echo "make eco-touched      instances that the ECO touched against the base"
 	@echo "make cases            every project check on its bad input, each expected to fail"
+	@echo "make proof-mutant15   mutant 15 proved equal to the RTL (proof-control must fail)"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off from a clean build (outside CI)"
 

@@ -85,6 +85,35 @@ in M2 with a valid hit in 1,363 cycles, with a target entry in 2,486 and
 held in 1,927, and the port trace (every control output, out_data[31:0] and
 the west handshake) was the same at every edge with and without the mutant.
 
+2.1 Attempt at a proof
+----------------------
+
+A proof by induction was set up in ``formal/`` (``make proof-mutant15``,
+with ``make proof-control`` on mutant 6 as the case that must fail). It
+rebuilds mutant 15 exactly as the sign-off's mutant group names it
+(``rtl/frag_reasm.sv:273``, ``m1_beat.fragment`` held at 1 in
+``m1_valid && m1_beat.fragment``, the condition of m1_first), reads both
+designs in Yosys with the SRAMs turned into ports that both copies share,
+turns every clock gate into the clock enable of its flops, and adds 1,240
+lemmas (``formal/mutant15.lemmas``) that state where the copies must agree:
+the M2 lookup registers of the context table and the scoreboard while a
+first beat stands in M2, the fields of a slot while it is valid, and its
+offset compare while it is valid and written. SymbiYosys then runs
+signal correspondence and property-directed reachability on the miter,
+from a start of zeros.
+
+It decided nothing. The run of mutant 15 stopped at its limit of 40 minutes
+with every property undecided (PDR at frame 7), and a run of the same
+engine on the miter with its properties joined was undecided after 20
+minutes. Signal correspondence merged only 2 % of the registers (61,183 to
+59,793), and it merged almost none (59,802 to 59,786) even on a miter of
+the RTL against itself, so the set-up itself is at fault and not the
+lemmas. The control was therefore not run, and no result of this set-up
+counts. The next attempt should first close the miter of the RTL against
+itself (latch correspondence alone, a higher conflict limit, or a cut to
+context_table, admit and scoreboard with the other units as shared ports),
+then run the control, then mutant 15.
+
 3 Results
 =========
 
@@ -105,6 +134,6 @@ Branch coverage              99.7 %              99.734 %
 ===========================  ==================  ==================
 
 The equivalence of mutant 15 rests on the argument above and on the trace
-comparison, not on a proof. The first-beat hold of a fragment without
+comparison, not on a proof, so it stays listed as not proved. The first-beat hold of a fragment without
 in_eop and the credit hold of a faulty cut-through beat are still not driven
 by any run. Lines 111 and 112 of ``rtl/csr.sv`` stay uncovered.

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# ============================================================================
+# proof_model.py : clock enables and lemmas of the equivalence proofs
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+GATE_CELL = "sky130_fd_sc_hd__sdlclkp_4"
+
+
+class ModelError(Exception):
+    pass
+
+
+def binary(value, width=32):
+    return format(value, f"0{width}b")
+
+
+class Module:
+    def __init__(self, module):
+        self.module = module
+        self.cells = module["cells"]
+        self.next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"]
+                                if isinstance(bit, int))
+        self.count = 0
+
+    def bits(self, width):
+        first = self.next_bit
+        self.next_bit += width
+        return list(range(first, first + width))
+
+    def add(self, kind, connections, parameters, directions):
+        self.count += 1
+        self.cells[f"$proof${kind[1:]}${self.count}"] = {
+            "hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+            "port_directions": directions, "connections": connections}
+
+    def binary_cell(self, kind, a, b):
+        width = max(len(a), len(b))
+        y = self.bits(1 if kind in ("$eq", "$logic_and") else width)
+        self.add(kind, {"A": a, "B": b, "Y": y},
+                 {"A_SIGNED": binary(0), "A_WIDTH": binary(len(a)), "B_SIGNED": binary(0),
+                  "B_WIDTH": binary(len(b)), "Y_WIDTH": binary(len(y))},
+                 {"A": "input", "B": "input", "Y": "output"})
+        return y
+
+    def net(self, name):
+        if name not in self.module["netnames"]:
+            raise ModelError(f"no net {name}")
+        return self.module["netnames"][name]["bits"]
+
+
+# ----------------------------------------------------------------------------
+# Clock gates as enables
+# ----------------------------------------------------------------------------
+# A flop behind an integrated clock gate loads exactly when the gate's
+# latched enable is high at the rising edge, so it becomes a flop of the
+# root clock with that enable.
+def enables(options):
+    design = json.load(open(options.source))
+    module = Module(design["modules"][options.top])
+
+    gates = {}
+    for name, cell in list(module.cells.items()):
+        if cell["type"] == GATE_CELL:
+            connections = cell["connections"]
+            gates[connections["GCLK"][0]] = (connections["CLK"][0], connections["GATE"], connections["SCE"])
+            del module.cells[name]
+
+    def root(bit):
+        clock, terms = bit, []
+        while clock in gates:
+            clock, gate, test = gates[clock]
+            terms.append((gate, test))
+        return clock, terms
+
+    converted = 0
+    for name, cell in list(module.cells.items()):
+        clock = cell["connections"].get("CLK")
+        if not clock or clock[0] not in gates:
+            continue
+        if cell["type"] not in ("$dff", "$dffe"):
+            raise ModelError(f"{name} of type {cell['type']} is behind a clock gate")
+        source, terms = root(clock[0])
+        enable = None
+        for gate, test in terms:
+            term = module.binary_cell("$or", gate, test)
+            enable = term if enable is None else module.binary_cell("$and", enable, term)
+        if cell["type"] == "$dffe":
+            if int(cell["parameters"]["EN_POLARITY"], 2) != 1:
+                raise ModelError(f"{name} has a low enable")
+            enable = module.binary_cell("$and", cell["connections"]["EN"], enable)
+        cell["type"] = "$dffe"
+        cell["connections"]["CLK"] = [source]
+        cell["connections"]["EN"] = enable
+        cell["parameters"]["EN_POLARITY"] = binary(1)
+        cell["port_directions"]["EN"] = "input"
+        converted += 1
+
+    for name, cell in module.cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input" and any(bit in gates for bit in bits) \
+               and port != "CLK":
+                raise ModelError(f"gated clock reaches {name}.{port}, which is no clock pin")
+
+    design["modules"] = {options.top: module.module}
+    json.dump(design, open(options.out, "w"))
+    print(f"proof_model: {len(gates)} clock gates, {converted} flops given their enables")
+
+
+# ----------------------------------------------------------------------------
+# Lemmas on the miter
+# ----------------------------------------------------------------------------
+# Each line of the lemma file is a signal and the mask under which the two
+# copies must agree: SIGNAL & MASK1 & MASK2 ... Names may hold one {i} and
+# one {s}, for the contexts and the slots. Every lemma is proved with the
+# outputs, and serves the induction as a hypothesis.
+def lemmas(options):
+    design = json.load(open(options.source))
+    module = Module(design["modules"][options.top])
+    expanded = []
+    for line in open(options.lemmas):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        names = [word.strip() for word in line.split("&")]
+        for i in range(options.contexts if "{i}" in line else 1):
+            for s in range(options.slots if "{s}" in line else 1):
+                expanded.append([name.format(i=i, s=s) for name in names])
+
+    asserted = 0
+    for signal, *masks in expanded:
+        copies = []
+        for copy in ("gold", "gate"):
+            bits = module.net(f"{copy}.{signal}")
+            for mask in masks:
+                inverted = mask.startswith("!")
+                mask_bits = module.net(f"{copy}.{mask.lstrip('!')}")
+                if len(mask_bits) != 1:
+                    raise ModelError(f"mask {mask} is {len(mask_bits)} bits wide")
+                if inverted:
+                    mask_bits = module.binary_cell("$xor", mask_bits, ["1"])
+                bits = module.binary_cell("$and", bits, mask_bits * len(bits))
+            copies.append(bits)
+        equal = module.binary_cell("$eq", copies[0], copies[1])
+        module.add("$assert", {"A": equal, "EN": ["1"]}, {}, {"A": "input", "EN": "input"})
+        asserted += 1
+
+    json.dump(design, open(options.out, "w"))
+    print(f"proof_model: {asserted} lemmas from {options.lemmas}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prepare the models of an equivalence proof.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("enables", help="turn gated clocks into clock enables")
+    command.add_argument("--source", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=enables)
+
+    command = commands.add_parser("lemmas", help="add masked agreements of the two copies")
+    command.add_argument("--source", required=True)
+    command.add_argument("--top", default="miter")
+    command.add_argument("--lemmas", required=True)
+    command.add_argument("--contexts", type=int, required=True)
+    command.add_argument("--slots", type=int, default=4)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=lemmas)
+
+    options = parser.parse_args()
+    try:
+        options.run(options)
+    except (ModelError, OSError, KeyError, ValueError) as error:
+        print(f"FAIL  proof_model {options.command}: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
