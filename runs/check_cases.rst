@@ -130,6 +130,6 @@ equivalence    166 s
 
 The ECO's moved-net check brings its own case, ``case-eco-nets``, which
 ``make cases`` runs when a makefile defines it and otherwise notes as not
-run. ``make cases`` as a whole was not run in one call, but each case was
-run alone. The next run should add the cases to CI beside the checks they
-cover, since together they take about seven minutes.
+run. ``make cases`` with three threads passed every case in 396 s, ending
+with ``cases: every check failed on its bad input``. The next run should
+add the cases to CI beside the checks they cover.
