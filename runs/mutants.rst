@@ -108,9 +108,9 @@ engine on the miter with its properties joined was undecided after 20
 minutes. Signal correspondence merged only 2 % of the registers (61,183 to
 59,793), and it merged almost none (59,802 to 59,786) even on a miter of
 the RTL against itself, so the set-up itself is at fault and not the
-lemmas. One likely cause is that the script sets no start value on flops
-that have none, so each copy may start from its own state. The control was
-therefore not run, and no result of this set-up
+lemmas. The self-miter kept its 59,802 registers with every flop started
+at zero (read back from its AIGER file) and with latch correspondence
+alone, so the cause is still unknown. The control was therefore not run, and no result of this set-up
 counts. The next attempt should first close the miter of the RTL against
 itself (latch correspondence alone, a higher conflict limit, or a cut to
 context_table, admit and scoreboard with the other units as shared ports),
