@@ -312,3 +312,33 @@ standard-cell area after the last stage reached.
      - 0
      - -
      - ``eco_e31.rst``
+   * - R31d
+     - 8191938, fceb572
+     - detailed route, GDS
+     - -0.75 (flow report)
+     - -
+     - met (flow report)
+     - 34
+     - 0
+     - -
+     - ``layout_r31.rst``
+   * - R31e
+     - ff084f2, fceb572
+     - detailed route, GDS, quick sign-off
+     - +0.52 (flow report)
+     - 0.00
+     - met (flow report)
+     - 27
+     - 0
+     - -
+     - ``layout_r31.rst``
+   * - R31g
+     - ff084f2, a0e2e0d
+     - detailed route, GDS, quick and full sign-off
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.098 (sign-off)
+     - 9
+     - 0
+     - -
+     - ``layout_r31.rst``
