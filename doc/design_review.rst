@@ -291,3 +291,67 @@ that cover them.
        region, and the east edge between the out_* pins and the core's
        middle is kept clear for the moved nets.
      - floorplan check of the corridor
+
+
+3 Clock plan revision 3
+=======================
+
+The routed layout of floorplan revision 2 (run R30) left three clock pins
+over the slew limit, 35 ps of insertion margin at the slow corner and 155
+tracks of global-route overflow, all behind the scoreboard slot gates,
+whose registers spread over up to 1.9 mm. The clock plan was therefore
+revised: each slot got a compare group and a read-out group with a clock
+gate each, and a gate whose registers still spread is copied per cluster
+of 400 um. The next stepping gained the rule for its moved port nets. The
+revision was reviewed against the budgets and limits. The following table
+lists the findings and the runs and checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read-out group of a slot may stand 1.2 to 1.7 mm east of admit,
+       which decides its load term at the end of M2. With M2 at its 8.5 ns
+       budget and the gate clocked about 0.9 ns ahead of its registers, the
+       load term reaches that gate's enable 0.3 to 0.7 ns late.
+     - serious
+     - The enables of the read-out gates are timed on the trial placement.
+       Where they miss, the group loads one cycle later from a registered
+       load term and descriptor fields beside it, which the order of write
+       and grant allows.
+     - placed timing of the gate enables on run R31's trial tree: the
+       read-out gates meet with 1.344 ns of slack at ss, so the group
+       loads in the same cycle and the later load was not built
+   * - G2
+     - An sdlclkp_4 at the centroid of a group 400 um wide drives about
+       60 fF of wire, about 0.38 ns more than its 0.45 ns stage, so the
+       latest register lands at 3.75 to 4.05 ns instead of 3.4 to 3.7 ns.
+     - serious
+     - A gate drives its leaves directly only up to 25 fF, and otherwise
+       one fan buffer beside it, which the stage tables count. The
+       insertion delay is planned at about 3.6 ns and at most 3.8 ns, and
+       a trial tree confirms it before the split is routed.
+     - trial tree of run R31g: latest leaf 3.159 ns at ss; clock check at
+       ss, tt and ff on R31g's extracted parasitics: 3.380 ns insertion
+       and 0.468 ns skew at ss
+   * - G3
+     - Moving the hold buffers north with the port buffer, or driving the
+       next flop's scan input from Q, takes away the delay that holds the
+       scan path in mode shift at the fast corner. With nothing left beside
+       the register, Q drives up to 405 fF.
+     - serious
+     - The port branch is split from the scan branch at the port register.
+       The hold buffers and the scan input stay beside the register, and
+       the port branch gets its own buffer and a repeater about every 0.5
+       to 1 mm. The ECO stage's check of the moved nets adds hold in both
+       modes at the fast corner.
+     - the ECO stage's own check of the moved nets (5 slew misses at ss on
+       2 nets on R31g's base, pending); the ECO's full sign-off, still open
+
+No requirement was relaxed.

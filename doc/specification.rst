@@ -152,10 +152,56 @@ the internal reset.
 The design has full scan in eight chains of about equal length, which are
 ordered by location once global placement has run. With 32,937 flops
 (section 4.6), a chain holds about 4,120 of them, and a load at 25 MHz takes
-about 165 us. The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells inside
-the clock_gate wrapper, with scan_en on their test enable. One gate serves
-each context entry, each context age, each scoreboard slot, each egress FIFO
-entry and each counter, which makes 326 gates at 50 contexts.
+about 165 us.
+
+The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells inside the clock_gate
+wrapper, with scan_en on their test enable. At 44 contexts the RTL holds 521
+of them, which serve the register groups in the following table.
+
+===========================================  ==============  =====
+Register group                               Gates per unit  Gates
+===========================================  ==============  =====
+context entry, state and key                 2               88
+context age                                  1               44
+scoreboard slot, compare group               1               176
+scoreboard slot, read-out group              1               176
+egress FIFO entry                            1               16
+counter                                      1               10
+pipeline stages (M1, M2, key copies, other)  -               11
+total                                                        521
+===========================================  ==============  =====
+
+Each scoreboard slot has two gates, because its fields serve two places. The
+compare group (valid, written, offset, end_offset and last) feeds the offset
+compares and the grant beside the context table in the west. Its enable
+takes the load, write, grant, release and reset terms. The read-out group
+(head, beats, empty and tstamp) feeds the read mux of the splice reader in
+the east, holds no reset state, and is enabled by the load or write term
+alone. Under one gate the placement spread a slot over up to 1.9 mm, and its
+gate drove fans of up to 1.14 mm before the leaves (run R30). The last flag
+stays in the compare group because the grant reads it for the completion
+beside the compares. On the first placement of run R31 its registers stood
+about 1.5 mm from the read-out fields (median x = 1,432 um against 1,776 to
+2,212 um).
+
+The read-out gates may stand far east of admit, which decides the load term at the
+end of M2. On the trial placement of run R31, with the wires estimated from
+the placement, their enables meet with 1.344 ns of slack at the slow corner
+(worst u_scoreboard.g_context[3].g_slot[1].u_readout_gate, from
+u_store_writer.written_valid). The read-out group therefore loads in the
+same cycle as the compare group.
+
+The tail entry of the egress FIFO is written by every merged beat, also one
+that bypasses the FIFO (entry enable merge_valid and tail), and only a beat
+that enters the FIFO moves the tail. out_ready thus reaches the load enable
+of the O register and the FIFO read, but no entry gate. A merged beat never
+meets a full FIFO, which an assertion in the egress checks. Synthesis of
+this RTL gives 89,018 logic cells (run R30: 89,326).
+
+In the layout every gate whose registers span more than 400 um is copied per
+cluster of its registers (section 8.1), so the layout of run R31g holds
+1,301 gates. The equivalence check takes each copy as a clock gate with the
+enable of its original.
 
 
 4 Units and pipeline
@@ -629,8 +675,10 @@ ports are collected again in the interface specification, section 11.
        different words. A page is freed in the cycle of the read request for
        its last beat (section 5).
    * - reset and clock gates
-     - The internal reset also opens the clock gate of every entry, slot and
-       counter, so state behind a stopped gate is still cleared.
+     - The internal reset also opens the clock gate of every entry, every
+       slot's compare group and every counter, so state behind a stopped
+       gate is still cleared. The read-out group of a slot holds no reset
+       state.
    * - reset and ports
      - Both reset stages clear in_ready and out_valid, so no stage under
        reset takes or offers a beat.
@@ -789,86 +837,106 @@ activity of the sustained workload run of the testbench.
 clk enters at the middle of the south edge. A root buffer at the pin drives
 two branches: the register branch, an H-tree over the logic region, and the
 SRAM branch, which climbs the channels of the macro block. The register
-branch serves 30,669 registers through 345 clock gates and 184 buffers that
-stand in for a clock gate over ungated registers. The SRAM branch serves the
-24 SRAM clock pins and the 384 read capture registers. Clock gates are nodes
-of the tree, so skew is taken over the register and SRAM clock pins alone.
-The limits are an insertion delay of 4.0 ns and a skew of 0.6 ns at every
+branch serves 30,657 registers, 24,695 of them through 1,301 clock gates
+(the 521 gates of the RTL and 780 copies, section 8.1) and 5,962 through
+118 buffers that stand in for a clock gate over ungated registers. The SRAM
+branch serves the 24 SRAM clock pins, the 384 read capture registers and
+the 12 copies of the bank selects in the channels. Clock gates are nodes of
+the tree, so skew is taken over the register and SRAM clock pins alone. The
+limits are an insertion delay of 4.0 ns and a skew of 0.6 ns at every
 corner, a clock pin slew of 150 ps at the typical corner and a slew of
 0.5 ns on every pin at the slow corner.
 
 The tree is built by a script of the layout flow ahead of the tree stage,
-which then keeps it. All figures in this section are from the trial tree on
-the first placement of floorplan revision 2, before routing and without
-derating, with the clock wires estimated on met3 as the clock tree check
-does. The stage tables are at the slow corner, and their loads are the pin
-capacitance plus the spanning tree of the net at 0.215 fF/um.
+which then keeps it. The figures of sections 8.1 to 8.3 are from the trial
+tree of run R31g (commit a0e2e0d), on its placement before routing and
+without derating, with the clock wires estimated on met3. They are printed
+by ``scripts/clock_stages.tcl`` from the tree stage database. The stage
+tables are at the slow corner. Their loads are the pin capacitance plus the
+spanning tree of the net at 0.215 fF/um, and the delay of a stage runs from
+the input of its cell to the latest pin that the cell drives.
 
 8.1 Register branch
 -------------------
 
-The H-tree halves the logic region (2592 um wide, 1299 um up to the macro
-block) at every level. Branch points lie at levels 1 and 3, and the buffers
-of level 3 drive the clock gates and stand-ins of squares of 162 um
-(level 7). Every branch point holds one buffer for each branch that leaves
-it, so that each buffer drives a single wire to the next branch point and
-the long wires of the upper levels carry no fan-out.
+The H-tree halves the logic region (2,592 um wide, 1,299 um up to the macro
+block) at every level. The root's branch point stands 300 um up the logic
+region. Further branch points lie at levels 1 and 3, and the buffers of
+level 3 drive the clock gates and stand-ins of squares of 162 um (level 7),
+at most twelve on one buffer, since the key gates of the context table and
+the ingress stand at nearly one point. Every branch point holds one buffer
+for each branch that leaves it, so that each buffer drives a single wire to
+the next branch point and the long wires of the upper levels carry no
+fan-out. A level-3 buffer is doubled beside itself, on the same input wire,
+for every 16 buffers of the last branch point that it feeds, because one
+level-3 wire that fed 30 of them reached 0.53 ns of slew at the slow corner
+(run R31e). On R31g seven buffers were doubled, and no level-3 buffer feeds
+more than 16.
 
-Each clock gate is placed at the centroid of its registers and drives their
-leaf buffers directly where that load stays within 60 fF (83 gates).
-Placement spreads the registers of most gates over up to 1.9 mm, so the
-other 262 gates drive fan buffers beside them, each of which drives a part
-of the leaves within 0.26 pF, and a leaf too far away for one fan gets a
-chain of two. The 20 gates with 150 registers or more would be one stage
-late through their fans, so they are fed from the level-1 points by buffers
-of their own, up to four gates on each buffer from the root.
+A clock gate whose registers span more than 400 um on the longer side of
+their box is copied per cluster of at most 400 um, found by recursive
+bisection at the median of the longer side. Each copy stands at the
+centroid of its cluster with the enable and test enable of the gate. On
+R31g 780 copies join the 521 gates of the RTL. A gate drives the leaves of
+its registers directly while that load stays within 25 fF (about 150 um of
+wire), because an sdlclkp_4 has about a quarter of the drive of a
+clkbuf_16. Above 25 fF it drives one fan buffer beside it, up to a
+clkbuf_16, which drives the leaves. On R31g 646 gates drive their leaves
+and 655 drive a fan. The stand-ins of ungated registers drive up to 0.1 pF
+of leaves. Gates of 150 registers or more would be fed from the level-1
+branch points, and stages longer than 1.1 mm would be split by repeaters,
+but R31g has neither.
 
 The stages of the register branch are given in the following table.
 
-=========================  ===================  =====  ==========  ==========  ============
-Stage                      Cell                 Count  Wire (mm)   Load (pF)   Delay (ns)
-=========================  ===================  =====  ==========  ==========  ============
-root buffer                clkbuf_16            1      0.07        0.04        0.26
-level-1 branch             clkbuf_16            2      1.30        0.30        0.56-0.59
-level-3 branch             clkbuf_16            8      0.68-0.73   0.18-0.23   0.44-0.64
-162 um square              clkbuf_8, clkbuf_16  113    0.08-0.92   0.02-0.24   0.27-0.56
-clock gate or stand-in     sdlclkp_4, clkbuf_4  529    0-0.20      0.00-0.07   0.21-0.60
-fan of a spread gate       clkbuf_16            680    0.02-1.44   0.03-0.32   0.29-0.62
-leaf                       clkbuf_4 to _16      3,036  0-0.54      0.00-0.12   0.20-0.47
-large gates, first buffer  clkbuf_16            5      1.30-1.34   0.29-0.32   0.55-0.59
-large gates, second        clkbuf_8, clkbuf_16  20     0.16-1.11   0.04-0.24   0.28-0.67
-=========================  ===================  =====  ==========  ==========  ============
+===========================  ===================  =====  ==========  ==========  ============
+Stage                        Cell                 Count  Wire (mm)   Load (pF)   Delay (ns)
+===========================  ===================  =====  ==========  ==========  ============
+root buffer                  clkbuf_16            1      0.30        0.08        0.30
+level-1 branch               clkbuf_16            2      1.03-1.04   0.28-0.29   0.56-0.57
+level-3 branch               clkbuf_16            15     0.68-0.73   0.16-0.25   0.55-0.65
+162 um square                clkbuf_8, clkbuf_16  188    0.14-0.78   0.03-0.21   0.26-0.56
+clock gate                   sdlclkp_4            1,301  0-0.03      0.00-0.02   0.27-0.42
+stand-in                     clkbuf_4             118    0-0.35      0.00-0.10   0.20-0.64
+fan of a gate                clkbuf_8, clkbuf_16  656    0.04-0.85   0.02-0.25   0.23-0.46
+leaf of gated registers      clkbuf_4 to _16      2,492  0-0.52      0.00-0.12   0.19-0.42
+leaf of ungated registers    clkbuf_4 to _16      358    0.02-0.46   0.01-0.12   0.22-0.47
+delay cell                   clkbuf_2, s15_2,     924    0-0.03      0.00-0.01   0.16-0.64
+                             s25_2
+===========================  ===================  =====  ==========  ==========  ============
 
-A clock gate is clocked 0.53 to 1.10 ns (median 0.62 ns) before its
-registers where it drives the leaves itself, and 1.0 to 2.0 ns (median
-1.27 ns) where it drives fans.
+A clock gate is clocked 0.47 to 0.71 ns (median 0.59 ns) before its
+registers where it drives the leaves itself, and 0.82 to 1.25 ns (median
+1.04 ns) where it drives a fan. On the tree of run R30, whose gates drove
+fans across their whole groups, the second figure was 1.01 to 2.11 ns
+(median 1.30 ns).
 
 8.2 SRAM branch
 ---------------
 
-The SRAM branch runs from the root up the logic region to a point 10 um
-below the macro block, between the two column channels that lie between the
-macro columns. From there one buffer feeds each branch point, which lies in
-a column channel at the row channel between macro rows 0 and 1 or between
-rows 2 and 3. Each branch point holds one buffer for each leaf that hangs
-from it, and each leaf hangs from the branch point nearest to it. No stage
-drives more than 1.2 mm of wire, so the head and the feeders of the upper
-branch points have a repeater each. The channel west of the block and the
-routing corridor east of it hold no clock cell. The read capture registers
-are held in place above their dout1 pins, so that timing repair cannot move
-them away from the leaves.
+The SRAM branch runs from the root's branch point up the logic region to a
+point 10 um below the macro block, between the two column channels that lie
+between the macro columns. From there one buffer feeds each branch point,
+which lies in a column channel at the row channel between macro rows 0 and
+1 or between rows 2 and 3. Each branch point holds one buffer for each leaf
+that hangs from it, and each leaf hangs from the branch point nearest to
+it. No stage drives much more than 1.2 mm of wire, so the feeders of the
+upper branch points have a repeater each. The channel west of the block and
+the routing corridor east of it hold no clock cell. The read capture
+registers are held in place above their dout1 pins, so that timing repair
+cannot move them away from the leaves.
 
 The stages of the SRAM branch are given in the following table.
 
 =========================  ===================  =====  ==========  ==========  ============
 Stage                      Cell                 Count  Wire (mm)   Load (pF)   Delay (ns)
 =========================  ===================  =====  ==========  ==========  ============
-head                       clkbuf_16            1      0.71        0.16        0.41
-head repeater              clkbuf_16            1      0.73        0.18        0.49
-branch point feeder        clkbuf_16            4      0.88-0.91   0.20-0.25   0.50-0.54
-upper feeder repeater      clkbuf_16            2      0.94-0.95   0.26        0.61
-leaf feeder                clkbuf_4 to _16      48     0.07-1.15   0.02-0.25   0.26-0.64
-leaf                       clkbuf_4, clkbuf_16  48     0-0.23      0.01-0.08   0.25-0.39
+head                       clkbuf_16            1      1.05        0.25        0.50
+branch point feeder        clkbuf_16            4      0.84-0.92   0.19-0.27   0.50-0.58
+upper feeder repeater      clkbuf_16            2      1.01-1.03   0.26        0.60-0.61
+leaf feeder                clkbuf_8, clkbuf_16  48     0.07-1.24   0.02-0.27   0.23-0.65
+leaf                       clkbuf_4, clkbuf_16  48     0.01-0.42   0.01-0.12   0.24-0.42
+delay cell                 clkbuf_2, s25_2      30     0-0.01      0.00-0.01   0.17-0.64
 =========================  ===================  =====  ==========  ==========  ============
 
 8.3 Leaves
@@ -876,18 +944,18 @@ leaf                       clkbuf_4, clkbuf_16  48     0-0.23      0.01-0.08   0
 
 Clock pins are clustered by recursive bisection at the median of the longer
 side of their bounding box, until a cluster holds at most 32 pins and loads
-its leaf with at most 0.12 pF. The leaf is a clkbuf_4 up to 25 fF, a
+its leaf with at most 0.12 pF. The leaf is a clkbuf_4 up to 15 fF, a
 clkbuf_8 up to 50 fF and a clkbuf_16 above. Each SRAM clock pin has a leaf
 of its own. The clusters are given in the following table.
 
-=============================  ======  ======  ===================
-Sinks                          Pins    Leaves  Pins per leaf
-=============================  ======  ======  ===================
-registers behind clock gates   24,695  2,686   1 to 28, median 10
-ungated registers              5,974   350     5 to 24, median 23
-read capture registers         384     24      16
-SRAM clock pins                24      24      1
-=============================  ======  ======  ===================
+===========================================  ======  ======  ===================
+Sinks                                        Pins    Leaves  Pins per leaf
+===========================================  ======  ======  ===================
+registers behind clock gates                 24,695  2,492   1 to 28, median 11
+ungated registers                            5,962   358     2 to 24, median 23
+read capture registers and bank-select copy  396     24      16 to 18, median 16
+SRAM clock pins                              24      24      1
+===========================================  ======  ======  ===================
 
 8.4 Balance
 -----------
@@ -896,60 +964,91 @@ Both branches are padded to the latest leaf with delay cells (clkbuf_2 and
 clkdlybuf4s15_2, s25_2 and s50_2, of about 0.28 to 0.98 ns at the slow
 corner). A node is padded only when all the leaves below it are early by
 at least 0.28 ns, so the cells stand as high in the tree as possible. The
-arrivals are taken as the mean of two estimates: clock wires on met3 alone,
-as the clock tree check prices them, and vertical wires on met4, as they
-are routed, which makes the SRAM branch about 0.2 ns earlier. The tree then
-holds 5,168 cells, 1,015 of them delay cells, in 0.095 mm2.
+balance runs in three rounds on the router's estimate of the routed clock
+wires, which puts the vertical ones on met4. Balanced on the mean of a
+met3 and a met4 estimate, the routed SRAM branch came 0.2 ns early and the
+skew at the slow corner was 0.645 ns (run R25). On R31g the three rounds
+added 692, 224 and 38 delay cells, and the tree script's own estimate, with
+the derating of the constraints, gives leaf means of 2.852 to 3.159 ns at
+the slow corner.
 
-The trial tree gives the arrivals in the following table (ns).
+Compact gate groups need far less padding than the fans of R30, whose
+latest leaves the rest of the tree had to meet. The following table
+compares the trial trees of both runs, as ``scripts/clock_stages.tcl``
+gives them from their tree stage databases (slow corner, clock wires on
+met3).
+
+=====================================  ==============  ==============
+Figure                                 R30             R31g
+=====================================  ==============  ==============
+clock gates (copies)                   345 (0)         1,301 (780)
+gates that drive a fan                 279             655
+fans, longest wire                     769, 1.14 mm    656, 0.85 mm
+feeds of large gates, repeaters        25, 86          0, 0
+tree cells                             5,381           4,887
+delay cells                            1,183           954
+area without the clock gates           0.099 mm2       0.088 mm2
+insertion, met3 estimate               4.079 ns        3.429 ns
+skew, met3 estimate                    0.557 ns        0.448 ns
+=====================================  ==============  ==============
+
+On the router's estimate of the routed wires, which the balance uses, the
+trial tree of R31g gives the arrivals in the following table (ns, no
+derating).
 
 =======  ===========  ===========  =========  =====  ===============  ===========
 Corner   Registers    SRAM pins    Insertion  Skew   Clock pin slew   Gates
 =======  ===========  ===========  =========  =====  ===============  ===========
-slow     3.292-3.655  3.348-3.616  3.655      0.363  0.180            1.401-2.991
-typical  1.858-2.115  1.892-2.108  2.115      0.257  0.121            0.824-1.713
-fast     1.263-1.459  1.290-1.461  1.461      0.198  0.096            0.575-1.172
+slow     2.741-3.037  2.761-2.950  3.037      0.296  0.185            1.730-2.444
+typical  1.552-1.744  1.552-1.706  1.744      0.192  0.122            1.020-1.407
+fast     1.055-1.199  1.056-1.185  1.199      0.144  0.096            0.713-0.969
 =======  ===========  ===========  =========  =====  ===============  ===========
 
-With the vertical wires on met4, the slow corner gives 3.362 ns insertion
-and 0.391 ns skew. The level-1 branches and the first buffers of the large
-gates drive 1.3 mm each, and their loads see a slew of 0.46 to 0.49 ns at
-the slow corner on the met3 estimate, close to the 0.5 ns limit.
-
+With the clock wires on met3 alone, the slow corner gives 3.429 ns
+insertion and 0.448 ns skew. The routed tree of section 8.5 comes out at
+3.380 ns, close to the met3 estimate, and its skew of 0.468 ns is above
+both estimates.
 
 8.5 Routed tree
 ---------------
 
-Once routed and extracted, stages that drove more than about 1.1 mm broke
-the 0.5 ns slew limit at the slow corner, so loads of the register branch
-whose stage spans more than 1.1 mm are reached through repeaters at even
-steps, and the branches are balanced on the router's estimate of the
-routed clock wires. The root's branch point stands 300 um up the logic
-region. Each buffer of the last branch points drives at most twelve clock
-gates, since the 49 key gates of the context table and ingress stand at
-nearly one point.
+Stages that drove more than about 1.1 mm broke the 0.5 ns slew limit at the
+slow corner once routed and extracted (run R23), so the tree script reaches
+loads beyond 1.1 mm through repeaters at even steps, and the root's branch
+point stands 300 um up the logic region so that the level-1 branches stay
+within the limit. The doubling of section 8.1 keeps every level-3 wire within
+16 loads.
 
-The balance on estimated wires puts delay cells where the routed tree is
+The balance on estimated wires can put delay cells where the routed tree is
 late, so the repair after detailed routing takes out every delay cell above
 clock pins later than 3.90 ns at the slow corner, where the registers and
 gates below keep 50 ps of setup and hold slack beyond the cut at both
-corners and stay no earlier than the earliest clock pin. The routed tree of
-the base gives the figures in the following table, with the extracted
-parasitics of each corner (the project's clock check on run R30, commit
-a3c9f27). The ECO leaves the tree as it is.
+corners and stay no earlier than the earliest clock pin. On R31g the clock
+pins lay at 2.912 to 3.379 ns at the slow corner before the repair, so it
+took out no delay cell, and the routed layout keeps the 954 of the tree
+stage (R30 kept 1,136 of its 1,183).
 
-=======  =============  =========  =====
-Corner   Registers      Insertion  Skew
-=======  =============  =========  =====
-slow     3.473-3.965    3.965      0.492
-typical  1.922-2.174    2.174      0.259
-fast     1.252-1.419    1.419      0.167
-=======  =============  =========  =====
+The routed tree of the base gives the figures in the following table, with
+the extracted parasitics of each corner (the project's clock check on run
+R31g, commit a0e2e0d). The ECO leaves the tree as it is.
 
-The latest registers sit behind scoreboard slot gates whose registers
-spread over up to 1.9 mm, so each gate drives fans, and the farthest fans
-reach about 1.0 mm; the three leaves of one such fan read 0.515 ns of slew
-at the slow corner in sign-off, which stays open.
+=======  ===========  ===========  ===========  =========  =====
+Corner   Registers    SRAM pins    Gates        Insertion  Skew
+=======  ===========  ===========  ===========  =========  =====
+slow     2.915-3.380  2.912-3.102  1.934-2.699  3.380      0.468
+typical  1.600-1.852  1.587-1.702  1.074-1.482  1.852      0.265
+fast     1.044-1.211  1.046-1.125  0.707-0.971  1.211      0.167
+=======  ===========  ===========  ===========  =========  =====
+
+At the slow corner the insertion delay is 0.585 ns below that of run R30
+(3.965 ns, skew 0.492 ns), which leaves 0.620 ns under the limit for the
+top's balancing. The latest registers now sit behind compact groups. At
+every corner the latest is a register of the ingress key copies
+(u_ingress.g_key_copy[1]) at the west edge, whose gate clocks 44 registers
+in a box of about 230 x 400 um through one fan and a leaf. The scoreboard
+slot gates, whose fans held the latest registers of R30, no longer drive
+long fans, and the electrical check of R31g's quick sign-off found no clock
+pin over the slew limit.
 
 
 9 Budgets
