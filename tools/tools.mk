@@ -37,6 +37,10 @@ export CTS_ARGS = -keep_tree
 # routed clock wires, with the vertical ones on met4.
 export CLOCK_WIRE_ESTIMATE = set_global_route_estimate taut
 
+# The clock stage tables price placement wires with the clock on met3, which
+# the router does only with its estimate at the cells' centers.
+export STAGES_WIRE_ESTIMATE = set_global_route_estimate centers
+
 # ----------------------------------------------------------------------------
 # Repair options of the router in the ECO
 # ----------------------------------------------------------------------------
