@@ -16,7 +16,7 @@ include eco/eco.mk
 include tests/cases/cases.mk
 include formal/formal.mk
 
-.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups signoff lock
+.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups clock-stages signoff lock
 
 help:
 	@echo "make bench            RTL testbench through sign-off (lock, design, bench)"
@@ -27,6 +27,7 @@ help:
 	@echo "make layout-check     floorplan and scan targets on the placed DEF (CHECK_REVISION=eco for the next stepping)"
 	@echo "make layout-signoff   sign-off checks of the routed layout that CI runs"
 	@echo "make clock-gate-groups  register boxes and fields of every clock gate (GROUPS_DB)"
+	@echo "make clock-stages     stage tables of the clock tree from the tree stage (STAGES_DB)"
 	@echo "make equivalence      last netlist of the flow against the RTL"
 	@echo "make views            hand-off views of both revisions, read back (build/views)"
 	@echo "make eco              next stepping, an ECO on the routed base, into build/flow"
@@ -95,6 +96,16 @@ clock-gate-groups:
 	@mkdir -p $(dir $(GROUPS_CSV)) $(dir $(GROUPS_FIELDS))
 	GROUPS_DB=$(GROUPS_DB) GROUPS_CSV=$(GROUPS_CSV) GROUPS_FIELDS=$(GROUPS_FIELDS) \
 	$(OPENROAD_EXE) -no_init -no_splash -exit scripts/clock_gate_groups.tcl
+
+# Stage tables of the clock tree in the specification, from the tree stage
+STAGES_DB     ?= $(LAYOUT_RESULTS)/4_cts.odb
+STAGES_CORNER ?= ss_100C_1v60
+
+clock-stages:
+	STAGES_DB=$(STAGES_DB) STAGES_SDC=constraints/func.sdc \
+	STAGES_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(STAGES_CORNER).lib \
+	             $(abspath $(KIT_DIR))/$(LAYOUT_SRAM)_TT_1p8V_25C.lib" \
+	$(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_stages.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
