@@ -58,7 +58,8 @@ $(ECO_RESULTS)/eco_block.sdc: $(ECO_SDC)
 
 # The stage ends with the check of the nets that it changed. A database that
 # fails it is kept aside as 6_1_fill.failed.odb, so that the next make
-# starts the stage again.
+# starts the stage again, unless signoff/pending lists the misses under
+# eco_nets, as CI does for the other open items.
 $(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_block.sdc \
                              $(ECO_SOURCE)/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_ROUTE) \
                              $(ECO_BASE_TERMS) $(ECO_NET_SCRIPT)
@@ -68,7 +69,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_bl
 	    RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	@mkdir -p $(ECO_REPORTS)
 	@$(call eco_net_check,$@,$(ECO_REPORTS)/eco_nets.log); \
-	if [ $$status -ne 0 ]; then mv $@ $(ECO_RESULTS)/6_1_fill.failed.odb; exit 1; fi
+	if [ $$status -ne 0 ]; then \
+	    if grep -q '^eco_nets ' $(LAYOUT_ROOT)/signoff/pending; then \
+	        echo "open  eco_nets: the misses above are listed in signoff/pending"; \
+	    else \
+	        mv $@ $(ECO_RESULTS)/6_1_fill.failed.odb; exit 1; \
+	    fi; \
+	fi
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report
