@@ -150,6 +150,51 @@ dense logic at about (1400, 670) um and at the west ports in placement,
 and read the overflow again at global routing. The ECO on this base is in
 ``eco_e31.rst``.
 
+5 Full sign-off of R31g
+=======================
+
+``signoff run signoff/frag_reasm.toml -j 8 --record`` ran on R31g from
+commit 853421d. After 45 minutes the machine's out-of-memory killer ended
+it, while a run of CI and a second sign-off ran beside it, so the run
+wrote no verdict, no figures line and no record. The groups that had
+ended all passed:
+
+::
+
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    6 of 6 items passed, 166 s
+    PASS  bench        15 of 15 items passed, 454 s
+    PASS  crossings    4 of 4 items passed, 546 s
+    PASS  placement    4 of 4 items passed, 584 s
+    PASS  equiv        6 of 6 items passed, 617 s
+    PASS  coverage     3 of 3 items passed, 624 s
+    PASS  antenna      1 of 1 items passed, 854 s
+    PASS  grid         7 of 7 items passed, 1037 s
+    PASS  macros       7 of 7 items passed, 1312 s
+    PASS  parasitics   3 of 3 items passed, 1407 s
+    PASS  slack        36 of 36 items passed, 1437 s
+    PASS  electrical   19 of 19 items passed, 1440 s
+    PASS  corners      12 of 12 items passed, 1442 s
+    PASS  gatesim      24 of 24 items passed, 1553 s
+    PASS  rtl          7 of 7 items passed, 1656 s
+    PASS  power        3 of 3 items passed, 1751 s
+    PASS  ir           2 of 2 items passed, 1935 s
+    PASS  mutants      2 of 2 items passed, 2213 s
+    PASS  exceptions   3 of 3 items passed, 2657 s
+    PASS  constrained  19 of 19 items passed, 2662 s
+    PASS  clocks       10 of 10 items passed, 2662 s
+    PASS  sdc          20 of 20 items passed, 2663 s
+
+With lock and design, 25 groups passed. Routing, DRC and LVS, which took
+2.0, 2.7 and 1.4 hours on R30, and goals did not end, so R31g is not
+signed off. The static IR drop read 1.02 mV on VDD and 1.03 mV on VSS
+(0.06 % of the supply). The mutant group passed its bar with a new
+survivor, 18 (``rtl/scoreboard.sv``, ``g_context[27].g_slot[0].empty[0]``
+inverted), which needs a better test (``mutants.rst``).
+
+The next run should be the full sign-off of R31g alone on the machine,
+with nothing else beside it.
+
 .. image:: layout_r31.png
    :width: 600
    :alt: routed frag_reasm of run R31g
