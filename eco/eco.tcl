@@ -515,6 +515,34 @@ set reach [dict create \
   sky130_fd_sc_hd__buf_12 [to_dbu 540.0] \
   sky130_fd_sc_hd__buf_16 [to_dbu 620.0]]
 
+# Load at which each buffer gives 0.45 ns at the slow corner, in fF, from
+# the library's transition tables
+set buffer_load [dict create \
+  sky130_fd_sc_hd__buf_2   57.7 \
+  sky130_fd_sc_hd__buf_4  102.0 \
+  sky130_fd_sc_hd__buf_8  179.8 \
+  sky130_fd_sc_hd__buf_12 254.0 \
+  sky130_fd_sc_hd__buf_16 286.4]
+
+# Input capacitance of a library pin in fF, the larger of both corners
+proc input_load {master pin} {
+  set load 0.0
+  foreach lib_pin [get_lib_pins -quiet */$master/$pin] {
+    set load [expr {max($load, 1e15 * [sta::capacitance_ui_sta [get_property $lib_pin capacitance]])}]
+  }
+  if {$load == 0.0} {
+    utl::error ECO 126 "The library gives no capacitance of $master/$pin."
+  }
+  return $load
+}
+
+# The reach counts wire alone, so the next buffer's input takes its share
+# of the driver's load off it. Run E31g let a buf_2 drive a buf_12 over
+# 111 um, 0.8 of its reach, and its input came to 0.50 ns.
+proc stage_reach {driver master} {
+  expr {[dict get $::reach $driver] * (1.0 - [input_load $master A] / [dict get $::buffer_load $driver])}
+}
+
 # New buffer of master at the place that a search found
 set new_cells {}
 set new_nets  0
@@ -531,15 +559,16 @@ proc new_buffer {master place} {
 # Repeaters from driver towards x2, y2, the last driving net sink. The
 # logic region beside the east edge south of the corridor has almost no free
 # sites, so each repeater takes the free place within 85 % of its driver's
-# reach that leaves the shortest route, and the next is sought from where it
-# landed. Of masters, the one whose own reach then gets nearest to the load
-# is taken. Where none finds a place, the search widens to the whole reach,
-# then to 1.3 and 3 times it, and the check of changed nets judges the slew
-# that results.
+# reach towards its own master that leaves the shortest route, and the next
+# is sought from where it landed. Of masters, the one whose own reach then
+# gets nearest to the load is taken. Where none finds a place, the search
+# widens to the whole reach, then to 1.3 and 3 times it, and the check of
+# changed nets judges the slew that results.
 proc build_chain {driver x2 y2 sink masters} {
   while {1} {
     lassign [centre $driver] x y
-    set reach  [dict get $::reach [[$driver getMaster] getName]]
+    set source [[$driver getMaster] getName]
+    set reach  [dict get $::reach $source]
     set length [route_length $x $y $x2 $y2]
     if {$length <= $reach} {
       [$driver findITerm X] connect $sink
@@ -551,7 +580,7 @@ proc build_chain {driver x2 y2 sink masters} {
       set best_cost $length
       foreach master $masters {
         set width [[[ord::get_db] findMaster $master] getWidth]
-        set candidate [farthest_place $width $x $y [expr {$share * $reach}] $x2 $y2]
+        set candidate [farthest_place $width $x $y [expr {$share * [stage_reach $source $master]}] $x2 $y2]
         if {$candidate eq "" || [lindex $candidate 4] >= $length} {
           continue
         }
