@@ -610,9 +610,9 @@ proc build_chain {driver x2 y2 sink masters} {
 }
 
 # A cell that no longer drives anything is taken out, and so is every
-# buffer before it that then drives nothing.
+# buffer before it that then drives nothing, up to the cell keep.
 set removed 0
-proc take_out {inst} {
+proc take_out {inst {keep ""}} {
   while {1} {
     set net [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
@@ -627,6 +627,9 @@ proc take_out {inst} {
     set inst [$driver getInst]
     dict unset ::touched_nets [$net getName]
     odb::dbNet_destroy $net
+    if {$inst eq $keep} {
+      return
+    }
   }
 }
 
@@ -638,9 +641,10 @@ proc take_out {inst} {
 # which drives the pin. Every other load of the register keeps its net as it
 # stands: the hold buffers there and the next flop's scan input hold the
 # shift path at the fast corner. The base's buffers that served the pin
-# alone are taken out. Run E30 moved the port buffer north instead, and left
-# one-drive hold buffers driving up to 429 um of wire to it, at up to 2.0 ns
-# of slew.
+# alone are taken out. The first of them is held back where it is a plain
+# buffer, since it stays where Q can take no new one.
+# Run E30 moved the port buffer north instead, and left one-drive hold
+# buffers driving up to 429 um of wire to it, at up to 2.0 ns of slew.
 set path_like {__(buf|clkbuf|bufbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)_}
 
 set branches {}
@@ -651,7 +655,10 @@ foreach bterm $host_pins {
   set port_net [$bterm getNet]
   set net      $port_net
   set inverted 0
+  set alone    1
+  set last     ""
   while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       utl::error ECO 121 "[$bterm getName] has no driver."
@@ -661,59 +668,193 @@ foreach bterm $host_pins {
     if {[[$inst getMaster] isSequential]} {
       break
     }
+    if {[llength $loads] + [llength [$net getBTerms]] != 1} {
+      set alone 0
+    }
     if {![regexp $path_like $master]} {
       utl::error ECO 122 "[$bterm getName] is driven through [$inst getName] ($master), not from a register."
     }
     if {[string match *inv* $master]} {
       set inverted [expr {!$inverted}]
     }
-    set net [[$inst findITerm A] getNet]
+    set last $inst
+    set net  [[$inst findITerm A] getNet]
   }
   if {$inverted} {
     utl::error ECO 123 "[$bterm getName] is the complement of its register [$inst getName]."
   }
   set register $inst
 
+  set kept ""
+  if {$alone && $last ne "" && [dict exists $reach [[$last getMaster] getName]]} {
+    set kept $last
+  }
+
   set old [$port_net getFirstOutput]
   $old disconnect
-  if {[$old getInst] ne $register} {
-    take_out [$old getInst]
+  if {[$old getInst] ne $register && [$old getInst] ne $kept} {
+    take_out [$old getInst] $kept
   }
-  lappend branches $bterm $register $net
+  lappend branches $bterm $register $net $kept
 }
 
-# The first buffers are placed before any repeater takes room. The logic
-# region south of the corridor is nearly full, so the first buffer is the
-# largest of buf_8, buf_4 and buf_2 that fits within 60 um of its register,
-# or a buf_2 at the nearest free place, and the registers whose nearest free
-# place lies farthest choose first.
-# Where a register's Q net took more than about 70 um of wire to its first
-# buffer in a trial, its slew passed the limit.
+# The first buffers are placed before any repeater takes room, and the
+# registers whose nearest free place lies farthest choose first. A port
+# register keeps its hold buffers and the next flop's scan input, and most
+# are of drive 1, so a new first buffer is sized by what Q can still take:
+# the largest of buf_8, buf_4 and buf_2 whose input and wire keep the
+# estimated load on Q within the register's load at 0.45 ns. It stands
+# within 60 um of its register where it adds the least wire to the Q net's
+# box. A Q net that gets a new buffer is routed again among the branches'
+# new wires, and in run E31g one grew from 56 um in the base to 122 um and
+# came to 0.553 ns. So the estimate counts the wire that Q keeps twice, and
+# where no size fits, the base's plain buffer stays as the first buffer and
+# Q keeps its routed wire.
 set branch_cells [lmap size {2 4 8 12} { expr {"sky130_fd_sc_hd__buf_$size"} }]
+
+# Load on Q at which each port register gives 0.45 ns at the slow corner,
+# in fF, from the library's transition tables
+set register_load [dict create \
+  sky130_fd_sc_hd__sdfxtp_1  29.6 \
+  sky130_fd_sc_hd__sdfxtp_2  56.3 \
+  sky130_fd_sc_hd__sdfxtp_4  98.3 \
+  sky130_fd_sc_hd__sedfxtp_1 29.9 \
+  sky130_fd_sc_hd__sedfxtp_2 54.4 \
+  sky130_fd_sc_hd__sedfxtp_4 88.0]
+
+# The extracted Q nets of run E31g carried 0.24 fF per um of route, and 19
+# in 20 of them at most 0.30 fF per um of their box's half perimeter.
+set wire_load 0.30
+
+# Free place for a cell of width within limit of register that adds the
+# least to the half perimeter of box, and of those the nearest: its row,
+# the index of its span there, x, the row and the half perimeter with it
+proc joining_place {width register box limit} {
+  lassign [centre $register] x y
+  lassign $box x1 y1 x2 y2
+  set best      ""
+  set best_cost {1e18 1e18}
+  dict for {row_y list} $::spans {
+    set middle [expr {$row_y + $::row_height / 2}]
+    if {abs($middle - $y) > $limit} {
+      continue
+    }
+    set index -1
+    foreach span $list {
+      incr index
+      lassign $span left right row
+      set pitch  [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set low    [expr {$origin + int(ceil(($left - $origin) / double($pitch))) * $pitch}]
+      set high   [expr {$origin + int(floor(($right - $width - $origin) / double($pitch))) * $pitch}]
+      if {$high < $low} {
+        continue
+      }
+      set at       [expr {$origin + int(round((min(max($x - $width / 2, $low), $high) - $origin) / double($pitch))) * $pitch}]
+      set at       [expr {min(max($at, $low), $high)}]
+      set across   [expr {$at + $width / 2}]
+      set distance [expr {abs($across - $x) + abs($middle - $y)}]
+      if {$distance > $limit} {
+        continue
+      }
+      set length [expr {max($x2, $across) - min($x1, $across) + max($y2, $middle) - min($y1, $middle)}]
+      lassign $best_cost best_length best_distance
+      if {$length < $best_length || ($length == $best_length && $distance < $best_distance)} {
+        set best_cost [list $length $distance]
+        set best      [list $row_y $index $at $row $length]
+      }
+    }
+  }
+  return $best
+}
 
 set spans [free_spans]
 set order {}
-foreach {bterm register q_net} $branches {
+foreach {bterm register q_net kept} $branches {
   set box [$register getBBox]
   lappend order [list [lindex [nearest_place [[[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] getWidth] \
-    [$box xMax] [$box yMin]] 4] $bterm $register $q_net]
+    [$box xMax] [$box yMin]] 4] $bterm $register $q_net $kept]
 }
+
 set firsts {}
+set sizes  [dict create]
+set shares {}
+set held   0
 foreach item [lsort -real -decreasing -index 0 $order] {
-  lassign $item cost bterm register q_net
-  set box [$register getBBox]
+  lassign $item cost bterm register q_net kept
+  set name [[$register getMaster] getName]
+  if {![dict exists $register_load $name]} {
+    utl::error ECO 127 "Port register [$register getName] is a $name, whose load at 0.45 ns is not listed."
+  }
+  set allowed [dict get $register_load $name]
+
+  # Box and pin load of what Q keeps
+  lassign [centre $register] x1 y1
+  lassign [centre $register] x2 y2
+  set pins 0.0
+  foreach iterm [$q_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $kept} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    set x1   [expr {min($x1, $x)}]
+    set y1   [expr {min($y1, $y)}]
+    set x2   [expr {max($x2, $x)}]
+    set y2   [expr {max($y2, $y)}]
+    set pins [expr {$pins + [input_load [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+  }
+  set box    [list $x1 $y1 $x2 $y2]
+  set detour [expr {$x2 - $x1 + $y2 - $y1}]
+
+  set fits 0
   foreach size {8 4 2} {
     set master sky130_fd_sc_hd__buf_$size
-    set place  [nearest_place [[[ord::get_db] findMaster $master] getWidth] [$box xMax] [$box yMin]]
-    if {$place ne "" && [lindex $place 4] <= [to_dbu 60.0]} {
+    set width  [[[ord::get_db] findMaster $master] getWidth]
+    set place  [joining_place $width $register $box [to_dbu 60.0]]
+    if {$place eq ""} {
+      continue
+    }
+    set load [expr {$pins + [input_load $master A] + $wire_load * [to_microns [expr {[lindex $place 4] + $detour}]]}]
+    if {$load <= $allowed} {
+      set fits 1
       break
     }
   }
+  if {!$fits && $kept ne ""} {
+    lappend firsts $bterm $register $kept
+    incr held
+    continue
+  }
+
+  # The base's buffer makes way, and its sites become free.
+  if {$kept ne ""} {
+    set edge [$kept getBBox]
+    if {[dict exists $spans [$edge yMin]]} {
+      dict lappend spans [$edge yMin] [list [$edge xMin] [$edge xMax] [lindex [dict get $spans [$edge yMin]] 0 2]]
+    }
+    odb::dbInst_destroy $kept
+    incr removed
+  }
+  if {$place eq ""} {
+    set place [joining_place $width $register $box [$core dy]]
+    set load  [expr {$pins + [input_load $master A] + $wire_load * [to_microns [expr {[lindex $place 4] + $detour}]]}]
+  }
+  dict incr sizes $master
+  lappend shares [expr {$load / $allowed}]
+
   set first [new_buffer $master $place]
   [$first findITerm A] connect $q_net
   touch $q_net
   lappend firsts $bterm $register $first
 }
+set counts [list "$held kept from the base"]
+lappend counts {*}[lmap size {8 4 2} {
+  set cell sky130_fd_sc_hd__buf_$size
+  format "%d buf_%d" [expr {[dict exists $sizes $cell] ? [dict get $sizes $cell] : 0}] $size
+}]
+utl::info ECO 114 [format "First buffers %s, with estimated loads on Q up to %.0f %% of their registers'\
+  load at 0.45 ns, %d of them over." [join $counts ", "] [expr {100.0 * [tcl::mathfunc::max {*}$shares]}] \
+  [llength [lmap share $shares { expr {$share > 1.0 ? 1 : [continue]} }]]]
 
 # The branches with the longest way to the corridor take their repeaters
 # first, since the free sites south of it run short.
