@@ -537,8 +537,9 @@ proc input_load {master pin} {
 }
 
 # The reach counts wire alone, so the next buffer's input takes its share
-# of the driver's load off it. Run E31g let a buf_2 drive a buf_12 over
-# 111 um, 0.8 of its reach, and its input came to 0.50 ns.
+# of the driver's load off it. On base R31g, E31's script let a buf_2
+# drive a buf_12 over 111 um, 0.8 of its reach, and its input came to
+# 0.50 ns.
 proc stage_reach {driver master} {
   expr {[dict get $::reach $driver] * (1.0 - [input_load $master A] / [dict get $::buffer_load $driver])}
 }
@@ -706,8 +707,8 @@ foreach bterm $host_pins {
 # estimated load on Q within the register's load at 0.45 ns. It stands
 # within 60 um of its register where it adds the least wire to the Q net's
 # box. A Q net that gets a new buffer is routed again among the branches'
-# new wires, and in run E31g one grew from 56 um in the base to 122 um and
-# came to 0.553 ns. So the estimate counts the wire that Q keeps twice, and
+# new wires. On base R31g, with E31's script, one grew from 56 um in the
+# base to 122 um and came to 0.553 ns. So the estimate counts the wire that Q keeps twice, and
 # where no size fits, the base's plain buffer stays as the first buffer and
 # Q keeps its routed wire.
 set branch_cells [lmap size {2 4 8 12} { expr {"sky130_fd_sc_hd__buf_$size"} }]
@@ -722,8 +723,9 @@ set register_load [dict create \
   sky130_fd_sc_hd__sedfxtp_2 54.4 \
   sky130_fd_sc_hd__sedfxtp_4 88.0]
 
-# The extracted Q nets of run E31g carried 0.24 fF per um of route, and 19
-# in 20 of them at most 0.30 fF per um of their box's half perimeter.
+# The extracted Q nets that E31's script built on base R31g carried
+# 0.24 fF per um of route, and 19 in 20 of them at most 0.30 fF per um of
+# their box's half perimeter.
 set wire_load 0.30
 
 # Free place for a cell of width within limit of register that adds the
