@@ -643,9 +643,9 @@ proc take_out {inst {keep ""}} {
 # stands: the hold buffers there and the next flop's scan input hold the
 # shift path at the fast corner. The base's buffers that served the pin
 # alone are taken out. The first of them is held back where it is a plain
-# buffer, since it stays where Q can take no new one.
-# Run E30 moved the port buffer north instead, and left one-drive hold
-# buffers driving up to 429 um of wire to it, at up to 2.0 ns of slew.
+# buffer, since it stays where Q can take no new one. Run E30 moved the
+# port buffer north instead, and left one-drive hold buffers driving up to
+# 429 um of wire to it, at up to 2.0 ns of slew.
 set path_like {__(buf|clkbuf|bufbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)_}
 
 set branches {}
@@ -708,9 +708,9 @@ foreach bterm $host_pins {
 # within 60 um of its register where it adds the least wire to the Q net's
 # box. A Q net that gets a new buffer is routed again among the branches'
 # new wires. On base R31g, with E31's script, one grew from 56 um in the
-# base to 122 um and came to 0.553 ns. So the estimate counts the wire that Q keeps twice, and
-# where no size fits, the base's plain buffer stays as the first buffer and
-# Q keeps its routed wire.
+# base to 122 um and came to 0.553 ns. So the estimate counts the wire that
+# Q keeps twice, and where no size fits, the base's plain buffer stays as
+# the first buffer and Q keeps its routed wire.
 set branch_cells [lmap size {2 4 8 12} { expr {"sky130_fd_sc_hd__buf_$size"} }]
 
 # Load on Q at which each port register gives 0.45 ns at the slow corner,

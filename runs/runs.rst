@@ -342,3 +342,13 @@ standard-cell area after the last stage reached.
      - 0
      - -
      - ``layout_r31.rst``
+   * - E31g
+     - R31g base, fb5ebb9
+     - ECO of the next stepping on R31g, detailed route, GDS; its check of changed nets passes
+     - +0.247 (ECO report)
+     - 0.00
+     - +0.099 (ECO report)
+     - -
+     - 0
+     - -
+     - ``eco_e31g.rst``
