@@ -26,11 +26,12 @@ buffer was the largest that fitted within 60 um whatever the register's
 drive. The library gives an sedfxtp_1 0.475 ns at 31.8 fF, and the net
 carried 37.8 fF. Most of that was wire: the net was routed again because
 one of its loads changed, and its wire grew from 56 um in the base to
-122 um. The DEF of the failed database shows that the new route to the next
-flop's scan input ran 40 um west, to x = 2480 um, around the new wires of
-the branches. A smaller buffer alone does not mend it. A trial that sized
-the first buffer by the register's load and placed it inside the Q net's
-box still gave 0.561 ns on this net, with 128 um of wire.
+122 um. A smaller buffer alone does not mend it. A trial that sized the
+first buffer by the register's load and placed it where it added least to
+the Q net's box still gave 0.561 ns on this net, with 128 um of wire. The
+DEF of that trial shows the route to the next flop's scan input running
+40 um west of the Q pin, to x = 2480 um, round the new wires of the
+branches.
 
 The second net is a stage of a branch. A buf_2 drove a buf_12 over 111 um
 of the lane, 0.79 of its reach. The reach table counts wire alone, and the
@@ -50,8 +51,8 @@ estimated load on Q stays within the register's load at 0.45 ns (29.9 fF
 for an sedfxtp_1, 54.4 fF for an sedfxtp_2). The estimate adds the pin
 capacitances of the loads that Q keeps, the buffer's input and 0.30 fF per
 um of the Q net's box half perimeter, which covers 19 in 20 of the
-extracted Q nets that E31's script built on this base. The buffer takes the free place within 60 um that adds
-least to that box. Since a Q net that is routed again may go round the
+extracted Q nets that E31's script built on this base. The buffer takes
+the free place within 60 um that adds least to that box. Since a Q net that is routed again may go round the
 branches' wires, the wire that Q keeps counts twice. Where no size fits,
 the first plain buffer of the base's port path stays as the branch's first
 buffer, so Q keeps its routed wire and its base timing.
@@ -67,12 +68,12 @@ check of changed nets::
     every base buffer    miss  slew  ss  eco_port_buf_322/A                   0.770 ns, at most 0.475
     kept                 FAIL  eco_nets: 2 misses on 729 changed nets
 
-Both trials had the new reach, which cleared the second net. The trial that
-kept every plain base buffer started 82 branches from the base's buf_2 and
-buf_4 cells, many of them output buffers beside the east edge. One of its stages, a buf_2,
-was routed over 377 um for 95 um of distance, west to x = 2455 um and back,
-since the vertical tracks between the egress registers and the corridor's
-lowest row were full. The rule above keeps a base buffer only where no new
+Both trials had the new reach, which cleared the second net. The trial
+that kept every plain base buffer started 82 branches from the base's
+buf_2 and buf_4 cells, many of them output buffers beside the east edge.
+One of its stages, a buf_2, was routed over 377 um for 95 um of distance,
+west to x = 2455 um and back, since the vertical tracks between the egress
+registers and the corridor's lowest row were full. The rule above keeps a base buffer only where no new
 one fits, which was on two nets. Run E31g passes::
 
     [INFO ECO-0114] First buffers 2 kept from the base, 103 buf_8, 80 buf_4, 6 buf_2, with estimated
@@ -123,9 +124,9 @@ eco-route-drc`` finds 0 violations.
 ======================
 
 The quick sign-off (lock, frozen, slack and electrical) of the final DEF
-was stopped by a termination signal in its netlist step, after lock had
-passed, while the machine ran short of memory. It was started again with
-two jobs, and its verdicts are not part of this record. Equivalence, the
+was ended from outside by a termination signal in its netlist step, after
+lock had passed, on a machine shared with other runs. It was started again
+with two jobs, and its verdicts are not part of this record. Equivalence, the
 full sign-off and the views of this ECO did not run.
 
 5 Next run
@@ -133,8 +134,8 @@ full sign-off and the views of this ECO did not run.
 
 The branches pass, but the vertical tracks between the egress registers and
 the corridor's lowest row at y = 1238.8 um are full. Routes there ran about
-125 um west of the lane, and the two misses of E31g's script and both
-failed trials were such detours. The next run of the base should keep that
+125 um west of the lane, and both nets that E31's script missed on this
+base and both failed trials were such detours. The next run of the base should keep that
 strip's vertical tracks partly free for the moved nets, for example with a
 partial routing blockage on met2 and met4 east of x = 2460 um up to the
 corridor, or by starting the corridor's lowest row at the top of the base
