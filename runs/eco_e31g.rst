@@ -120,14 +120,27 @@ that of ``make eco-touched`` against R31g's DEF: 518 added (517 buffers and
 one antenna diode), 249 removed, none resized or moved. ``make
 eco-route-drc`` finds 0 violations.
 
-4 What was not checked
-======================
+4 Sign-off and what was not checked
+===================================
 
-The quick sign-off (lock, frozen, slack and electrical) of the final DEF
-was ended from outside by a termination signal in its netlist step, after
-lock had passed, on a machine shared with other runs. It was started again
-with two jobs, and its verdicts are not part of this record. Equivalence, the
-full sign-off and the views of this ECO did not run.
+The quick sign-off of the final DEF (``signoff run
+signoff/frag_reasm_eco.toml --only lock,frozen,slack,electrical``) gave
+these verdicts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 365 s
+    PASS  slack        36 of 36 items passed, 1207 s
+    FAIL  electrical   19 of 20 items passed, 1207 s
+            fail pending/*: nothing fails under the pending row frag_reasm_eco:electrical: remove the row
+    figures: period_ns=10 setup_slack_ns=0.30409 hold_slack_ns=0.097867
+
+Electrical itself passes, and its only failing item is the pending row of
+E30's 249 slew misses, which no longer fails. That row and the row of the
+check of changed nets are taken out of ``signoff/pending``. A first start
+of this sign-off was ended from outside by a termination signal after lock,
+on a machine shared with other runs, and the verdicts above are those of
+the second. Equivalence, the full sign-off and the views of this ECO did
+not run.
 
 5 Next run
 ==========

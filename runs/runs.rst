@@ -344,7 +344,7 @@ standard-cell area after the last stage reached.
      - ``layout_r31.rst``
    * - E31g
      - R31g base, fb5ebb9
-     - ECO of the next stepping on R31g, detailed route, GDS; its check of changed nets passes
+     - ECO of the next stepping on R31g, detailed route, GDS, quick sign-off; its check of changed nets passes
      - +0.247 (ECO report)
      - 0.00
      - +0.099 (ECO report)
