@@ -343,7 +343,7 @@ standard-cell area after the last stage reached.
      - -
      - ``layout_r31.rst``
    * - E31g
-     - R31g base, fb5ebb9
+     - ff084f2, c493c3b
      - ECO of the next stepping on R31g, detailed route, GDS, quick sign-off; its check of changed nets passes
      - +0.247 (ECO report)
      - 0.00
