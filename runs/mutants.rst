@@ -139,3 +139,61 @@ The equivalence of mutant 15 rests on the argument above and on the trace
 comparison, not on a proof, so it stays listed as not proved. The first-beat hold of a fragment without
 in_eop and the credit hold of a faulty cut-through beat are still not driven
 by any run. Lines 111 and 112 of ``rtl/csr.sv`` stay uncovered.
+
+4 Survivor 18: empty bit of a slot's read-out group
+=====================================================
+
+After each slot's fields were split into a compare group and a read-out
+group under two clock gates, the mutant group reported a new survivor::
+
+    note: survivor 18 (all): rtl/scoreboard.sv:186: u_scoreboard.g_context[27].g_slot[0].empty[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+
+The mutant inverts the Q net of the register, so the hold path of that
+register is inverted as well. Yosys writes the load as a multiplexer in
+front of D, which feeds Q back when load_here is low, and the read-out gate
+opens on load_here or written_here. Every edge of the read-out clock without
+a load therefore inverts the stored bit. A slot is read out only when it is
+granted, and a grant needs its written bit. Between the store, which is the
+last load of the slot, and the grant, the read-out clock has exactly one edge
+without a load, the written_here edge, which the scoreboard's invariants
+allow only once for each store. At the grant the bit has been inverted once
+in the register and once more on its way out, so the value read is the value
+stored. A free slot is never read. No reachable state therefore makes a port
+differ, and mutant 18 is equivalent. The sign-off's proof did not finish
+within its time, so it is reported as a survivor.
+
+Copies of ``rtl/scoreboard.sv`` with four forms of the fault on entry 27,
+slot 0 (a generate branch on ``i == 27 && s == 0``) were run through all
+twelve runs of the testbench in the simulator. The table below lists the
+runs that failed, before and after the test change that follows.
+
+=================================================  ==============  ==============
+Fault on bit 0 of empty, entry 27, slot 0          Before          After
+=================================================  ==============  ==============
+Inverted on Q and in the hold path (mutant 18)     none            none
+Inverted on the read-out only                      contexts        contexts
+Stuck at 0 on the read-out                         none            contexts
+Stuck at 1 on the read-out                         contexts        contexts
+=================================================  ==============  ==============
+
+The stuck-at-0 copy showed a real gap. Only a last fragment can leave an odd
+number of bytes empty, and the chain rounds of the contexts run gave the last
+fragment of entry e a length of 1 + e mod 8. Entry 27 was always sent 4
+bytes (in_empty 12), so no odd in_empty was ever spliced from its slot 0.
+The contexts run now has eight chain rounds instead of four. In round r the
+last fragment of entry e leaves (e + r) mod 16 bytes empty, and in round
+r + 4, which puts it in the same slot, the complement of that value. Every
+slot of every entry thus splices a last fragment with each bit of in_empty
+both set and clear, and each slot splices all sixteen values over the
+entries. The model compares out_empty on every spliced beat. On the stuck-at-0
+copy the contexts run now fails with::
+
+    BENCH FAIL edge 22730: datagram 645 offset 6 beat 0: out_empty 10, length 5
+
+The contexts run grows from 31,313 to 35,985 edges, and the bench group of
+the sign-off passes all 15 items in 312 s with two jobs. No other run
+changed.
+
+Mutant 18 itself stays a survivor, since it cannot be caught. The next run
+should give the proof of the mutant group more time or cut the proof to the
+scoreboard, so that mutant 18 is replaced as proved.

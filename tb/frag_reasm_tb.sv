@@ -2149,9 +2149,19 @@ module frag_reasm_tb;
 
   // Four one-unit fragments per entry wait behind a gap and then leave as a
   // chain, each granted in the cycle after the one before. Slot s holds
-  // offset 3 + (s + 3 - round) mod 4, so over four rounds the last fragment
-  // sits once in every slot, and in round 1 slot 0 holds the fragment one
-  // unit beyond the even end granted just before it.
+  // offset 3 + (s + 3 - round) mod 4, so every four rounds the last fragment
+  // sits once in every slot, and in rounds 1 and 5 slot 0 holds the fragment
+  // one unit beyond the even end granted just before it. The last fragment
+  // of entry e in round r leaves (e + r) mod 16 bytes of its beat empty, and
+  // the complement of that in round r + 4, so that every slot splices every
+  // in_empty value and each bit of it both set and clear.
+  function automatic int chain_last_length(int e, int round);
+    int empty;
+    empty = (e + round % 4) % 16;
+    if (round >= 4) empty = 15 - empty;
+    return 16 - empty;
+  endfunction
+
   task automatic chain_round(int round);
     localparam int BATCH = 8;
     fill_table();
@@ -2159,8 +2169,8 @@ module frag_reasm_tb;
       for (int e = first; e < first + BATCH && e < model.contexts; e++) begin
         for (int s = 0; s < 4; s++) begin
           int offset;
-          offset = 3 + (s + 3 - round) % 4;
-          void'(push_fragment(entry_owner[e], offset, (offset == 6) ? 1 + e % 8 : 8, offset != 6));
+          offset = 3 + (s + 3 - round % 4) % 4;
+          void'(push_fragment(entry_owner[e], offset, (offset == 6) ? chain_last_length(e, round) : 8, offset != 6));
         end
       end
       for (int e = first; e < first + BATCH && e < model.contexts; e++) void'(push_fragment(entry_owner[e], 2, 8, 1, 12));
@@ -2229,7 +2239,7 @@ module frag_reasm_tb;
 
     // grants, chains and aborts by entry
     grant_sweep();
-    for (int round = 0; round < 4; round++) chain_round(round);
+    for (int round = 0; round < 8; round++) chain_round(round);
     abort_wrap();
 
     // Every entry is free again. Each new key sends a second fragment right
