@@ -194,6 +194,17 @@ The contexts run grows from 31,313 to 35,985 edges, and the bench group of
 the sign-off passes all 15 items in 312 s with two jobs. No other run
 changed.
 
-Mutant 18 itself stays a survivor, since it cannot be caught. The next run
-should give the proof of the mutant group more time or cut the proof to the
-scoreboard, so that mutant 18 is replaced as proved.
+The mutant group was run again with the new testbench (``--only
+lock,design,bench,mutants``, ``-j 2``, 1,736 s). It caught 28 of 30 drawn
+mutants and 19 of 20 control mutants, with these survivors::
+
+    note: survivor 15 (all): rtl/frag_reasm.sv:273: u_admit.m1_beat[204] stuck at 1 in 'm1_valid && m1_beat.fragment', in the logic of u_context_table.m1_first
+    note: survivor 18 (all): rtl/scoreboard.sv:186: u_scoreboard.g_context[27].g_slot[0].empty[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+    note: survivor 109 (control): rtl/scoreboard.sv:149: u_scoreboard.g_context[23].g_slot[3].release_here stuck at 1 in 'load_here || written_here || grant_here || release_here', in the logic of u_scoreboard.g_context[23].g_slot[3].u_compare_gate.enable
+
+Both bars are met. Mutant 18 stays a survivor, since no test can catch it,
+and survivor 109, an extra enable term of a compare gate, was not looked
+into. The next run should give the proof of the mutant group more time or
+cut the proof to the scoreboard, so that mutant 18 is replaced as proved,
+and should find whether mutant 109 is a power-saving enable that nothing
+uses.
