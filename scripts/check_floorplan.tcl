@@ -1048,9 +1048,10 @@ proc fanout {net} {
         continue
       }
       set inst [$iterm getInst]
+      # Antenna loads of the router are buffers that drive no net
       if {[repeater $inst]} {
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
           }
         }
@@ -1195,9 +1196,10 @@ while {[llength $queue]} {
     if {[$iterm isInputSignal]} {
       incr loads
       set inst [$iterm getInst]
+      # Antenna loads of the router are buffers that drive no net
       if {[repeater $inst]} {
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
           }
         }
