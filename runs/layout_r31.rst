@@ -190,7 +190,7 @@ With lock and design, 25 groups passed. Routing, DRC and LVS, which took
 signed off. The static IR drop read 1.02 mV on VDD and 1.03 mV on VSS
 (0.06 % of the supply). The mutant group passed its bar with a new
 survivor, 18 (``rtl/scoreboard.sv``, ``g_context[27].g_slot[0].empty[0]``
-inverted), which needs a better test (``mutants.rst``).
+inverted), which is argued equivalent in ``mutants.rst``.
 
 The next run should be the full sign-off of R31g alone on the machine,
 with nothing else beside it.
