@@ -139,8 +139,17 @@ E30's 249 slew misses, which no longer fails. That row and the row of the
 check of changed nets are taken out of ``signoff/pending``. A first start
 of this sign-off was ended from outside by a termination signal after lock,
 on a machine shared with other runs, and the verdicts above are those of
-the second. Equivalence, the full sign-off and the views of this ECO did
-not run.
+the second. The full sign-off of this ECO did not run.
+
+The same ECO rebuilt in the project's main work folder (commit 55e4abe)
+gave the same check, 767 touched instances and no router violation. There
+the project's own scripts then passed on it: strict equivalence of the
+routed netlist with the RTL (56 s), the clock check at all three corners
+(the tree of R31g unchanged: 3.380, 1.852 and 1.211 ns, skew 0.468, 0.265
+and 0.167 ns), the scan shift through all eight chains, and the floorplan
+check with the next stepping's pin sides (38 of 38, after the check learnt
+to pass over the router's antenna-load buffers). Its views were written
+with ``make views-frag_reasm_eco``.
 
 5 Next run
 ==========
