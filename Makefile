@@ -16,7 +16,7 @@ include eco/eco.mk
 include tests/cases/cases.mk
 include formal/formal.mk
 
-.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups clock-stages signoff lock
+.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups clock-stages signoff signoff-runs signoff-checks lock
 
 help:
 	@echo "make bench            RTL testbench through sign-off (lock, design, bench)"
@@ -35,7 +35,10 @@ help:
 	@echo "make cases            every project check on its bad input, each expected to fail"
 	@echo "make proof-mutant15   mutant 15 proved equal to the RTL (proof-control must fail)"
 	@echo "make model            protocol models (outside CI)"
-	@echo "make signoff          full sign-off from a clean build (outside CI)"
+	@echo "make signoff          full sign-off of both revisions from a clean build (outside CI);"
+	@echo "                      SIGNOFF_FLAGS=--release|--record, SIGNOFF_SERIAL=1, SIGNOFF_CONFIGS"
+	@echo "make signoff-runs     the sign-off runs alone on the build as it stands"
+	@echo "make signoff-checks   every own check of both revisions on the build as it stands"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -138,22 +141,47 @@ ci-layout:
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean build
 # ----------------------------------------------------------------------------
+# make signoff rebuilds both revisions, runs the sign-off of each
+# configuration and then every own check on both. SIGNOFF_FLAGS goes to each
+# sign-off run (--release for the release run, --record to renew
+# runs/signoff.csv). The configurations run side by side unless
+# SIGNOFF_SERIAL=1; SIGNOFF_CONFIGS picks some of them. Each run's log in
+# SIGNOFF_LOGS ends with its wall time and the machine's peak memory.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_SERIAL  ?= 0
+SIGNOFF_CORES   ?= 7
+SIGNOFF_CONFIGS ?= $(CONFIG) $(ECO_CONFIG)
+SIGNOFF_LOGS    ?= build/signoff-logs
+
 signoff:
-	rm -rf build/synth build/flow build/kit build/views $(EQ_DIR)
+	rm -rf build/synth build/flow build/kit build/views $(EQ_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) final
 	$(MAKE) eco
 	$(MAKE) views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
+	exit $$status
+
+# The sign-off runs alone, on the build as it stands.
+signoff-runs:
+	SIGNOFF=$(SIGNOFF) scripts/signoff_runs.sh $(SIGNOFF_LOGS) $(SIGNOFF_SERIAL) $(SIGNOFF_CORES) \
+	    "$(SIGNOFF_FLAGS)" $(SIGNOFF_CONFIGS)
+
+# Every own check of both revisions; all of them run even when one fails.
+signoff-checks:
+	@status=0; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) clock-check CLOCK_DEF=$(LAYOUT_ROUTED_DEF) CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) eco-touched || status=1; \
 	$(MAKE) layout-check CHECK_REVISION=eco LAYOUT_CHECK_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) clock-check CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm_eco \
 	    CHECK_DIR=$(CHECK_DIR)/eco || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
 	    CHECK_DIR=$(CHECK_DIR)/eco || status=1; \
+	$(MAKE) eco-net-check || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-checks: an own check failed"; fi; \
 	exit $$status

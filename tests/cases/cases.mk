@@ -5,7 +5,7 @@
 CASES_DIR   ?= build/cases
 CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
-CASES := sim xcheck layout-check route-check route-drc clock-check scan-check \
+CASES := sim xcheck signoff-runs layout-check route-check route-drc clock-check scan-check \
          eco-touched views-abstract views-gds equivalence
 
 # Cases that other makefiles bring, run when their target is defined
@@ -73,6 +73,12 @@ case-xcheck:
 	    --old "out_beat.sop    <= 1'b0;" --new "out_beat.sop    <= out_beat.sop;")
 	$(call case_run,xcheck,^rtl: FAIL  out_sop is unknown,$(MAKE) --no-print-directory xcheck-rtl \
 	    XCHECK_RTL="$(patsubst rtl/egress.sv,$(XCHECK_CASE_RTL),$(RTL_FILES))" CHECK_DIR=$(CASES_DIR)/xcheck)
+
+# A full run that ends open exits 0 in the sign-off command; the runner
+# must still fail it.
+case-signoff-runs:
+	$(call case_run,signoff-runs,^signoff_runs: FAIL  frag_reasm: exit 0,SIGNOFF=tests/cases/signoff_open.sh SAMPLE_S=1 \
+	    scripts/signoff_runs.sh $(CASES_DIR)/signoff-runs 0 1 "" $(CONFIG) $(ECO_CONFIG))
 
 # ----------------------------------------------------------------------------
 # Layout, from the databases in build/flow

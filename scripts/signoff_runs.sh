@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_runs.sh : sign-off runs of several configurations, timed
+# ============================================================================
+# Runs "signoff run CONFIG FLAGS" for each configuration, side by side or
+# one after the other, and writes into each run's log its wall time and the
+# machine's peak memory use over that run (MemTotal - MemAvailable of
+# /proc/meminfo, sampled every SAMPLE_S seconds, default 60).
+#
+#   scripts/signoff_runs.sh LOG_DIR SERIAL CORES "FLAGS" CONFIG...
+#
+# LOG_DIR   folder of the logs, LOG_DIR/NAME.log per configuration; it lies
+#           outside build/signoff/NAME, which each run empties
+# SERIAL    1 runs the configurations one after the other, 0 side by side
+# CORES     cores given to each run (signoff run -j)
+# FLAGS     further flags of signoff run, such as --release or --record
+#
+# Exits non-zero if any run exits non-zero, if a run's verdict line is not
+# SIGNOFF PASS, or if the memory could not be sampled. A run whose verdict
+# is SIGNOFF OPEN exits 0 in the sign-off command itself, so the verdict
+# line is read here too.
+set -uo pipefail
+
+if [ $# -lt 5 ]; then
+    echo "usage: $0 LOG_DIR SERIAL CORES FLAGS CONFIG..." >&2
+    exit 2
+fi
+log_dir=$1; serial=$2; cores=$3; flags=$4; shift 4
+signoff=${SIGNOFF:-signoff}
+sample_s=${SAMPLE_S:-60}
+mkdir -p "$log_dir"
+
+used_kb() {
+    awk '/^MemTotal:/ {t = $2} /^MemAvailable:/ {a = $2}
+         END {if (t == "" || a == "") exit 1; print t - a}' /proc/meminfo
+}
+
+# Samples the machine's memory into FILE until the file STOP exists.
+sampler() {
+    local file=$1 stop=$2 kb
+    : > "$file"
+    while [ ! -e "$stop" ]; do
+        kb=$(used_kb) || { echo "unreadable" >> "$file"; return 1; }
+        echo "$(date +%s) $kb" >> "$file"
+        for _ in $(seq "$sample_s"); do
+            [ -e "$stop" ] && break
+            sleep 1
+        done
+    done
+    kb=$(used_kb) || { echo "unreadable" >> "$file"; return 1; }
+    echo "$(date +%s) $kb" >> "$file"
+}
+
+# One configuration: the run, then its time, memory and verdict lines.
+run_one() {
+    local config=$1 name log samples stop start end rc status=0
+    name=$(basename "$config" .toml)
+    log=$log_dir/$name.log
+    samples=$log_dir/$name.memory
+    stop=$log_dir/$name.stop
+    rm -f "$stop"
+    sampler "$samples" "$stop" &
+    local sampler_pid=$!
+    start=$(date +%s)
+    {
+        echo "command: $signoff run $config -j $cores $flags"
+        echo "commit:  $(git rev-parse HEAD 2>/dev/null || echo unknown)"
+        echo "start:   $(date -u -d @"$start" '+%Y-%m-%d %H:%M:%S UTC')"
+    } > "$log"
+    # shellcheck disable=SC2086
+    "$signoff" run "$config" -j "$cores" $flags >> "$log" 2>&1
+    rc=$?
+    end=$(date +%s)
+    touch "$stop"
+    wait "$sampler_pid" || status=1
+    rm -f "$stop"
+    local peak count
+    if grep -q unreadable "$samples" || [ ! -s "$samples" ]; then
+        peak="not sampled (/proc/meminfo unreadable)"; status=1
+    else
+        count=$(wc -l < "$samples")
+        peak=$(awk '$2 > m {m = $2} END {printf "%.1f GB", m / 1048576}' "$samples")
+        peak="$peak of $(awk '/^MemTotal:/ {printf "%.1f GB", $2 / 1048576}' /proc/meminfo)"
+        peak="$peak ($count samples, one every ${sample_s} s)"
+    fi
+    local verdict
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+    {
+        echo "exit:    $rc"
+        echo "verdict: ${verdict:-none}"
+        echo "wall:    $((end - start)) s"
+        echo "peak machine memory: $peak"
+    } | tee -a "$log"
+    [ "$rc" -eq 0 ] || status=1
+    case "$flags" in
+        *--only*) ;;
+        *) [[ "$verdict" == "SIGNOFF PASS"* ]] || status=1 ;;
+    esac
+    if [ $status -ne 0 ]; then
+        echo "signoff_runs: FAIL  $name: exit $rc, verdict '${verdict:-none}'" | tee -a "$log"
+    else
+        echo "signoff_runs: pass  $name: exit $rc, verdict '$verdict'" | tee -a "$log"
+    fi
+    return $status
+}
+
+status=0
+if [ "$serial" = 1 ]; then
+    for config in "$@"; do
+        run_one "$config" || status=1
+    done
+else
+    pids=()
+    for config in "$@"; do
+        run_one "$config" &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || status=1
+    done
+fi
+for config in "$@"; do
+    echo "== $(basename "$config" .toml)"
+    tail -n 4 "$log_dir/$(basename "$config" .toml).log"
+done
+exit $status
