@@ -89,7 +89,7 @@ CELL_MODELS  ?= -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-POPPY_SIM     = $(POPPY) sim --threads $(THREADS) --seed $(SIM_SEED) --top $(SIM_TOP) \
+POPPY_SIM     = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) --seed $(SIM_SEED) --top $(SIM_TOP) \
                 $(CELL_MODELS) $(SRAM_MODEL)
 
 # A run passes when the simulator exits 0 and the last verdict of the
@@ -105,8 +105,12 @@ define sim_run
 	fi
 endef
 
+# RTL runs also bind the slot gate check, which finds the scoreboard's gates
+# by name, so netlist runs leave it out.
+SIM_RTL_CHECKS ?= tb/slot_gate_check.sv
+
 sim:
-	$(call sim_run,sim,$(RTL_FILES))
+	$(call sim_run,sim,$(RTL_FILES) $(SIM_RTL_CHECKS))
 
 sim-netlist: $(SYNTH_NETLIST)
 	$(call sim_run,sim_netlist,$(SYNTH_NETLIST))
