@@ -16,10 +16,11 @@ include eco/eco.mk
 include tests/cases/cases.mk
 include formal/formal.mk
 
-.PHONY: help bench mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups clock-stages signoff signoff-runs signoff-checks lock
+.PHONY: help bench sim-runs mutants coverage ci ci-deps ci-function ci-layout early route-drc route-check layout-signoff clock-gate-groups clock-stages signoff signoff-runs signoff-checks lock
 
 help:
 	@echo "make bench            RTL testbench through sign-off (lock, design, bench)"
+	@echo "make sim-runs         every run of the testbench on the RTL in the simulator, with the slot gate check"
 	@echo "make ci               everything that CI runs"
 	@echo "make synth            synthesis into build/synth"
 	@echo "make floorplan|place|cts|route|final   layout stages into build/flow"
@@ -48,6 +49,17 @@ lock:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# Each run's plusargs are joined by commas for the loop and split again.
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+sim-runs:
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$${run//+/}; name=$${name//[=,]/_}; \
+	    $(MAKE) --no-print-directory sim SIM_ARGS="$${run//,/ }" CHECK_DIR=$(CHECK_DIR)/sim/$$name || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Function

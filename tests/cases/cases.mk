@@ -5,7 +5,7 @@
 CASES_DIR   ?= build/cases
 CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
-CASES := sim xcheck signoff-runs layout-check route-check route-drc clock-check scan-check \
+CASES := sim slot-gates xcheck signoff-runs layout-check route-check route-drc clock-check scan-check \
          eco-touched views-abstract views-gds equivalence
 
 # Cases that other makefiles bring, run when their target is defined
@@ -64,6 +64,18 @@ case-sim:
 	$(call case_run,sim,^FAIL  sim: the simulator exited [1-9],$(MAKE) --no-print-directory sim \
 	    RTL_FILES="$(patsubst rtl/admit.sv,$(SIM_CASE_RTL),$(RTL_FILES))" SIM_ARGS=+test=errors \
 	    CHECK_DIR=$(CASES_DIR)/sim)
+
+# The compare gate of entry 23, slot 3 opens in every cycle, which changes
+# no port but fails the slot gate check.
+SLOT_GATES_CASE_RTL := $(CASES_DIR)/slot-gates/scoreboard.sv
+
+case-slot-gates:
+	$(call case_input,slot-gates,rtl --source rtl/scoreboard.sv --out $(SLOT_GATES_CASE_RTL) \
+	    --old '(load_here || written_here || grant_here || release_here || reset)' \
+	    --new "(load_here || written_here || grant_here || ((i == 23 && s == 3) ? 1'b1 : release_here) || reset)")
+	$(call case_run,slot-gates,^BENCH FAIL edge [0-9]+: context 23 slot 3: compare gate open without,\
+	    $(MAKE) --no-print-directory sim RTL_FILES="$(patsubst rtl/scoreboard.sv,$(SLOT_GATES_CASE_RTL),$(RTL_FILES))" \
+	    SIM_ARGS=+test=order CHECK_DIR=$(CASES_DIR)/slot-gates)
 
 # The start flag of the east port keeps no reset.
 XCHECK_CASE_RTL := $(CASES_DIR)/xcheck/egress.sv
