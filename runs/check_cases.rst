@@ -53,6 +53,11 @@ fewer.
    * - sim
      - ``rtl/admit.sv`` with mutant 6, errors run
      - ``FAIL  sim: the simulator exited 1, last verdict 'BENCH FAIL'``
+   * - slot-gates
+     - ``rtl/scoreboard.sv`` with the compare gate of entry 23, slot 3
+       always open (mutant 109), order run
+     - ``BENCH FAIL edge 10: context 23 slot 3: compare gate open without
+       a load, write, grant, release or reset``
    * - xcheck
      - ``rtl/egress.sv`` with the reset of the out_sop flag taken out
      - ``rtl: FAIL  out_sop is unknown after edge 8, 0 edges after reset
