@@ -208,3 +208,81 @@ into. The next run should give the proof of the mutant group more time or
 cut the proof to the scoreboard, so that mutant 18 is replaced as proved,
 and should find whether mutant 109 is a power-saving enable that nothing
 uses.
+
+5 Survivor 109: compare gate of a slot always open
+====================================================
+
+The mutant holds the release term of the compare gate of entry 23, slot 3
+at 1, so that gate opens in every cycle. The release term that clears
+valid is a path of its own and is left as it is. The 29 registers of the
+group (valid, written, offset, end_offset and last) then take an edge in
+every cycle, but their D inputs keep the stored value unless one of the
+enable's own terms acts. Valid and written change only at a reset, a
+release, a grant, a write or a store, and the scoreboard's assertions
+check that a store comes only with the load term. The three fields load
+only on the load term. An extra edge therefore stores the value already
+held, no port can differ, and the only effect is the clock power of the
+group. The sign-off's proof should replace such an enable, but it did not
+finish on this design.
+
+The specification fixes the events of both gates of a slot (section 3.4).
+The compare gate takes the load, write, grant, release and reset terms,
+and the read-out gate the load and write terms alone. A check can hold
+the enables to that list, so one was added to the testbench.
+
+The check (``tb/slot_gate_check.sv``) is bound into frag_reasm and reads
+both enables of every slot by their hierarchical names. At each edge after
+the first internal reset, it fails the run when a gate is open and none of
+its events acts, and when the compare gate is shut at a write, a release
+or a reset of its slot, or the read-out gate at a write. The events are
+taken at the scoreboard's inputs, not from the RTL's own terms. The
+specification names a context but not a slot for the load and grant
+terms, so the check takes the M2 target and the grant of the context and
+lets any of its slots open. A write names the slot (written_valid,
+written_ctx, written_slot), a release the context (release_valid,
+release_index).
+
+The sign-off's benches may not reach inside the design, and its bench,
+gate-level, coverage and mutant runs compile only the bench files of
+``design.json``, which has no switch between RTL and netlist runs. The
+check is therefore a file of its own that only the RTL recipe of ``make
+sim`` adds (``SIM_RTL_CHECKS``). ``make sim-netlist`` and the sign-off never
+compile it, so the sign-off's mutant group will still list survivor 109.
+The mutant group was not run again.
+
+The mutant was made in a copy of ``rtl/scoreboard.sv`` for entry 23,
+slot 3 alone, with ``release_here`` replaced by ``(i == 23 && s == 3) ?
+1'b1 : release_here`` on line 149. The order run of ``make sim`` passed on
+it before the check::
+
+    run order: 199 fragments out, 67 checked as uncontended cut-through, 0 errors
+    BENCH PASS
+
+and fails with it at the first edge after reset::
+
+    BENCH FAIL edge 10: context 23 slot 3: compare gate open without a load, write, grant, release or reset
+    FAIL  sim: the simulator exited 1, last verdict 'BENCH FAIL', see build/cases/slot-gates/sim.log
+
+``make case-slot-gates`` repeats this and passes. Two more faults made by
+hand also failed the splice run: a grant term added to every read-out
+gate (``read-out gate open without a load or write``, edge 418) and the
+write term taken out of it (``read-out gate shut at a write``, edge 292).
+
+The following table gives the runs before and after the check, at commit
+7822abd, each with one thread.
+
+==============================================  ==============  ==============
+Run                                             Before          After
+==============================================  ==============  ==============
+Mutant 109 copy, ``make sim``, order run        BENCH PASS      BENCH FAIL
+Real RTL, ``make sim-runs THREADS=1``           12 of 12 pass   12 of 12 pass
+Time of the twelve runs                         66.6 s          73.5 s
+Sign-off bench group (``-j 2``)                 15 of 15        15 of 15
+==============================================  ==============  ==============
+
+The times include each run's build. The bench group, run with ``--only
+lock,design,bench -j 2 --out build/signoff/bench109``, passed 15 of 15
+items in 468 s, with its note that the twelve runs took 46 s, over the
+40 s it asks for. Its bench files did not change, so the 46 s comes from
+the load of the machine and not from the check. The check was not run
+in Verilator, and CI does not run ``make sim-runs``.
