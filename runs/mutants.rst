@@ -269,7 +269,7 @@ gate (``read-out gate open without a load or write``, edge 418) and the
 write term taken out of it (``read-out gate shut at a write``, edge 292).
 
 The following table gives the runs before and after the check, at commit
-7822abd, each with one thread.
+7822abd, each with one thread. Before means ``SIM_RTL_CHECKS`` set empty.
 
 ==============================================  ==============  ==============
 Run                                             Before          After
@@ -277,12 +277,12 @@ Run                                             Before          After
 Mutant 109 copy, ``make sim``, order run        BENCH PASS      BENCH FAIL
 Real RTL, ``make sim-runs THREADS=1``           12 of 12 pass   12 of 12 pass
 Time of the twelve runs                         66.6 s          73.5 s
-Sign-off bench group (``-j 2``)                 15 of 15        15 of 15
+Sign-off bench group (``-j 2``)                 15 of 15 (4)    15 of 15
 ==============================================  ==============  ==============
 
 The times include each run's build. The bench group, run with ``--only
 lock,design,bench -j 2 --out build/signoff/bench109``, passed 15 of 15
 items in 468 s, with its note that the twelve runs took 46 s, over the
-40 s it asks for. Its bench files did not change, so the 46 s comes from
-the load of the machine and not from the check. The check was not run
-in Verilator, and CI does not run ``make sim-runs``.
+40 s it asks for. Its bench files did not change, so the check adds
+nothing to that time. The check was not run in Verilator, and CI does not
+run ``make sim-runs``.
