@@ -141,6 +141,7 @@ ci:
 # Coverage joins the function checks from RTL freeze on.
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) --no-print-directory sim-runs THREADS=2
 
 # The checks of the built layout run side by side, and all of them run
 # even when one fails.
