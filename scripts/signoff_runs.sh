@@ -5,7 +5,8 @@
 # Runs "signoff run CONFIG FLAGS" for each configuration, side by side or
 # one after the other, and writes into each run's log its wall time and the
 # machine's peak memory use over that run (MemTotal - MemAvailable of
-# /proc/meminfo, sampled every SAMPLE_S seconds, default 60).
+# /proc/meminfo, sampled every SAMPLE_S seconds, default 60), and the peak
+# of the run's own process tree (its resident sizes added up).
 #
 #   scripts/signoff_runs.sh LOG_DIR SERIAL CORES "FLAGS" CONFIG...
 #
@@ -35,20 +36,31 @@ used_kb() {
          END {if (t == "" || a == "") exit 1; print t - a}' /proc/meminfo
 }
 
-# Samples the machine's memory into FILE until the file STOP exists.
+tree_kb() {
+    ps -e -o pid=,ppid=,rss= | awk -v root="$1" '
+        {parent[$1] = $2; rss[$1] = $3}
+        END {
+            for (pid in parent) {
+                up = pid
+                while (up != "" && up != 0 && up != root) up = parent[up]
+                if (up == root) sum += rss[pid]
+            }
+            print sum + 0
+        }'
+}
+
+# Samples the machine and the tree of PID into FILE until STOP exists.
 sampler() {
-    local file=$1 stop=$2 kb
+    local file=$1 stop=$2 pid=$3 kb
     : > "$file"
     while [ ! -e "$stop" ]; do
         kb=$(used_kb) || { echo "unreadable" >> "$file"; return 1; }
-        echo "$(date +%s) $kb" >> "$file"
+        echo "$(date +%s) $kb $(tree_kb "$pid")" >> "$file"
         for _ in $(seq "$sample_s"); do
             [ -e "$stop" ] && break
             sleep 1
         done
     done
-    kb=$(used_kb) || { echo "unreadable" >> "$file"; return 1; }
-    echo "$(date +%s) $kb" >> "$file"
 }
 
 # One configuration: the run, then its time, memory and verdict lines.
@@ -59,8 +71,6 @@ run_one() {
     samples=$log_dir/$name.memory
     stop=$log_dir/$name.stop
     rm -f "$stop"
-    sampler "$samples" "$stop" &
-    local sampler_pid=$!
     start=$(date +%s)
     {
         echo "command: $signoff run $config -j $cores $flags"
@@ -68,7 +78,11 @@ run_one() {
         echo "start:   $(date -u -d @"$start" '+%Y-%m-%d %H:%M:%S UTC')"
     } > "$log"
     # shellcheck disable=SC2086
-    "$signoff" run "$config" -j "$cores" $flags >> "$log" 2>&1
+    "$signoff" run "$config" -j "$cores" $flags >> "$log" 2>&1 &
+    local run_pid=$!
+    sampler "$samples" "$stop" "$run_pid" &
+    local sampler_pid=$!
+    wait "$run_pid"
     rc=$?
     end=$(date +%s)
     touch "$stop"
@@ -81,6 +95,7 @@ run_one() {
         count=$(wc -l < "$samples")
         peak=$(awk '$2 > m {m = $2} END {printf "%.1f GB", m / 1048576}' "$samples")
         peak="$peak of $(awk '/^MemTotal:/ {printf "%.1f GB", $2 / 1048576}' /proc/meminfo)"
+        peak="$peak, the run's own processes $(awk '$3 > m {m = $3} END {printf "%.1f GB", m / 1048576}' "$samples")"
         peak="$peak ($count samples, one every ${sample_s} s)"
     fi
     local verdict
