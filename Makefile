@@ -185,10 +185,16 @@ signoff-runs:
 # Every own check of both revisions; all of them run even when one fails.
 signoff-checks:
 	@status=0; \
+	$(MAKE) route-drc || status=1; \
+	$(MAKE) route-check || status=1; \
+	$(MAKE) equivalence || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) clock-check CLOCK_DEF=$(LAYOUT_ROUTED_DEF) CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco-route-drc || status=1; \
+	$(MAKE) eco-route-check || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) eco-touched || status=1; \
 	$(MAKE) layout-check CHECK_REVISION=eco LAYOUT_CHECK_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) clock-check CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF_DIR=$(VIEWS_DIR)/frag_reasm_eco \

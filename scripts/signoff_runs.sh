@@ -93,9 +93,9 @@ run_one() {
         peak="not sampled (/proc/meminfo unreadable)"; status=1
     else
         count=$(wc -l < "$samples")
-        peak=$(awk '$2 > m {m = $2} END {printf "%.1f GB", m / 1048576}' "$samples")
-        peak="$peak of $(awk '/^MemTotal:/ {printf "%.1f GB", $2 / 1048576}' /proc/meminfo)"
-        peak="$peak, the run's own processes $(awk '$3 > m {m = $3} END {printf "%.1f GB", m / 1048576}' "$samples")"
+        peak=$(awk '$2 > m {m = $2} END {printf "%.1f GiB", m / 1048576}' "$samples")
+        peak="$peak of $(awk '/^MemTotal:/ {printf "%.1f GiB", $2 / 1048576}' /proc/meminfo)"
+        peak="$peak, the run's own processes $(awk '$3 > m {m = $3} END {printf "%.1f GiB", m / 1048576}' "$samples")"
         peak="$peak ($count samples, one every ${sample_s} s)"
     fi
     local verdict
