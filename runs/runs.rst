@@ -334,7 +334,7 @@ standard-cell area after the last stage reached.
      - ``layout_r31.rst``
    * - R31g
      - ff084f2, a0e2e0d
-     - detailed route, GDS, quick and full sign-off
+     - detailed route, GDS, quick sign-off; full sign-off killed
      - +0.304 (sign-off)
      - 0.00
      - +0.098 (sign-off)
@@ -352,3 +352,23 @@ standard-cell area after the last stage reached.
      - 0
      - -
      - ``eco_e31g.rst``
+   * - R31g
+     - ff084f2, 983c75d
+     - clean rebuild of R31g, full sign-off with record: SIGNOFF PASS
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.098 (sign-off)
+     - 9
+     - 0 (router, DRC, LVS)
+     - 1.943
+     - ``release_1_1.rst``
+   * - E31g
+     - ff084f2, 983c75d
+     - clean rebuild of E31g, record groups of the sign-off
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.098 (sign-off)
+     - -
+     - 0 (router)
+     - 1.949
+     - ``release_1_1.rst``
