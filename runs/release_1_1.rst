@@ -130,8 +130,11 @@ utilization, 11.19 m of signal wire and no router, DRC or LVS violation.
 The record moved from that of R30 in cell area (-0.9 %), power (+2.2 %),
 setup and hold slack, synthesized cells (90,566 from 90,959) timed
 endpoints (195,934 from 193,066) and wire length (-1.6 %), all through the
-split slot gates and their copies. The bench, area and exception figures
-did not move.
+split slot gates and their copies. The bench figures did not move, since
+the sign-off's bench and its stimulus are unchanged and the RTL change
+keeps every port cycle; the die and core areas are fixed by the
+floorplan, and the one exception and its endpoints come from the
+unchanged constraints.
 
 4 Next stepping: record run of E31g
 ===================================
