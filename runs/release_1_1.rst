@@ -222,3 +222,10 @@ takes over two hours and two cannot share the machine::
 
 Each rebuilds both revisions (about 30 minutes) and runs every own check
 after the sign-off.
+
+7 CI
+====
+
+``.ci/run`` on a clean clone of efc65d2 with an empty HOME passed (exit 0)
+in 31.5 minutes, with the twelve testbench runs of ``make sim-runs`` in it.
+No sign-off ran beside it.
