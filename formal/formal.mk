@@ -2,7 +2,7 @@
 # formal.mk : mutants proved equal to the RTL
 # ============================================================================
 
-FORMAL_DIR   := build/formal
+FORMAL_DIR    = build/formal/contexts_$(CONTEXTS)
 FORMAL_MODEL  = $(PYTHON) formal/proof_model.py
 YOSYS        ?= yosys
 SBY          ?= sby
@@ -10,14 +10,20 @@ PROOF_BUDGET ?= 3600
 
 # Mutant 15 of the sign-off's draw holds m1_beat.fragment at 1 in the
 # condition of m1_first. The control is mutant 6, which the errors run
-# catches, so its proof must fail.
-PROOF_FILE_mutant15 := rtl/frag_reasm.sv
-PROOF_OLD_mutant15  := m1_valid && m1_beat.fragment && m1_beat.first
-PROOF_NEW_mutant15  := m1_valid && 1'b1 && m1_beat.first
-PROOF_FILE_control  := rtl/admit.sv
-PROOF_OLD_control   := m2_framing_error && advance;
-PROOF_NEW_control   := m2_framing_error && 1'b1;
-PROOFS              := mutant15 control
+# catches, so its proof must fail. The self proof compares the RTL with
+# itself and must pass.
+PROOF_FILE_mutant15   := rtl/frag_reasm.sv
+PROOF_OLD_mutant15    := m1_valid && m1_beat.fragment && m1_beat.first
+PROOF_NEW_mutant15    := m1_valid && 1'b1 && m1_beat.first
+PROOF_LEMMAS_mutant15 := formal/mutant15.lemmas
+PROOF_EXPECT_mutant15 := PASS
+PROOF_FILE_control    := rtl/admit.sv
+PROOF_OLD_control     := m2_framing_error && advance;
+PROOF_NEW_control     := m2_framing_error && 1'b1;
+PROOF_EXPECT_control  := FAIL
+PROOF_EXPECT_self     := PASS
+MUTANT_PROOFS         := mutant15 control
+PROOFS                := self $(MUTANT_PROOFS)
 
 .PHONY: $(PROOFS:%=proof-%)
 
@@ -36,22 +42,40 @@ endef
 $(FORMAL_DIR)/rtl/model.json: formal/models.v formal/proof_model.py design.json $(RTL_FILES)
 	$(call proof_read,$(FORMAL_DIR)/rtl,$(RTL_FILES))
 
-# Mutant $(1): the mutated copy, its model, the miter and the lemmas, then
-# the proof by induction
-define proof_rule
-proof-$(1): $(FORMAL_DIR)/rtl/model.json
+$(FORMAL_DIR)/self/model.json: $(FORMAL_DIR)/rtl/model.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Mutant $(1): the mutated copy and its model
+define mutant_rule
+$(FORMAL_DIR)/$(1)/model.json: $(FORMAL_DIR)/rtl/model.json
 	@mkdir -p $(FORMAL_DIR)/$(1)
 	$(PYTHON) tests/cases/bad_inputs.py rtl --source $(PROOF_FILE_$(1)) --out $(FORMAL_DIR)/$(1)/$(notdir $(PROOF_FILE_$(1))) \
 	    --old '$(PROOF_OLD_$(1))' --new "$(PROOF_NEW_$(1))"
 	$$(call proof_read,$(FORMAL_DIR)/$(1),$(patsubst $(PROOF_FILE_$(1)),$(FORMAL_DIR)/$(1)/$(notdir $(PROOF_FILE_$(1))),$(RTL_FILES)))
+endef
+
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_rule,$(proof))))
+
+# Proof $(1): the miter against the RTL, its lemmas, the flops merged by
+# name, then the proof from a start of zeros. The result must be the
+# expected one, and anything else fails.
+define proof_rule
+proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	$(YOSYS) -q -l $(FORMAL_DIR)/$(1)/miter.log -p "read_json $(FORMAL_DIR)/rtl/model.json; rename frag_reasm gold; \
 	    read_json $(FORMAL_DIR)/$(1)/model.json; rename frag_reasm gate; \
 	    miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; write_json $(FORMAL_DIR)/$(1)/miter.json"
-	$(FORMAL_MODEL) lemmas --source $(FORMAL_DIR)/$(1)/miter.json --lemmas formal/mutant15.lemmas \
+	$(if $(PROOF_LEMMAS_$(1)),$(FORMAL_MODEL) lemmas --source $(FORMAL_DIR)/$(1)/miter.json --lemmas $(PROOF_LEMMAS_$(1)) \
+	    --contexts $(CONTEXTS) --out $(FORMAL_DIR)/$(1)/lemmas.json,cp $(FORMAL_DIR)/$(1)/miter.json $(FORMAL_DIR)/$(1)/lemmas.json)
+	$(FORMAL_MODEL) correspond --source $(FORMAL_DIR)/$(1)/lemmas.json $(if $(PROOF_LEMMAS_$(1)),--lemmas $(PROOF_LEMMAS_$(1))) \
 	    --contexts $(CONTEXTS) --out $(FORMAL_DIR)/$(1)/proof.json
-	timeout $(PROOF_BUDGET) $(SBY) -f formal/equivalence.sby $(1) -d $(FORMAL_DIR)/$(1)/sby > $(FORMAL_DIR)/$(1)/sby.log 2>&1 || \
-	    { grep -E 'summary|DONE|Assert|failed' $(FORMAL_DIR)/$(1)/sby.log; echo "FAIL  proof $(1): see $(FORMAL_DIR)/$(1)/sby.log"; exit 1; }
-	grep -E 'summary|DONE' $(FORMAL_DIR)/$(1)/sby.log
+	@status=0; /usr/bin/time -f "proof $(1): %e s, %M kB" timeout $(PROOF_BUDGET) \
+	    sh -c 'cd $(FORMAL_DIR)/$(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d sby' > $(FORMAL_DIR)/$(1)/sby.log 2>&1 || status=$$$$?; \
+	    grep -E 'summary|Assert failed|DONE' $(FORMAL_DIR)/$(1)/sby.log || true; \
+	    result=$$$$(cat $(FORMAL_DIR)/$(1)/sby/status 2>/dev/null | cut -d' ' -f1); \
+	    if [ "$$$$result" != "$(PROOF_EXPECT_$(1))" ]; then \
+	        echo "FAIL  proof $(1) at $(CONTEXTS) contexts: $$$${result:-no result} (exit $$$$status), expected $(PROOF_EXPECT_$(1))"; exit 1; fi; \
+	    echo "OK    proof $(1) at $(CONTEXTS) contexts: $$$$result as expected"
 endef
 
 $(foreach proof,$(PROOFS),$(eval $(call proof_rule,$(proof))))

@@ -23,8 +23,9 @@ class Module:
     def __init__(self, module):
         self.module = module
         self.cells = module["cells"]
-        self.next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"]
-                                if isinstance(bit, int))
+        nets = [net["bits"] for net in module["netnames"].values()]
+        nets += [bits for cell in module["cells"].values() for bits in cell["connections"].values()]
+        self.next_bit = 1 + max(bit for bits in nets for bit in bits if isinstance(bit, int))
         self.count = 0
 
     def bits(self, width):
@@ -32,9 +33,11 @@ class Module:
         self.next_bit += width
         return list(range(first, first + width))
 
-    def add(self, kind, connections, parameters, directions):
+    def add(self, kind, connections, parameters, directions, name=None):
         self.count += 1
-        self.cells[f"$proof${kind[1:]}${self.count}"] = {
+        while name is None and f"$proof${self.count}" in self.cells:
+            self.count += 1
+        self.cells[name or f"$proof${self.count}"] = {
             "hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
             "port_directions": directions, "connections": connections}
 
@@ -146,11 +149,89 @@ def lemmas(options):
                 bits = module.binary_cell("$and", bits, mask_bits * len(bits))
             copies.append(bits)
         equal = module.binary_cell("$eq", copies[0], copies[1])
-        module.add("$assert", {"A": equal, "EN": ["1"]}, {}, {"A": "input", "EN": "input"})
+        module.add("$assert", {"A": equal, "EN": ["1"]}, {}, {"A": "input", "EN": "input"},
+                   f"lemma{asserted}.{signal}")
         asserted += 1
 
     json.dump(design, open(options.out, "w"))
     print(f"proof_model: {asserted} lemmas from {options.lemmas}")
+
+
+# ----------------------------------------------------------------------------
+# Register correspondence by name
+# ----------------------------------------------------------------------------
+# Each flop of the gate copy whose name matches a flop of the gold copy is
+# removed, and its readers take the gold flop instead. An assertion then
+# requires the next values of both to agree. Both copies start at zero, so
+# if every assertion holds in every reachable state of the reduced miter,
+# the removed flops always equal their gold twins. Flops named by a lemma
+# stay apart in both copies, because they may differ.
+def flop_key(name):
+    return re.sub(r"\$\d+$", "", name.split(".", 1)[1])
+
+
+def correspond(options):
+    design = json.load(open(options.source))
+    module = Module(design["modules"][options.top])
+
+    kept = set()
+    if options.lemmas:
+        for line in open(options.lemmas):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            signal = line.split("&")[0].strip()
+            for i in range(options.contexts if "{i}" in signal else 1):
+                for s in range(options.slots if "{s}" in signal else 1):
+                    for copy in ("gold", "gate"):
+                        kept.update(bit for bit in module.net(f"{copy}.{signal.format(i=i, s=s)}")
+                                    if isinstance(bit, int))
+
+    flops = {"gold": {}, "gate": {}}
+    for name, cell in module.cells.items():
+        if cell["type"] not in ("$dff", "$dffe"):
+            continue
+        copy = name.split(".", 1)[0].rsplit("\\", 1)[-1]
+        if copy not in flops:
+            raise ModelError(f"flop {name} belongs to neither copy")
+        key = flop_key(name)
+        flops[copy][key] = None if key in flops[copy] else name
+
+    def next_value(cell, q):
+        if cell["type"] == "$dff":
+            return cell["connections"]["D"]
+        y = module.bits(len(q))
+        module.add("$mux", {"A": q, "B": cell["connections"]["D"], "S": cell["connections"]["EN"], "Y": y},
+                   {"WIDTH": binary(len(q))}, {"A": "input", "B": "input", "S": "input", "Y": "output"})
+        return y
+
+    rename, merged, apart = {}, 0, 0
+    for key, gold_name in flops["gold"].items():
+        gate_name = flops["gate"].get(key)
+        if gold_name is None or gate_name is None:
+            apart += 1
+            continue
+        gold, gate = module.cells[gold_name], module.cells[gate_name]
+        gold_q, gate_q = gold["connections"]["Q"], gate["connections"]["Q"]
+        if gold["type"] != gate["type"] or len(gold_q) != len(gate_q) \
+           or kept.intersection(gold_q) or kept.intersection(gate_q):
+            apart += 1
+            continue
+        equal = module.binary_cell("$eq", next_value(gold, gold_q), next_value(gate, gold_q))
+        module.add("$assert", {"A": equal, "EN": ["1"]}, {}, {"A": "input", "EN": "input"}, f"merge.{key}")
+        rename.update(zip(gate_q, gold_q))
+        del module.cells[gate_name]
+        merged += 1
+
+    for cell in module.cells.values():
+        for port, bits in cell["connections"].items():
+            cell["connections"][port] = [rename.get(bit, bit) for bit in bits]
+    for net in module.module["netnames"].values():
+        net["bits"] = [rename.get(bit, bit) for bit in net["bits"]]
+
+    json.dump(design, open(options.out, "w"))
+    print(f"proof_model: {merged} flops of the gate copy merged by name, {len(rename)} bits, "
+          f"{apart} kept apart")
 
 
 def main():
@@ -171,6 +252,15 @@ def main():
     command.add_argument("--slots", type=int, default=4)
     command.add_argument("--out", required=True)
     command.set_defaults(run=lemmas)
+
+    command = commands.add_parser("correspond", help="merge the flops of the copies by name")
+    command.add_argument("--source", required=True)
+    command.add_argument("--top", default="miter")
+    command.add_argument("--lemmas")
+    command.add_argument("--contexts", type=int, required=True)
+    command.add_argument("--slots", type=int, default=4)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=correspond)
 
     options = parser.parse_args()
     try:
