@@ -71,7 +71,7 @@ proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	    --contexts $(CONTEXTS) --out $(FORMAL_DIR)/$(1)/proof.json
 	@status=0; /usr/bin/time -f "proof $(1): %e s, %M kB" timeout $(PROOF_BUDGET) \
 	    sh -c 'cd $(FORMAL_DIR)/$(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d sby' > $(FORMAL_DIR)/$(1)/sby.log 2>&1 || status=$$$$?; \
-	    grep -E 'summary|Assert failed|DONE' $(FORMAL_DIR)/$(1)/sby.log || true; \
+	    grep -E 'summary|Assert failed|DONE|^proof ' $(FORMAL_DIR)/$(1)/sby.log || true; \
 	    result=$$$$(cat $(FORMAL_DIR)/$(1)/sby/status 2>/dev/null | cut -d' ' -f1); \
 	    if [ "$$$$result" != "$(PROOF_EXPECT_$(1))" ]; then \
 	        echo "FAIL  proof $(1) at $(CONTEXTS) contexts: $$$${result:-no result} (exit $$$$status), expected $(PROOF_EXPECT_$(1))"; exit 1; fi; \

@@ -229,9 +229,26 @@ def correspond(options):
     for net in module.module["netnames"].values():
         net["bits"] = [rename.get(bit, bit) for bit in net["bits"]]
 
+    # Reset at the start
+    # Zero is not the reset state of every flop, so the low-active reset
+    # input is held for the first cycles.
+    reset = module.module["ports"].get(options.reset)
+    if reset is None or len(reset["bits"]) != 1:
+        raise ModelError(f"no one-bit reset input {options.reset}")
+    started = ["1"]
+    for _ in range(options.reset_cycles):
+        q = module.bits(1)
+        module.add("$dff", {"CLK": module.module["ports"][options.clock]["bits"], "D": started, "Q": q},
+                   {"CLK_POLARITY": binary(1), "WIDTH": binary(1)},
+                   {"CLK": "input", "D": "input", "Q": "output"})
+        started = q
+    module.module["netnames"]["proof.started"] = {"hide_name": 0, "bits": started, "attributes": {}}
+    held = module.binary_cell("$or", started, module.binary_cell("$xor", reset["bits"], ["1"]))
+    module.add("$assume", {"A": held, "EN": ["1"]}, {}, {"A": "input", "EN": "input"}, "proof.reset_held")
+
     json.dump(design, open(options.out, "w"))
     print(f"proof_model: {merged} flops of the gate copy merged by name, {len(rename)} bits, "
-          f"{apart} kept apart")
+          f"{apart} kept apart, reset held for {options.reset_cycles} cycles")
 
 
 def main():
@@ -259,6 +276,9 @@ def main():
     command.add_argument("--lemmas")
     command.add_argument("--contexts", type=int, required=True)
     command.add_argument("--slots", type=int, default=4)
+    command.add_argument("--clock", default="in_clk")
+    command.add_argument("--reset", default="in_rst_n")
+    command.add_argument("--reset-cycles", type=int, default=3)
     command.add_argument("--out", required=True)
     command.set_defaults(run=correspond)
 
