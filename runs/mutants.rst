@@ -116,6 +116,36 @@ itself (latch correspondence alone, a higher conflict limit, or a cut to
 context_table, admit and scoreboard with the other units as shared ports),
 then run the control, then mutant 15.
 
+2.2 Second set-up: flops merged by name
+---------------------------------------
+
+The proof now merges each flop of the mutated copy with the flop of the
+same name in the RTL copy before the search, unless a lemma names it, and
+asserts that the two next values of every merged pair are equal. A proof
+of those assertions and of the outputs over the reachable states of the
+merged model shows that the pairs never part, so the merge is sound. The
+low-active reset is held for the first three cycles, because zero is not
+every flop's reset value. The engine is PDR (``abc pdr``) alone, at the
+full size of 44 contexts (commit 4dc52f7 and efbba8b).
+
+The following table gives the results of the three proofs.
+
+==========================  ========  =============================================  ==========
+Proof                       Expected  Result                                         Wall time
+==========================  ========  =============================================  ==========
+RTL against itself          PASS      PASS, no trace (``make proof-self``)           30 s
+Control, mutant 6           FAIL      FAIL at step 10, the merge assertion of the    8.5 min
+                                      framing counter (u_csr.g_counter[6].count)
+Mutant 15                   PASS      undecided, PDR still running after 65 min      --
+==========================  ========  =============================================  ==========
+
+The set-up therefore decides both known cases correctly, and the cause of
+the first attempt's failure was the missing pairing of the two copies'
+flops, not the lemmas. Mutant 15 was not decided within this period, so
+it stays listed as not proved. Its proof keeps the 1,240 lemmas' flops
+apart from the merge, and the next attempt should merge those too and
+state the lemmas as assertions on the merged model.
+
 3 Results
 =========
 
