@@ -34,7 +34,7 @@ help:
 	@echo "make eco              next stepping, an ECO on the routed base, into build/flow"
 	@echo "make eco-touched      instances that the ECO touched against the base"
 	@echo "make cases            every project check on its bad input, each expected to fail"
-	@echo "make proof-mutant15   mutant 15 proved equal to the RTL (proof-control must fail)"
+	@echo "make proof-mutant15   mutant 15 proved equal to the RTL (proof-self must pass, proof-control fail)"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off of both revisions from a clean build (outside CI);"
 	@echo "                      SIGNOFF_FLAGS=--release|--record, SIGNOFF_SERIAL=1, SIGNOFF_CONFIGS"
