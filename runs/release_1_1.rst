@@ -228,4 +228,6 @@ after the sign-off.
 
 ``.ci/run`` on a clean clone of efc65d2 with an empty HOME passed (exit 0)
 in 31.5 minutes, with the twelve testbench runs of ``make sim-runs`` in it.
-No sign-off ran beside it.
+No sign-off ran beside it. Later commits of this record change only the
+proof set-up in ``formal/``, which CI does not run, the help text of the
+Makefile and the records.
