@@ -58,8 +58,8 @@ endef
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_rule,$(proof))))
 
 # Proof $(1): the miter against the RTL, its lemmas, the flops merged by
-# name, then the proof from a start of zeros. The result must be the
-# expected one, and anything else fails.
+# name, then the proof from a start of zeros with scan_en low. The result
+# must be the expected one, and anything else fails.
 define proof_rule
 proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	$(YOSYS) -q -l $(FORMAL_DIR)/$(1)/miter.log -p "read_json $(FORMAL_DIR)/rtl/model.json; rename frag_reasm gold; \
@@ -68,11 +68,11 @@ proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	$(if $(PROOF_LEMMAS_$(1)),$(FORMAL_MODEL) lemmas --source $(FORMAL_DIR)/$(1)/miter.json --lemmas $(PROOF_LEMMAS_$(1)) \
 	    --contexts $(CONTEXTS) --out $(FORMAL_DIR)/$(1)/lemmas.json,cp $(FORMAL_DIR)/$(1)/miter.json $(FORMAL_DIR)/$(1)/lemmas.json)
 	$(FORMAL_MODEL) correspond --source $(FORMAL_DIR)/$(1)/lemmas.json $(if $(PROOF_LEMMAS_$(1)),--lemmas $(PROOF_LEMMAS_$(1))) \
-	    --contexts $(CONTEXTS) --out $(FORMAL_DIR)/$(1)/proof.json
+	    --contexts $(CONTEXTS) --low in_scan_en --out $(FORMAL_DIR)/$(1)/proof.json
 	@status=0; /usr/bin/time -f "proof $(1): %e s, %M kB" timeout $(PROOF_BUDGET) \
 	    sh -c 'cd $(FORMAL_DIR)/$(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d sby' > $(FORMAL_DIR)/$(1)/sby.log 2>&1 || status=$$$$?; \
 	    grep -E 'summary|Assert failed|DONE|^proof ' $(FORMAL_DIR)/$(1)/sby.log || true; \
-	    result=$$$$(cat $(FORMAL_DIR)/$(1)/sby/status 2>/dev/null | cut -d' ' -f1); \
+	    result=$$$$(cut -d' ' -f1 $(FORMAL_DIR)/$(1)/sby/status 2>/dev/null || true); \
 	    if [ "$$$$result" != "$(PROOF_EXPECT_$(1))" ]; then \
 	        echo "FAIL  proof $(1) at $(CONTEXTS) contexts: $$$${result:-no result} (exit $$$$status), expected $(PROOF_EXPECT_$(1))"; exit 1; fi; \
 	    echo "OK    proof $(1) at $(CONTEXTS) contexts: $$$$result as expected"

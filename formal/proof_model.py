@@ -120,14 +120,15 @@ def enables(options):
 # Each line of the lemma file is a signal and the mask under which the two
 # copies must agree: SIGNAL & MASK1 & MASK2 ... Names may hold one {i} and
 # one {s}, for the contexts and the slots. Every lemma is proved with the
-# outputs, and serves the induction as a hypothesis.
+# outputs. A line "apart SIGNAL" only keeps the flops of SIGNAL from being
+# merged.
 def lemmas(options):
     design = json.load(open(options.source))
     module = Module(design["modules"][options.top])
     expanded = []
     for line in open(options.lemmas):
         line = line.split("#")[0].strip()
-        if not line:
+        if not line or line.startswith("apart "):
             continue
         names = [word.strip() for word in line.split("&")]
         for i in range(options.contexts if "{i}" in line else 1):
@@ -180,7 +181,7 @@ def correspond(options):
             line = line.split("#")[0].strip()
             if not line:
                 continue
-            signal = line.split("&")[0].strip()
+            signal = line.removeprefix("apart ").split("&")[0].strip()
             for i in range(options.contexts if "{i}" in signal else 1):
                 for s in range(options.slots if "{s}" in signal else 1):
                     for copy in ("gold", "gate"):
@@ -246,6 +247,14 @@ def correspond(options):
     held = module.binary_cell("$or", started, module.binary_cell("$xor", reset["bits"], ["1"]))
     module.add("$assume", {"A": held, "EN": ["1"]}, {}, {"A": "input", "EN": "input"}, "proof.reset_held")
 
+    # Functional mode
+    for name in options.low:
+        port = module.module["ports"].get(name)
+        if port is None:
+            raise ModelError(f"no input {name}")
+        low = module.binary_cell("$eq", port["bits"], ["0"] * len(port["bits"]))
+        module.add("$assume", {"A": low, "EN": ["1"]}, {}, {"A": "input", "EN": "input"}, f"proof.{name}_low")
+
     json.dump(design, open(options.out, "w"))
     print(f"proof_model: {merged} flops of the gate copy merged by name, {len(rename)} bits, "
           f"{apart} kept apart, reset held for {options.reset_cycles} cycles")
@@ -279,6 +288,7 @@ def main():
     command.add_argument("--clock", default="in_clk")
     command.add_argument("--reset", default="in_rst_n")
     command.add_argument("--reset-cycles", type=int, default=3)
+    command.add_argument("--low", action="append", default=[], help="input held low")
     command.add_argument("--out", required=True)
     command.set_defaults(run=correspond)
 
