@@ -7,6 +7,7 @@ FORMAL_MODEL  = $(PYTHON) formal/proof_model.py
 YOSYS        ?= yosys
 SBY          ?= sby
 PROOF_BUDGET ?= 3600
+PROOF_TASK   ?= prove
 
 # Mutant 15 of the sign-off's draw holds m1_beat.fragment at 1 in the
 # condition of m1_first. The control is mutant 6, which the errors run
@@ -59,7 +60,8 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_rule,$(proof))))
 
 # Proof $(1): the miter against the RTL, its lemmas, the flops merged by
 # name, then the proof from a start of zeros with scan_en low. The result
-# must be the expected one, and anything else fails.
+# must be the expected one, and anything else fails. PROOF_TASK=bmc checks
+# the first 16 cycles only.
 define proof_rule
 proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	$(YOSYS) -q -l $(FORMAL_DIR)/$(1)/miter.log -p "read_json $(FORMAL_DIR)/rtl/model.json; rename frag_reasm gold; \
@@ -70,12 +72,12 @@ proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	$(FORMAL_MODEL) correspond --source $(FORMAL_DIR)/$(1)/lemmas.json $(if $(PROOF_LEMMAS_$(1)),--lemmas $(PROOF_LEMMAS_$(1))) \
 	    --contexts $(CONTEXTS) --low in_scan_en --out $(FORMAL_DIR)/$(1)/proof.json
 	@status=0; /usr/bin/time -f "proof $(1): %e s, %M kB" timeout $(PROOF_BUDGET) \
-	    sh -c 'cd $(FORMAL_DIR)/$(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d sby' > $(FORMAL_DIR)/$(1)/sby.log 2>&1 || status=$$$$?; \
-	    grep -E 'summary|Assert failed|DONE|^proof ' $(FORMAL_DIR)/$(1)/sby.log || true; \
-	    result=$$$$(cut -d' ' -f1 $(FORMAL_DIR)/$(1)/sby/status 2>/dev/null || true); \
+	    sh -c 'cd $(FORMAL_DIR)/$(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d $(PROOF_TASK) $(PROOF_TASK)' > $(FORMAL_DIR)/$(1)/$(PROOF_TASK).log 2>&1 || status=$$$$?; \
+	    grep -E 'summary|Assert failed|DONE|^proof ' $(FORMAL_DIR)/$(1)/$(PROOF_TASK).log || true; \
+	    result=$$$$(cut -d' ' -f1 $(FORMAL_DIR)/$(1)/$(PROOF_TASK)/status 2>/dev/null || true); \
 	    if [ "$$$$result" != "$(PROOF_EXPECT_$(1))" ]; then \
-	        echo "FAIL  proof $(1) at $(CONTEXTS) contexts: $$$${result:-no result} (exit $$$$status), expected $(PROOF_EXPECT_$(1))"; exit 1; fi; \
-	    echo "OK    proof $(1) at $(CONTEXTS) contexts: $$$$result as expected"
+	        echo "FAIL  proof $(1) ($(PROOF_TASK)) at $(CONTEXTS) contexts: $$$${result:-no result} (exit $$$$status), expected $(PROOF_EXPECT_$(1))"; exit 1; fi; \
+	    echo "OK    proof $(1) ($(PROOF_TASK)) at $(CONTEXTS) contexts: $$$$result as expected"
 endef
 
 $(foreach proof,$(PROOFS),$(eval $(call proof_rule,$(proof))))
