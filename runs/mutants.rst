@@ -85,36 +85,108 @@ in M2 with a valid hit in 1,363 cycles, with a target entry in 2,486 and
 held in 1,927, and the port trace (every control output, out_data[31:0] and
 the west handshake) was the same at every edge with and without the mutant.
 
-2.1 Attempt at a proof
-----------------------
+2.1 Proof
+---------
 
-A proof by induction was set up in ``formal/`` (``make proof-mutant15``,
-with ``make proof-control`` on mutant 6 as the case that must fail). It
-rebuilds mutant 15 exactly as the sign-off's mutant group names it
-(``rtl/frag_reasm.sv:273``, ``m1_beat.fragment`` held at 1 in
-``m1_valid && m1_beat.fragment``, the condition of m1_first), reads both
-designs in Yosys with the SRAMs turned into ports that both copies share,
-turns every clock gate into the clock enable of its flops, and adds 1,240
-lemmas (``formal/mutant15.lemmas``) that state where the copies must agree:
-the M2 lookup registers of the context table and the scoreboard while a
-first beat stands in M2, the fields of a slot while it is valid, and its
-offset compare while it is valid and written. SymbiYosys then runs
-signal correspondence and property-directed reachability on the miter,
-from a start of zeros.
+The proof is set up in ``formal/`` and run by ``make proof-self``,
+``make proof-control`` and ``make proof-mutant15``, which CI does not run.
+Each target reads the RTL and a copy in Yosys with the SRAMs turned into
+ports that both copies share, turns every clock gate into the clock enable
+of its flops, and builds a miter of the two. Every flop of the copy whose
+name matches a flop of the RTL is then removed, its readers take the RTL's
+flop, and an assertion requires the next values of the two flops to agree.
+The flops named in ``formal/mutant15.lemmas`` stay apart, and their lemmas
+(where the copies must agree) are asserted. Both copies start at zero,
+rst_n is held low for the first three cycles and scan_en is held low
+throughout. Every other input is free, and the SRAM read data is a free
+input shared by both copies. SymbiYosys then runs ABC's property-directed
+reachability on what is left. A target passes only with its expected
+result: a proof for the RTL against itself and for mutant 15, a
+counterexample for the control, mutant 6. A time-out fails the target.
 
-It decided nothing. The run of mutant 15 stopped at its limit of 40 minutes
-with every property undecided (PDR at frame 7), and a run of the same
-engine on the miter with its properties joined was undecided after 20
-minutes. Signal correspondence merged only 2 % of the registers (61,183 to
-59,793), and it merged almost none (59,802 to 59,786) even on a miter of
-the RTL against itself, so the set-up itself is at fault and not the
-lemmas. The self-miter kept its 59,802 registers with every flop started
-at zero (read back from its AIGER file) and with latch correspondence
-alone, so the cause is still unknown. The control was therefore not run, and no result of this set-up
-counts. The next attempt should first close the miter of the RTL against
-itself (latch correspondence alone, a higher conflict limit, or a cut to
-context_table, admit and scoreboard with the other units as shared ports),
-then run the control, then mutant 15.
+The first set-up decided nothing because ABC's signal correspondence
+(``&scorr``) took the two copies apart, not because they differed. At 8
+contexts (``CONTEXTS=8``, which the RTL elaborates although the block is
+built with 32 to 72), its AIGER model of the RTL against itself has exactly
+the 1,067 shared inputs (299 port bits and 768 SRAM read bits), no
+undefined bit, and every flop at zero. Random simulation of 256 input
+sequences over 60 cycles found no difference in any of the 11,888 pairs of
+registers. Yet ``&scorr`` merged none of the pairs and left 24,147 of
+25,463 registers, with the same result at a conflict limit of 20,000. Of
+the units alone, only page_alloc shows it (2,877 of 3,991 registers left).
+With its circuit-based SAT solver turned off (``&scorr -c``) the miter at 8
+contexts reduced to a constant in 62 s, but at 44 contexts that step took
+33 minutes and still left a model that PDR had not settled when it was
+stopped 4 minutes later. The pairs are known by name, so the set-up now
+merges them itself. These checks were made by hand with Yosys and ABC, and
+their scripts were not kept.
+
+Held free, scan_en opens every clock gate in the cycles in which it is
+high. An experimental bounded run at 8 contexts with scan_en free parted
+the copies at step 12: a command had reloaded a free slot of a context that
+the next fragment reached by the bypass while the table also reported a
+hit, so the duplicate flag of admit differed, and with it admit's credits
+and write valid. This is outside the functional mode in which section 2
+argues and in which every run drives the block, so the proof holds scan_en
+low.
+
+The following table lists the runs. They were made on commit 36b4c8d,
+except the bounded run and the one of mutant 15 at 8 contexts, which were
+made on commit 9377e46. That commit only adds the bounded task. The time
+is that of SymbiYosys alone, and an undecided run ends at its limit.
+
+==================  ========  ========  ==============================  ======
+Proof               Contexts  Expected  Result                          Time
+==================  ========  ========  ==============================  ======
+RTL against itself  8         pass      pass                            17 s
+RTL against itself  44        pass      pass                            47 s
+Control (mutant 6)  8         fail      fail at step 10                 89 s
+Control (mutant 6)  44        fail      fail at step 10                 622 s
+Mutant 15           8         pass      undecided, 45 of 552 proved     40 min
+Mutant 15           44        pass      undecided, 197 of 2,420 proved  60 min
+Mutant 15, bounded  8         pass      no failure in steps 0 to 15     504 s
+==================  ========  ========  ==============================  ======
+
+In the control's counterexample at 44 contexts, fragment beats arrive at
+steps 6 to 8 after the reset. At step 10 a first beat with a framing fault
+is held in the decision stage while out_ready is low, so the next values of
+the framing_error counters of the two copies differ::
+
+    summary:   failed assertion miter.\merge.$driver$u_csr.g_counter[6].count at  step 10
+
+It shows the counter and not yet a port, since the trace ends at the first
+merged register that differs. A run that kept the counter apart, so as to
+reach a counter read at the port, had not found one at frame 11 after 30
+minutes (8 contexts, scan_en free).
+
+For mutant 15 the lemmas keep 1,286 flops of each copy apart at 44 contexts
+and 1,850 are merged (242 and 929 at 8 contexts). PDR was left with 2,420
+properties on 39,152 flops at 44 contexts and with 552 on 10,437 at 8
+contexts. Both runs ended at their limit with most properties undecided,
+having reached frame 8 and frame 15. No property failed.
+
+Mutant 15 therefore stays listed as not proved. The bounded run shows only
+that no merged register and no lemma differs within 16 cycles of a start at
+zero at 8 contexts (``bmc3``, of which 3 are reset). Earlier runs by
+k-induction at 8 contexts (depth 1 and 4, on the set-up before reset and
+scan_en were held) failed on states that no reset reaches: a context
+selection with two bits set, and a store into a slot whose fields were not
+loaded, which needs a first beat in M2 without m2_lookup. The lemmas state
+only where the copies agree, so such runs also need the invariants of the
+RTL itself (one-hot selections, first_beat implying m2_lookup) as lemmas.
+The next attempt should take these from the assertions of the RTL, which
+the set-up now reads with ``--ignore-assertions``, and prove them with the
+rest.
+
+The runs were made with::
+
+    make proof-self CONTEXTS=8
+    make proof-self
+    make proof-control CONTEXTS=8
+    make proof-control
+    make proof-mutant15 CONTEXTS=8 PROOF_BUDGET=2400
+    make proof-mutant15 PROOF_BUDGET=3600
+    make proof-mutant15 CONTEXTS=8 PROOF_TASK=bmc PROOF_BUDGET=2400
 
 3 Results
 =========
