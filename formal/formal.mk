@@ -29,18 +29,20 @@ PROOFS                := self $(MUTANT_PROOFS)
 .PHONY: $(PROOFS:%=proof-%)
 
 # Model of one design for the proofs, $(1) its folder and $(2) its files.
-# The SRAMs become ports, so that both copies read the same data.
+# The SRAMs become ports, so that both copies read the same data. The
+# assertions of the RTL and of the invariant file are kept for the lemma
+# step, which asserts those that a lemma file names and drops the rest.
 define proof_read
 	@mkdir -p $(1)
 	$(YOSYS) -q -l $(1)/read.log -p "read_verilog -sv formal/models.v; \
-	    read_slang --top frag_reasm -G CONTEXTS=$(CONTEXTS) --ignore-assertions --ignore-timing -Irtl $(2); \
+	    read_slang --top frag_reasm -G CONTEXTS=$(CONTEXTS) --ignore-timing -Irtl $(2) formal/invariants.sv; \
 	    hierarchy -top frag_reasm; proc; flatten; memory_map; opt_clean; setundef -undriven -zero; \
-	    expose -evert t:sky130_sram_2kbyte_1rw1r_32x512_8; delete t:\$$scopeinfo t:\$$print t:\$$check; \
+	    expose -evert t:sky130_sram_2kbyte_1rw1r_32x512_8; delete t:\$$scopeinfo t:\$$print; \
 	    write_json $(1)/read.json"
 	$(FORMAL_MODEL) enables --source $(1)/read.json --top frag_reasm --out $(1)/model.json
 endef
 
-$(FORMAL_DIR)/rtl/model.json: formal/models.v formal/proof_model.py design.json $(RTL_FILES)
+$(FORMAL_DIR)/rtl/model.json: formal/models.v formal/invariants.sv formal/proof_model.py design.json $(RTL_FILES)
 	$(call proof_read,$(FORMAL_DIR)/rtl,$(RTL_FILES))
 
 $(FORMAL_DIR)/self/model.json: $(FORMAL_DIR)/rtl/model.json

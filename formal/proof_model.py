@@ -115,19 +115,69 @@ def enables(options):
 
 
 # ----------------------------------------------------------------------------
+# Assertions of the RTL
+# ----------------------------------------------------------------------------
+# An immediate assertion of a clocked process samples the state before the
+# edge, so it becomes an assertion on the current state. Both copies carry
+# every assertion of the RTL and of the invariant file, and only those
+# chosen by FILE or FILE:LINE are kept, in the RTL's copy.
+def copy_of(name):
+    return name.split(".", 1)[0].rsplit("\\", 1)[-1]
+
+
+def drop_checks(module):
+    dropped = [name for name, cell in module.cells.items() if cell["type"] == "$check"]
+    for name in dropped:
+        del module.cells[name]
+    return len(dropped)
+
+
+def keep_checks(module, chosen):
+    found = {place: 0 for place in chosen}
+    count = 0
+    for name, cell in list(module.cells.items()):
+        if cell["type"] != "$check" or copy_of(name) != "gold":
+            continue
+        source = cell["attributes"].get("src", "").split("|")[0]
+        path, _, place = source.partition(":")
+        key = f"{path}:{place.split('.')[0]}"
+        key = key if key in found else path
+        if key not in found:
+            continue
+        if cell["parameters"].get("FLAVOR") != "assert":
+            raise ModelError(f"{source} is no assertion")
+        found[key] += 1
+        count += 1
+        del module.cells[name]
+        module.cells[f"{chosen[key]}{count}.{key}"] = {
+            "hide_name": 0, "type": "$assert", "parameters": {}, "attributes": {"src": source},
+            "port_directions": {"A": "input", "EN": "input"},
+            "connections": {"A": cell["connections"]["A"], "EN": cell["connections"]["EN"]}}
+    missing = [place for place, found_here in found.items() if found_here == 0]
+    if missing:
+        raise ModelError(f"no assertion at {', '.join(missing)}")
+    return count
+
+
+# ----------------------------------------------------------------------------
 # Lemmas on the miter
 # ----------------------------------------------------------------------------
 # Each line of the lemma file is a signal and the mask under which the two
 # copies must agree: SIGNAL & MASK1 & MASK2 ... Names may hold one {i} and
 # one {s}, for the contexts and the slots. Every lemma is proved with the
 # outputs. A line "apart SIGNAL" only keeps the flops of SIGNAL from being
-# merged.
+# merged, and a line "invariant FILE" or "invariant FILE:LINE" asserts the
+# RTL's own assertions there.
 def lemmas(options):
     design = json.load(open(options.source))
     module = Module(design["modules"][options.top])
-    expanded = []
+    expanded, chosen = [], {}
     for line in open(options.lemmas):
         line = line.split("#")[0].strip()
+        if line.startswith(("invariant ", "implied ")):
+            kind, place = line.split()
+            chosen[place] = kind
+            continue
         if not line or line.startswith("apart "):
             continue
         names = [word.strip() for word in line.split("&")]
@@ -154,8 +204,12 @@ def lemmas(options):
                    f"lemma{asserted}.{signal}")
         asserted += 1
 
+    invariants = keep_checks(module, chosen)
+    dropped = drop_checks(module)
+
     json.dump(design, open(options.out, "w"))
-    print(f"proof_model: {asserted} lemmas from {options.lemmas}")
+    print(f"proof_model: {asserted} lemmas and {invariants} invariants from {options.lemmas}, "
+          f"{dropped} other assertions dropped")
 
 
 # ----------------------------------------------------------------------------
@@ -179,7 +233,7 @@ def correspond(options):
     if options.lemmas:
         for line in open(options.lemmas):
             line = line.split("#")[0].strip()
-            if not line:
+            if not line or line.startswith(("invariant ", "implied ")):
                 continue
             signal = line.removeprefix("apart ").split("&")[0].strip()
             for i in range(options.contexts if "{i}" in signal else 1):
@@ -188,11 +242,12 @@ def correspond(options):
                         kept.update(bit for bit in module.net(f"{copy}.{signal.format(i=i, s=s)}")
                                     if isinstance(bit, int))
 
+    drop_checks(module)
     flops = {"gold": {}, "gate": {}}
     for name, cell in module.cells.items():
         if cell["type"] not in ("$dff", "$dffe"):
             continue
-        copy = name.split(".", 1)[0].rsplit("\\", 1)[-1]
+        copy = copy_of(name)
         if copy not in flops:
             raise ModelError(f"flop {name} belongs to neither copy")
         key = flop_key(name)
@@ -294,11 +349,10 @@ def main():
 
     options = parser.parse_args()
     try:
-        options.run(options)
+        return options.run(options) or 0
     except (ModelError, OSError, KeyError, ValueError) as error:
         print(f"FAIL  proof_model {options.command}: {error}")
         return 1
-    return 0
 
 
 if __name__ == "__main__":
