@@ -60,6 +60,15 @@ endef
 
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_rule,$(proof))))
 
+# PROOF_TASK=induct takes a bounded run of four cycles as the base case and
+# then solves every assertion of one induction step on its own, with
+# PROOF_JOBS solvers
+PROOF_JOBS ?= 1
+ABC        ?= yosys-abc
+PROOF_RUN_prove  = sh -c 'cd $(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d prove prove'
+PROOF_RUN_bmc    = sh -c 'cd $(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d bmc bmc'
+PROOF_RUN_induct = env SBY=$(SBY) YOSYS=$(YOSYS) ABC=$(ABC) PYTHON=$(PYTHON) sh formal/induct.sh $(1) $(PROOF_JOBS)
+
 # Proof $(1): the miter against the RTL, its lemmas, the flops merged by
 # name, then the proof from a start of zeros with scan_en low. The result
 # must be the expected one, and anything else fails. PROOF_TASK=bmc checks
@@ -74,8 +83,8 @@ proof-$(1): $(FORMAL_DIR)/$(1)/model.json
 	$(FORMAL_MODEL) correspond --source $(FORMAL_DIR)/$(1)/lemmas.json $(if $(PROOF_LEMMAS_$(1)),--lemmas $(PROOF_LEMMAS_$(1))) \
 	    --contexts $(CONTEXTS) --low in_scan_en --out $(FORMAL_DIR)/$(1)/proof.json
 	@status=0; /usr/bin/time -f "proof $(1): %e s, %M kB" timeout $(PROOF_BUDGET) \
-	    sh -c 'cd $(FORMAL_DIR)/$(1) && exec $(SBY) -f $(CURDIR)/formal/equivalence.sby -d $(PROOF_TASK) $(PROOF_TASK)' > $(FORMAL_DIR)/$(1)/$(PROOF_TASK).log 2>&1 || status=$$$$?; \
-	    grep -E 'summary|Assert failed|DONE|^proof ' $(FORMAL_DIR)/$(1)/$(PROOF_TASK).log || true; \
+	    $$(call PROOF_RUN_$(PROOF_TASK),$(FORMAL_DIR)/$(1)) > $(FORMAL_DIR)/$(1)/$(PROOF_TASK).log 2>&1 || status=$$$$?; \
+	    grep -E 'summary|Assert failed|DONE|^proof |^    (satisfiable|undecided)' $(FORMAL_DIR)/$(1)/$(PROOF_TASK).log || true; \
 	    result=$$$$(cut -d' ' -f1 $(FORMAL_DIR)/$(1)/$(PROOF_TASK)/status 2>/dev/null || true); \
 	    if [ "$$$$result" != "$(PROOF_EXPECT_$(1))" ]; then \
 	        echo "FAIL  proof $(1) ($(PROOF_TASK)) at $(CONTEXTS) contexts: $$$${result:-no result} (exit $$$$status), expected $(PROOF_EXPECT_$(1))"; exit 1; fi; \

@@ -6,6 +6,8 @@
 import argparse
 import json
 import re
+import signal
+import subprocess
 import sys
 
 GATE_CELL = "sky130_fd_sc_hd__sdlclkp_4"
@@ -315,6 +317,173 @@ def correspond(options):
           f"{apart} kept apart, reset held for {options.reset_cycles} cycles")
 
 
+# ----------------------------------------------------------------------------
+# One step of the induction
+# ----------------------------------------------------------------------------
+# The AIGER model of a proof (latches, bad states and constraints) becomes
+# a combinational model of two cycles. The state of the first cycle is
+# free, no bad state is reached in it, and the constraints hold in both
+# cycles. Each bad state of the second cycle then becomes an output of its
+# own that must stay low, so a solver can take the assertions one at a
+# time. With the base case, which a bounded run checks, the assertions hold
+# in every reachable state.
+def read_number(data, position):
+    value, shift = 0, 0
+    while True:
+        byte = data[position]
+        position += 1
+        value |= (byte & 0x7F) << shift
+        shift += 7
+        if byte < 0x80:
+            return value, position
+
+
+def read_aiger(path):
+    data = open(path, "rb").read()
+    end = data.index(b"\n")
+    header = data[:end].split()
+    if header[0] != b"aig":
+        raise ModelError(f"{path} is no binary AIGER file")
+    sizes = [int(word) for word in header[1:]] + [0] * 8
+    _, inputs, latches, outputs, ands, bad, constraints, justice, fairness = sizes[:9]
+    if justice or fairness:
+        raise ModelError(f"{path} has justice or fairness properties")
+    position = end + 1
+    lines = []
+    for _ in range(latches + outputs + bad + constraints):
+        end = data.index(b"\n", position)
+        lines.append([int(word) for word in data[position:end].split()])
+        position = end + 1
+    gates = []
+    for index in range(ands):
+        lhs = 2 * (inputs + latches + index + 1)
+        delta, position = read_number(data, position)
+        rhs0 = lhs - delta
+        delta, position = read_number(data, position)
+        gates.append((rhs0, rhs0 - delta))
+    nexts = [line[0] for line in lines[:latches]]
+    bads = [line[0] for line in lines[latches + outputs:latches + outputs + bad]]
+    kept = [line[0] for line in lines[latches + outputs + bad:]]
+    return inputs, latches, nexts, gates, bads, kept
+
+
+def write_aiger(path, inputs, gates, outputs):
+    with open(path, "wb") as out:
+        out.write(f"aig {inputs + len(gates)} {inputs} 0 {len(outputs)} {len(gates)}\n".encode())
+        for literal in outputs:
+            out.write(f"{literal}\n".encode())
+        for index, (rhs0, rhs1) in enumerate(gates):
+            lhs = 2 * (inputs + index + 1)
+            if rhs0 < rhs1:
+                rhs0, rhs1 = rhs1, rhs0
+            for delta in (lhs - rhs0, rhs0 - rhs1):
+                while delta >= 0x80:
+                    out.write(bytes([(delta & 0x7F) | 0x80]))
+                    delta >>= 7
+                out.write(bytes([delta]))
+
+
+def step(options):
+    inputs, latches, nexts, gates, bads, kept = read_aiger(options.aig)
+    names = json.load(open(options.ywmap))["asserts"]
+    if len(names) != len(bads):
+        raise ModelError(f"{len(names)} names for {len(bads)} bad states")
+
+    # Free inputs: both cycles' inputs and the first state
+    free = 2 * inputs + latches
+    built = []
+
+    def gate(a, b):
+        built.append((a, b))
+        return 2 * (free + len(built))
+
+    def frame(state, first_input):
+        literals = [0] + [2 * (first_input + index) for index in range(1, inputs + 1)] + state
+        for a, b in gates:
+            literals.append(gate(literals[a >> 1] ^ (a & 1), literals[b >> 1] ^ (b & 1)))
+        return lambda literal: literals[literal >> 1] ^ (literal & 1)
+
+    first = frame([2 * (inputs + index) for index in range(1, latches + 1)], 0)
+    second = frame([first(literal) for literal in nexts], inputs + latches)
+
+    # An invariant of the RTL's copy needs only the other invariants of that
+    # copy, and the smaller cone is solved far faster. A lemma needs every
+    # assertion of the first cycle. An implied invariant follows from the
+    # invariants in the same cycle, and a merged flop or an output from the
+    # lemmas, so these also take the invariants and lemmas of the second
+    # cycle, which are proved without them.
+    kinds = [re.match(r"(invariant|implied|lemma)\d", name[-1].lstrip("\\")) for name in names]
+    kinds = [kind.group(1) if kind else "merged" for kind in kinds]
+    own = [kind in ("invariant", "implied") for kind in kinds]
+
+    def all_of(literals, start=1):
+        for literal in literals:
+            start = gate(start, literal)
+        return start
+
+    held_own = all_of([first(c) for c in kept] + [second(c) for c in kept] +
+                      [first(bad) ^ 1 for bad, mine in zip(bads, own) if mine])
+    held = all_of([first(bad) ^ 1 for bad, mine in zip(bads, own) if not mine], held_own)
+    later_own = all_of([second(bad) ^ 1 for bad, kind in zip(bads, kinds) if kind == "invariant"])
+    later = all_of([second(bad) ^ 1 for bad, kind in zip(bads, kinds) if kind in ("implied", "lemma")], later_own)
+    condition = {"invariant": held_own, "implied": gate(held_own, later_own), "lemma": held,
+                 "merged": gate(held, later)}
+    outputs = [gate(second(bad), condition[kind]) for bad, kind in zip(bads, kinds)]
+
+    write_aiger(options.out, free, built, outputs)
+    with open(options.names, "w") as out:
+        for name in names:
+            print(".".join(part.lstrip("\\") for part in name), file=out)
+    print(f"proof_model: one step of {len(bads)} assertions, {kinds.count('invariant')} invariants, "
+          f"{kinds.count('implied')} implied, {kinds.count('lemma')} lemmas, "
+          f"{len(kept)} constraints in both cycles")
+
+
+# Each assertion of the step is solved on its own cone, which mostly takes
+# under a second, where one query over all of them did not finish in 20
+# minutes.
+# An assertion that the solver can violate or that runs out of conflicts
+# leaves the step undecided.
+def solve(options):
+    outputs = open(options.names).read().split("\n")[:-1]
+    jobs = [list(range(job, len(outputs), options.jobs)) for job in range(options.jobs)]
+    running = []
+    for number, indexes in enumerate(jobs):
+        script = [f"read_aiger {options.aig}", "strash", "&get -n"]
+        script += [f"&put; cone -O {index}; dsat -C {options.conflicts}" for index in indexes]
+        path = f"{options.out}.{number}"
+        open(f"{path}.abc", "w").write("\n".join(script) + "\n")
+        log = open(f"{path}.log", "w")
+        running.append((indexes, path, subprocess.Popen([options.abc, "-f", f"{path}.abc"], stdout=log,
+                                                         stderr=subprocess.STDOUT)))
+
+    def stop(number, frame):
+        for _, _, process in running:
+            process.terminate()
+        raise ModelError("stopped")
+    signal.signal(signal.SIGTERM, stop)
+
+    results = {}
+    for indexes, path, process in running:
+        if process.wait() != 0:
+            raise ModelError(f"the solver exited {process.returncode}, see {path}.log")
+        answers = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", open(f"{path}.log").read(), re.M)
+        if len(answers) != len(indexes):
+            raise ModelError(f"{len(answers)} answers for {len(indexes)} assertions in {path}.log")
+        results.update(zip(indexes, answers))
+
+    open_ones = [f"{answer.lower()} {outputs[index]}"
+                 for index, answer in sorted(results.items()) if answer != "UNSATISFIABLE"]
+    with open(options.out, "w") as report:
+        for line in open_ones:
+            print(line, file=report)
+    proved = len(outputs) - len(open_ones)
+    print(f"proof_model: step proved for {proved} of {len(outputs)} assertions")
+    for line in open_ones[:20]:
+        print(f"    {line}")
+    return 0 if not open_ones else 2
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prepare the models of an equivalence proof.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -346,6 +515,22 @@ def main():
     command.add_argument("--low", action="append", default=[], help="input held low")
     command.add_argument("--out", required=True)
     command.set_defaults(run=correspond)
+
+    command = commands.add_parser("step", help="write one step of the induction as a combinational model")
+    command.add_argument("--aig", required=True)
+    command.add_argument("--ywmap", required=True)
+    command.add_argument("--names", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=step)
+
+    command = commands.add_parser("solve", help="solve each assertion of an induction step")
+    command.add_argument("--aig", required=True)
+    command.add_argument("--names", required=True)
+    command.add_argument("--jobs", type=int, default=1)
+    command.add_argument("--conflicts", type=int, default=1000000)
+    command.add_argument("--abc", default="yosys-abc")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=solve)
 
     options = parser.parse_args()
     try:
