@@ -35,7 +35,7 @@ help:
 	@echo "make eco-touched      instances that the ECO touched against the base"
 	@echo "make cases            every project check on its bad input, each expected to fail"
 	@echo "make proof-mutant15   mutant 15 proved equal to the RTL (proof-self must pass, proof-control fail;"
-	@echo "                      CONTEXTS=8 for a reduced size)"
+	@echo "                      CONTEXTS=8 for a reduced size, PROOF_TASK=induct PROOF_JOBS=2 by induction)"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make signoff          full sign-off of both revisions from a clean build (outside CI);"
 	@echo "                      SIGNOFF_FLAGS=--release|--record, SIGNOFF_SERIAL=1, SIGNOFF_CONFIGS"

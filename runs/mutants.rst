@@ -174,9 +174,6 @@ selection with two bits set, and a store into a slot whose fields were not
 loaded, which needs a first beat in M2 without m2_lookup. The lemmas state
 only where the copies agree, so such runs also need the invariants of the
 RTL itself (one-hot selections, first_beat implying m2_lookup) as lemmas.
-The next attempt should take these from the assertions of the RTL, which
-the set-up now reads with ``--ignore-assertions``, and prove them with the
-rest.
 
 The runs were made with::
 
@@ -187,6 +184,104 @@ The runs were made with::
     make proof-mutant15 CONTEXTS=8 PROOF_BUDGET=2400
     make proof-mutant15 PROOF_BUDGET=3600
     make proof-mutant15 CONTEXTS=8 PROOF_TASK=bmc PROOF_BUDGET=2400
+
+The invariants of the RTL are now proved together with the lemmas. The RTL
+is read with its own assertions, and ``formal/invariants.sv``, which only
+the proof binds into frag_reasm, states those that the RTL does not. A
+lemma file names the assertions to keep, by file or by file and line, and
+they are asserted in the RTL's copy. Every other assertion of either copy
+is dropped, so the self and control proofs see the same model as before.
+For mutant 15 the following are kept:
+
+- the lookup flag of M2 equals admit's first_beat
+- the scoreboard's copies of the hit and bypass registers equal the
+  table's, and the key copy of M1 equals m1_key
+- no beat is both a fragment and a command, from the skid entry to M2
+- the free pick and the bypass pick name at most one entry each, the free
+  pick names an entry that is neither valid nor cleaning up, and
+  free_valid is set exactly when the pick is not empty
+- only a valid entry is aborting, and only a valid or cleaning entry holds
+  slots
+- no two valid entries hold the same key, and a lookup in M2 has found
+  every valid entry with its key
+- the RTL's own assertions on the M2 hit (at most one entry, the bypass
+  copies), on the slots of the free entry, on local_hit and on a store
+  into the slot loaded for it (context table lines 435 and 436, scoreboard
+  lines 425, 429 and 438)
+
+Two lemmas were changed as well. The read-out fields of a slot (offset,
+beats, empty, last, tstamp) are compared while the slot is valid or
+granted, because the read-out takes them in the cycle after the grant,
+when valid is already low. The duplicate precompute m2_same is now a lemma
+under the valid bit of every slot except the one stored at the last
+advance, whose compare own_mask replaces.
+
+A single query by k-induction (Yosys's SMT flow with Yices, depth 1) over
+the 1,289 assertions of this set-up did not finish within 20 minutes, nor
+did ABC's induction on their disjunction within 12 minutes. The new task
+``PROOF_TASK=induct`` therefore proves one induction step assertion by
+assertion. A bounded run of four cycles (three of reset and one after it)
+is the base case. Its AIGER model is unrolled into two cycles, with a free
+first state in which every assertion holds and with the assumptions in
+both cycles, and ABC's SAT solver takes each assertion of the second cycle
+on its own cone, with a limit of 1,000,000 conflicts. Most take under a
+second. The hypotheses are chosen so that no assertion rests on itself:
+
+=========================  ==============================================
+Assertion of cycle two     Assumed
+=========================  ==============================================
+Invariant of the RTL       invariants of the RTL in cycle one
+Lemma                      every assertion in cycle one
+Implied invariant          as an invariant, and the invariants in cycle two
+Merged flop, output        every assertion in cycle one, and the
+                           invariants, implied invariants and lemmas in
+                           cycle two
+=========================  ==============================================
+
+The implied invariants follow from the others in the same cycle. They are
+the RTL's assertions on local_hit and on the store, and two consequences
+of the key invariants. At most one entry matches the key in M1, and when
+M1 and M2 hold the same key, an entry that matches in M1 is already a hit
+of the lookup in M2. A
+satisfiable or undecided assertion leaves the step undecided, which fails
+the target. The solver reports every assertion it cannot prove by name.
+
+A trial of the step on the set-up with the single-match assertion written
+as one at_most_one over all entries proved 685 of 686 assertions, and that
+one stayed undecided after 1,000,000 conflicts (273 s). Written as one
+assertion for each pair of entries, each is proved in under a second. At 8
+contexts the step then holds 713 assertions (60 invariants, 69 implied
+invariants, 266 lemmas and 318 merged flops and outputs).
+
+The following table lists the runs of the new set-up. Self and control use
+the default task, PDR, as before.
+
+====================================================================  ========  ========  ======================  ======  =======
+Command                                                               Contexts  Expected  Result                  Time    Commit
+====================================================================  ========  ========  ======================  ======  =======
+``make proof-self CONTEXTS=8``                                        8         pass      pass                    15 s    b7c66f7
+``make proof-control CONTEXTS=8``                                     8         fail      fail at step 10         63 s    b7c66f7
+``make proof-mutant15 CONTEXTS=8 PROOF_TASK=induct PROOF_JOBS=2``     8         pass      pass, step 713 of 713   488 s   (1)
+``make proof-mutant15 CONTEXTS=8 PROOF_TASK=induct``                  8         pass      pass, step 713 of 713   824 s   b7c66f7
+``make proof-control CONTEXTS=8 PROOF_TASK=induct``                   8         fail      undecided, step 1 of 2  38 s    b7c66f7
+``make proof-self CONTEXTS=8 PROOF_TASK=induct``                      8         pass      error in the base case  18 s    b7c66f7
+====================================================================  ========  ========  ======================  ======  =======
+
+The run marked (1) was made on the working tree before commit b7c66f7,
+which differs from it in comments only. Time is that of the base case and
+the step, after the models are built, and a step count is the number of
+assertions proved. In the induction task the control is not proved either.
+Its base case of four cycles passes, and the step finds its framing
+counter free to differ, so the result is UNKNOWN and the target fails. The
+self proof cannot run in the induction task, because every flop of its
+copy is merged and ABC's bounded check refuses a model without flops, so
+it fails with ERROR.
+
+Mutant 15 is therefore proved equivalent to the RTL at 8 contexts. The
+built size of 44 contexts was not run, so at the built size mutant 15
+stays not proved. The step at 44 contexts has about five times the
+assertions and a larger cone for each, and each of the two invariants on
+pairs of entries grows from 28 to 946 pairs.
 
 3 Results
 =========
@@ -207,8 +302,9 @@ Line coverage                99.8 %              99.821 %
 Branch coverage              99.7 %              99.734 %
 ===========================  ==================  ==================
 
-The equivalence of mutant 15 rests on the argument above and on the trace
-comparison, not on a proof, so it stays listed as not proved. The first-beat hold of a fragment without
+The equivalence of mutant 15 is proved at 8 contexts only (section 2.1).
+At the built size of 44 contexts it rests on the argument above and on the
+trace comparison, so it stays listed as not proved. The first-beat hold of a fragment without
 in_eop and the credit hold of a faulty cut-through beat are still not driven
 by any run. Lines 111 and 112 of ``rtl/csr.sv`` stay uncovered.
 
