@@ -253,12 +253,14 @@ assertion for each pair of entries, each is proved in under a second. At 8
 contexts the step then holds 713 assertions (60 invariants, 69 implied
 invariants, 266 lemmas and 318 merged flops and outputs).
 
-The following table lists the runs of the new set-up. Self and control use
-the default task, PDR, as before.
+The following table lists the runs of the new set-up, after each of its
+two commits. Self and control use the default task, PDR, as before.
 
 ====================================================================  ========  ========  ======================  ======  =======
 Command                                                               Contexts  Expected  Result                  Time    Commit
 ====================================================================  ========  ========  ======================  ======  =======
+``make proof-self CONTEXTS=8``                                        8         pass      pass                    17 s    d3eb81d
+``make proof-control CONTEXTS=8``                                     8         fail      fail at step 10         67 s    d3eb81d
 ``make proof-self CONTEXTS=8``                                        8         pass      pass                    15 s    b7c66f7
 ``make proof-control CONTEXTS=8``                                     8         fail      fail at step 10         63 s    b7c66f7
 ``make proof-mutant15 CONTEXTS=8 PROOF_TASK=induct PROOF_JOBS=2``     8         pass      pass, step 713 of 713   488 s   (1)
