@@ -372,3 +372,23 @@ standard-cell area after the last stage reached.
      - 0 (router)
      - 1.949
      - ``release_1_1.rst``
+   * - R31g
+     - ff084f2, a3678d3
+     - clean rebuild, release sign-off: SIGNOFF PASS
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.098 (sign-off)
+     - 9
+     - 0 (router, DRC, LVS)
+     - 1.943
+     - ``release_1_1.rst``
+   * - E31g
+     - ff084f2, a3678d3
+     - clean rebuild, release sign-off, its first full sign-off: SIGNOFF PASS
+     - +0.304 (sign-off)
+     - 0.00
+     - +0.098 (sign-off)
+     - 75 (incremental)
+     - 0 (router, DRC, LVS)
+     - 1.949
+     - ``release_1_1.rst``
