@@ -31,6 +31,22 @@ PHYSICAL_CELLS = [
     "sky130_fd_sc_hd__diode_2",
 ]
 
+# Spare cells, and the cells that a scan link may pass through on its way
+# from a spare flop to the next scan input
+SPARE_PREFIX = "spare_"
+SCAN_LINK_CELL = re.compile(r"sky130_fd_sc_hd__(?:buf|bufbuf|clkbuf|inv|clkinv|bufinv"
+                            r"|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+SCAN_OUT = "scan_out"
+
+# Netlist statements
+SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
+NET_TOKEN = re.compile(r"\\\S+|[^\s,{}]+")
+CONSTANT = re.compile(r"\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$")
+DECLARATION = re.compile(r"\s*(input|output|inout|wire)\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*);\Z", re.S)
+ASSIGN = re.compile(r"\s*assign\s+(\S+)\s*=\s*(\S+)\s*;\Z", re.S)
+INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\Z", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+
 
 def fail(message):
     print("eqcheck_run: " + message, file=sys.stderr)
@@ -59,6 +75,216 @@ def drop_output_port(text, port):
     if count != 1:
         fail(f"no output declaration of {port} in the netlist")
     return text
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def read_pins(paths):
+    """Pin directions of each cell in the libraries."""
+    group = re.compile(r'\s*(cell|pin|bus|pg_pin)\s*\(\s*"?([^")\s]+)"?\s*\)')
+    direction = re.compile(r'\s*direction\s*:\s*"?(\w+)')
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                match = group.match(line)
+                if match:
+                    kind, name = match.groups()
+                    if kind == "cell":
+                        cell = cells.setdefault(name, {})
+                        pin = None
+                    else:
+                        pin = name if kind != "pg_pin" else None
+                    continue
+                match = direction.match(line)
+                if match and cell is not None and pin and pin not in cell:
+                    cell[pin] = match.group(1)
+    return cells
+
+
+def net_key(token):
+    if token.startswith("\\") and SIMPLE_NAME.match(token[1:]):
+        return token[1:]
+    return token
+
+
+def spelled(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def net_bits(expression, vectors):
+    """The single-bit nets of a connection, whole vectors split."""
+    bits = []
+    for token in NET_TOKEN.findall(expression):
+        if CONSTANT.match(token):
+            continue
+        name = net_key(token)
+        if ":" in name and not name.startswith("\\"):
+            fail(f"cannot read the part select {name} in the netlist")
+        if name in vectors:
+            first, last = vectors[name]
+            step = 1 if last >= first else -1
+            bits += [f"{name}[{index}]" for index in range(first, last + step, step)]
+        else:
+            bits.append(name)
+    return bits
+
+
+def read_netlist(text):
+    """Output bits, assigns and instances of a flat netlist, each instance
+    with its statement's place in the text, and the place of endmodule."""
+    masked = re.sub(r"//[^\n]*", lambda match: " " * len(match.group()), text)
+    end = masked.rfind("endmodule")
+    if end < 0 or masked[end:].strip() != "endmodule":
+        fail("the netlist does not end with endmodule")
+
+    outputs = set()
+    vectors = {}
+    assigns = {}
+    instances = {}
+    modules = 0
+    for match in re.finditer(r"[^;]*;", masked[:end]):
+        statement = match.group()
+        if re.match(r"\s*module\s", statement):
+            modules += 1
+            continue
+
+        declaration = DECLARATION.match(statement)
+        if declaration:
+            kind, first, last, names = declaration.groups()
+            for name in names.split(","):
+                name = net_key(name.strip())
+                if first is not None:
+                    vectors[name] = (int(first), int(last))
+                if kind == "output":
+                    outputs.update(net_bits(name, vectors))
+            continue
+
+        assign = ASSIGN.match(statement)
+        if assign:
+            targets, sources = (net_bits(side, vectors) for side in assign.groups())
+            if len(targets) != len(sources) and sources:
+                fail(f"cannot read the netlist statement '{' '.join(statement.split())}'")
+            for target, source in zip(targets, sources):
+                assigns.setdefault(source, []).append(target)
+            continue
+
+        instance = INSTANCE.match(statement)
+        if not instance or CONNECTION.sub("", instance.group(3)).strip(" ,\n\t"):
+            fail(f"cannot read the netlist statement '{' '.join(statement.split())[:200]}'")
+        cell, name, body = instance.groups()
+        pins = [(pin, net_bits(nets, vectors)) for pin, nets in CONNECTION.findall(body)]
+        instances[net_key(name)] = (cell, pins, match.start(), match.end())
+
+    if modules != 1:
+        fail(f"the netlist holds {modules} modules, spare cells are looked for in a flat netlist")
+    return outputs, assigns, instances, end
+
+
+def remove_spares(text, libraries):
+    """Takes the spare instances out of the netlist once each is seen to
+    drive nothing but scan inputs, and returns the text and a note."""
+    outputs, assigns, instances, end = read_netlist(text)
+    spares = sorted(name for name in instances if name.startswith(SPARE_PREFIX))
+    if not spares:
+        return text, ""
+    cells = read_pins(libraries)
+
+    def is_output(cell, pin):
+        return cells.get(cell, {}).get(pin) == "output"
+
+    def is_scan_out(net):
+        return net == SCAN_OUT or net.startswith(SCAN_OUT + "[")
+
+    terminals = {}
+    for name, (cell, pins, _, _) in instances.items():
+        for pin, bits in pins:
+            for bit in bits:
+                terminals.setdefault(bit, []).append((name, pin))
+
+    # Scan path walk
+    def reach(spare, pin, start):
+        faults = []
+        queue = [(start, None)]
+        seen = {start}
+        while queue:
+            net, link = queue.pop()
+            through = f" through {plain(link)}" if link else ""
+            if net in outputs and not is_scan_out(net):
+                faults.append(f"{spare} pin {pin} drives the output {net}{through}, which is not a scan output")
+            following = [(target, link) for target in assigns.get(net, [])]
+            for name, load_pin in terminals.get(net, []):
+                cell = instances[name][0]
+                if is_output(cell, load_pin) or name.startswith(SPARE_PREFIX) or load_pin == "SCD":
+                    continue
+                if SCAN_LINK_CELL.match(cell):
+                    following += [(bit, name) for out_pin, bits in instances[name][1]
+                                  if is_output(cell, out_pin) for bit in bits]
+                else:
+                    faults.append(f"{spare} pin {pin} drives pin {load_pin} of {plain(name)}{through}, "
+                                  "which is not a scan input")
+            for net, link in following:
+                if net not in seen:
+                    seen.add(net)
+                    queue.append((net, link))
+        return faults
+
+    faults = []
+    for spare in spares:
+        cell, pins, _, _ = instances[spare]
+        if cell not in cells:
+            fail(f"{spare} is a {cell}, which no library holds")
+        for pin, bits in pins:
+            if is_output(cell, pin):
+                for bit in bits:
+                    faults += reach(spare, pin, bit)
+    if faults:
+        for fault in faults:
+            print("eqcheck_run: " + fault, file=sys.stderr, flush=True)
+        fail(f"spare cells not removed, {len(faults)} of their outputs reach more than scan inputs")
+
+    # Joins across the removed instances
+    # A spare flop's Q takes the net at its SCD, so the chain stays whole.
+    # Any other spare output that is still read reaches scan inputs alone
+    # and is tied low, since the job holds scan_en at 0.
+    def still_read(net):
+        if net in outputs or net in assigns:
+            return True
+        return any(pin == "SCD" or (not name.startswith(SPARE_PREFIX) and not is_output(instances[name][0], pin))
+                   for name, pin in terminals.get(net, []))
+
+    joins = []
+    flops = 0
+    for spare in spares:
+        cell, pins, _, _ = instances[spare]
+        scan_input = next((bits for pin, bits in pins if pin == "SCD"), [])
+        if "SCD" in cells[cell]:
+            flops += 1
+        for pin, bits in pins:
+            if not is_output(cell, pin):
+                continue
+            for bit in bits:
+                if still_read(bit):
+                    source = scan_input[0] if pin == "Q" and scan_input else "1'b0"
+                    joins.append(f" assign {spelled(bit)} = {spelled(source)};\n")
+
+    # Copy without the spare statements
+    pieces = []
+    position = 0
+    for start, stop in sorted(instances[spare][2:] for spare in spares):
+        pieces.append(text[position:start])
+        position = stop
+    pieces += [text[position:end]] + joins + [text[end:]]
+
+    print(f"eqcheck_run: removed {len(spares)} spare instances ({flops} flops), each drives only scan inputs, "
+          f"and joined {len(joins)} scan nets across them", flush=True)
+    return "".join(pieces), f"{len(spares)} spare instances ({flops} flops) removed, each drives only scan inputs"
 
 
 def main():
@@ -95,6 +321,20 @@ def main():
     cell_lib = os.path.join(inputs, os.path.basename(CELL_LIB))
     shutil.copyfile(CELL_LIB, cell_lib)
 
+    # Netlist copy
+    # Spare cells have no partner in the RTL, so they are checked and taken
+    # out first, which also fails a bad netlist before the long proof.
+    # Scan outputs are compared in neither design once the chains are stitched.
+    with open(arguments.netlist) as handle:
+        netlist = handle.read()
+    spare_note = ""
+    if SPARE_PREFIX in netlist:
+        netlist, spare_note = remove_spares(netlist, [cell_lib, sram_lib])
+    if arguments.scan:
+        netlist = drop_output_port(netlist, SCAN_OUT)
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(netlist)
+
     # Reference
     reference = os.path.join(inputs, "ref.v")
     command = [arguments.gatesyn, "ref", "--top", TOP, "--lib", cell_lib, "--lib", sram_lib,
@@ -119,14 +359,6 @@ def main():
     if arguments.x_dont_care:
         mode = "replace"
         golden_x = "dont_care"
-
-    # Scan outputs are compared in neither design once the chains are stitched.
-    with open(arguments.netlist) as handle:
-        netlist = handle.read()
-    if arguments.scan:
-        netlist = drop_output_port(netlist, "scan_out")
-    with open(os.path.join(inputs, "net.v"), "w") as handle:
-        handle.write(netlist)
 
     lines = [
         "input_paths:",
@@ -167,7 +399,8 @@ def main():
     start = time.time()
     print(f"+ cd {work} && {arguments.eqcheck} --config job.yaml", flush=True)
     result = subprocess.run([arguments.eqcheck, "--config", "job.yaml"], cwd=work)
-    print(f"eqcheck_run: exit {result.returncode} after {time.time() - start:.0f} s", flush=True)
+    spare_note = f", {spare_note}" if spare_note else ""
+    print(f"eqcheck_run: exit {result.returncode} after {time.time() - start:.0f} s{spare_note}", flush=True)
 
     # Only 0 is a proof. 2 is no answer, which can hide a real fault.
     sys.exit(result.returncode)
