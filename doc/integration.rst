@@ -242,7 +242,16 @@ frag_reasm_{ss,tt,ff}.spef      parasitics with coupling, from the PDK's max
                                 RC rules at ss, nominal at tt and min at ff
 frag_reasm_{func,shift}.sdc     constraints of each mode as read on the
                                 routed block at ss
+frag_reasm_spares.csv           spare cells with island, role, lower-left
+                                corner in um, orientation and placement
+                                status
 ==============================  ============================================
+
+The spare-cell list is taken from the COMPONENTS section of the routed DEF.
+Its script fails when the DEF holds no spare cell, has a component line it
+cannot read or leaves a spare cell unplaced, and prints the islands, the
+cells of each type and their area from the standard-cell LEF. The first
+line of the list is a comment that names the script and the DEF.
 
 Each timing model is written in a session of its own, from the func
 constraints without their driving cells, which the model would add to every

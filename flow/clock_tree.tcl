@@ -268,11 +268,16 @@ proc output_net {inst} {
   }
 }
 
+# Spare flops are marked against repair, which also refuses new wiring.
 proc attach {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+  $inst setDoNotTouch $kept
 }
 
 proc inst_point {inst} {

@@ -63,6 +63,7 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.8
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LAYOUT_SOURCE)/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SOURCE)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SOURCE)/capture_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(LAYOUT_SOURCE)/padding.tcl

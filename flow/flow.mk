@@ -44,7 +44,7 @@ LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sd
 
 LAYOUT_COMMON    := $(addprefix $(LAYOUT_SOURCE)/,config.mk layout.sdc)
 LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_SOURCE)/,io_pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
-LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,scan_stitch.tcl capture_place.tcl padding.tcl channel_clear.tcl)
+LAYOUT_PLACE     := $(addprefix $(LAYOUT_SOURCE)/,spare_cells.tcl scan_stitch.tcl capture_place.tcl padding.tcl channel_clear.tcl)
 LAYOUT_CTS       := $(addprefix $(LAYOUT_SOURCE)/,clock_tree.tcl padding.tcl post_cts.tcl)
 LAYOUT_ROUTE     := $(addprefix $(LAYOUT_SOURCE)/,global_route.tcl antenna.tcl route_repair.tcl via_resistance.tcl)
 
@@ -131,10 +131,12 @@ VIEW_PHYSICAL  := sky130_fd_sc_hd__tapvpwrvgnd_1 \
 # The timing models are of mode func, which holds scan_en at 0.
 VIEW_UNTIMED   := scan_en
 
+VIEW_CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
 KLAYOUT        ?= klayout
 VIEW_TIMER     ?= /usr/bin/time
 
-view_files = $(addprefix $(VIEWS_DIR)/$(1)/frag_reasm,.gds .lef .v \
+view_files = $(addprefix $(VIEWS_DIR)/$(1)/frag_reasm,.gds .lef .v _spares.csv \
                $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
                $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
@@ -168,6 +170,11 @@ $(VIEWS_DIR)/$(1)/frag_reasm.gds: $(VIEW_RESULTS_$(1))/6_final.odb $(LAYOUT_SOUR
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
 	$(KLAYOUT) -b -r $(LAYOUT_SOURCE)/view_gds.py \
 	    -rd source=$(VIEW_RESULTS_$(1))/6_final.gds -rd target=$$@
+
+$(VIEWS_DIR)/$(1)/frag_reasm_spares.csv: $(VIEW_RESULTS_$(1))/6_final.def $(LAYOUT_ROOT)/scripts/spare_cells.py
+	@mkdir -p $(VIEWS_DIR)/$(1)
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/spare_cells.py --def $$< --lef $(VIEW_CELL_LEF) \
+	    --physical $(VIEW_PHYSICAL) --out $$@
 
 $(VIEWS_DIR)/$(1)/frag_reasm.lef $(VIEWS_DIR)/$(1)/frag_reasm.v &: $(VIEW_RESULTS_$(1))/6_final.odb \
     $(LAYOUT_SOURCE)/views.tcl $(LAYOUT_VIEWS)

@@ -166,6 +166,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $listing "chain $chain [llength $members]"
   set index 0
   foreach inst $members {
+    # Spare flops are marked against repair, which also refuses new wiring.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach {pin net} [list SCD $previous SCE $scan_en] {
       set iterm [$inst findITerm $pin]
       $iterm disconnect
@@ -177,6 +180,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous [odb::dbNet_create $block "scan_chain_${chain}_$index"]
       $q connect $previous
     }
+    $inst setDoNotTouch $kept
     puts $listing "  [$inst getName]"
     incr index
   }
