@@ -67,6 +67,13 @@ fewer.
        to FS
      - ``FAIL  macros       11 of 12 macros in orientation R0:
        u_page_store.u_bank_1_lane_2.u_macro MX``
+   * - layout-islands
+     - the placed DEF of the first trial with spare islands, with
+       spare_c08_r8a moved north by 500.48 um into the row channel above
+       the bottom row of macros
+     - ``FAIL  islands      0 islands in the macro block, 1 in its
+       channels, 0 in the east strip and 0 east of x = 2460 um:
+       spare_c08_r8a``
    * - route-check
      - a DEF of three buffers and two nets, one without wires
      - ``FAIL  routed       1 of 2 signal nets have no wires``
@@ -94,9 +101,19 @@ fewer.
    * - views, GDS
      - R30's views with out_valid renamed in the LEF
      - ``FAIL  gds          1 LEF pins without a label: ['out_valid_lost']``
+   * - spare-cells
+     - a DEF of three buffers and no spare cell
+     - ``FAIL  spare_cells: tests/cases/spare_cells/no_spares.def holds no
+       spare_ components among its 3``
    * - equivalence
      - R30's routed netlist with inverter _060778_ made a buffer
      - the checker's report of a difference, then its exit status 2
+   * - equivalence-spares
+     - the routed netlist of the first trial with spare islands, with
+       spare_c00_r0a_nand0 driving the D pin of a design flop
+     - ``spare_c00_r0a_nand0 pin Y drives pin D of
+       u_admit.credits[0]$_SDFF_PP0_, which is not a scan input``,
+       after the job's prefix
 
 The views cases share one folder, so the abstract check also reports the
 renamed LEF pin (three failures in all). The flipped macro also moves its
@@ -104,7 +121,11 @@ read-data pins, so the floorplan check reports the capture registers of
 that macro as up to 431 um from their pins as well. The clock check of the
 cut DEF also reports an insertion delay of 4.078 ns, which comes from the
 tree DEF's estimated parasitics and not from the cut, since the routed
-R30 reads 3.965 ns on extracted ones.
+R30 reads 3.965 ns on extracted ones. For the moved island the channel
+item also reports ten of its cells (the buffer, inverters and tie cell are
+allowed there) and the halo item nine, while the register reach of the
+grid stays at 146.4 um, since the neighbouring islands cover the
+registers near the island's place in the grid.
 
 The equivalence run ended after 209 s as inconclusive (exit 2), naming a
 data difference at a register of the reference and six registers without
@@ -120,15 +141,16 @@ which is how a check that fails for the wrong reason shows.
 The following table gives the time of each case that reads a database.
 The others take under three seconds.
 
-=============  ========
-Case           Time
-=============  ========
-layout-check   93 s
-clock-check    79 s
-scan-check     7 s
-views-gds      27 s
-equivalence    166 s
-=============  ========
+==============  ========
+Case            Time
+==============  ========
+layout-check    93 s
+layout-islands  169 s
+clock-check     79 s
+scan-check      7 s
+views-gds       27 s
+equivalence     166 s
+==============  ========
 
 4 Open
 ======

@@ -115,6 +115,22 @@ set track_share      0.70
 set edge_strip       60.0
 set pin_span         {0.05 0.38}
 set south_reach      300.0
+set island_count     169
+set island_region    {10.12 10.88 2601.76 1304.66}
+set island_grid      {18 9}
+set island_east      2460.0
+set island_pairs     {{3 4 5 6} {2 3 4 5}}
+set island_reach     150.0
+# No island may stand east of x = 2460 um or in the east strip, so the
+# registers there are held to the farthest free site of the strip south of
+# the corridor, (2541.8, 1629.3) um, which lies 552 um from the middle of
+# grid cell c16 r8.
+set east_reach       560.0
+set island_mix {
+  flop0 sedfxtp_1  flop1 sedfxtp_1  nand0 nand2_1  nand1 nand2_1  nor0   nor2_1    nor1   nor2_1
+  inv0  inv_1      inv1  inv_1      mux   mux2_1   a21oi a21oi_1  o21ai  o21ai_1   xor    xor2_1
+  buf   buf_4      tie   conb_1     diode0 diode_2 diode1 diode_2
+}
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -744,6 +760,215 @@ judge corridor [expr {![llength $in_corridor]}] \
 if {[llength $channel_regions]} {
   judge keepouts [expr {![llength $in_channels]}] \
     "[llength $in_channels] cells in the channels besides repeaters, clock gates, ties and [dict size $read_path] of the read path[examples $in_channels]"
+}
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+lassign $island_region region_x0 region_y0 region_x1 region_y1
+lassign $island_grid grid_columns grid_rows
+set grid_pitch   [expr {($region_x1 - $region_x0) / $grid_columns}]
+set island_names {}
+for {set column 0} {$column < $grid_columns} {incr column} {
+  if {$region_x0 + ($column + 0.5) * $grid_pitch > $island_east} {
+    continue
+  }
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    lappend island_names [format spare_c%02d_r%da $column $row]
+    if {$column in [lindex $island_pairs 0] && $row in [lindex $island_pairs 1]} {
+      lappend island_names [format spare_c%02d_r%db $column $row]
+    }
+  }
+}
+
+set islands [dict create]
+set strays  {}
+set loose   {}
+set spares  0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spares
+  if {![$inst isFixed]} {
+    lappend loose $name
+  }
+  if {[regexp {^(spare_c\d\d_r\d[ab])_(\w+)$} $name -> island role]} {
+    dict set islands $island $role $inst
+  } else {
+    lappend strays $name
+  }
+}
+
+# Count and names
+set absent {}
+foreach island $island_names {
+  if {![dict exists $islands $island]} {
+    lappend absent "$island missing"
+  }
+}
+foreach island [dict keys $islands] {
+  if {$island ni $island_names} {
+    lappend absent "$island off the grid"
+  }
+}
+set found [expr {[llength $island_names] - [llength [lsearch -all $absent *missing]]}]
+judge islands [expr {![llength $absent] && [llength $island_names] == $island_count}] \
+  "$found of $island_count islands of the grid in the layout, [llength [lsearch -all $absent {*off the grid}]] off the grid[examples $absent]"
+
+# Cell mix
+set mixed {}
+dict for {island cells} $islands {
+  set wrong {}
+  foreach {role type} $island_mix {
+    if {![dict exists $cells $role]} {
+      lappend wrong "no $role"
+    } elseif {[[[dict get $cells $role] getMaster] getName] ne "sky130_fd_sc_hd__$type"} {
+      lappend wrong "$role [[[dict get $cells $role] getMaster] getName]"
+    }
+  }
+  foreach role [dict keys $cells] {
+    if {![dict exists $island_mix $role]} {
+      lappend wrong "extra $role"
+    }
+  }
+  if {[llength $wrong]} {
+    lappend mixed "$island [join $wrong {, }]"
+  }
+}
+set cell_count [expr {[llength $island_mix] / 2}]
+judge islands [expr {[dict size $islands] && ![llength $mixed] && ![llength $strays]}] \
+  "[expr {[dict size $islands] - [llength $mixed]}] of [dict size $islands] islands with the $cell_count cells of the mix, [llength $strays] spare cells outside an island[examples [concat $mixed $strays]]"
+judge islands [expr {$spares && ![llength $loose]}] "[expr {$spares - [llength $loose]}] of $spares spare cells fixed[examples $loose]"
+
+# Places
+set grid_top  [dbu $region_y1]
+set grid_east [dbu $island_east]
+set astray    [dict create block {} channels {} strip {} east {}]
+dict for {island cells} $islands {
+  set places {}
+  dict for {role inst} $cells {
+    set box [$inst getBBox]
+    if {[$box xMax] > $block_east && [$box yMax] > $grid_top} {
+      set place strip
+    } elseif {[$box xMax] > $grid_east} {
+      set place east
+    } elseif {[$box yMax] > $grid_top} {
+      set place block
+      foreach area $soft {
+        if {[overlaps $box {*}$area]} {
+          set place channels
+        }
+      }
+    } else {
+      continue
+    }
+    dict set places $place 1
+  }
+  foreach place [dict keys $places] {
+    dict lappend astray $place $island
+  }
+}
+set placed_wrong [concat {*}[dict values $astray]]
+judge islands [expr {[dict size $islands] && ![llength $placed_wrong]}] \
+  [format "%d islands in the macro block, %d in its channels, %d in the east strip and %d east of x = %.0f um%s" \
+    [llength [dict get $astray block]] [llength [dict get $astray channels]] [llength [dict get $astray strip]] \
+    [llength [dict get $astray east]] $island_east [examples $placed_wrong]]
+
+# Free sites beside the tie cells
+# Fill and tap cells may take a free site, since they hold no poly that the
+# tie cell's npc.2 rule could meet. Decap cells hold poly and count.
+set site_dbu  [$site getWidth]
+set tie_rows  [dict create]
+foreach island [dict keys $islands] {
+  if {[dict exists $islands $island tie]} {
+    set tie [dict get $islands $island tie]
+    dict lappend tie_rows [[$tie getBBox] yMin] $tie
+  }
+}
+set crowded   {}
+set fillers   0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $tie_rows [$box yMin]]} {
+    continue
+  }
+  foreach tie [dict get $tie_rows [$box yMin]] {
+    set around [$tie getBBox]
+    set gap [expr {max([$box xMin] - [$around xMax], [$around xMin] - [$box xMax])}]
+    if {$gap >= $site_dbu || [$inst getName] eq [$tie getName]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      incr fillers
+    } else {
+      lappend crowded [format "%s %.2f um from %s (%s)" [$tie getName] [microns $gap] [$inst getName] [$master getName]]
+    }
+  }
+}
+set tie_count [llength [concat {*}[dict values $tie_rows]]]
+judge islands [expr {$tie_count && ![llength $crowded]}] \
+  "[expr {$tie_count - [llength [lsort -unique [lmap entry $crowded {lindex [split $entry] 0}]]]}] of $tie_count tie cells with a free site on each side, $fillers fill or tap cells in them[examples $crowded]"
+
+# Reach from the registers
+# Distances run from a register's middle to the middle of the nearest
+# island's bounding box.
+set middles {}
+dict for {island cells} $islands {
+  set boxes [lmap inst [dict values $cells] { $inst getBBox }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  lappend middles [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $island
+}
+set counts [dict create grid 0 east 0]
+set worst  [dict create grid {0 {} {}} east {0 {} {}}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  if {[$master isBlock] || ![$master isSequential] || [regexp {__s?dlclkp} [$master getName]] ||
+      [string match spare_* $name] || [dict exists $captures $name]} {
+    continue
+  }
+  lassign [centre [$inst getBBox]] x y
+  if {$y <= $grid_top} {
+    set group [expr {$x <= $grid_east ? "grid" : "east"}]
+  } elseif {$x > $block_east && $y <= $core_middle} {
+    set group east
+  } else {
+    continue
+  }
+  set best 1e12
+  set nearest ""
+  foreach {middle_x middle_y island} $middles {
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $island
+    }
+  }
+  dict incr counts $group
+  if {$best > [lindex [dict get $worst $group] 0]} {
+    dict set worst $group [list $best $name $nearest]
+  }
+}
+foreach {group limit where} [list \
+    grid $island_reach [format "in the grid (x up to %.0f um, y up to %.2f um)" $island_east $region_y1] \
+    east $east_reach   [format "east of the grid and in the east strip up to y = %.2f um" [microns $core_middle]]] {
+  lassign [dict get $worst $group] farthest register island
+  set count [dict get $counts $group]
+  if {![llength $middles]} {
+    fail reach "no island to measure the $count registers $where from"
+  } elseif {!$count} {
+    fail reach "no registers $where"
+  } else {
+    judge reach [expr {[microns $farthest] <= $limit}] \
+      [format "%d registers %s, farthest %.1f um from an island (%s to %s), %.0f um allowed" \
+        $count $where [microns $farthest] $register $island $limit]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -63,6 +63,37 @@ def macro(options):
 
 
 # ----------------------------------------------------------------------------
+# Placed DEF with one spare island in a channel
+# ----------------------------------------------------------------------------
+# The island keeps its column and moves north by whole pairs of rows, so
+# every cell keeps its row orientation, into the first soft blockage of the
+# DEF, a row channel of the macro block.
+def island(options):
+    text = read(options.source)
+    cell = re.compile(r"^(\s*- " + re.escape(options.island) + r"_\w+ \S+ \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)( \) \S+ ;)$", re.M)
+    cells = list(cell.finditer(text))
+    if not cells:
+        raise InputError(f"{options.source}: no cell of island {options.island} found")
+    channel = re.search(r"^\s*- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)
+    if not channel or len(rows) < 2:
+        raise InputError(f"{options.source}: no soft blockage or fewer than two rows")
+
+    x0, y0, x1, y1 = (int(value) for value in channel.groups())
+    xs = [int(re.search(r"\( (-?\d+) ", match.group(1)).group(1)) for match in cells]
+    ys = [int(match.group(2)) for match in cells]
+    pair = 2 * abs(int(rows[1]) - int(rows[0]))
+    shift = -(-(y0 - min(ys)) // pair) * pair
+    if min(xs) < x0 or max(xs) > x1 or max(ys) + shift + pair // 2 > y1:
+        raise InputError(f"{options.source}: island {options.island} does not fit in the channel "
+                         f"({x0} {y0}) ({x1} {y1}) when moved by {shift}")
+    text = cell.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + shift}{match.group(3)}", text)
+    write(options.out, text)
+    print(f"bad_inputs: {len(cells)} cells of {options.island} moved north by {shift} into the channel "
+          f"({x0} {y0}) ({x1} {y1})")
+
+
+# ----------------------------------------------------------------------------
 # Clock tree DEF with one buffer's output cut
 # ----------------------------------------------------------------------------
 # The driver's pin is taken off the net, so the registers behind the buffer
@@ -138,6 +169,39 @@ def gate(options):
 
 
 # ----------------------------------------------------------------------------
+# Netlist with one spare gate in the logic
+# ----------------------------------------------------------------------------
+# The first spare nand2 takes over the data input of the first design flop,
+# as a late fix made with the spare would.
+def spare(options):
+    text = read(options.source)
+    nand = re.search(r"^ sky130_fd_sc_hd__nand2_1 (spare_\S+) +\(([^;]*)\);", text, re.M)
+    if not nand:
+        raise InputError(f"{options.source}: no spare nand2_1 found")
+    if re.search(r"\.Y\(\s*\S", nand.group(2)):
+        raise InputError(f"{options.source}: the output of {nand.group(1)} is already connected")
+    flops = re.finditer(r"^ sky130_fd_sc_hd__s\w*dfxtp_\d+ (\S+) +\(\.D\(([^()]*)\)", text, re.M)
+    flop = next((match for match in flops if not match.group(1).startswith("spare_")), None)
+    if not flop:
+        raise InputError(f"{options.source}: no design flop with its D pin first found")
+    wires = text.find("\n wire ")
+    if wires < 0:
+        raise InputError(f"{options.source}: no wire declaration found")
+
+    net = nand.group(1) + "_y"
+    pins = re.sub(r",?\s*\.Y\(\s*\)", "", nand.group(2))
+    edits = [
+        (wires, wires, f"\n wire {net};"),
+        (nand.start(2), nand.end(2), f"{pins},\n    .Y({net})"),
+        (flop.start(2), flop.end(2), net),
+    ]
+    for start, end, new in sorted(edits, reverse=True):
+        text = text[:start] + new + text[end:]
+    write(options.out, text)
+    print(f"bad_inputs: {nand.group(1)} drives pin D of {flop.group(1)} in place of {flop.group(2).strip()}")
+
+
+# ----------------------------------------------------------------------------
 # Hand-off views with the fast model made slow and a LEF pin renamed
 # ----------------------------------------------------------------------------
 # The fast model takes the slow clk to out_valid table, which is what a
@@ -207,6 +271,12 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=macro)
 
+    command = commands.add_parser("island", help="DEF with one spare island moved into a channel")
+    command.add_argument("--source", required=True)
+    command.add_argument("--island", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=island)
+
     command = commands.add_parser("clock", help="DEF with the driver of one clock net cut")
     command.add_argument("--source", required=True)
     command.add_argument("--net", required=True)
@@ -223,6 +293,11 @@ def main():
     command.add_argument("--source", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=gate)
+
+    command = commands.add_parser("spare", help="netlist with a spare nand2 driving a design flop")
+    command.add_argument("--source", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=spare)
 
     command = commands.add_parser("views", help="views with a slow fast model and a renamed LEF pin")
     command.add_argument("--source", required=True)

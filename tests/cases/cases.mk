@@ -5,8 +5,8 @@
 CASES_DIR   ?= build/cases
 CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
-CASES := sim slot-gates xcheck signoff-runs layout-check route-check route-drc clock-check scan-check \
-         eco-touched views-abstract views-gds equivalence
+CASES := sim slot-gates xcheck signoff-runs layout-check layout-islands route-check route-drc clock-check scan-check \
+         eco-touched views-abstract views-gds spare-cells equivalence equivalence-spares
 
 # Cases that other makefiles bring, run when their target is defined
 CASES_ELSEWHERE := eco-nets
@@ -102,6 +102,15 @@ case-layout-check:
 	$(call case_run,layout-check,^FAIL  macros .*orientation R0,$(MAKE) --no-print-directory layout-check \
 	    LAYOUT_CHECK_DEF=$(CASES_DIR)/layout-check/3_place.def LAYOUT_CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v)
 
+# The placed DEF of the base with one spare island moved north into the row
+# channel above the bottom row of macros
+case-layout-islands:
+	$(call case_input,layout-islands,island --source $(LAYOUT_RESULTS)/3_place.odb.def \
+	    --island spare_c08_r8a --out $(CASES_DIR)/layout-islands/3_place.def)
+	$(call case_run,layout-islands,^FAIL  islands +0 islands in the macro block. 1 in its channels,\
+	    $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(CASES_DIR)/layout-islands/3_place.def \
+	    LAYOUT_CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v)
+
 # Two nets, one of them without wires
 case-route-check:
 	$(call case_run,route-check,^FAIL  routed .*have no wires,$(MAKE) --no-print-directory route-check \
@@ -157,6 +166,12 @@ case-views-gds: $(CASE_VIEWS)/frag_reasm/frag_reasm.lef
 	    -r scripts/check_view_gds.py -rd gds=$(CASE_VIEWS)/frag_reasm/frag_reasm.gds \
 	    -rd lef=$(CASE_VIEWS)/frag_reasm/frag_reasm.lef)
 
+# A DEF of three buffers and no spare cell
+case-spare-cells:
+	$(call case_run,spare-cells,^FAIL  spare_cells: .* holds no spare_ components,$(PYTHON) scripts/spare_cells.py \
+	    --def tests/cases/spare_cells/no_spares.def --lef $(VIEW_CELL_LEF) \
+	    --out $(CASES_DIR)/spare-cells/frag_reasm_spares.csv)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -165,3 +180,12 @@ case-equivalence:
 	$(call case_input,equivalence,gate --source $(LAYOUT_RESULTS)/6_final.v --out $(CASES_DIR)/equivalence/6_final.v)
 	$(call case_run,equivalence,$(EQ_NOT_EQUAL),$(MAKE) --no-print-directory equivalence \
 	    FLOW_NETLIST=$(CASES_DIR)/equivalence/6_final.v EQ_DIR=$(abspath $(CASES_DIR))/equivalence/run)
+
+# The routed netlist of the base with the first spare nand2 driving the D pin
+# of a design flop. The job refuses to remove the spares before the proof.
+case-equivalence-spares:
+	$(call case_input,equivalence-spares,spare --source $(LAYOUT_RESULTS)/6_final.v \
+	    --out $(CASES_DIR)/equivalence-spares/6_final.v)
+	$(call case_run,equivalence-spares,^[a-z_]+: spare_[^ ]+ pin Y drives pin D of ,\
+	    $(MAKE) --no-print-directory equivalence FLOW_NETLIST=$(CASES_DIR)/equivalence-spares/6_final.v \
+	    EQ_DIR=$(abspath $(CASES_DIR))/equivalence-spares/run)
