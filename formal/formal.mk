@@ -18,12 +18,25 @@ PROOF_OLD_mutant15    := m1_valid && m1_beat.fragment && m1_beat.first
 PROOF_NEW_mutant15    := m1_valid && 1'b1 && m1_beat.first
 PROOF_LEMMAS_mutant15 := formal/mutant15.lemmas
 PROOF_EXPECT_mutant15 := PASS
+
+# Mutant 18 inverts the Q net of bit 0 of empty in entry 27, slot 0, so
+# the register's hold path is inverted as well as its read-out. The copy
+# holds the register from the read-out value and inverts that bit of the
+# read-out, which takes a second replacement. Below 28 contexts the fault
+# falls on entry 27 mod CONTEXTS.
+PROOF_FILE_mutant18   := rtl/scoreboard.sv
+PROOF_OLD_mutant18    := tstamp <= store_tstamp;
+PROOF_NEW_mutant18    := tstamp <= store_tstamp; end else begin empty <= slot_empty[i][s];
+PROOF_OLD2_mutant18   := assign slot_empty[i][s]   = empty;
+PROOF_NEW2_mutant18   := assign slot_empty[i][s]   = empty ^ 4'((i == 27 % CONTEXTS) && (s == 0));
+PROOF_LEMMAS_mutant18 := formal/mutant18.lemmas
+PROOF_EXPECT_mutant18 := PASS
 PROOF_FILE_control    := rtl/admit.sv
 PROOF_OLD_control     := m2_framing_error && advance;
 PROOF_NEW_control     := m2_framing_error && 1'b1;
 PROOF_EXPECT_control  := FAIL
 PROOF_EXPECT_self     := PASS
-MUTANT_PROOFS         := mutant15 control
+MUTANT_PROOFS         := mutant15 mutant18 control
 PROOFS                := self $(MUTANT_PROOFS)
 
 .PHONY: $(PROOFS:%=proof-%)
@@ -35,26 +48,29 @@ PROOFS                := self $(MUTANT_PROOFS)
 define proof_read
 	@mkdir -p $(1)
 	$(YOSYS) -q -l $(1)/read.log -p "read_verilog -sv formal/models.v; \
-	    read_slang --top frag_reasm -G CONTEXTS=$(CONTEXTS) --ignore-timing -Irtl $(2) formal/invariants.sv; \
+	    read_slang --top frag_reasm -G CONTEXTS=$(CONTEXTS) --ignore-timing -Irtl $(2) formal/invariants.sv formal/store_invariants.sv; \
 	    hierarchy -top frag_reasm; proc; flatten; memory_map; opt_clean; setundef -undriven -zero; \
 	    expose -evert t:sky130_sram_2kbyte_1rw1r_32x512_8; delete t:\$$scopeinfo t:\$$print; \
 	    write_json $(1)/read.json"
 	$(FORMAL_MODEL) enables --source $(1)/read.json --top frag_reasm --out $(1)/model.json
 endef
 
-$(FORMAL_DIR)/rtl/model.json: formal/models.v formal/invariants.sv formal/proof_model.py design.json $(RTL_FILES)
+$(FORMAL_DIR)/rtl/model.json: formal/models.v formal/invariants.sv formal/store_invariants.sv formal/proof_model.py design.json $(RTL_FILES)
 	$(call proof_read,$(FORMAL_DIR)/rtl,$(RTL_FILES))
 
 $(FORMAL_DIR)/self/model.json: $(FORMAL_DIR)/rtl/model.json
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Mutant $(1): the mutated copy and its model
+# Mutant $(1): the mutated copy and its model, with an optional second
+# replacement in the same file (PROOF_OLD2, PROOF_NEW2)
 define mutant_rule
 $(FORMAL_DIR)/$(1)/model.json: $(FORMAL_DIR)/rtl/model.json
 	@mkdir -p $(FORMAL_DIR)/$(1)
 	$(PYTHON) tests/cases/bad_inputs.py rtl --source $(PROOF_FILE_$(1)) --out $(FORMAL_DIR)/$(1)/$(notdir $(PROOF_FILE_$(1))) \
 	    --old '$(PROOF_OLD_$(1))' --new "$(PROOF_NEW_$(1))"
+	$(if $(PROOF_OLD2_$(1)),$(PYTHON) tests/cases/bad_inputs.py rtl --source $(FORMAL_DIR)/$(1)/$(notdir $(PROOF_FILE_$(1))) \
+	    --out $(FORMAL_DIR)/$(1)/$(notdir $(PROOF_FILE_$(1))) --old '$(PROOF_OLD2_$(1))' --new "$(PROOF_NEW2_$(1))")
 	$$(call proof_read,$(FORMAL_DIR)/$(1),$(patsubst $(PROOF_FILE_$(1)),$(FORMAL_DIR)/$(1)/$(notdir $(PROOF_FILE_$(1))),$(RTL_FILES)))
 endef
 

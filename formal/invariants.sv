@@ -87,14 +87,16 @@ module frag_reasm_invariants
   // is right except for the slot stored at the last advance.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      (* keep *) logic readable;
-      (* keep *) logic same_known;
-      (* keep *) logic same;
+      (* keep *) logic       readable;
+      (* keep *) logic       same_known;
+      (* keep *) logic       same;
+      (* keep *) logic [3:0] empty_read;
 
       assign readable   = u_scoreboard.g_context[i].g_slot[s].valid || u_scoreboard.g_context[i].g_slot[s].granted;
       assign same_known = u_scoreboard.g_context[i].g_slot[s].valid &&
                           !(u_scoreboard.own_valid && u_scoreboard.own_onehot[i] && (u_scoreboard.own_slot == SLOT_W'(s)));
       assign same       = u_scoreboard.m2_same[i][s];
+      assign empty_read = u_scoreboard.slot_empty[i][s];
     end
   end
 

@@ -383,6 +383,101 @@ cut the proof to the scoreboard, so that mutant 18 is replaced as proved,
 and should find whether mutant 109 is a power-saving enable that nothing
 uses.
 
+4.1 Proof
+---------
+
+Mutant 18 is proved by ``make proof-mutant18`` in the set-up of section
+2.1, with the induction task. The sign-off inverts the Q net of the
+register, and Yosys takes the hold path from that same net, so no single
+text change of the RTL gives the mutant. The copy of
+``rtl/scoreboard.sv`` takes two replacements. The first holds the
+register from its read-out value, and the second inverts bit 0 of that
+value in the faulty slot::
+
+    line 190  old  tstamp <= store_tstamp;
+              new  tstamp <= store_tstamp; end else begin empty <= slot_empty[i][s];
+    line 203  old  assign slot_empty[i][s]   = empty;
+              new  assign slot_empty[i][s]   = empty ^ 4'((i == 27 % CONTEXTS) && (s == 0));
+
+The register then holds what the sign-off's register holds, and every
+reader sees what the sign-off's readers see. The fault is on entry 27 at
+the built size of 44 contexts and on entry 3 at 8 contexts.
+
+The empty registers of every slot stay apart, and every other register
+is merged (1,139 at 8 contexts). In the faulty slot the register holds
+the stored value until the written flag and has bit 0 inverted after it,
+while the value read out is the stored value after the flag. The lemmas
+(``formal/mutant18.lemmas``) therefore require the registers of the two
+copies to agree while the slot is valid and not written, and the values
+read to agree while it is valid and written and in the cycle after its
+grant.
+
+These lemmas hold only if the written flag comes exactly once for each
+store, which the scoreboard asserts on line 435 (a written flag names a
+valid slot that is not yet written). A first run with the invariants of
+mutant 15 and that assertion proved 232 of the 264 assertions of the
+step. Every lemma and merged register was proved, and the 32 copies of
+line 435, one for each slot, were satisfiable. Line 435 rests on the
+write path, which ``formal/store_invariants.sv`` states. Only the proof
+binds it into frag_reasm, beside ``formal/invariants.sv``, and its
+assertions are kept for mutant 18 alone:
+
+- no first beat and no command is in M1, P or the skid entry while a
+  fragment is open ahead of it, no command is in M2 while one is in
+  progress, and a fragment is open behind the skid entry only while the
+  port is in its fragment state, so that admit's own assertion that a
+  first beat finds no fragment in progress (line 474) holds
+- a beat that ends early in P or the skid entry is followed by at least
+  one padding beat, and the port is ready only while the skid entry is
+  empty
+- the slot of a last beat in the store register and the slot of admit's
+  store mode are valid and not written, a last beat in the store
+  register never meets the store mode, and the written flag names
+  neither of those slots
+- no entry in cleanup is valid, no store goes to an aborting or cleaning
+  entry, and an armed release candidate is one pending entry with no
+  slot being written, so a release never meets a slot being written
+
+With these and the context table's assertion on the M2 index (line
+437), the step at 8 contexts holds 360 assertions (186 invariants, 71
+implied invariants, 96 lemmas and 7 merged registers and outputs), and
+all of them are proved. The other proofs drop the assertions of the new
+file, and ``formal/invariants.sv`` gains one net for the value read
+(empty_read), so self, control and mutant 15 were run again.
+
+A copy with only the read-out inverted (the second replacement alone)
+differs at the port, as the table of section 4 shows. On that copy the
+step leaves the lemma on the value read of entry 3, slot 0 satisfiable,
+so the target fails, and a bounded run of 16 cycles fails the same lemma
+at step 15::
+
+    summary:   failed assertion miter.\lemma44.u_invariants.g_context[3].g_slot[0].empty_read at  step 15
+
+The following table lists the runs, made on main at 7b457fb with the
+changes of this section in the working tree. Time is that of the base
+case and the step, or of SymbiYosys for PDR and the bounded run, after
+the models are built. Memory is the peak resident size of that part.
+
+====================================================================  ========  ======  ====  ========  ======================  =====  ======  ===============
+Command                                                               Contexts  Task    Jobs  Expected  Result                  Time   Memory  Commit base
+====================================================================  ========  ======  ====  ========  ======================  =====  ======  ===============
+``make proof-mutant18 CONTEXTS=8 PROOF_TASK=induct PROOF_JOBS=2``     8         induct  2     pass      pass, step 360 of 360   112 s  413 MB  main at 7b457fb
+Read-out only copy, same command                                      8         induct  2     fail      undecided, step 359     108 s  415 MB  main at 7b457fb
+Read-out only copy, ``PROOF_TASK=bmc``                                8         bmc     1     fail      fail at step 15         156 s  487 MB  main at 7b457fb
+``make proof-self CONTEXTS=8``                                        8         prove   1     pass      pass                    22 s   392 MB  main at 7b457fb
+``make proof-control CONTEXTS=8``                                     8         prove   1     fail      fail at step 10         112 s  391 MB  main at 7b457fb
+``make proof-mutant15 CONTEXTS=8 PROOF_TASK=induct PROOF_JOBS=2``     8         induct  2     pass      pass, step 713 of 713   586 s  694 MB  main at 7b457fb
+====================================================================  ========  ======  ====  ========  ======================  =====  ======  ===============
+
+The read-out only copy was run with the make variables of mutant 18
+replaced from the environment (``make -e``). An earlier run of the
+control on the same files failed at step 15, on the same counter, so the
+step at which PDR stops varies between runs.
+
+Mutant 18 is therefore proved equivalent to the RTL at 8 contexts. It
+has not been run at the built size of 44 contexts, where the fault is on
+entry 27 itself and the step holds 176 slots in place of 32.
+
 5 Survivor 109: compare gate of a slot always open
 ====================================================
 
