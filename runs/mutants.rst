@@ -268,6 +268,7 @@ Command                                                               Contexts  
 ``make proof-control CONTEXTS=8 PROOF_TASK=induct``                   8         fail      undecided, step 1 of 2  38 s    b7c66f7
 ``make proof-self CONTEXTS=8 PROOF_TASK=induct``                      8         pass      error in the base case  18 s    b7c66f7
 ``make proof-mutant15 PROOF_TASK=induct PROOF_JOBS=6``                44        pass      undecided, step 1,665   2700 s  5d8d217
+``make proof-mutant15 PROOF_TASK=induct PROOF_JOBS=6``                44        pass      undecided, step 3,891   7200 s  eb86653
 ====================================================================  ========  ========  ======================  ======  =======
 
 The run marked (1) was made on the working tree before commit b7c66f7,
@@ -284,7 +285,12 @@ Mutant 15 is therefore proved equivalent to the RTL at 8 contexts. At the
 built size of 44 contexts the induction task ran once, with six solvers
 and a budget of 2,700 s (``PROOF_BUDGET=2700``). Its base case passed,
 and of the 4,817 assertions of the step 1,665 were proved and none failed
-when the budget ended the run, at a peak of 4.1 GB. At the built size
+when the budget ended the run, at a peak of 4.1 GB. A second run with a budget of 7,200 s (``PROOF_BUDGET=7200``, 4.1 GB)
+passed the base case again and ended at the budget too. The step's six
+solver logs then held 3,891 UNSATISFIABLE results, one for each assertion
+proved, and no satisfiable one, so 926 of the 4,817 assertions were still
+open and none had failed. The count is read from those logs, because the
+solve step prints its own count only when it ends. At the built size
 mutant 15 therefore stays not proved. The step at 44 contexts has about five times the
 assertions and a larger cone for each, and each of the two invariants on
 pairs of entries grows from 28 to 946 pairs.
