@@ -646,7 +646,7 @@ proc take_out {inst {keep ""}} {
 # buffer, since it stays where Q can take no new one. Run E30 moved the
 # port buffer north instead, and left one-drive hold buffers driving up to
 # 429 um of wire to it, at up to 2.0 ns of slew.
-set path_like {__(buf|clkbuf|bufbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)_}
+set path_like {__(buf|clkbuf|bufbuf|inv|clkinv|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\ds)_\d+$}
 
 set branches {}
 foreach bterm $host_pins {
@@ -865,11 +865,24 @@ foreach {bterm register first} $firsts {
   lassign [centre $bterm] pin_x pin_y
   lappend order [list [route_length {*}[centre $first] $pin_x $pin_y] $bterm $first]
 }
+# The branches take turns in eight lanes 13.8 um apart (x = 2485 to
+# 2582 um), so that their climb into the corridor spreads over sixteen gcell
+# columns. In one lane 20 um from the edge, incremental global routing
+# overflowed the few vertical tracks beside the edge below the corridor by
+# 75 tracks on run E31g and 17 on E32a. Six lanes left 6 tracks (E32b) and
+# ten left 3 (E32e).
+set lane_count 8
+set lane_step  [to_dbu 13.8]
+set lane_east  $lane_x
+set index 0
 foreach item [lsort -real -decreasing -index 0 $order] {
   lassign $item length bterm first
   lassign [centre $bterm] pin_x pin_y
+  set lane_x [expr {$lane_east - ($index % $lane_count) * $lane_step}]
   build_chain $first $pin_x $pin_y [$bterm getNet] $branch_cells
+  incr index
 }
+set lane_x $lane_east
 utl::info ECO 110 [format "%d output branches built with %d buffers, %d cells of the old port paths taken out." \
   [expr {[llength $firsts] / 3}] [llength $new_cells] $removed]
 
@@ -1035,7 +1048,7 @@ dict for {name net} $touched_nets {
   }
 }
 utl::info ECO 112 "[dict size $touched_nets] nets routed again."
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -261,6 +261,44 @@ proc extract_corners {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Scan chain tails on spare flops
+# ----------------------------------------------------------------------------
+# Repair leaves the spare flops alone, and with them the nets by which they
+# drive a port, so a spare flop that ends a chain gets a buffer to its
+# scan_out pin in the first round. On run R32a the spare flop at the tail
+# of chain 0 drove scan_out[0] over 147 fF of wire at 2.04 ns of slew at the
+# slow corner. Placement and global routing stay as they were, since a
+# buffer added before them moved every later stage (runs R32g and R32h).
+proc buffer_spare_tails {} {
+  global block
+  set tails 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]]} {
+      continue
+    }
+    incr tails
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_tail_buf_$tails]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block scan_tail_net_$tails]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  if {$tails} {
+    global_connect
+  }
+  utl::info FLW 935 "$tails scan chain tails on spare flops buffered to their scan_out pins."
+}
+
 # One round: extraction, the clock tree trim in the first round only, repair,
 # legalization of the new and resized cells alone, and routing of the nets
 # that changed. Returns the count of those nets.
@@ -275,6 +313,9 @@ proc repair_round {round} {
 
   global_route -start_incremental
   set trim_nets [expr {$round == 1 ? [trim_clock] : [dict create]}]
+  if {$round == 1} {
+    buffer_spare_tails
+  }
   # The repair's new buffers stand on estimated wires until they are
   # routed. With the weakest buffers allowed, the rounds of run R30 grew
   # chains of up to six buffers on the nets to the east outputs, each

@@ -91,9 +91,14 @@ fewer.
      - ``chain 0   3881 flops   256 bits compared   121 wrong     0
        unknown  FAIL, the pattern never comes out``
    * - eco-touched
-     - a base of 100 cells and an ECO that adds four buffers
-     - ``FAIL  eco_touched: 4 touched instances are 4.00 % of the base,
+     - a base of 100 cells and a spare cell, and an ECO that adds four
+       buffers
+     - ``FAIL  eco_touched: 4 touched instances are 3.96 % of the base,
        over 3.00 %``
+   * - eco-spares
+     - the same base, and an ECO that moves its spare cell by two sites
+     - ``FAIL  eco_touched: 1 of 1 spare cells changed:
+       spare_c00_r0a_nor0``
    * - views, abstract
      - R30's views with the ss table of clk to out_valid in the ff model
      - ``FAIL  liberty      clk to out_valid does not fall from ss to ff:

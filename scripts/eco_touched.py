@@ -88,6 +88,10 @@ def main():
         print(f"FAIL  eco_touched: {error}")
         return 1
 
+    # Spare cells, diodes among them, must come through exactly as placed.
+    spares = sorted(name for name in base if name.startswith("spare_"))
+    spares_changed = sorted(name for name in spares if eco.get(name) != base[name])
+
     physical = set(options.physical)
     base = {name: place for name, place in base.items() if place[0] not in physical}
     eco_physical = sum(1 for place in eco.values() if place[0] in physical)
@@ -120,6 +124,14 @@ def main():
     if moved_unchanged:
         print(f"FAIL  eco_touched: {len(moved_unchanged)} cells moved without a new size: {' '.join(moved_unchanged[:options.list])}")
         status = 1
+    if not spares:
+        print(f"FAIL  eco_touched: {options.base} holds no spare_ instance")
+        status = 1
+    elif spares_changed:
+        print(f"FAIL  eco_touched: {len(spares_changed)} of {len(spares)} spare cells changed: {' '.join(spares_changed[:options.list])}")
+        status = 1
+    else:
+        print(f"{'spares':<10} {len(spares):>9}   spare cells, none changed")
     if share > options.limit_pct:
         print(f"FAIL  eco_touched: {len(touched)} touched instances are {share:.2f} % of the base, over {options.limit_pct:.2f} %")
         status = 1

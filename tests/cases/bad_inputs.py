@@ -249,8 +249,10 @@ def touched(options):
     base = [component(i, "sky130_fd_sc_hd__nand2_1", 460 * i) for i in range(options.count)]
     added = [component(options.count + i, "sky130_fd_sc_hd__buf_4", 460 * (options.count + i))
              for i in range(options.added)]
-    write(os.path.join(options.out, "base.def"), design(base))
-    write(os.path.join(options.out, "eco.def"), design(base + added))
+    spare = "    - spare_c00_r0a_nor0 sky130_fd_sc_hd__nor2_1 + FIXED ( {} 5440 ) N ;\n"
+    moved = 460 * options.spare_moved
+    write(os.path.join(options.out, "base.def"), design(base + [spare.format(0)]))
+    write(os.path.join(options.out, "eco.def"), design(base + added + [spare.format(moved)]))
 
 
 def main():
@@ -307,6 +309,7 @@ def main():
     command = commands.add_parser("touched", help="base and ECO DEFs with instances added")
     command.add_argument("--count", type=int, default=100)
     command.add_argument("--added", type=int, default=4)
+    command.add_argument("--spare-moved", type=int, default=0, help="sites by which the ECO moves its spare cell")
     command.add_argument("--out", required=True)
     command.set_defaults(run=touched)
 

@@ -6,7 +6,7 @@ CASES_DIR   ?= build/cases
 CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
 CASES := sim slot-gates xcheck signoff-runs layout-check layout-islands route-check route-drc clock-check scan-check \
-         eco-touched views-abstract views-gds spare-cells equivalence equivalence-spares
+         eco-touched eco-spares views-abstract views-gds spare-cells equivalence equivalence-spares
 
 # Cases that other makefiles bring, run when their target is defined
 CASES_ELSEWHERE := eco-nets
@@ -144,9 +144,17 @@ case-scan-check:
 # Four buffers added to a base of one hundred cells
 case-eco-touched:
 	$(call case_input,eco-touched,touched --count 100 --added 4 --out $(CASES_DIR)/eco-touched)
-	$(call case_run,eco-touched,^FAIL  eco_touched: 4 touched instances are 4.00 %,\
+	$(call case_run,eco-touched,^FAIL  eco_touched: 4 touched instances are 3.96 %,\
 	    $(PYTHON) scripts/eco_touched.py --base $(CASES_DIR)/eco-touched/base.def \
 	    --eco $(CASES_DIR)/eco-touched/eco.def --liberty $(ECO_TOUCHED_LIB) --physical $(VIEW_PHYSICAL) \
+	    --limit-pct $(ECO_TOUCHED_LIMIT))
+
+# An ECO that moves the base's spare cell by two sites
+case-eco-spares:
+	$(call case_input,eco-spares,touched --count 100 --added 0 --spare-moved 2 --out $(CASES_DIR)/eco-spares)
+	$(call case_run,eco-spares,^FAIL  eco_touched: 1 of 1 spare cells changed,\
+	    $(PYTHON) scripts/eco_touched.py --base $(CASES_DIR)/eco-spares/base.def \
+	    --eco $(CASES_DIR)/eco-spares/eco.def --liberty $(ECO_TOUCHED_LIB) --physical $(VIEW_PHYSICAL) \
 	    --limit-pct $(ECO_TOUCHED_LIMIT))
 
 # The base's views from build/views, with the slow clk to out_valid table in
