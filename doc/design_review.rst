@@ -216,7 +216,7 @@ testbench run or layout check that covers it. No requirement was relaxed.
      - bench run errors
 
 The counterexamples that the model checking of the ordering rules found are
-listed in the frag_reasm specification, section 11.2, with the rules that
+listed in the frag_reasm specification, section 12.2, with the rules that
 fixed them.
 
 
@@ -353,5 +353,158 @@ lists the findings and the runs and checks that cover them.
        modes at the fast corner.
      - the ECO stage's own check of the moved nets (5 slew misses at ss on
        2 nets on R31g's base, pending); the ECO's full sign-off, still open
+
+No requirement was relaxed.
+
+
+4 Review of the spare cells and routing margin
+==============================================
+
+Release 1.2, the second revision of the base, adds spare cells for late
+changes in the metal and via layers alone, and the routing margin that lets
+global routing of the base and of the next stepping end without overflow
+(frag_reasm specification, section 11). The change was reviewed against the
+sign-off checks, the clock plan and a later metal-only change. The following
+table lists the findings and the runs and checks that cover them. Its IDs
+count within this section and are apart from the flow-control cases R1 to R4
+of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Spare flops placed before the tree can only be wired to clk or to a
+       clock gate. Behind the nearest gate (24,695 of 30,657 registers are
+       gated, and a read-out gate has no reset term) a spare flop used as a
+       counter bit is clocked only when that slot loads, and is never
+       reset. Hung on a leaf already built for 32 pins and 0.12 pF, it adds
+       22 to 45 fF to a tree with 0.132 ns of skew margin.
+     - serious
+     - The spare clock pins are joined to clk before the tree script runs,
+       which clusters and balances the spare flops as ungated registers.
+       They are enable scan flops (sedfxtp_1), so a fix puts its own enable
+       on DE, and it takes its reset term from a nor2 or a21oi of the
+       island.
+     - trial tree on the placement with islands (clock check at ss, tt and
+       ff); clock check on the routed base
+   * - R2
+     - The equivalence check pairs registers by name and gives no answer
+       (exit 2) when registers stay unpaired, as it did on the 786 unpaired
+       registers of run R31e. The 338 spare flops have no partner in the
+       RTL, and none of them is dangling, because each drives the scan
+       input of the next flop.
+     - serious
+     - Every spare instance is named with the prefix ``spare_``. The
+       equivalence job removes the spare instances from its copy of the
+       netlist once it has seen that they drive nothing but scan inputs,
+       and says so in its result line.
+     - equivalence job on the netlist with islands; the sign-off's equiv
+       and rtl groups on trial run R32a (equiv passed 6 of 6, compared with
+       scan_en = 0); check case equivalence-spares, in which a ``spare_``
+       instance drives a functional pin
+   * - R3
+     - The sign-off's structure check rejects constant outputs that no allow
+       entry lists. The inputs of every spare gate and the data input of
+       every spare flop are on the tie cell, so the base and the next
+       stepping would fail.
+     - serious
+     - None needed. A spare output is an open pin with no net, and the
+       structure check counts no constant output among the spare cells
+       (0 unlisted constant outputs on trial run R32a). An allow entry for
+       ``spare_*`` constant outputs fails that check as a name that matches
+       no finding, so neither configuration has one (specification,
+       section 11.4).
+     - the sign-off's structure group, 6 of 6 on trial run R32a without an
+       entry, and failed with the entry (run R32a-allow)
+   * - R4
+     - A grid of 13 x 6 islands over the 2,592 x 1,299 um of the logic
+       region leaves a register 208 um from its island. That wire, 62 fF at
+       0.30 fF/um, is past the slew limit for a sedfxtp_1, and a round trip
+       of 416 um on the M2 compare costs 0.304 ns, more than its slack.
+     - serious
+     - A grid of 18 x 9 cells of about 144 um and a second island in the 16
+       grid cells beside admit and the bypass compare, with the count and
+       area derived in the specification.
+     - floorplan check of the largest register-to-island distance
+   * - R5
+     - The antenna repair of the flow adds diode cells (run E31g added one),
+       which a metal-only change cannot. A project script that compared the
+       layers of the base would repeat the sign-off's frozen group, which
+       keeps base_layers.
+     - serious
+     - Two antenna diodes in every island, and layer changes on met1 to
+       met4. The sign-off's frozen group, started from the routed DEF of the
+       base with base_layers kept, shows that a change is metal-only, and no
+       script of the project does.
+     - island mix in the spare-cell view; frozen group of a later
+       metal-only change
+   * - R6
+     - The count and area were estimated before the grid was fixed. The mix
+       was taken as 15 cells where it held 14, and 78 islands give 0.5 % of
+       the cell area, not about 1 %.
+     - minor
+     - Count and area derived from the final grid, 169 islands of 16 cells,
+       2,704 cells and 1.20 % of the standard-cell area.
+     - derivation in the specification, sections 11.1 and 11.2
+   * - R7
+     - A conb_1 abutting o21ai_0 or and3_1 breaks npc.2, and islands fixed
+       before placement never pass through the padding that legalization
+       gives tie cells.
+     - minor
+     - One free site on each side of the tie cell, left by the packing of
+       the island.
+     - floorplan check of the free sites beside every tie cell; the
+       sign-off's drc group
+   * - R8
+     - The design's scan flops have no reset pin and reset through D, so
+       the reset of a spare flop cannot simply be held inactive.
+     - minor
+     - A fix that uses a spare flop takes its reset term from a nor2 or
+       a21oi of the island.
+     - the spare-cell section of the specification (section 11.2)
+   * - R9
+     - Islands east of x = 2,460 um below the corridor take the sites and
+       tracks of the first port buffers of the next stepping.
+     - minor
+     - No island east of x = 2,460 um.
+     - floorplan check; touched count of the next stepping, which fails
+       on any changed spare cell
+   * - R10
+     - Padding is set on cells, not on an area, and padding set only for
+       detailed placement never reaches global placement. The area to pad
+       holds the M2 loop.
+     - minor
+     - Padding on the instances at the overflow, set before an incremental
+       global placement and again before every legalization, was tried in
+       three forms on trial run R32a (12 tracks). Each moved the overflow
+       rather than removed it (31, 34 and 20 tracks), so the base has no
+       padding and its overflow stays listed as not met. The next stepping
+       spreads its branches over eight lanes instead, and ends its
+       incremental global routing without overflow (run E32i).
+     - global-route overflow of runs R32a to R32d and of the next stepping
+       (E32a to E32i), with setup read on each kept layout
+   * - R11
+     - dont_touch on the spare nets would stop hold repair on their scan
+       links, which already hold the worst hold slack at ff (+0.098 ns).
+     - minor
+     - Only the spare instances are marked, not their nets.
+     - hold at ff in both modes
+   * - R12
+     - Found on trial run R32a, not in the review: the scan stitching made a
+       spare flop the tail of chain 0, and repair, which leaves the spare
+       instances alone, left it driving scan_out[0] over 147 fF of wire at
+       2.04 ns of slew at ss.
+     - serious
+     - The first round of routed repair buffers every scan_out pin that a
+       spare flop drives. Placement and global routing stay as they were,
+       because the same buffer added before them moved the overflow to 39
+       tracks and setup to -0.306 ns (run R32h).
+     - the sign-off's electrical group on run R32i
 
 No requirement was relaxed.

@@ -690,7 +690,7 @@ Pages come back by reading and by the cleanup pass, and the page-shortage
 abort frees them when nothing else would.
 
 The valid-key match in M1 and the pause of grants while a cut-through
-fragment owns the output are each covered by other rules (section 11.2). They
+fragment owns the output are each covered by other rules (section 12.2). They
 cost little and are kept. An abort does not wait for a held fragment of its
 context, because M2 drops such a fragment in the cycle after the context is
 flagged aborting, and the cleanup pass needs at least one more cycle before
@@ -1130,10 +1130,290 @@ in_kind and in_length decide the framing state and the next in_ready. The
 layout must fit these paths into the tighter budget.
 
 
-11 Verification
+11 Spare cells and routing margin
+=================================
+
+Release 1.2 is the second revision of the base. It holds spare cells, so
+that a late functional change can be made in the metal and via layers alone,
+and it keeps enough routing margin that global routing ends without overflow
+in the base and in the next stepping. The floorplan, the clock plan and the
+RTL stay as the earlier sections give them.
+
+11.1 Islands
+------------
+
+The spare cells stand in islands on a grid over the logic region, which runs
+from x = 10.12 to 2,601.76 um and from y = 10.88 to 1,304.66 um, up to the
+5 um halo of the macro block. Columns and rows are counted from 0 at the
+south-west corner. The grid and the number of islands are derived in the
+following table.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+grid                            18 columns x 9 rows
+grid cell                       2,591.64 / 18 = 143.98 um wide and
+                                1,293.78 / 9 = 143.75 um high
+farthest point from the middle  72 + 72 = 144 um of Manhattan distance
+columns with islands            0 to 16, because the middle of column 17
+                                (x = 2,529.8 um) lies east of x = 2,460 um
+one island per grid cell        17 x 9 = 153
+second islands                  16, in columns 3 to 6 and rows 2 to 5
+islands                         153 + 16 = 169
+==============================  ==============================================
+
+Every register of the grid thus has an island within about 150 um of
+Manhattan wire. The next stepping places its first port buffers east of
+x = 2,460 um, so column 17 gets no island. No island stands in the macro
+block, its channels or the east strip.
+
+The 16 grid cells of columns 3 to 6 and rows 2 to 5 hold the M2 loop and the
+bypass compare, beside admit and the context table. On the placement of run
+R31g the m2_bypass registers of the context table stand at about
+(750, 630) um and the scoreboard's M2 clock gate at about (750, 823) um. The
+M2 decision uses most of its cycle (section 4.2) and leaves no room for a
+detour to a distant island, so each of these grid cells gets a second
+island. The first island of such a cell stands a quarter pitch above its
+middle and the second a quarter pitch below. Every other island stands at
+the middle of its grid cell.
+
+The floorplan check measures the Manhattan distance from the middle of every
+register to the middle of the bounding box of its nearest island, and allows
+150 um in the grid. No island may stand east of x = 2,460 um or in the east
+strip, so the registers there are held only to the farthest free site of
+the strip south of the corridor, (2,541.8, 1,629.3) um, which lies 552 um
+from the middle of grid cell c16 r8. The check allows them 560 um. A fix
+there drives its longer wire from the island's buf_4. On the routed base of
+run R32a the farthest of the 27,437 registers of the grid lies 144.8 um from
+its island, and the farthest of the 3,220 registers east of the grid and in
+the east strip (an egress entry at the south end of the corridor) 525.9 um.
+
+11.2 Cells
+----------
+
+Each island holds the 16 sky130_fd_sc_hd cells of the following table, a
+small mix of the cells that the synthesized netlist uses most. One island is
+enough for a new compare bit, an enable term or a counter bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 8 56
+
+   * - Role
+     - Cell
+     - Count
+     - Use
+   * - flop0, flop1
+     - sedfxtp_1
+     - 2
+     - the enable scan flop of the design, so a fix puts its own enable on
+       DE
+   * - nand0, nand1
+     - nand2_1
+     - 2
+     - logic of a fix
+   * - nor0, nor1
+     - nor2_1
+     - 2
+     - logic of a fix, or the reset term of a spare flop
+   * - inv0, inv1
+     - inv_1
+     - 2
+     - logic of a fix
+   * - mux
+     - mux2_1
+     - 1
+     - logic of a fix
+   * - a21oi
+     - a21oi_1
+     - 1
+     - logic of a fix, or the reset term of a spare flop
+   * - o21ai
+     - o21ai_1
+     - 1
+     - logic of a fix
+   * - xor
+     - xor2_1
+     - 1
+     - compare or counter bit
+   * - buf
+     - buf_4
+     - 1
+     - driver of a longer wire
+   * - diode0, diode1
+     - diode_2
+     - 2
+     - antenna repair of a metal-only change
+   * - tie
+     - conb_1
+     - 1
+     - tie net of the island
+
+The design's flops have no reset pin and reset through D, so a fix that uses
+a spare flop takes one of the island's nor2 or a21oi gates for its reset
+term. The antenna repair of the flow adds diode cells, which a metal-only
+change cannot do, so every island brings two diodes of its own.
+
+The count and the area of the spare cells are derived in the following
+table. The area of a cell is that of its LEF.
+
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+area of one island           141.39 um2, the sum of its 16 cells
+spare cells                  169 x 16 = 2,704
+spare cell area              169 x 141.39 = 23,894 um2
+share of the standard cells  23,894 / 1,990,624 = 1.20 %, against the
+                             standard-cell area of trial run R32a without
+                             taps and fill
+===========================  ================================================
+
+The die of section 7 takes this area without change.
+
+11.3 Connections
+----------------
+
+The pins of the spare cells are connected as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Connection
+   * - inputs of the gates and diodes, D and DE of the flops
+     - tie net of the island, driven by LO of its conb_1
+   * - HI of the conb_1, outputs of the gates
+     - open
+   * - CLK of the flops
+     - clk, joined before the clock tree is built
+   * - SCD and SCE of the flops
+     - the nearest scan chain, joined when the chains are stitched
+   * - Q of the flops
+     - SCD of the next flop of the chain, through hold buffers where hold
+       repair adds them
+
+The tie cell keeps one free site on each side, because a conb_1 that abuts
+some cells (o21ai_0 and and3_1) breaks the poly rule npc.2. No logic cell is
+one site wide, so legalization cannot put one into those sites. Only fill
+and tap cells, which hold no poly, can take them.
+
+With D and DE tied low, a spare flop holds its value in functional mode. Its
+clock pin is joined to clk before the tree is built, so the tree script
+clusters and balances the spare flops with the ungated registers, and the
+tree serves 6,300 ungated registers in place of the 5,962 of section 8.3. A
+fix that uses a spare flop thus gets a free-running clock and puts its own
+enable on DE. With the spare flops among its sinks, the tree must keep the
+limits and the plan of section 8. The trial tree of the final run, on the
+placement with the islands, gives an insertion delay of 3.434 ns and a
+skew of 0.466 ns at the slow corner. The clock check of the routed base
+gives an insertion delay of 3.412 ns and a skew of 0.538 ns at the
+slow corner (run R32i, release 1.1: 3.380 and 0.468 ns). The skew keeps
+62 ps of margin to its limit of 0.6 ns.
+
+SCD and SCE join the nearest chain when the chains are stitched by place, so
+full scan holds and the eight chains stay balanced at 3,923 to 3,924 flops
+each. A spare flop never ends a chain. Repair leaves it alone, so nothing
+could buffer its output to the scan_out pin, and on trial run R32a the
+spare flop at the tail of chain 0 drove scan_out[0] over 147 fF of wire at
+2.04 ns of slew at the slow corner.
+
+11.4 Names, placement and repair
+--------------------------------
+
+An island is named spare_cCC_rRS, with its column CC in two digits, its row
+R and the island S of the grid cell (a or b). Each cell of the island is
+named spare_cCC_rRS_ROLE, with the role of section 11.2 (for example
+spare_c05_r4b_flop0). Scripts find the spare cells by the prefix
+``spare_``.
+
+The islands are placed by a stage of the layout flow that runs before the
+first global placement (``flow/spare_cells.tcl``). It packs each island into
+two adjacent rows from about 15 um west of its target, stepping over taps,
+and fixes it. The upper row holds flop0, nand0, nor0, inv0, mux, a21oi and
+o21ai. The lower row holds flop1, nand1, nor1, the tie cell between its free
+sites, inv1, xor, buf and the two diodes.
+
+Every spare instance is marked dont_touch, so repair neither sizes nor
+removes it. The nets of the spare cells are not marked, so hold repair can
+still buffer the scan links. The scan stitching and the tree script lift
+the mark while they wire a spare flop and set it again afterwards. The next
+stepping keeps every dont_touch mark, and its count of touched instances
+fails if any spare cell of the base is changed, moved or removed.
+
+A spare cell has no partner in the RTL. The equivalence check therefore
+removes the spare instances from its copy of the netlist, after it has
+checked that they drive nothing but scan inputs. It joins the net that each
+spare flop's Q drove to the net at its SCD, so the chain stays whole, and
+it states the number of spare instances removed in its result line.
+
+The sign-off's structure group counts no constant output among the spare
+cells, because a spare output is an open pin with no net, so neither
+sign-off configuration lists them. An allow entry for ``spare_*`` constant
+outputs was tried on trial run R32a and failed that group as a name that
+matches no finding. The sign-off's equiv, rtl and gatesim groups pass on the
+netlist with the islands, with scan_en held at 0.
+
+The hand-off view ``build/views/<revision>/frag_reasm_spares.csv``, which
+``scripts/spare_cells.py`` writes from the routed DEF, lists every spare
+cell with its island, role, place and placement status.
+
+11.5 Metal-only changes
+-----------------------
+
+A late change made with spare cells keeps the place and orientation of every
+instance of the base and changes only the metal layers and their vias.
+Antennas are repaired by layer changes on met1 to met4 or by the islands'
+diodes, never by new diode cells. The sign-off's frozen group, started from
+the routed DEF of the base with base_layers among the kept items, shows that
+a change is metal-only. The project has no script of its own that compares
+layers.
+
+11.6 Routing margin
+-------------------
+
+The base must end global routing with no overflow at the adjusted capacity
+of the following table, which ``flow/global_route.tcl`` sets. The
+incremental global routing of the next stepping must end without overflow
+at the same capacity.
+
+=====  ==========================
+Layer  Share of tracks in reserve
+=====  ==========================
+met1   0.15
+met2   0.10
+met3   0.05
+met4   0.05
+=====  ==========================
+
+The next stepping's moved output branches leave their port registers near
+the east edge and climb into the routing corridor at its south end
+(x = 2,541.76 um, y = 1,238.8 um). With the buffers of every branch on one
+lane 20 um from the edge, its incremental global routing overflowed there on
+vertical gcell edges between x = 2,463 and 2,601 um and y = 1,007 and
+1,228 um, which hold only 2 to 8 vertical tracks each, by 75 tracks on run
+E31g and 17 on the first trial of this release (E32a). Keeping those tracks
+free in the base moved the base's own vertical wires onto the edges of the
+reserved box (107 and 28 tracks on runs R32e and R32f). The branches
+therefore take turns over eight lanes 13.8 um apart, from 20 to 117 um
+west of the edge, so that their climb spreads over sixteen gcell columns,
+and the incremental global routing of run E32i ends without overflow.
+
+The overflow of the base is spread over the logic region in single tracks,
+each beside free tracks, and its places move with every change of the
+placement. About 3 % of the die reads over 100 % of what detailed routing
+can fill. Padding the cells at the overflow moved it rather than removed
+it: two sites on the cells of three boxes of the maps (31 tracks), a
+congestion aim of the placer lowered from 0.8 to 0.7 (34 tracks), and one
+site on the cells within two gcells of each overflowing edge (20 tracks).
+The base of run R32i therefore has no padding and ends global routing with
+12 tracks of overflow (release 1.1: 9), which detailed routing closes
+without a violation. This target is not met.
+
+12 Verification
 ===============
 
-11.1 Testbench
+12.1 Testbench
 --------------
 
 The testbench checks itself. It drives the ports and compares the east
@@ -1189,7 +1469,7 @@ the power analysis.
 The limits are a throughput_pct of at least 99 and a cut_through_cycles of at
 most 7, with the same value in every run.
 
-11.2 Model checking
+12.2 Model checking
 -------------------
 
 Keeping data, pages and entries in order is the main task of this block, so

@@ -392,3 +392,153 @@ standard-cell area after the last stage reached.
      - 0 (router, DRC, LVS)
      - 1.949
      - ``release_1_1.rst``
+   * - R32a
+     - 449d6b3
+     - islands; detailed route, GDS, quick sign-off
+     - +0.339 (sign-off)
+     - 0.00
+     - +0.084 (sign-off)
+     - 12
+     - 0 (router)
+     - -
+     - ``layout_r32.rst``
+   * - R32b
+     - trial on 449d6b3, not kept
+     - window padding, global route
+     - -
+     - -
+     - -
+     - 31
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - R32c
+     - trial on 449d6b3, not kept
+     - congestion aim 0.7, global route
+     - -
+     - -
+     - -
+     - 34
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - R32d
+     - trial on 449d6b3, not kept
+     - padding at R32a's edges, global route
+     - -
+     - -
+     - -
+     - 20
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - R32e
+     - trial on 449d6b3, not kept
+     - base reserve at the corridor mouth, global route
+     - -
+     - -
+     - -
+     - 107
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - R32f
+     - trial on 449d6b3, not kept
+     - smaller base reserve, detailed route
+     - -
+     - -
+     - -
+     - 28
+     - 0 (router)
+     - -
+     - ``layout_r32.rst``
+   * - E32a
+     - 449d6b3
+     - ECO on R32a, one lane
+     - +0.311 (ECO's report)
+     - -
+     - -
+     - 17 (incremental)
+     - 0 (router)
+     - -
+     - ``layout_r32.rst``
+   * - E32b
+     - trial, not kept
+     - ECO on R32a, six lanes
+     - -
+     - -
+     - -
+     - 6 (incremental)
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - E32c
+     - trial, not kept
+     - ECO on R32a, six lanes, wider corridor rows
+     - -
+     - -
+     - -
+     - 7 (incremental)
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - E32d
+     - trial, not kept
+     - ECO on R32a, eight lanes
+     - +0.312 (ECO's report)
+     - -
+     - -
+     - 1 (incremental)
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - E32e
+     - trial, not kept
+     - ECO on R32a, ten lanes
+     - -
+     - -
+     - -
+     - 3 (incremental)
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - R32g
+     - trial, not kept
+     - no spare flop ends a chain; detailed route
+     - -0.070 (ECO's report)
+     - -
+     - -
+     - 49
+     - 0 (router)
+     - -
+     - ``layout_r32.rst``
+   * - R32h
+     - trial, not kept
+     - tail buffer after global placement; detailed route
+     - -0.306 (ECO's report)
+     - -
+     - -
+     - 39
+     - -
+     - -
+     - ``layout_r32.rst``
+   * - R32i
+     - f1f82c9
+     - tail buffer in routed repair; GDS, views, quick sign-off
+     - +0.339 (sign-off)
+     - 0.00
+     - +0.084 (sign-off)
+     - 12
+     - 0 (router)
+     - 1.991
+     - ``layout_r32.rst``
+   * - E32i
+     - f1f82c9
+     - ECO on R32i, eight lanes; GDS, views, quick sign-off
+     - +0.339 (sign-off)
+     - 0.00
+     - +0.084 (sign-off)
+     - 0 (incremental)
+     - 0 (router)
+     - -
+     - ``layout_r32.rst``
