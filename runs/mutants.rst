@@ -473,6 +473,8 @@ Read-out only copy, ``PROOF_TASK=bmc``                                8         
 ``make proof-self CONTEXTS=8``                                        8         prove   1     pass      pass                    22 s   392 MB  main at 7b457fb
 ``make proof-control CONTEXTS=8``                                     8         prove   1     fail      fail at step 10         112 s  391 MB  main at 7b457fb
 ``make proof-mutant15 CONTEXTS=8 PROOF_TASK=induct PROOF_JOBS=2``     8         induct  2     pass      pass, step 713 of 713   586 s  694 MB  main at 7b457fb
+``make proof-mutant18 PROOF_TASK=induct PROOF_JOBS=4``                44        induct  4     pass      pass, step 3,376 of     1.3 h  2.8 GB  main at bc842e6
+                                                                                                          3,376
 ====================================================================  ========  ======  ====  ========  ======================  =====  ======  ===============
 
 The read-out only copy was run with the make variables of mutant 18
@@ -480,9 +482,12 @@ replaced from the environment (``make -e``). An earlier run of the
 control on the same files failed at step 15, on the same counter, so the
 step at which PDR stops varies between runs.
 
-Mutant 18 is therefore proved equivalent to the RTL at 8 contexts. It
-has not been run at the built size of 44 contexts, where the fault is on
-entry 27 itself and the step holds 176 slots in place of 32.
+Mutant 18 is therefore proved equivalent to the RTL at 8 contexts and at
+the built size of 44 contexts, where the fault is on entry 27 itself and
+the step holds 176 slots in place of 32. At 44 contexts the base case
+passed and the step proved all 3,376 of its assertions with four solvers
+in 4,795 s (``PROOF_BUDGET=6600``), and mutant 18 is no longer only
+argued.
 
 5 Survivor 109: compare gate of a slot always open
 ====================================================
