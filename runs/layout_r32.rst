@@ -257,5 +257,8 @@ the islands), touched count 893 with every one of the 2,704 spare cells
 unchanged, and the next stepping's check of its 904 changed nets (worst
 slew 0.375 ns, hold +0.133 ns).
 
+A clean clone of 6b96c66, built by ``.ci/run`` with an empty home folder,
+reproduced the routed DEFs of R32i and E32i byte for byte.
+
 Not done in this run: the full sign-off of both revisions, the record in
 ``runs/signoff.csv`` and the release runs.
