@@ -205,7 +205,8 @@ block may lower in_ready at any time, for example while it holds a fragment,
 while it pads a short fragment, while the output is congested and during
 reset. Inputs other than in_valid are ignored while in_valid is low.
 
-On the east port out_ready may change in every cycle. Once out_valid is high,
+On the east port out_ready may change in every cycle. The block raises
+out_valid whether or not out_ready is high. Once out_valid is high,
 out_valid and every other east output keep their values until the beat is
 transferred. The block may hold
 out_valid low between any two beats, inside a unit too. The east outputs other
@@ -397,7 +398,8 @@ is ignored, so no abort marker is sent and no abort counter counts it.
 5.4 Held fragments
 ------------------
 
-A held fragment waits before its decision, and in_ready falls while it waits.
+A held fragment waits before its decision, and in_ready falls once the
+stages behind it are full.
 Its checks are made again in every cycle against the current state of its
 context, and the decision is the one reached in the cycle in which it leaves
 the hold. The cases are listed in the following table.
@@ -601,11 +603,12 @@ Commands pass the decision stage in order with fragments, and each waits
 there as section 7.4 gives. Responses leave in command order. A response
 reports the state after the decisions of every fragment accepted before its
 command, and framing_error includes every beat accepted before the command.
-An event that does not come from a decision (an
-abort carried out, or a completion at a grant) is included when it occurred
-in an earlier cycle than the one in which the command passes the decision
-stage. An event in that same cycle may or may not be included. A written
-value takes effect in the cycle after the write passes the decision stage.
+A fault of the command's own beat is not included. An event that does not
+come from a decision (an abort carried out, or a completion at a grant) is
+included when it occurred in an earlier cycle than the one in which the
+command passes the decision stage. An event in that same cycle may or may
+not be included. A written value takes effect in the cycle after the write
+passes the decision stage.
 
 8.2 Register map
 ----------------
@@ -640,7 +643,7 @@ counter counts every event, also when two of its events fall in one cycle.
      - CONTEXTS
      - ro
      - 8
-     - 44
+     - CONTEXTS (44)
      - number of context entries
    * - 0x10
      - frag_accepted
