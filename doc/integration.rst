@@ -61,7 +61,7 @@ west end. The following table gives the signal pins of each edge.
 The west and east pins are on met3 and the south pins on met2. Signals are
 routed on met1 to met4 inside the block, and met5 carries the supply straps.
 The LEF abstract blocks met1 to met5 over the whole outline apart from the
-pins, so the top routes nothing across the block. The pins of run R30
+pins, so the top routes nothing across the block. The pins of run R32i
 follow this table.
 
 2.2 Port budgets
@@ -71,11 +71,19 @@ Every output comes from a port register. Most inputs land in a port
 register, and in_length, in_valid, in_sop, in_eop and in_kind also pass the
 framing logic of ingress before theirs; the base is laid out so that these
 paths meet the next stepping's 5.0 ns input budget too. out_ready drives the load enable of the east output
-register and the read of the egress FIFO directly. Port delays are counted
-from the mean clock arrival at the block's port registers, so the top must
-launch and capture the port signals with its clock balanced to that mean.
-Each input is taken to be driven by a sky130_fd_sc_hd__buf_4 and each output
-to see 20 fF. The minimum delay is 0 ns on every port, in both revisions.
+register and the read of the egress FIFO directly.
+
+Port delays are counted from the mean clock arrival over every register
+clock pin of the block, with the SRAM clock pins and the clock gates left
+out, each pin taken midway between its early and late arrival. The
+constraints refer them to the clock pin of the register that lies nearest
+this mean at every corner. The port registers are clocked by the tree like
+the other registers, and on run R32i they lie up to 0.271 ns from the mean,
+which the block's own port timing includes. The top must therefore launch
+and capture the port signals with its clock balanced to the block's mean
+register arrival, and not to the arrival at the port registers. Each input
+is taken to be driven by a sky130_fd_sc_hd__buf_4 and each output to see
+20 fF. The minimum delay is 0 ns on every port, in both revisions.
 
 The following table gives the outside delay of each group, which is the
 top's share, and the time left inside the 10.0 ns period after the
@@ -109,22 +117,22 @@ corner, with the SRAM clock pins counted. The timing models give the latency
 of each corner as their clock tree paths.
 
 The following table gives the figures of the project's clock check on the
-routed base of run R30 (commit a3c9f27), with the extracted parasitics of
+routed base of run R32i (commit f1f82c9), with the extracted parasitics of
 each corner.
 
-=======  ==============  =========  =================  =======
-Corner   Conditions      Insertion  Registers          Skew
-=======  ==============  =========  =================  =======
-ss       1.60 V, 100 C   3.965 ns   3.473 to 3.965 ns  0.492 ns
-tt       1.80 V, 25 C    2.174 ns   1.922 to 2.174 ns  0.259 ns
-ff       1.95 V, -40 C   1.419 ns   1.252 to 1.419 ns  0.167 ns
-=======  ==============  =========  =================  =======
+=======  ==============  =========  ========
+Corner   Conditions      Insertion  Skew
+=======  ==============  =========  ========
+ss       1.60 V, 100 C   3.412 ns   0.538 ns
+tt       1.80 V, 25 C    1.857 ns   0.291 ns
+ff       1.95 V, -40 C   1.211 ns   0.178 ns
+=======  ==============  =========  ========
 
 The insertion is the latest arrival at a register or SRAM clock pin, and the
-registers column gives the spread of the register clock pins alone. The skew
-is taken over register and SRAM clock pins. The clock gates are nodes of the
-tree and arrive 1.6 to 3.2 ns at the slow corner. The two revisions
-share the tree, since the ECO leaves it as it is.
+skew is taken over the register and SRAM clock pins. The clock gates are
+nodes of the tree and count in neither. The reference of the port budgets is
+given in section 2.2. The two revisions share the tree, since the ECO
+leaves it as it is.
 
 
 4 Reset
@@ -163,13 +171,13 @@ interface specification, section 9, gives the full rules.
 The block has full scan in eight chains, scan_in[i] to scan_out[i]. The
 chains are stitched by location after global placement, so their order
 changes with every layout, and the list of each chain's flops is written
-beside the routed results (scan_chains.txt). In run R30 the chains hold 3,881
-or 3,882 flops each, 31,053 in all, and the project's scan shift simulation
-passed through all eight on the routed netlist. The SRAMs are not in the
-chains.
+beside the routed results (scan_chains.txt). In run R32i the chains hold
+3,923 or 3,924 flops each, 31,391 in all with the 338 spare flops, and the
+project's scan shift simulation passed through all eight on the routed
+netlist. The SRAMs are not in the chains.
 
 In shift, scan_en is high and clk runs at up to 25 MHz (40.0 ns), so a full
-load takes 3,882 cycles, about 155 us. The clock gates
+load takes 3,924 cycles, about 157 us. The clock gates
 (sky130_fd_sc_hd__sdlclkp) take scan_en as their test enable, so every gated
 clock runs during shift. In operation scan_en must be held low, scan_in is
 ignored and scan_out carries no function.
@@ -192,22 +200,54 @@ the slow corner and 1.95 V at the fast one.
 6.2 Power and IR drop
 ---------------------
 
-The sign-off of run R30 (commit a3c9f27) gives 272 mW at the typical
-corner, with the activity of the sustained workload run in mode func and
-6 mW for each SRAM. The chip allows a static IR drop of 3 % of the supply on
-each rail, and the drops of the top and of the block add, so the block's own
-drop is its share of that limit. It was measured with every met5 strap held
-at the supply, and the top must therefore connect every strap of both
-rails.
+The sign-off of run R31g (release 1.1, commit a3678d3) gives 278.5 mW at
+the typical corner, with the activity of the sustained workload run in mode
+func and 6 mW for each SRAM. The chip allows a static IR drop of 3 % of the
+supply on each rail, and the drops of the top and of the block add, so the
+block's own drop is its share of that limit.
 
-The following table gives the block's share, from the same sign-off run.
+The sign-off measured 1.02 mV on VDD and 1.03 mV on VSS with every met5
+strap held at the supply along its whole length, because the straps are the
+supply pins. The drop along the straps comes on top of that. The LEF lets
+the top reach a strap only at its ends, on the west and east edges of the
+block. Each strap is 2,591.6 um long and 1.6 um wide, so with the nominal
+0.0285 ohm per square of met5 it has R = 0.0285 x 2,591.6 / 1.6 = 46.2 ohm.
+Each rail carries 278.5 mW / 1.80 V = 154.7 mA. A strap that draws a
+current I evenly along its length drops I x R / 8 at its middle when it is
+fed at both ends, and I x R / 2 at its far end when it is fed at one. The
+logic's 206.5 mW (278.5 mW less the 72 mW of the SRAMs) is drawn by the 47
+or 48 straps of each rail over the logic region, the south 1,300 um of the
+core, and the straps over the macro block carry about 0.56 mA each. The
+following table gives the drop at 1.80 V, with 47 straps for the logic
+region.
 
-=====  ======================  ================  ===================
-Rail   Block drop              Share of 3 %      Left for the top
-=====  ======================  ================  ===================
-VDD    1.02 mV, 0.057 %        1.9 %             2.94 % of supply
-VSS    1.03 mV, 0.057 %        1.9 %             2.94 % of supply
-=====  ======================  ================  ===================
+=====================================  ================  ================
+Strap                                  Every strap       Logic region
+=====================================  ================  ================
+Power drawn                            278.5 mW          206.5 mW
+Straps of one rail                     119               47
+Current per strap, I                   1.30 mA           2.44 mA
+Fed at both ends, I x R / 8            7.5 mV, 0.42 %    14.1 mV, 0.78 %
+Fed at one end, I x R / 2              30.0 mV, 1.67 %   56.3 mV, 3.13 %
+=====================================  ================  ================
+
+Fed at one end, a strap over the logic region would take more than the
+whole 3 %. The top must therefore connect every met5 strap of both rails at
+both ends, on the west and on the east edge of the block. The block's share
+then counts the 14.1 mV of the logic region on top of the sign-off's drop,
+as the following table gives. A place where the power gathers more densely
+than the logic region's average drops more, in proportion to its strap's
+current.
+
+=====  ========  ============  ===============  ============  ================
+Rail   Sign-off  Along straps  Block            Share of 3 %  Left for the top
+=====  ========  ============  ===============  ============  ================
+VDD    1.02 mV   14.1 mV       15.1 mV, 0.84 %  28 %          2.16 % of supply
+VSS    1.03 mV   14.1 mV       15.1 mV, 0.84 %  28 %          2.16 % of supply
+=====  ========  ============  ===============  ============  ================
+
+The share left for the top, 38.9 mV at 1.80 V, is the drop that the top's
+grid may have at the ends of the straps.
 
 
 7 Views
@@ -308,6 +348,8 @@ Figure                              Reason
 slack at the SRAM pins, ss and ff   read data after the falling edge, setup
                                     and hold of the macro, typical values
 power                               6 mW assumed for each SRAM
-IR drop share                       follows the power above
+IR drop share                       follows the power above, and the drop
+                                    along the straps assumes an even load
+                                    over the logic region
 SRAM branch of the clock tree       clock pin load of the typical view
 ==================================  ==========================================

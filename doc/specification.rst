@@ -108,10 +108,14 @@ fast     ff, 1.95 V, -40 C  hold
 3.2 Port budgets
 ----------------
 
-Port delays are referred to the average clock arrival at the port registers
-and are the same in both modes. The following table gives them with the time
-that remains inside the block in func, which is the period less the outside
-delay and the setup uncertainty.
+Port delays are referred to the mean clock arrival over every register clock
+pin of the block, with the SRAM clock pins and the clock gates left out, and
+are the same in both modes. The constraints take as their reference pin the
+clock pin of the register that lies nearest that mean at every corner. The
+port registers are clocked by the tree like every other register, and on run
+R32i they lie up to 0.271 ns from the mean. The following table gives the
+port delays with the time that remains inside the block in func, which is
+the period less the outside delay and the setup uncertainty.
 
 ===========================  ============  ============  ===========
 Ports                        Input delay   Output delay  Left inside
@@ -122,8 +126,10 @@ rst_n, scan_en, scan_in/out  5.0 ns        5.0 ns        4.7 ns
 ===========================  ============  ============  ===========
 
 The time inside pays for the wire between pin and port register and for the
-setup or clock-to-output of that register. Each input is assumed to be driven
-by a sky130_fd_sc_hd__buf_4, and each output sees 20 fF. The hardest port is
+setup or clock-to-output of that register. A port register clocked later
+than the mean loses the difference on an output and gains it on an input,
+and one clocked earlier the reverse. Each input is assumed to be driven by a
+sky130_fd_sc_hd__buf_4, and each output sees 20 fF. The hardest port is
 out_ready, which must reach the 190 load enables of the output register and
 the FIFO read pointer in 5.7 ns. In shift, scan_en has
 40.0 - 5.0 - 0.3 = 34.7 ns for its tree.
