@@ -37,6 +37,9 @@ SPARE_PREFIX = "spare_"
 SCAN_LINK_CELL = re.compile(r"sky130_fd_sc_hd__(?:buf|bufbuf|clkbuf|inv|clkinv|bufinv"
                             r"|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 SCAN_OUT = "scan_out"
+SCAN_ENABLE = "scan_en"
+INVERTING_CELL = re.compile(r"sky130_fd_sc_hd__(?:inv|clkinv|bufinv)_\d+$")
+MACRO_CELL = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # Netlist statements
 SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
@@ -287,6 +290,88 @@ def remove_spares(text, libraries):
     return "".join(pieces), f"{len(spares)} spare instances ({flops} flops) removed, each drives only scan inputs"
 
 
+# ----------------------------------------------------------------------------
+# Scan links out of the read capture registers
+# ----------------------------------------------------------------------------
+def cut_capture_links(text, libraries):
+    """Ties low each scan input that reads a register whose D comes from an
+    SRAM output, once its scan enable is seen to come from scan_en, and
+    returns the text and a note."""
+    _, assigns, instances, _ = read_netlist(text)
+    cells = read_pins(libraries)
+
+    source_of = {}
+    for source, targets in assigns.items():
+        for target in targets:
+            source_of[target] = source
+    driver_of = {}
+    for name, (cell, pins, _, _) in instances.items():
+        for pin, bits in pins:
+            if cells.get(cell, {}).get(pin) == "output":
+                for bit in bits:
+                    driver_of[bit] = (name, pin)
+
+    def trace(net):
+        """The driving pin of a net, through assigns and scan link cells,
+        with the count of inverters passed."""
+        inverters = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net in source_of:
+                net = source_of[net]
+                continue
+            if net not in driver_of:
+                return None, net, inverters
+            name, pin = driver_of[net]
+            cell, pins, _, _ = instances[name]
+            if not SCAN_LINK_CELL.match(cell):
+                return name, pin, inverters
+            inverters += bool(INVERTING_CELL.match(cell))
+            net = next(bits[0] for input_pin, bits in pins if cells[cell].get(input_pin) == "input")
+        fail(f"the net {net} lies on a loop of buffers and inverters")
+
+    def bits_of(name, wanted):
+        return next((bits for pin, bits in instances[name][1] if pin == wanted), [])
+
+    def captures_macro(name):
+        data = bits_of(name, "D")
+        if len(data) != 1:
+            return False
+        driver, _, _ = trace(data[0])
+        return driver is not None and instances[driver][0] == MACRO_CELL
+
+    cut = []
+    for name, (cell, pins, _, _) in instances.items():
+        scan_input = bits_of(name, "SCD")
+        if len(scan_input) != 1:
+            continue
+        source, pin, _ = trace(scan_input[0])
+        if source is None or pin != "Q" or not captures_macro(source):
+            continue
+        enable = bits_of(name, "SCE")
+        driver, port, inverters = trace(enable[0]) if len(enable) == 1 else (None, "", 1)
+        if driver is not None or port != SCAN_ENABLE or inverters % 2:
+            fail(f"{plain(name)} reads the capture register {plain(source)} at SCD, "
+                 f"and its SCE does not follow {SCAN_ENABLE}")
+        cut.append(name)
+
+    # Copy with those SCD pins tied
+    scan_pin = re.compile(r"\.SCD\s*\((?:\\\S+\s|[^()\\])*\)")
+    pieces = []
+    position = 0
+    for start, stop in sorted(instances[name][2:] for name in cut):
+        pieces.append(text[position:start])
+        pieces.append(scan_pin.sub(".SCD(1'b0)", text[start:stop], count=1))
+        position = stop
+    pieces.append(text[position:])
+
+    print(f"eqcheck_run: tied {len(cut)} scan inputs low that read a register behind an SRAM output, "
+          f"each with its SCE on {SCAN_ENABLE}", flush=True)
+    note = f"{len(cut)} scan inputs behind SRAM capture registers tied low" if cut else ""
+    return "".join(pieces), note
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -299,8 +384,6 @@ def main():
                         help="strict pairs registers by name; replace lets them go free")
     parser.add_argument("--x-dont-care", action="store_true",
                         help="an x of the RTL may take any value (mode replace)")
-    parser.add_argument("--no-control-rule", action="store_true",
-                        help="leave out eqcheck's check for new pulses on clocks and clears")
     parser.add_argument("--cloned-gates", action="store_true",
                         help="a register may sit behind a copy of its RTL clock gate")
     parser.add_argument("--threads", default="8")
@@ -327,10 +410,19 @@ def main():
     # Scan outputs are compared in neither design once the chains are stitched.
     with open(arguments.netlist) as handle:
         netlist = handle.read()
-    spare_note = ""
+    notes = []
     if SPARE_PREFIX in netlist:
-        netlist, spare_note = remove_spares(netlist, [cell_lib, sram_lib])
+        netlist, note = remove_spares(netlist, [cell_lib, sram_lib])
+        notes.append(note)
+
+    # The control rule takes a register whose D comes straight from an SRAM
+    # output for the first stage of a crossing and refuses it any reader that
+    # the RTL lacks, even a scan input that scan_en at 0 leaves unread. The
+    # read capture path is timed by sign-off, so only the scan inputs that
+    # follow those registers are tied low.
     if arguments.scan:
+        netlist, note = cut_capture_links(netlist, [cell_lib, sram_lib])
+        notes.append(note)
         netlist = drop_output_port(netlist, SCAN_OUT)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
@@ -378,12 +470,6 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
-    # The routed netlist breaks the control rule at one read-capture register
-    # of the page store (u_page_store.capture[0][127], whose reader in the
-    # routed netlist is a chain of inverters from timing repair) for a cause
-    # not yet found. The block has one clock and synchronous resets only.
-    if arguments.no_control_rule:
-        lines.append("control_rule: off")
     # The layout copies wide clock gates per placement cluster, with the
     # enable and test enable of the gate in the RTL. Strict mode pairs the
     # copies only where each gate is read as the enable of its flip-flops.
@@ -399,8 +485,8 @@ def main():
     start = time.time()
     print(f"+ cd {work} && {arguments.eqcheck} --config job.yaml", flush=True)
     result = subprocess.run([arguments.eqcheck, "--config", "job.yaml"], cwd=work)
-    spare_note = f", {spare_note}" if spare_note else ""
-    print(f"eqcheck_run: exit {result.returncode} after {time.time() - start:.0f} s{spare_note}", flush=True)
+    note = "".join(f", {note}" for note in notes if note)
+    print(f"eqcheck_run: exit {result.returncode} after {time.time() - start:.0f} s{note}", flush=True)
 
     # Only 0 is a proof. 2 is no answer, which can hide a real fault.
     sys.exit(result.returncode)

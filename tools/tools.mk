@@ -124,12 +124,14 @@ EQ_RUN        = $(PYTHON) tools/eqcheck_run.py --kit $(KIT_DIR) --contexts $(CON
 
 equivalence: eqcheck
 
-# The line of the checker that reports a difference, for the equivalence case
-EQ_NOT_EQUAL := \] Found difference
+# The lines of the checker that report a difference and a reader that the
+# RTL lacks, for the equivalence cases
+EQ_NOT_EQUAL  := \] Found difference
+EQ_NEW_READER := control-hazard [^ ]+:q has a reader that the golden lacks
 
 # The flow's last netlist carries the stitched chains.
 eqcheck: $(FLOW_NETLIST) $(SRAM_VIEWS)
-	$(EQ_RUN) --scan --no-control-rule --cloned-gates --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
+	$(EQ_RUN) --scan --cloned-gates --netlist $(FLOW_NETLIST) --work $(EQ_DIR)/flow $(RTL_FILES)
 
 eqcheck-synth: $(SYNTH_NETLIST) $(SRAM_VIEWS)
 	$(EQ_RUN) --netlist $(SYNTH_NETLIST) --work $(EQ_DIR)/synth $(RTL_FILES)
