@@ -119,6 +119,18 @@ fewer.
      - ``spare_c00_r0a_nand0 pin Y drives pin D of
        u_admit.credits[0]$_SDFF_PP0_, which is not a scan input``,
        after the job's prefix
+   * - equivalence-reader
+     - the routed base of commit f16f1af's flow, with a mux on scan_en
+       that reads u_page_store.capture[0][0] into the D pin of
+       u_csr.g_counter[0].count[0]
+     - the checker's report of a reader of ``u_page_store.capture[0]``
+       bit 0 that the RTL lacks, then its exit status 2
+   * - equivalence-capture-enable
+     - the same routed base, with u_page_store.capture[0][97], which
+       follows capture[0][96] in its chain, on a tied scan enable
+     - ``u_page_store.capture[0][97]$_DFF_P_ reads the capture register
+       u_page_store.capture[0][96]$_DFF_P_ at SCD, and its SCE does not
+       follow scan_en``, after the job's prefix
 
 The views cases share one folder, so the abstract check also reports the
 renamed LEF pin (three failures in all). The flipped macro also moves its

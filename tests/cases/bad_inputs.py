@@ -169,6 +169,77 @@ def gate(options):
 
 
 # ----------------------------------------------------------------------------
+# Netlists with a new reader of a read capture register
+# ----------------------------------------------------------------------------
+CAPTURE = re.compile(r"^ sky130_fd_sc_hd__s\w*dfxtp_\d+ \\(u_page_store\.capture\S+) +\(([^;]*)\);", re.M)
+
+
+def capture_q(text, where):
+    match = CAPTURE.search(text)
+    if not match:
+        raise InputError(f"{where}: no read capture register found")
+    q = re.search(r"\.Q\(([^()]*)\)", match.group(2))
+    if not q:
+        raise InputError(f"{where}: {match.group(1)} has no Q net")
+    return match.group(1), q.group(1).strip()
+
+
+# A test mux on scan_en puts the first capture register in front of the D
+# pin of the first status counter flop, which scan_en at 0 leaves unread.
+def reader(options):
+    text = read(options.source)
+    capture, q = capture_q(text, options.source)
+    flop = re.search(r"^ sky130_fd_sc_hd__s\w*dfxtp_\d+ \\(u_csr\.\S+) +\(\.D\(([^()]*)\)", text, re.M)
+    if not flop:
+        raise InputError(f"{options.source}: no status flop with its D pin first found")
+    wires = text.find("\n wire ")
+    end = text.rfind("endmodule")
+    if wires < 0 or end < 0:
+        raise InputError(f"{options.source}: no wire declaration or endmodule found")
+
+    net = "case_reader_mux"
+    mux = (f" sky130_fd_sc_hd__mux2_1 case_reader (.A0({flop.group(2)}),\n    .A1({q} ),\n"
+           f"    .S(scan_en),\n    .X({net}));\n")
+    edits = [(wires, wires, f"\n wire {net};"), (flop.start(2), flop.end(2), net), (end, end, mux)]
+    for start, stop, new in sorted(edits, reverse=True):
+        text = text[:start] + new + text[stop:]
+    write(options.out, text)
+    print(f"bad_inputs: {capture} reaches the D pin of {flop.group(1)} through a mux on scan_en")
+
+
+# The flop that follows a capture register in its chain takes its scan
+# enable from a tie instead of scan_en.
+def capture_enable(options):
+    names = [line.strip().replace("\\", "") for line in read(options.chains).splitlines()
+             if not line.startswith("chain ")]
+    pairs = [(first, second) for first, second in zip(names, names[1:]) if first.startswith("u_page_store.capture") and not second.startswith("spare_")]
+    if not pairs:
+        raise InputError(f"{options.chains}: no flop follows a read capture register")
+    capture, victim = pairs[0]
+
+    text = read(options.source)
+    header = f"\\{victim}  ("
+    start = text.find(header)
+    if start < 0 or text.find(header, start + 1) >= 0:
+        raise InputError(f"{options.source}: instance {victim} not found once")
+    stop = text.index(";", start)
+    moved, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(case_enable)", text[start:stop])
+    if count != 1:
+        raise InputError(f"{options.source}: {victim} has {count} SCE pins")
+    wires = text.find("\n wire ")
+    end = text.rfind("endmodule")
+    if wires < 0 or end < 0:
+        raise InputError(f"{options.source}: no wire declaration or endmodule found")
+
+    tie = " sky130_fd_sc_hd__conb_1 case_enable_tie (.HI(case_enable));\n"
+    edits = [(wires, wires, "\n wire case_enable;"), (start, stop, moved), (end, end, tie)]
+    for first, last, new in sorted(edits, reverse=True):
+        text = text[:first] + new + text[last:]
+    write(options.out, text)
+    print(f"bad_inputs: {victim}, behind {capture} in its chain, takes SCE from a tie")
+
+
+# ----------------------------------------------------------------------------
 # Netlist with one spare gate in the logic
 # ----------------------------------------------------------------------------
 # The first spare nand2 takes over the data input of the first design flop,
@@ -295,6 +366,17 @@ def main():
     command.add_argument("--source", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=gate)
+
+    command = commands.add_parser("reader", help="netlist with a capture register read through a test mux")
+    command.add_argument("--source", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=reader)
+
+    command = commands.add_parser("capture-enable", help="netlist with the flop after a capture register off scan_en")
+    command.add_argument("--source", required=True)
+    command.add_argument("--chains", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=capture_enable)
 
     command = commands.add_parser("spare", help="netlist with a spare nand2 driving a design flop")
     command.add_argument("--source", required=True)

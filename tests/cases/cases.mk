@@ -6,7 +6,8 @@ CASES_DIR   ?= build/cases
 CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
 CASES := sim slot-gates xcheck signoff-runs layout-check layout-islands route-check route-drc clock-check scan-check \
-         eco-touched eco-spares views-abstract views-gds spare-cells equivalence equivalence-spares
+         eco-touched eco-spares views-abstract views-gds spare-cells equivalence equivalence-spares \
+         equivalence-reader equivalence-capture-enable
 
 # Cases that other makefiles bring, run when their target is defined
 CASES_ELSEWHERE := eco-nets
@@ -197,3 +198,21 @@ case-equivalence-spares:
 	$(call case_run,equivalence-spares,^[a-z_]+: spare_[^ ]+ pin Y drives pin D of ,\
 	    $(MAKE) --no-print-directory equivalence FLOW_NETLIST=$(CASES_DIR)/equivalence-spares/6_final.v \
 	    EQ_DIR=$(abspath $(CASES_DIR))/equivalence-spares/run)
+
+# The routed netlist of the base with a test mux on scan_en that reads the
+# first capture register into a status flop. The control rule stops the job.
+case-equivalence-reader:
+	$(call case_input,equivalence-reader,reader --source $(LAYOUT_RESULTS)/6_final.v \
+	    --out $(CASES_DIR)/equivalence-reader/6_final.v)
+	$(call case_run,equivalence-reader,$(EQ_NEW_READER),$(MAKE) --no-print-directory equivalence \
+	    FLOW_NETLIST=$(CASES_DIR)/equivalence-reader/6_final.v EQ_DIR=$(abspath $(CASES_DIR))/equivalence-reader/run)
+
+# The routed netlist of the base with the flop that follows a capture
+# register in its chain on a tied scan enable. The job refuses to tie that
+# flop's scan input before the proof.
+case-equivalence-capture-enable:
+	$(call case_input,equivalence-capture-enable,capture-enable --source $(LAYOUT_RESULTS)/6_final.v \
+	    --chains $(LAYOUT_RESULTS)/scan_chains.txt --out $(CASES_DIR)/equivalence-capture-enable/6_final.v)
+	$(call case_run,equivalence-capture-enable,^[a-z_]+: [^ ]+ reads the capture register [^ ]+ at SCD. and its SCE does not follow scan_en,\
+	    $(MAKE) --no-print-directory equivalence FLOW_NETLIST=$(CASES_DIR)/equivalence-capture-enable/6_final.v \
+	    EQ_DIR=$(abspath $(CASES_DIR))/equivalence-capture-enable/run)
