@@ -46,11 +46,11 @@
       "+test=order",
       "+test=backpressure",
       "+test=splice",
-      "+test=pages",
-      "+test=timeout",
+      "+test=pages +then=page_wait",
+      "+test=timeout +then=marker_stream",
       "+test=errors",
-      "+test=commands",
-      "+test=reset",
+      "+test=single_fragment_rate +then=commands",
+      "+test=reset +then=reset_reader",
       "+test=contexts",
       "+test=random +seed=1",
       "+test=random +seed=2"

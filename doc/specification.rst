@@ -1424,17 +1424,20 @@ without a violation. This target is not met.
 
 The testbench checks itself. It drives the ports and compares the east
 stream and the counters with a reference model at transaction level, written
-in SystemVerilog because the testbench runs in Verilator. Its runs are
-listed in the following table. Each run that cuts fragments through prints
-FIGURE cut_through_cycles and checks that every fragment without contention
-had that latency. The workload run also records the switching activity for
-the power analysis.
+in SystemVerilog because the testbench runs in Verilator. Its tests are
+listed in the following table. A run names one test with +test and may name
+a second with +then, which starts when the first has ended. Sign-off takes
+at most twelve runs, so the last four tests of the table share a run with
+pages, timeout, commands and reset. Each run that cuts fragments through
+prints FIGURE cut_through_cycles and checks that every fragment without
+contention had that latency. The workload run also records the switching
+activity for the power analysis.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - Run
+   * - Test
      - Content
    * - workload
      - a one-beat fragment in every cycle with out_ready high, FIGURE
@@ -1469,11 +1472,35 @@ the power analysis.
    * - reset
      - rst_n asserted during traffic with fragments stored, then new
        traffic, and a transfer in the first cycle after the reset
+   * - contexts
+     - stored fragments in every slot of every entry, timeouts and
+       page-shortage recovery by entry, and grants, chains and aborts at
+       every entry
    * - random (seeds 1 and 2)
      - a random mix of all of the above with random back-pressure
+   * - page_wait
+     - a fragment out of order and short of pages, taken in the cycle after
+       a cut-through fragment that makes a stored fragment ready, after a
+       malformed fragment that aborts a context holding pages, after a
+       completion that leaves a stray stored, and after a fragment stored at
+       its expected offset while the reader reads a marker. Each is held,
+       stored and delivered, and no context is aborted for it.
+   * - single_fragment_rate
+     - from the first cycle after reset, 13,000 datagrams of one one-beat
+       fragment each, one in every cycle, each delivered, and FIGURE
+       single_fragment_pct
+   * - marker_stream
+     - 40 and then 43 contexts that time out while one-beat fragments in
+       order arrive in every cycle, with new datagrams joining the second
+       stream. Every marker leaves before the stream ends, no new datagram
+       is dropped, and each marker costs the stream at most 40 cycles.
+   * - reset_reader
+     - a one-edge reset at each of the edges 3 to 16 after the first beat of
+       a cut-through fragment that makes a stored fragment of 100 beats
+       ready, and so also while the reader's first beats are in flight
 
-The limits are a throughput_pct of at least 99 and a cut_through_cycles of at
-most 7, with the same value in every run.
+The limits are a throughput_pct and a single_fragment_pct of at least 99 and
+a cut_through_cycles of at most 7, with the same value in every run.
 
 12.2 Model checking
 -------------------

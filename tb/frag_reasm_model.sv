@@ -816,8 +816,8 @@ package frag_reasm_model_pkg;
         return;
       end
       if (d.waiting_high >= SLOTS) fail($sformatf("datagram %0d: slot outcome depends on timing", d.id));
-      // Short of pages, the fragment waits while stored work is read out;
-      // it is stored once that frees enough, and dropped when none is left.
+      // Short of pages, the fragment waits while pages can still come back;
+      // it is stored once enough are free, and dropped when none can come.
       // The fragments right behind it may reserve pages first, so a scenario
       // must leave room for them too.
       if (pages_high + f.pages > PAGES) begin
@@ -829,7 +829,7 @@ package frag_reasm_model_pkg;
           if (oldest != null) request_abort(oldest, REASON_RECOVERY);
           return;
         end
-        if (!(stored_work() && pages_waiting() + f.pages <= PAGES))
+        if (!(pages_returning() && pages_waiting() + f.pages <= PAGES))
           fail($sformatf("datagram %0d: page outcome depends on timing (%0d pages may be held)", d.id, pages_high));
       end
       f.fate   = F_GAP;
@@ -924,13 +924,15 @@ package frag_reasm_model_pkg;
       return n;
     endfunction
 
-    // pages that stay held until their datagrams end
+    // Pages that stay held while their datagrams wait for a missing
+    // fragment. An aborting or completed datagram gives its pages back.
     function int pages_waiting();
       int n;
       n = 0;
       foreach (live[id]) begin
         datagram_record d;
         d = live[id];
+        if (d.state != D_LIVE || d.chain_final) continue;
         foreach (d.fragments[i]) begin
           fragment_record f;
           f = d.fragments[i];
@@ -940,16 +942,22 @@ package frag_reasm_model_pkg;
       return n;
     endfunction
 
-    // a stored fragment is ready, queued or being read, so pages will free up
-    function bit stored_work();
+    // Pages can still come back. A fragment in order holds no pages when it
+    // was cut through, and is otherwise stored at its expected offset, so it
+    // is ready, queued or being read, also while it is still being written.
+    // An aborting or completed datagram releases what it has stored.
+    function bit pages_returning();
       foreach (live[id]) begin
         datagram_record d;
+        bit             ending;
         d = live[id];
-        if (d.state != D_LIVE) continue;
+        ending = (d.state == D_ABORTING) || d.chain_final;
         foreach (d.fragments[i]) begin
           fragment_record f;
           f = d.fragments[i];
-          if (f.stored && f.fate == F_CHAIN && !f.settled) return 1;
+          if (!f.counted_pages) continue;
+          if (f.fate == F_CHAIN) return 1;
+          if (ending && (f.fate == F_GAP || f.fate == F_STALE || f.fate == F_AMBIG)) return 1;
         end
       end
       return 0;

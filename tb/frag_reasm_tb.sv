@@ -100,9 +100,11 @@ module frag_reasm_tb;
   } piece_t;
 
   typedef piece_t piece_queue_t[$];
+  typedef int     id_queue_t[$];
 
   frag_reasm_model model;
   string           test_name;
+  string           then_name;
   int unsigned     seed;
   int unsigned     rng;
   real             period_ns;
@@ -2404,6 +2406,445 @@ module frag_reasm_tb;
     end_run();
   endtask
 
+  // --------------------------------------------------------------------------
+  // page_wait: a fragment short of pages right behind a decision that lets
+  // pages come back
+  // --------------------------------------------------------------------------
+
+  // datagrams that wait for their head, each holding the pages of one fragment
+  function automatic id_queue_t page_holders(int count, int length);
+    id_queue_t ids;
+    for (int i = 0; i < count; i++) begin
+      ids.push_back(new_datagram(ALLOW_COMPLETE));
+      void'(push_fragment(ids[i], 10, length, 0));
+    end
+    return ids;
+  endfunction
+
+  function automatic void release_holders(id_queue_t ids);
+    foreach (ids[i]) void'(push_fragment(ids[i], 0, 80, 1));
+  endfunction
+
+  task automatic read_counter(int index, output longint value);
+    read_reg(ADDR_COUNTERS + index);
+    wait_idle();
+    value = model.last_read[ADDR_COUNTERS + index];
+  endtask
+
+  // edge at which the fragment at an offset was taken, the last one sent
+  function automatic longint taken_edge(int id, int offset);
+    longint edge_taken;
+    edge_taken = -1;
+    foreach (model.datagrams[id].fragments[i]) begin
+      if (model.datagrams[id].fragments[i].offset == offset) edge_taken = model.datagrams[id].fragments[i].accept_edge;
+    end
+    return edge_taken;
+  endfunction
+
+  // the two fragments under test were taken at consecutive edges
+  function automatic void expect_back_to_back(string label, int first, int first_offset, int second, int second_offset);
+    longint first_edge;
+    longint second_edge;
+    first_edge  = taken_edge(first, first_offset);
+    second_edge = taken_edge(second, second_offset);
+    if (first_edge < 0 || second_edge != first_edge + 1)
+      model.fail($sformatf("%s: the fragments were taken at edges %0d and %0d, not back to back", label, first_edge, second_edge));
+  endfunction
+
+  // neither a drop for want of resources nor an abort marker of reason 2 to 4,
+  // but for the given number of aborts
+  task automatic expect_no_shortage(string label, longint dropped, longint aborted, int aborts);
+    longint dropped_now;
+    longint aborted_now;
+    read_counter(CNT_NO_RESOURCE, dropped_now);
+    read_counter(CNT_ABORT_ERROR, aborted_now);
+    if (dropped_now != dropped)
+      model.fail($sformatf("%s: frag_no_resource moved by %0d, the fragment short of pages must be held and not dropped", label, dropped_now - dropped));
+    if (aborted_now - aborted != aborts)
+      model.fail($sformatf("%s: abort_error moved by %0d, expected %0d", label, aborted_now - aborted, aborts));
+  endtask
+
+  // A: the cut-through head makes the stored rest ready, and the next
+  // fragment needs a page. It is held until the reader frees one, and by
+  // then the datagram has completed, so it starts a new one.
+  task automatic page_wait_ready();
+    id_queue_t holders;
+    int        k;
+    int        k2;
+    longint    dropped;
+    longint    aborted;
+
+    $display("case page wait A at edge %0d: a cut-through fragment makes a stored fragment ready, a fragment short of pages follows at once", edge_count);
+    k = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(k, 1, 4096, 0));
+    holders = page_holders(5, 4096);
+    wait_idle();
+    read_counter(CNT_NO_RESOURCE, dropped);
+    read_counter(CNT_ABORT_ERROR, aborted);
+    k2 = new_datagram_key(ALLOW_COMPLETE, model.datagrams[k].key);
+    void'(push_fragment(k, 0, 8, 1));
+    void'(push_fragment(k2, 2000, 16, 0));
+    wait_idle(20000, "page wait A: ");
+    expect_back_to_back("page wait A", k, 0, k2, 2000);
+    expect_outcome("page wait A", k, 0);
+    expect_no_shortage("page wait A", dropped, aborted, 0);
+    void'(push_fragment(k2, 0, 16000, 1));
+    release_holders(holders);
+    wait_idle(20000, "page wait A: ");
+    expect_outcome("page wait A", k2, 0);
+    foreach (holders[i]) expect_outcome("page wait A", holders[i], 0);
+  endtask
+
+  // B: the malformed fragment ahead of it makes its context aborting, and
+  // the abort gives 16 pages back
+  task automatic page_wait_abort();
+    id_queue_t holders;
+    int        q;
+    int        x;
+    longint    dropped;
+    longint    aborted;
+
+    $display("case page wait B at edge %0d: a malformed fragment requests an abort, a fragment of a new key short of pages follows at once", edge_count);
+    q = new_datagram(ALLOW_LENGTH);
+    void'(push_fragment(q, 0, 8, 1));
+    void'(push_fragment(q, 10, 4096, 1));
+    holders = page_holders(5, 4096);
+    wait_idle();
+    read_counter(CNT_NO_RESOURCE, dropped);
+    read_counter(CNT_ABORT_ERROR, aborted);
+    x = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(q, 3, 5, 1));
+    void'(push_fragment(x, 5, 8, 0));
+    wait_idle(20000, "page wait B: ");
+    expect_back_to_back("page wait B", q, 3, x, 5);
+    expect_outcome("page wait B", q, REASON_LENGTH);
+    expect_no_shortage("page wait B", dropped, aborted, 1);
+    void'(push_fragment(x, 0, 40, 1));
+    release_holders(holders);
+    wait_idle(20000, "page wait B: ");
+    expect_outcome("page wait B", x, 0);
+    foreach (holders[i]) expect_outcome("page wait B", holders[i], 0);
+  endtask
+
+  // C: the cut-through fragment ahead of it completes a datagram that
+  // still holds a stray beyond its end
+  task automatic page_wait_stray();
+    id_queue_t holders;
+    int        k;
+    int        x;
+    longint    dropped;
+    longint    aborted;
+
+    $display("case page wait C at edge %0d: a cut-through fragment completes a datagram with a stray, a fragment short of pages follows at once", edge_count);
+    k = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(k, 0, 8, 1));
+    void'(push_fragment(k, 50, 4096, 1));
+    holders = page_holders(5, 4096);
+    wait_idle();
+    read_counter(CNT_NO_RESOURCE, dropped);
+    read_counter(CNT_ABORT_ERROR, aborted);
+    x = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(k, 1, 8, 0));
+    void'(push_fragment(x, 5, 8, 0));
+    wait_idle(20000, "page wait C: ");
+    expect_back_to_back("page wait C", k, 1, x, 5);
+    expect_outcome("page wait C", k, 0);
+    expect_no_shortage("page wait C", dropped, aborted, 0);
+    void'(push_fragment(x, 0, 40, 1));
+    release_holders(holders);
+    wait_idle(20000, "page wait C: ");
+    expect_outcome("page wait C", x, 0);
+    foreach (holders[i]) expect_outcome("page wait C", holders[i], 0);
+  endtask
+
+  // D: with one page free, a one-beat fragment at its expected offset takes
+  // it while the reader reads a marker, and an out-of-order fragment of
+  // another datagram follows at once. The marker's timing is the block's
+  // own, so the distance to it is swept.
+  task automatic page_wait_writing();
+    id_queue_t holders;
+    int        z;
+    int        a;
+    int        b;
+    longint    dropped;
+    longint    aborted;
+
+    $display("case page wait D at edge %0d: a fragment stored at its expected offset while the reader is busy, a fragment short of pages follows at once", edge_count);
+    holders = page_holders(5, 4096);
+    holders.push_back(new_datagram(ALLOW_COMPLETE));
+    void'(push_fragment(holders[5], 10, 3840, 0));
+    wait_idle();
+    read_counter(CNT_NO_RESOURCE, dropped);
+    read_counter(CNT_ABORT_ERROR, aborted);
+    for (int gap = 0; gap < 16; gap++) begin
+      z = new_datagram(ALLOW_LENGTH);
+      a = new_datagram(ALLOW_COMPLETE);
+      b = new_datagram(ALLOW_COMPLETE);
+      void'(push_fragment(z, 0, 16, 1));
+      void'(push_fragment(a, 0, 16, 1));
+      void'(push_fragment(b, 0, 16, 1));
+      wait_idle();
+      void'(push_fragment(z, 2, 5, 1));
+      void'(push_fragment(a, 2, 16, 1, gap));
+      void'(push_fragment(b, 6, 16, 0));
+      wait_idle(20000, "page wait D: ");
+      expect_back_to_back("page wait D", a, 2, b, 6);
+      void'(push_fragment(a, 4, 16, 0));
+      void'(push_fragment(b, 2, 32, 1));
+      wait_idle(20000, "page wait D: ");
+      expect_outcome("page wait D", z, REASON_LENGTH);
+      expect_outcome("page wait D", a, 0);
+      expect_outcome("page wait D", b, 0);
+    end
+    expect_no_shortage("page wait D", dropped, aborted, 16);
+    release_holders(holders);
+    wait_idle();
+    foreach (holders[i]) expect_outcome("page wait D", holders[i], 0);
+  endtask
+
+  task automatic run_page_wait();
+    string only;
+
+    // +page_case=A to D runs one input alone
+    if (!$value$plusargs("page_case=%s", only)) only = "";
+    begin_run();
+    warm_up();
+    write_reg(ADDR_TIMEOUT_TICKS, 0);
+    wait_idle();
+    if (only == "" || only == "A") page_wait_ready();
+    if (only == "" || only == "B") page_wait_abort();
+    if (only == "" || only == "C") page_wait_stray();
+    if (only == "" || only == "D") page_wait_writing();
+    page_leak_check();
+    write_reg(ADDR_TIMEOUT_TICKS, TIMEOUT_RESET);
+    end_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // single_fragment_rate: a datagram of one fragment in every cycle
+  // --------------------------------------------------------------------------
+
+  task automatic run_single_fragment_rate();
+    localparam int TOTAL  = 13000;
+    localparam int WINDOW = 10000;
+    id_queue_t ids;
+    longint    window_start;
+    longint    west_start;
+    longint    east_start;
+    longint    west_window;
+    longint    east_window;
+    longint    first_edge;
+    int        missing;
+    real       percent;
+
+    // Offered while a reset holds, so the first is taken at the first edge
+    // that allows it. A test that runs second resets the block itself.
+    if (west_beats > 0) apply_reset(1);
+    while (!judging) step();
+    for (int i = 0; i < TOTAL; i++) begin
+      ids.push_back(new_datagram(ALLOW_COMPLETE));
+      void'(push_fragment(ids[i], 0, 16, 0));
+    end
+    wait_out_of_reset();
+    window_start = -1;
+    west_window  = -1;
+    while (west_queue.size() > 0) begin
+      step();
+      if (window_start < 0 && west_beats >= 1000) begin
+        window_start = edge_count;
+        west_start   = west_beats;
+        east_start   = east_data_beats;
+      end
+      if (window_start >= 0 && west_window < 0 && edge_count == window_start + WINDOW) begin
+        west_window = west_beats - west_start;
+        east_window = east_data_beats - east_start;
+      end
+      if (edge_count > reset_high_edge + 4 * TOTAL) give_up("single fragments not taken");
+    end
+    if (west_window < 0) give_up("single fragment window not reached");
+    first_edge = model.datagrams[ids[0]].fragments[0].accept_edge;
+    if (first_edge != reset_high_edge + 3)
+      model.fail($sformatf("single fragments: the first was taken at edge %0d, the first edge after reset that allows it is %0d",
+                           first_edge, reset_high_edge + 3));
+    percent = 100.0 * real'((west_window < east_window) ? west_window : east_window) / real'(WINDOW);
+    $display("FIGURE single_fragment_pct %0.2f", percent);
+    if (percent < 99.0)
+      model.fail($sformatf("single fragments: throughput %0.2f%% over %0d cycles (west %0d, east %0d beats)",
+                           percent, WINDOW, west_window, east_window));
+
+    // every datagram delivered
+    step(64);
+    missing = 0;
+    foreach (ids[i]) if (model.datagrams[ids[i]].outcome != 0) missing++;
+    if (missing > 0) model.fail($sformatf("single fragments: %0d of %0d datagrams were not delivered", missing, TOTAL));
+    wait_idle(2000, "single fragments: ");
+    read_reg(ADDR_CONTEXTS);
+    end_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // marker_stream: timeouts while fragments in order arrive in every cycle
+  // --------------------------------------------------------------------------
+
+  // A marker turns the stream to the store until the read path has
+  // drained: the fragment at the expected offset is stored, the next ones
+  // fill the context's slots, and cut-through resumes only once the grants,
+  // the read queue and the reader are empty. Each marker may cost the
+  // stream this many cycles.
+  localparam int MARKER_COST = 40;
+
+  task automatic marker_phase(int count, int join_period, string label);
+    localparam int STREAM   = 1500;
+    localparam int TIMEOUT  = 45;
+    localparam int JOIN_LAG = 300;
+    id_queue_t ids;
+    id_queue_t joiners;
+    int        stream;
+    int        sent;
+    int        late;
+    longint    allocated;
+    longint    timeout_latest;
+    longint    next_join;
+    longint    markers_before;
+    longint    start_edge;
+    longint    end_edge;
+    longint    beats;
+    longint    stream_out;
+    longint    cost;
+
+    // contexts that wait for their head
+    write_reg(ADDR_TIMEOUT_TICKS, 0);
+    wait_idle();
+    for (int i = 0; i < count; i++) begin
+      ids.push_back(new_datagram(ALLOW_TIMEOUT));
+      void'(push_fragment(ids[i], 5, 8, 1));
+    end
+    wait_sent();
+    allocated = 0;
+    foreach (ids[i]) if (model.datagrams[ids[i]].first_edge > allocated) allocated = model.datagrams[ids[i]].first_edge;
+    while (edge_count < allocated + 4000) step();
+
+    // The ages reach the new limit about 500 cycles later. The tick period
+    // was set long before, so each timeout falls in the window that its
+    // allocation gives.
+    write_reg(ADDR_TIMEOUT_TICKS, TIMEOUT);
+    timeout_latest = allocated + 4 + TIMEOUT * (model.tick_cycles + 1);
+    foreach (ids[i]) model.datagrams[ids[i]].marker_deadline = timeout_latest + count * MARKER_COST;
+    markers_before = model.marker_count[REASON_TIMEOUT];
+    $display("%s at edge %0d: %0d contexts time out by edge %0d while fragments in order arrive in every cycle",
+             label, edge_count, count, timeout_latest);
+
+    stream     = new_datagram(ALLOW_COMPLETE);
+    sent       = 0;
+    beats      = 0;
+    next_join  = (join_period > 0) ? timeout_latest + JOIN_LAG : -1;
+    start_edge = -1;
+    while (sent <= STREAM || west_queue.size() > 0) begin
+      if (west_queue.size() < 4 && sent <= STREAM) begin
+        if (next_join >= 0 && edge_count >= next_join) begin
+          if (joiners.size() == 0 && model.marker_count[REASON_TIMEOUT] == markers_before)
+            model.fail($sformatf("%s: no marker has left %0d cycles after the timeouts, so a new datagram finds the table full",
+                                 label, JOIN_LAG));
+          joiners.push_back(new_datagram(ALLOW_COMPLETE));
+          void'(push_fragment(joiners[$], 0, 16, 1));
+          void'(push_fragment(joiners[$], 2, 16, 0));
+          beats += 2;
+          next_join += join_period;
+        end
+        void'(push_fragment(stream, 2 * sent, 16, sent < STREAM));
+        sent++;
+        beats++;
+      end
+      step();
+      if (start_edge < 0 && model.datagrams[stream].fragments.size() > 0)
+        start_edge = model.datagrams[stream].fragments[0].accept_edge;
+    end
+    end_edge = last_west_edge;
+    wait_idle(20000, {label, ": "});
+
+    // markers while the stream runs, at a bounded cost to it
+    stream_out = model.datagrams[stream].end_edge;
+    late = 0;
+    foreach (ids[i]) if (model.datagrams[ids[i]].state != D_ENDED || model.datagrams[ids[i]].end_edge > stream_out) late++;
+    if (late > 0)
+      model.fail($sformatf("%s: %0d of %0d markers left after the stream's last fragment at edge %0d",
+                           label, late, count, stream_out));
+    cost = (end_edge - start_edge + 1) - beats;
+    $display("%s: %0d beats taken in %0d cycles, %0d markers", label, beats, end_edge - start_edge + 1, count);
+    if (cost > count * MARKER_COST)
+      model.fail($sformatf("%s: the stream took %0d cycles more than its %0d beats, above %0d for %0d markers",
+                           label, cost, beats, count * MARKER_COST, count));
+    foreach (ids[i]) expect_outcome(label, ids[i], REASON_TIMEOUT);
+    expect_outcome(label, stream, 0);
+    foreach (joiners[i]) expect_outcome(label, joiners[i], 0);
+  endtask
+
+  task automatic run_marker_stream();
+    begin_run();
+    write_reg(ADDR_TICK_CYCLES, 99);
+    write_reg(ADDR_TIMEOUT_TICKS, 0);
+    wait_idle();
+    while (edge_count < model.tick_settle_edge) step();
+    marker_phase(40, 0, "marker stream");
+    marker_phase(model.contexts - 1, 50, "marker stream, table full");
+    write_reg(ADDR_TIMEOUT_TICKS, TIMEOUT_RESET);
+    write_reg(ADDR_TICK_CYCLES, TICK_RESET);
+    end_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_reader: a one-edge reset while the reader's first beats are in flight
+  // --------------------------------------------------------------------------
+
+  // The head is cut through and makes the stored rest ready, which the
+  // reader then reads out. The reset edge is swept over the edges after
+  // the head was taken, the reader's first beats included.
+  task automatic run_reset_reader();
+    int     a;
+    longint taken;
+
+    begin_run();
+    warm_up();
+    for (int delay = 3; delay <= 16; delay++) begin
+      a = new_datagram(ALLOW_OPEN);
+      void'(push_fragment(a, 5, 1600, 1));
+      wait_idle();
+      void'(push_fragment(a, 0, 40, 1));
+      while (!model.datagrams[a].by_offset.exists(0)) step();
+      taken = model.datagrams[a].by_offset[0].accept_edge;
+      while (edge_count < taken + delay - 1) step();
+      apply_reset(1);
+      if (reset_low_edge != taken + delay)
+        model.fail($sformatf("reset reader: reset at edge %0d, meant for %0d", reset_low_edge, taken + delay));
+      wait_out_of_reset();
+      read_counters();
+      wait_idle();
+    end
+    page_leak_check();
+    end_run();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":             run_workload();
+      "order":                run_order();
+      "backpressure":         run_backpressure();
+      "splice":               run_splice();
+      "pages":                run_pages();
+      "timeout":              run_timeout();
+      "errors":               run_errors();
+      "commands":             run_commands();
+      "reset":                run_reset();
+      "contexts":             run_contexts();
+      "random":               run_random();
+      "page_wait":            run_page_wait();
+      "single_fragment_rate": run_single_fragment_rate();
+      "marker_stream":        run_marker_stream();
+      "reset_reader":         run_reset_reader();
+      default:                model.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2454,20 +2895,12 @@ module frag_reasm_tb;
     rng = mix32(seed ^ 32'h2545f491) | 32'h1;
     foreach (test_name[i]) rng = mix32(rng ^ test_name[i]) | 32'h1;
 
-    case (test_name)
-      "workload":     run_workload();
-      "order":        run_order();
-      "backpressure": run_backpressure();
-      "splice":       run_splice();
-      "pages":        run_pages();
-      "timeout":      run_timeout();
-      "errors":       run_errors();
-      "commands":     run_commands();
-      "reset":        run_reset();
-      "contexts":     run_contexts();
-      "random":       run_random();
-      default:        model.fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +then=NAME runs a second test after the first
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = {test_name, " then ", then_name};
+      run_test(then_name);
+    end
     finish_now();
   end
 
