@@ -39,7 +39,9 @@ set_load 0.020 [all_outputs]
 # Liberty sets for the other SRAM inputs.
 set_max_transition 0.50 [current_design]
 
-# Budgets count from the mean clock arrival at the port registers.
+# Budgets count from the mean clock arrival over every register clock pin,
+# SRAMs and clock gates left out, not from the port registers alone. The
+# reference is the clock pin of the register nearest that mean.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

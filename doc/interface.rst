@@ -303,8 +303,8 @@ first that applies decides.
    allocated is not specified. An entry stays in use after its datagram ends
    until its last unit has been queued for the east port, the splice reader
    holds nothing of it, and no fragment of it is still being written into
-   the store. Entries are then released one at a time, a few cycles later,
-   and the delay is not specified. The lookup is repeated in every cycle
+   the store. Entries are then released one at a time, at up to one in
+   every cycle, a few cycles later, and the delay is not specified. The lookup is repeated in every cycle
    that the fragment is held, so a fragment whose context is released while
    it is held is taken as a new datagram.
 3. Aborting context. When the context is aborting (section 6), the fragment
@@ -314,15 +314,17 @@ first that applies decides.
    counted in frag_dup. The context is not changed.
 5. In order. When O equals the expected offset, the fragment is cut through
    if the output is free. Otherwise it is stored if a slot and its pages are
-   free. Otherwise it is held (section 5.4) and is cut through once the
-   output is free, or stored if a slot and its pages become free first. A
+   free and no abort marker is in flight (section 6). Otherwise it is held
+   (section 5.4) and is cut through once the output is free, or stored if a
+   slot and its pages become free first while no marker is in flight. A
    fragment in order is never dropped for want of slots or pages.
 6. Out of order. When O is above the expected offset, the fragment is stored
    if a slot and its pages are free. Otherwise it is held or dropped as
    section 5.4 describes.
 
-The output is free when no stored fragment or marker is queued for reading or
-being read, and at least one place of the output FIFO is free. The FIFO has
+The output is free when no abort is about to queue its marker, no stored
+fragment or marker is queued for reading or being read, and at least one
+place of the output FIFO is free. The FIFO has
 16 places besides the east output register, and every east beat takes one
 when it is committed. The following table gives where each beat takes its
 place.
@@ -399,9 +401,8 @@ is ignored, so no abort marker is sent and no abort counter counts it.
 ------------------
 
 A held fragment waits before its decision, and in_ready falls once the
-stages behind it are full.
-Its checks are made again in every cycle against the current state of its
-context, and the decision is the one reached in the cycle in which it leaves
+stages behind it are full. Its checks are made again in every cycle against
+the current state of its context, and the decision is the one reached in the cycle in which it leaves
 the hold. The cases are listed in the following table.
 
 .. list-table::
@@ -410,10 +411,12 @@ the hold. The cases are listed in the following table.
 
    * - Case
      - Outcome
-   * - in order, output busy, no slot or no pages free
-     - held. No stored fragment of any context is granted and no marker is
-       queued while it waits. When the output is free, the fragment is cut
-       through. If a slot and its pages become free first, it is stored.
+   * - in order, output busy, and no slot or no pages free or a marker in
+       flight
+     - held. No stored fragment of any context is granted while it waits,
+       while an abort marker is queued ahead of it. When the output is free,
+       the fragment is cut through. If a slot and its pages become free
+       first while no marker is in flight, it is stored.
    * - out of order, no free slot
      - held while a stored fragment of its context is at the expected
        offset, also while that fragment is still being written into the
@@ -424,9 +427,11 @@ the hold. The cases are listed in the following table.
      - held while pages can still come back. That is the case while a
        stored fragment of any context is ready, a stored fragment or marker
        is queued for reading or being read out, an aborting or completed
-       context still holds stored fragments, or pages were freed or a drop
-       for lack of pages occurred in the last few cycles. When none of
-       these holds, the fragment is dropped. Pages already reserved for the
+       context still holds stored fragments, pages were freed or a drop
+       for lack of pages occurred in the last few cycles, or one of the two
+       decisions before it cut a fragment through, stored one at its
+       expected offset or requested an abort. When none of these holds, the
+       fragment is dropped. Pages already reserved for the
        fragment behind it do not count as free.
    * - its context becomes aborting while it is held
      - dropped in the next cycle and counted in frag_no_resource
@@ -467,9 +472,20 @@ out. A fragment held before its decision is dropped in the cycle after the
 request, before the abort can be carried out. When the abort is carried out,
 its stored fragments are released unread, one abort marker is queued, and
 the abort counter of its reason counts one. The entry becomes free once the
-marker has been read out. Aborts are carried out one at a time, in an order
-that is not specified. A marker also waits while a cut-through fragment of
-any context, or a command, owns the output.
+marker has been read out. Aborts are carried out one at a time, at up to one
+in every cycle, in an order that is not specified. On an otherwise idle
+block with out_ready high, the marker is transferred on the east port 11
+edges after the edge at which the abort is requested.
+
+A marker is in flight from the cycle before it is queued until the splice
+reader has offered it to the output FIFO. It waits only while a cut-through
+fragment of any context, or a command, owns the output, and it goes ahead
+of a fragment in order that waits for its decision. While a marker is in
+flight, no fragment is cut through and a fragment in order is held rather
+than stored, because a stored fragment would take every later fragment of
+its datagram out of order. Fragments in order that arrive back to back
+therefore lose a few cycles for each marker, and they never hold a marker
+back.
 
 An aborting context gets no grants, because the block checks that nothing
 of the context is queued or being read one cycle before it carries the abort
@@ -811,9 +827,11 @@ entry, slot, page, counter or port, or states that the order is free.
    * - ready stored fragments of several contexts
      - granted in rotation, order free
    * - an in-order fragment and a busy output with no slot or pages
-     - the fragment is held, grants and markers stop, and it is cut through
-       once the output is free, or stored if a slot and its pages become
-       free first
+     - the fragment is held, grants stop, and it is cut through once the
+       output is free, or stored if a slot and its pages become free first
+   * - an in-order fragment and an abort marker in flight
+     - the marker goes first, and the fragment is held until the output is
+       free
    * - an out-of-order fragment and a full set of slots, or too few pages
      - held or dropped as section 5.4 gives
    * - an abort request and a fragment of the same context in progress

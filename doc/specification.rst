@@ -506,14 +506,16 @@ ports are collected again in the interface specification, section 11.
        fragment takes one as it passes M2 and waits there while none is
        free, and the fragment keeps the output meanwhile.
    * - output ownership
-     - Cut-through requires the fragment to be at its expected offset, the
-       read queue and the reader to hold nothing, and a free credit. From
-       that decision until the fragment's eop has passed M2 the fragment
-       owns the output, the decision cycle included. A first beat at its
-       expected offset claims the output while it is in M2, before its
-       decision, and so does a command. No slot is granted and no marker is
-       queued while the output is claimed, and the reader goes on with what
-       was queued before. A cut-through decision needs an empty read queue
+     - Cut-through requires the fragment to be at its expected offset, no
+       armed marker, the read queue and the reader to hold nothing, and a
+       free credit. From that decision until the fragment's eop has passed
+       M2 the fragment owns the output, the decision cycle included. A
+       first beat at its expected offset claims the output while it is in
+       M2, before its decision, and so does a command. No slot is granted
+       while the output is claimed, and the reader goes on with what was
+       queued before. An armed marker waits only while the output is owned,
+       by a cut-through fragment or a command, so it is queued ahead of a
+       claiming first beat. A cut-through decision needs an empty read queue
        and reader, so the reader stays idle while a cut-through fragment
        owns the output. Markers take the same path through the reader as
        data beats, so that the gaps of section 4.4 hold for them too. The
@@ -528,9 +530,13 @@ ports are collected again in the interface specification, section 11.
      - Grants and cut-through decisions fall in different cycles, and the
        data of each context leaves in offset order.
    * - in order, output busy
-     - The fragment goes to the store if a slot and its pages are
-       available. If not, M2 holds it, and its claim stops grants and
-       markers until the read queue and the reader have emptied. It is then
+     - The fragment goes to the store if a slot and its pages are available
+       and no marker is in flight, that is, armed, queued or in the reader
+       up to its offer to the egress. If not, M2 holds it, and its claim
+       stops grants until the read queue and the reader have emptied. A
+       store behind a marker would take every later fragment of the
+       datagram out of order, and under a stream of fragments in order the
+       store would not drain before the context's slots ran out. It is then
        cut through as soon as a credit is free. The hold is decided again
        in every cycle, so the fragment is stored instead if a slot and its
        pages become free first. Shortage of slots or pages never causes the
@@ -556,11 +562,15 @@ ports are collected again in the interface specification, section 11.
    * - page shortage
      - An unreserved fragment out of order that has to be stored stays in
        M2 while pages may still come back. This is the case while a slot is
-       ready, the read queue or the reader holds work, an aborting or
-       completed context still owns slots, the search for the oldest
-       context runs, or released pages have not yet reached the count of
-       free pages, which takes up to five cycles. When none of these holds,
-       the fragment is dropped. The oldest of the other contexts that own
+       ready or at the expected offset while it is being written, the read
+       queue or the reader holds work, an aborting or completed context
+       still owns slots or is about to (a timeout or a recovery request),
+       the search for the oldest context runs, or released pages have not
+       yet reached the count of free pages, which takes up to five cycles.
+       The slot and context summaries are registered, so they miss what the
+       last two decisions did. M2 therefore also waits for two cycles after
+       a cut-through decision, a store at the expected offset or an abort
+       request. When none of these holds, the fragment is dropped. The oldest of the other contexts that own
        slots and are not aborting is then aborted too (reason 4). The
        search takes a few cycles, picks the lower index on equal ages, and
        checks its winner against the current state before it requests the
@@ -627,15 +637,17 @@ ports are collected again in the interface specification, section 11.
        the aborting and completed entries in turn. An aborting entry is
        ready when no slot of it is being written, no cut-through fragment of
        it is open, and neither the read queue, the grant register nor the
-       reader holds anything of it. Readiness is registered one cycle ahead
-       (marker armed). The marker is then pushed when the read queue has
-       room, no grant was made in the previous cycle and admit does not
-       claim the output. That push frees the context's slots and counts
+       reader holds anything of it. A ready entry moves into an armed stage,
+       a register, while the pass goes on to the next entry, so a release
+       can fire in every cycle. An armed cleanup fires at once. An armed
+       marker is pushed when the read queue has room, no grant was made in
+       the previous cycle and no cut-through fragment or command owns the
+       output. That push frees the context's slots and counts
        the abort, and the page map frees their pages in the next cycle,
        because the push comes late in its cycle. No page can be given to
        the context in between. The entry stays out of use until a second
        pass finds that the marker has left the reader, and that pass frees
-       it. Only one abort or cleanup is carried out at a time. Grants pause
+       it. Only one abort or cleanup is carried out in a cycle. Grants pause
        while a marker is armed, because a grant and a marker would need the
        single write port of the read queue.
    * - aborting context
@@ -1719,9 +1731,12 @@ reason that the table gives.
        count did not change
 
 The RTL differs from the models in the rules of the following table. A copy
-of the pipeline model with the RTL rule of the first row gave no error at
-the same size (1,375,541 states). The other rows add waits or delays and are
-not checked by the models. The testbench runs named in the table cover them.
+of the pipeline model in which an armed marker blocks a cut-through decision
+and waits only while the output is owned gave no error at the same size
+(1,375,541 states). The hold of a first beat behind a marker in flight, in
+the same row, was not in that copy. The other rows add waits or delays and
+are not checked by the models. The testbench runs named in the table cover
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1731,11 +1746,13 @@ not checked by the models. The testbench runs named in the table cover them.
      - Rule in the models
      - Testbench run
    * - An armed marker blocks a cut-through decision, and the marker waits
-       only while a cut-through fragment or a command owns the output.
+       only while a cut-through fragment or a command owns the output. A
+       first beat at its expected offset is held rather than stored while a
+       marker is in flight.
      - The marker waits while the output is claimed, a first beat at its
-       expected offset included, and an armed marker does not block a
-       decision.
-     - timeout
+       expected offset included, an armed marker does not block a decision,
+       and a first beat is stored behind a marker.
+     - timeout, marker_stream
    * - After a grant to its context, a first beat waits a cycle in M2, and
        the arbiter passes over a context whose expected offset M2 wrote in
        the previous cycle, because the offset compares are registered.

@@ -16,11 +16,9 @@ module frag_reasm_store_invariants
 
   logic store_mode;
   logic st_ending;
-  logic armed;
 
   assign store_mode = (u_admit.mode == MODE_STORE);
   assign st_ending  = u_admit.st_valid && u_admit.st_last;
-  assign armed      = u_age_timer.cleanup_armed || u_age_timer.marker_armed;
 
   function automatic logic at_most_one(input logic [CONTEXTS-1:0] bits);
     return (bits & (bits - 1'b1)) == '0;
@@ -112,13 +110,17 @@ module frag_reasm_store_invariants
   always_comb assert (!(u_scoreboard.store_valid &&
                         ((u_scoreboard.m2_context_onehot & (u_context_table.entry_aborting | u_context_table.entry_cleanup)) != '0)));
 
-  // The armed candidate is one pending entry, with no slot being written
+  // The candidate and the armed entry are one-hot, and the armed entry is
+  // one pending entry with no slot being written
   always_comb assert (at_most_one(u_age_timer.candidate_onehot));
+  always_comb assert (at_most_one(u_age_timer.armed_onehot));
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_candidate
     always_comb assert (!(u_age_timer.candidate_onehot[i] && (u_age_timer.candidate_index != CTX_W'(i))));
+    always_comb assert (!(u_age_timer.armed_onehot[i] && (u_age_timer.armed_index != CTX_W'(i))));
   end
-  always_comb assert (!(armed && ((u_age_timer.candidate_onehot & u_age_timer.pending) == '0)));
-  always_comb assert (!(armed && ((u_age_timer.candidate_onehot & u_scoreboard.writing) != '0)));
+  always_comb assert (u_age_timer.armed_valid == (u_age_timer.armed_onehot != '0));
+  always_comb assert (!(u_age_timer.armed_valid && ((u_age_timer.armed_onehot & u_age_timer.pending) == '0)));
+  always_comb assert (!(u_age_timer.armed_valid && ((u_age_timer.armed_onehot & u_scoreboard.writing) != '0)));
 
 endmodule
 

@@ -18,6 +18,7 @@ module admit
 
   output logic                     hold,
   output logic                     claim,
+  output logic                     owned,
   output logic                     cut_active,
   output logic [CTX_W-1:0]         cut_ctx,
 
@@ -60,6 +61,8 @@ module admit
   input  logic                     reader_busy,
   input  logic                     pages_releasing,
   input  logic                     release_pending,
+  input  logic                     marker_armed,
+  input  logic                     marker_busy,
   output logic                     recovery_request,
   output logic [CTX_W-1:0]         recovery_exclude,
 
@@ -166,6 +169,9 @@ module admit
   logic                    credit_take;
 
   logic                    pages_unreserved;
+  logic                    page_event;
+  logic [1:0]              page_event_seen;
+  logic                    marker_wait;
 
   logic [4:0]              credits;
   logic [1:0]              credit_spent;
@@ -248,8 +254,27 @@ module admit
     end
   end
 
-  assign pages_coming = ready_work || rq_busy || reader_busy || pages_releasing || release_pending || pages_unreserved;
-  assign output_free  = !rq_busy && !reader_busy && (credits != 5'd0);
+  // The ready and releasing summaries see a decision two cycles late: a cut
+  // that moves the expected offset onto a stored fragment, a store at the
+  // expected offset, a completion or an abort request. The two decisions
+  // before count as pages coming.
+  assign page_event = cut || (store && in_order) || abort_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      page_event_seen <= '0;
+    end else begin
+      page_event_seen <= {page_event_seen[0], page_event};
+    end
+  end
+
+  assign pages_coming = ready_work || rq_busy || reader_busy || pages_releasing || release_pending || pages_unreserved || (|page_event_seen);
+
+  // An armed marker goes ahead of a cut-through decision, and a fragment in
+  // order waits for it rather than being stored, because a store would
+  // take every later fragment of its datagram out of order
+  assign marker_wait = marker_armed || marker_busy;
+  assign output_free = !rq_busy && !reader_busy && !marker_armed && (credits != 5'd0);
 
   // Checks in order: length rule, lookup, aborting context, duplicate, in
   // order, out of order
@@ -264,9 +289,9 @@ module admit
   assign out_of_order   = checked && !m2_below && !m2_duplicate && !m2_in_order;
 
   assign cut             = in_order && output_free;
-  assign hold_for_output = in_order && !output_free && !(m2_free_valid && pages_ok);
+  assign hold_for_output = in_order && !output_free && (marker_wait || !(m2_free_valid && pages_ok));
   assign oversize_drop   = out_of_order && m2_oversize;
-  assign store           = (in_order && !output_free && m2_free_valid && pages_ok) || (out_of_order && !m2_oversize && m2_free_valid && pages_ok);
+  assign store           = (in_order && !output_free && !marker_wait && m2_free_valid && pages_ok) || (out_of_order && !m2_oversize && m2_free_valid && pages_ok);
   assign slot_wait       = out_of_order && !m2_oversize && !m2_free_valid && m2_has_match;
   assign slot_drop       = out_of_order && !m2_oversize && !m2_free_valid && !m2_has_match;
   assign page_wait       = out_of_order && !m2_oversize && m2_free_valid && !pages_ok && pages_coming;
@@ -287,8 +312,10 @@ module admit
 
   assign hold = (first_beat && first_hold) || (data_beat && !data_pass) || (command_beat && !command_go);
 
-  // Grants and markers stop while M2 wants or owns the output
+  // Grants stop while M2 wants or owns the output, markers only while it
+  // owns it
   assign claim      = (mode == MODE_CUT) || command_beat || (first_beat && m2_in_order);
+  assign owned      = (mode == MODE_CUT) || command_beat;
   assign cut_active = (mode == MODE_CUT);
   assign cut_ctx    = frag_ctx;
 

@@ -25,7 +25,7 @@ module age_timer
 
   input  logic                                   cut_active,
   input  logic [CTX_W-1:0]                       cut_ctx,
-  input  logic                                   claim,
+  input  logic                                   owned,
   input  logic                                   candidate_queued,
   input  logic                                   rq_room,
   input  logic                                   grant_push,
@@ -75,7 +75,15 @@ module age_timer
   logic                         candidate_cut;
   logic                         candidate_ready;
   logic                         fire;
-  logic                         cleanup_armed;
+  logic                         take;
+  logic                         armed_valid;
+  logic                         armed_marker;
+  logic [CTX_W-1:0]             armed_index;
+  logic [CONTEXTS-1:0]          armed_onehot;
+  logic [OFFSET_W-1:0]          armed_offset;
+  logic [REASON_CODE_W-1:0]     armed_code;
+  logic                         armed_clk;
+  logic [CONTEXTS-1:0]          searched;
   logic [CONTEXTS-1:0]          after_candidate;
   logic [CTX_W-1:0]             cut_compare_index;
   logic                         candidate_clk;
@@ -312,28 +320,60 @@ module age_timer
   assign candidate_cut      = cut_active && (cut_ctx == cut_compare_index);
   assign candidate_ready    = candidate_pending && !candidate_writing && !candidate_cut && !candidate_queued;
 
-  // The release is armed from registers one cycle ahead, so that neither the
-  // queue lookup nor the table reaches the grant and release enables. An
-  // armed candidate stays ready, because an aborting or released context
-  // gets no grant, store or cut-through that could make it busy again.
-  // Grants pause while a marker is armed, so an abort never meets a grant.
+  // A ready candidate moves into the armed stage, so that neither the queue
+  // lookup nor the table reaches the grant and release enables. The search
+  // goes on behind it, so a release can fire in every cycle. An armed entry
+  // stays ready, because an aborting or released context gets no grant,
+  // store or cut-through that could make it busy again. Grants pause while
+  // a marker is armed, so an abort never meets a grant.
+  assign marker_armed = armed_valid && armed_marker;
+  assign marker_push  = marker_armed && rq_room && !grant_push && !owned;
+  assign fire         = armed_valid && (!armed_marker || marker_push);
+  assign take         = candidate_ready && (!armed_valid || fire);
+  assign move_on      = !candidate_valid || !candidate_ready || take;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      cleanup_armed <= 1'b0;
-      marker_armed  <= 1'b0;
-    end else begin
-      cleanup_armed <= candidate_ready && !fire && !candidate_aborting;
-      marker_armed  <= candidate_ready && !fire && candidate_aborting;
+      armed_valid <= 1'b0;
+    end else if (take) begin
+      armed_valid <= 1'b1;
+    end else if (fire) begin
+      armed_valid <= 1'b0;
     end
   end
 
-  assign marker_push = marker_armed && rq_room && !grant_push && !claim;
-  assign fire        = cleanup_armed || marker_push;
-  assign move_on     = !candidate_valid || fire || !candidate_ready;
+  clock_gate u_armed_gate (
+    .clk         (clk),
+    .enable      (take || reset),
+    .test_enable (scan_en),
+    .gated_clk   (armed_clk)
+  );
 
-  assign next_later  = |(pending & after_candidate);
-  assign next_onehot = next_later ? lowest_one(pending & after_candidate) : lowest_one(pending);
-  assign next_index  = next_later ? lowest_index(pending & after_candidate) : lowest_index(pending);
+  // The armed entry's one-hot is cleared with its release, so that it masks
+  // the search straight from its flops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed_onehot <= '0;
+    end else if (take) begin
+      armed_onehot <= candidate_onehot;
+    end else if (fire) begin
+      armed_onehot <= '0;
+    end
+  end
+
+  always_ff @(posedge armed_clk) begin
+    armed_marker <= candidate_aborting;
+    armed_index  <= candidate_index;
+    armed_offset <= candidate_offset;
+    armed_code   <= candidate_code;
+  end
+
+  // The search passes over the armed entry and the candidate itself, which
+  // either moves into the armed stage now or was not ready
+  assign searched    = pending & ~armed_onehot & ~candidate_onehot;
+  assign next_later  = |(searched & after_candidate);
+  assign next_onehot = next_later ? lowest_one(searched & after_candidate) : lowest_one(searched);
+  assign next_index  = next_later ? lowest_index(searched & after_candidate) : lowest_index(searched);
 
   // The candidate registers share a gate on move_on, so that the late
   // readiness reaches one gate enable and not every flop. The gate also
@@ -347,8 +387,7 @@ module age_timer
 
   // The entries above the candidate are kept as a mask beside its index.
   // The compare with the cut-through context has its own copy of the
-  // index, because release_index fans out across the table and the page
-  // map.
+  // index, because the candidate index also serves the queue lookup.
   always_ff @(posedge candidate_clk) begin
     if (reset) begin
       candidate_valid   <= 1'b0;
@@ -357,7 +396,7 @@ module age_timer
       candidate_onehot  <= '0;
       after_candidate   <= ~CONTEXTS'(1);
     end else begin
-      candidate_valid   <= |pending;
+      candidate_valid   <= |searched;
       candidate_index   <= next_index;
       cut_compare_index <= next_index;
       candidate_onehot  <= next_onehot;
@@ -366,7 +405,7 @@ module age_timer
   end
 
   assign release_valid = fire;
-  assign release_index = candidate_index;
+  assign release_index = armed_index;
 
   always_comb begin
     candidate_offset = '0;
@@ -380,19 +419,21 @@ module age_timer
   always_comb begin
     marker_entry           = '0;
     marker_entry.is_marker = 1'b1;
-    marker_entry.ctx       = candidate_index;
-    marker_entry.offset    = candidate_offset;
-    marker_entry.reason    = {2'd0, candidate_code} + 4'd1;
+    marker_entry.ctx       = armed_index;
+    marker_entry.offset    = armed_offset;
+    marker_entry.reason    = {2'd0, armed_code} + 4'd1;
   end
 
-  assign count_abort_timeout = marker_push && (candidate_code == CODE_TIMEOUT);
-  assign count_abort_error   = marker_push && (candidate_code != CODE_TIMEOUT);
+  assign count_abort_timeout = marker_push && (armed_code == CODE_TIMEOUT);
+  assign count_abort_error   = marker_push && (armed_code != CODE_TIMEOUT);
 
+  // A timeout or a recovery abort is counted here from its request, since
+  // the aborting flag reaches the table one cycle later
   always_ff @(posedge clk) begin
     if (reset) begin
       pages_releasing <= 1'b0;
     end else begin
-      pages_releasing <= search_busy || (|(pending & holding));
+      pages_releasing <= search_busy || recovery_valid || (|((pending | timeout) & holding));
     end
   end
 
@@ -402,9 +443,12 @@ module age_timer
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(fire && !candidate_ready));
-      assert (!(marker_armed && !candidate_aborting));
-      assert (!(cleanup_armed && candidate_aborting));
+      assert (!(fire && !armed_valid));
+      assert (armed_valid == (armed_onehot != '0));
+      assert (!(armed_valid && marker_armed && !(|(entry_aborting & armed_onehot))));
+      assert (!(armed_valid && !marker_armed && !(|(entry_cleanup & armed_onehot))));
+      assert (!(armed_valid && (armed_index != encode(armed_onehot))));
+      assert (!(armed_valid && candidate_valid && (|(armed_onehot & candidate_onehot))));
       assert (next_index == encode(next_onehot));
       assert (cut_compare_index == candidate_index);
       for (int i = 0; i < CONTEXTS; i++) begin

@@ -183,6 +183,9 @@ module frag_reasm
   logic                                   release_valid;
   logic [CTX_W-1:0]                       release_index;
   logic                                   marker_push;
+  logic                                   marker_busy;
+  logic                                   marker_done;
+  logic                                   owned;
   read_entry_t                            marker_entry;
   logic                                   pages_releasing;
   logic                                   cut_active;
@@ -335,6 +338,7 @@ module frag_reasm
     .m1_malformed        (m1_malformed),
     .hold                (hold),
     .claim               (claim),
+    .owned               (owned),
     .cut_active          (cut_active),
     .cut_ctx             (cut_ctx),
     .m2_hit_valid        (m2_hit_valid),
@@ -373,6 +377,8 @@ module frag_reasm
     .reader_busy         (reader_busy),
     .pages_releasing     (pages_releasing),
     .release_pending     (release_pending),
+    .marker_armed        (marker_armed),
+    .marker_busy         (marker_busy),
     .recovery_request    (recovery_request),
     .recovery_exclude    (recovery_exclude),
     .credit_return       (credit_return),
@@ -476,6 +482,7 @@ module frag_reasm
     .rq_pop            (rq_pop),
     .reader_busy       (reader_busy),
     .reader_ctx        (reader_ctx),
+    .marker_done       (marker_done),
     .candidate_index   (candidate_index),
     .candidate_onehot  (candidate_onehot),
     .grant             (grant),
@@ -489,6 +496,7 @@ module frag_reasm
     .rq_busy           (rq_busy),
     .rq_room           (rq_room),
     .candidate_queued  (candidate_queued),
+    .marker_busy       (marker_busy),
     .ready_work        (ready_work)
   );
 
@@ -582,7 +590,8 @@ module frag_reasm
     .rd_data            (rd_data),
     .offer_next         (reader_offer_next),
     .rs_valid           (rs_valid),
-    .rs_beat            (rs_beat)
+    .rs_beat            (rs_beat),
+    .marker_done        (marker_done)
   );
 
   // ==========================================================================
@@ -607,7 +616,7 @@ module frag_reasm
     .holding             (holding),
     .cut_active          (cut_active),
     .cut_ctx             (cut_ctx),
-    .claim               (claim),
+    .owned               (owned),
     .candidate_queued    (candidate_queued),
     .rq_room             (rq_room),
     .grant_push          (staged_valid),

@@ -249,7 +249,7 @@ module scoreboard
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       slot_request[i] = |slot_ready[i];
-      context_due[i]  = entry_grantable[i] && (|(slot_valid[i] & slot_written[i] & (slot_known[i] | {SLOTS{expected_written[i]}})));
+      context_due[i]  = entry_grantable[i] && (|(slot_valid[i] & (slot_known[i] | {SLOTS{expected_written[i]}})));
       grant_end[i]    = '0;
       grant_last[i]   = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -262,8 +262,9 @@ module scoreboard
     end
   end
 
-  // Ready work for the page wait. A stale context counts when it has a
-  // written slot, which can only make a fragment wait one cycle longer.
+  // Ready work for the page wait. A slot at the expected offset counts while
+  // it is still being written, and a stale context counts when it has any
+  // slot, which can only make a fragment wait one cycle longer.
   assign ready_any = |context_due;
 
   // ==========================================================================

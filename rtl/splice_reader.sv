@@ -29,7 +29,8 @@ module splice_reader
 
   output logic          offer_next,
   output logic          rs_valid,
-  output east_beat_t    rs_beat
+  output east_beat_t    rs_beat,
+  output logic          marker_done
 );
 
   typedef struct packed {
@@ -159,13 +160,15 @@ module splice_reader
   // reader, so that the copy can be placed beside the D register
   always_ff @(posedge clk) begin
     if (rst_q2) begin
-      tag_valid  <= '0;
-      offer_next <= 1'b0;
-      rs_valid   <= 1'b0;
+      tag_valid   <= '0;
+      offer_next  <= 1'b0;
+      rs_valid    <= 1'b0;
+      marker_done <= 1'b0;
     end else begin
-      tag_valid  <= {tag_valid[1:0], fire};
-      offer_next <= tag_valid[1];
-      rs_valid   <= tag_valid[2];
+      tag_valid   <= {tag_valid[1:0], fire};
+      offer_next  <= tag_valid[1];
+      rs_valid    <= tag_valid[2];
+      marker_done <= tag_valid[2] && tag[2].marker;
     end
   end
 
@@ -177,11 +180,11 @@ module splice_reader
 
   // Output beat
   // A marker issues no read, so the page store gives zeros above its reason.
-  // The beat is zero between beats, because the egress merges it with the
-  // admission beat by an OR.
+  // The beat is zero between beats, and under reset with its valid, because
+  // the egress merges it with the admission beat by an OR.
   always_ff @(posedge clk) begin
     rs_beat <= '0;
-    if (tag_valid[2]) begin
+    if (tag_valid[2] && !rst_q2) begin
       rs_beat.data   <= {rd_data[127:4], tag[2].marker ? tag[2].empty : rd_data[3:0]};
       rs_beat.sop    <= tag[2].sop;
       rs_beat.eop    <= tag[2].eop;

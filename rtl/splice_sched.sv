@@ -23,6 +23,7 @@ module splice_sched
   input  logic                rq_pop,
   input  logic                reader_busy,
   input  logic [CTX_W-1:0]    reader_ctx,
+  input  logic                marker_done,
   input  logic [CTX_W-1:0]    candidate_index,
   input  logic [CONTEXTS-1:0] candidate_onehot,
 
@@ -37,6 +38,7 @@ module splice_sched
   output logic                rq_busy,
   output logic                rq_room,
   output logic                candidate_queued,
+  output logic                marker_busy,
   output logic                ready_work
 );
 
@@ -65,6 +67,7 @@ module splice_sched
   logic                   push;
   read_entry_t            push_entry;
   logic [QUEUE_DEPTH-1:0] queue_holds;
+  logic [3:0]             markers;
 
   // ==========================================================================
   // Helpers
@@ -207,6 +210,17 @@ module splice_sched
     end
   end
 
+  // Markers from the push until the reader has offered their beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      markers <= '0;
+    end else begin
+      markers <= markers + {3'd0, marker_push} - {3'd0, marker_done};
+    end
+  end
+
+  assign marker_busy = (markers != '0);
+
   // ==========================================================================
   // Abort candidate lookup
   // ==========================================================================
@@ -264,6 +278,8 @@ module splice_sched
       assert (grant_any == (|grant));
       assert (!(count_done_splice && !granted_valid));
       assert (!(staged_valid && (staged_ctx != staged_entry.ctx)));
+      assert (!(marker_done && (markers == '0) && !marker_push));
+      assert (markers <= 4'(QUEUE_DEPTH + 4));
     end
   end
 
