@@ -646,7 +646,7 @@ proc take_out {inst {keep ""}} {
 # buffer, since it stays where Q can take no new one. Run E30 moved the
 # port buffer north instead, and left one-drive hold buffers driving up to
 # 429 um of wire to it, at up to 2.0 ns of slew.
-set path_like {__(buf|clkbuf|bufbuf|inv|clkinv|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\ds)_\d+$}
+set path_like {__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\ds)_\d+$}
 
 set branches {}
 foreach bterm $host_pins {
@@ -859,11 +859,16 @@ utl::info ECO 114 [format "First buffers %s, with estimated loads on Q up to %.0
   [llength [lmap share $shares { expr {$share > 1.0 ? 1 : [continue]} }]]]
 
 # The branches with the longest way to the corridor take their repeaters
-# first, since the free sites south of it run short.
+# first, since the free sites south of it run short. The way counts up to
+# the corridor's south end, and the route to the pin only breaks ties: on
+# base R33a, ordered by the route to the pin, the three branches farthest
+# south found no free site within reach and came to 0.70 ns of slew.
+set mouth_y [tcl::mathfunc::min {*}[lmap box $corridor { lindex $box 1 }]]
 set order {}
 foreach {bterm register first} $firsts {
   lassign [centre $bterm] pin_x pin_y
-  lappend order [list [route_length {*}[centre $first] $pin_x $pin_y] $bterm $first]
+  lassign [centre $first] first_x first_y
+  lappend order [list [expr {max(0, $mouth_y - $first_y)}] [route_length $first_x $first_y $pin_x $pin_y] $bterm $first]
 }
 # The branches take turns in eight lanes 13.8 um apart (x = 2485 to
 # 2582 um), so that their climb into the corridor spreads over sixteen gcell
@@ -875,8 +880,8 @@ set lane_count 8
 set lane_step  [to_dbu 13.8]
 set lane_east  $lane_x
 set index 0
-foreach item [lsort -real -decreasing -index 0 $order] {
-  lassign $item length bterm first
+foreach item [lsort -real -decreasing -index 0 [lsort -real -decreasing -index 1 $order]] {
+  lassign $item way length bterm first
   lassign [centre $bterm] pin_x pin_y
   set lane_x [expr {$lane_east - ($index % $lane_count) * $lane_step}]
   build_chain $first $pin_x $pin_y [$bterm getNet] $branch_cells
