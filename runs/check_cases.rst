@@ -74,6 +74,15 @@ fewer.
      - ``FAIL  islands      0 islands in the macro block, 1 in its
        channels, 0 in the east strip and 0 east of x = 2460 um:
        spare_c08_r8a``
+   * - layout-keepouts
+     - the same DEF as layout-islands, read by the keep-out item (run
+       R33a's placed DEF, 2fa1e72 with the read-path rule of the next
+       commit)
+     - ``FAIL  keepouts     10 cells in the channels besides repeaters,
+       clock gates, ties and 683 of the read path: spare_c08_r8a_a21oi
+       (sky130_fd_sc_hd__a21oi_1), spare_c08_r8a_flop0
+       (sky130_fd_sc_hd__sedfxtp_1), spare_c08_r8a_flop1
+       (sky130_fd_sc_hd__sedfxtp_1)``
    * - route-check
      - a DEF of three buffers and two nets, one without wires
      - ``FAIL  routed       1 of 2 signal nets have no wires``

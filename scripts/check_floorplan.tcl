@@ -613,9 +613,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A decoder and its mux cells each depend on the other, so every cell in
-# the block is first taken as a mux cell, and cells that break both rules
-# are dropped until none is left to drop.
+# A mux cell takes at least one input from the read path, since the
+# reader's valid and reset gate the last stage of the mux. A decoder feeds
+# mux cells alone. The two depend on each other, so every cell in the block
+# is first taken as a mux cell, and cells that break both rules are dropped
+# until none is left to drop.
 set sources [dict create]
 set targets [dict create]
 set marked  [dict create]
@@ -628,10 +630,10 @@ set changed 1
 while {$changed} {
   set changed 0
   dict for {name kind} $marked {
-    set fed [llength [dict get $sources $name]]
+    set fed 0
     foreach source [dict get $sources $name] {
-      if {![dict exists $read_path $source] && ![dict exists $marked $source]} {
-        set fed 0
+      if {[dict exists $read_path $source] || [dict exists $marked $source]} {
+        set fed 1
       }
     }
     set feeds [llength [dict get $targets $name]]

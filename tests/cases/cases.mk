@@ -5,7 +5,7 @@
 CASES_DIR   ?= build/cases
 CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
-CASES := sim slot-gates xcheck signoff-runs layout-check layout-islands route-check route-drc clock-check scan-check \
+CASES := sim slot-gates xcheck signoff-runs layout-check layout-islands layout-keepouts route-check route-drc clock-check scan-check \
          eco-touched eco-spares views-abstract views-gds spare-cells equivalence equivalence-spares \
          equivalence-reader equivalence-capture-enable
 
@@ -110,6 +110,15 @@ case-layout-islands:
 	    --island spare_c08_r8a --out $(CASES_DIR)/layout-islands/3_place.def)
 	$(call case_run,layout-islands,^FAIL  islands +0 islands in the macro block. 1 in its channels,\
 	    $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(CASES_DIR)/layout-islands/3_place.def \
+	    LAYOUT_CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v)
+
+# The same island counts as logic in the channel, since its cells are no
+# part of the read path
+case-layout-keepouts:
+	$(call case_input,layout-keepouts,island --source $(LAYOUT_RESULTS)/3_place.odb.def \
+	    --island spare_c08_r8a --out $(CASES_DIR)/layout-keepouts/3_place.def)
+	$(call case_run,layout-keepouts,^FAIL  keepouts +[0-9]+ cells in the channels besides,\
+	    $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(CASES_DIR)/layout-keepouts/3_place.def \
 	    LAYOUT_CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v)
 
 # Two nets, one of them without wires
