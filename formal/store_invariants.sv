@@ -119,6 +119,7 @@ module frag_reasm_store_invariants
     always_comb assert (!(u_age_timer.armed_onehot[i] && (u_age_timer.armed_index != CTX_W'(i))));
   end
   always_comb assert (u_age_timer.armed_valid == (u_age_timer.armed_onehot != '0));
+  always_comb assert (!(u_age_timer.candidate_valid && ((u_age_timer.armed_onehot & u_age_timer.candidate_onehot) != '0)));
   always_comb assert (!(u_age_timer.armed_valid && ((u_age_timer.armed_onehot & u_age_timer.pending) == '0)));
   always_comb assert (!(u_age_timer.armed_valid && ((u_age_timer.armed_onehot & u_scoreboard.writing) != '0)));
 
