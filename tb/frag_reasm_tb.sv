@@ -1291,6 +1291,47 @@ module frag_reasm_tb;
   // timeout: expiry during writes, stalls and reads, entry reuse
   // --------------------------------------------------------------------------
 
+  // Three contexts time out together while a cut-through fragment, which
+  // the host stops, owns the output. Their markers wait behind it, and
+  // every one must still leave with the expected offset of its own context.
+  // The marker armed when the output is given back goes ahead of the head
+  // in order that waits behind the stopped fragment.
+  task automatic stalled_aborts();
+    int     ids[3];
+    int     x;
+    int     y;
+    longint t0;
+    longint first_marker;
+    foreach (ids[i]) ids[i] = new_datagram(ALLOW_TIMEOUT);
+    void'(push_fragment(ids[0], 2, 16, 1));
+    void'(push_fragment(ids[1], 0, 32, 1));
+    void'(push_fragment(ids[1], 8, 16, 1));
+    void'(push_fragment(ids[2], 0, 16, 1));
+    void'(push_fragment(ids[2], 6, 16, 1));
+    wait_sent();
+    t0 = last_west_edge;
+    x = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(x, 0, 4800, 0));
+    y = new_datagram(ALLOW_COMPLETE);
+    void'(push_fragment(y, 0, 16, 0));
+    wait_west_beats(west_beats + 20);
+    ready_mode = READY_LOW;
+    while (edge_count < t0 + 420) step();
+    ready_mode = READY_HIGH;
+    wait_sent();
+    foreach (ids[i]) model.datagrams[ids[i]].marker_deadline = last_west_edge + 64;
+    foreach (ids[i]) wait_ended(ids[i], 2000);
+    wait_idle(20000, "stalled aborts: ");
+    foreach (ids[i]) expect_outcome("stalled aborts", ids[i], REASON_TIMEOUT);
+    expect_outcome("stalled aborts", x, 0);
+    expect_outcome("stalled aborts", y, 0);
+    first_marker = model.datagrams[ids[0]].end_edge;
+    foreach (ids[i]) if (model.datagrams[ids[i]].end_edge < first_marker) first_marker = model.datagrams[ids[i]].end_edge;
+    if (model.datagrams[y].by_offset.exists(0) && model.datagrams[y].by_offset[0].first_out_edge < first_marker)
+      model.fail($sformatf("stalled aborts: the head in order left at edge %0d, before the first marker at edge %0d",
+                           model.datagrams[y].by_offset[0].first_out_edge, first_marker));
+  endtask
+
   task automatic run_timeout();
     int     a;
     int     b;
@@ -1395,6 +1436,7 @@ module frag_reasm_tb;
     model.datagrams[e].marker_earliest = last_west_edge;
     wait_ended(e);
     wait_idle();
+    stalled_aborts();
 
     // A timeout followed at once by new datagrams at full output load: no
     // new datagram may use the tag before the marker.
