@@ -61,7 +61,7 @@ west end. The following table gives the signal pins of each edge.
 The west and east pins are on met3 and the south pins on met2. Signals are
 routed on met1 to met4 inside the block, and met5 carries the supply straps.
 The LEF abstract blocks met1 to met5 over the whole outline apart from the
-pins, so the top routes nothing across the block. The pins of run R32i
+pins, so the top routes nothing across the block. The pins of run R33a
 follow this table.
 
 2.2 Port budgets
@@ -78,7 +78,7 @@ clock pin of the block, with the SRAM clock pins and the clock gates left
 out, each pin taken midway between its early and late arrival. The
 constraints refer them to the clock pin of the register that lies nearest
 this mean at every corner. The port registers are clocked by the tree like
-the other registers, and on run R32i they lie up to 0.271 ns from the mean,
+the other registers, and on run R33a they lie up to 0.280 ns from the mean,
 which the block's own port timing includes. The top must therefore launch
 and capture the port signals with its clock balanced to the block's mean
 register arrival, and not to the arrival at the port registers. Each input
@@ -117,15 +117,15 @@ corner, with the SRAM clock pins counted. The timing models give the latency
 of each corner as their clock tree paths.
 
 The following table gives the figures of the project's clock check on the
-routed base of run R32i (commit f1f82c9), with the extracted parasitics of
+routed base of run R33a (commit ef09b2d), with the extracted parasitics of
 each corner.
 
 =======  ==============  =========  ========
 Corner   Conditions      Insertion  Skew
 =======  ==============  =========  ========
-ss       1.60 V, 100 C   3.412 ns   0.538 ns
-tt       1.80 V, 25 C    1.857 ns   0.291 ns
-ff       1.95 V, -40 C   1.211 ns   0.178 ns
+ss       1.60 V, 100 C   3.403 ns   0.560 ns
+tt       1.80 V, 25 C    1.858 ns   0.309 ns
+ff       1.95 V, -40 C   1.213 ns   0.188 ns
 =======  ==============  =========  ========
 
 The insertion is the latest arrival at a register or SRAM clock pin, and the
@@ -171,13 +171,13 @@ interface specification, section 9, gives the full rules.
 The block has full scan in eight chains, scan_in[i] to scan_out[i]. The
 chains are stitched by location after global placement, so their order
 changes with every layout, and the list of each chain's flops is written
-beside the routed results (scan_chains.txt). In run R32i the chains hold
-3,923 or 3,924 flops each, 31,391 in all with the 338 spare flops, and the
+beside the routed results (scan_chains.txt). In run R33a the chains hold
+3,933 flops each, 31,464 in all with the 338 spare flops, and the
 project's scan shift simulation passed through all eight on the routed
 netlist. The SRAMs are not in the chains.
 
 In shift, scan_en is high and clk runs at up to 25 MHz (40.0 ns), so a full
-load takes 3,924 cycles, about 157 us. The clock gates
+load takes 3,933 cycles, about 157 us. The clock gates
 (sky130_fd_sc_hd__sdlclkp) take scan_en as their test enable, so every gated
 clock runs during shift. In operation scan_en must be held low, scan_in is
 ignored and scan_out carries no function.
@@ -200,7 +200,7 @@ the slow corner and 1.95 V at the fast one.
 6.2 Power and IR drop
 ---------------------
 
-The sign-off of run R31g (release 1.1, commit a3678d3) gives 278.5 mW at
+The sign-off of run R33a (commit 2fa1e72) gives 276.7 mW at
 the typical corner, with the activity of the sustained workload run in mode
 func and 6 mW for each SRAM. The chip allows a static IR drop of 3 % of the
 supply on each rail, and the drops of the top and of the block add, so the
@@ -212,10 +212,10 @@ supply pins. The drop along the straps comes on top of that. The LEF lets
 the top reach a strap only at its ends, on the west and east edges of the
 block. Each strap is 2,591.6 um long and 1.6 um wide, so with the nominal
 0.0285 ohm per square of met5 it has R = 0.0285 x 2,591.6 / 1.6 = 46.2 ohm.
-Each rail carries 278.5 mW / 1.80 V = 154.7 mA. A strap that draws a
+Each rail carries 276.7 mW / 1.80 V = 153.7 mA. A strap that draws a
 current I evenly along its length drops I x R / 8 at its middle when it is
 fed at both ends, and I x R / 2 at its far end when it is fed at one. The
-logic's 206.5 mW (278.5 mW less the 72 mW of the SRAMs) is drawn by the 47
+logic's 204.7 mW (276.7 mW less the 72 mW of the SRAMs) is drawn by the 47
 or 48 straps of each rail over the logic region, the south 1,300 um of the
 core, and the straps over the macro block carry about 0.56 mA each. The
 following table gives the drop at 1.80 V, with 47 straps for the logic
@@ -224,17 +224,17 @@ region.
 =====================================  ================  ================
 Strap                                  Every strap       Logic region
 =====================================  ================  ================
-Power drawn                            278.5 mW          206.5 mW
+Power drawn                            276.7 mW          204.7 mW
 Straps of one rail                     119               47
-Current per strap, I                   1.30 mA           2.44 mA
-Fed at both ends, I x R / 8            7.5 mV, 0.42 %    14.1 mV, 0.78 %
-Fed at one end, I x R / 2              30.0 mV, 1.67 %   56.3 mV, 3.13 %
+Current per strap, I                   1.29 mA           2.42 mA
+Fed at both ends, I x R / 8            7.5 mV, 0.41 %    14.0 mV, 0.78 %
+Fed at one end, I x R / 2              29.8 mV, 1.66 %   55.8 mV, 3.10 %
 =====================================  ================  ================
 
 Fed at one end, a strap over the logic region would take more than the
 whole 3 %. The top must therefore connect every met5 strap of both rails at
 both ends, on the west and on the east edge of the block. The block's share
-then counts the 14.1 mV of the logic region on top of the sign-off's drop,
+then counts the 14.0 mV of the logic region on top of the sign-off's drop,
 as the following table gives. A place where the power gathers more densely
 than the logic region's average drops more, in proportion to its strap's
 current.
@@ -242,11 +242,11 @@ current.
 =====  ========  ============  ===============  ============  ================
 Rail   Sign-off  Along straps  Block            Share of 3 %  Left for the top
 =====  ========  ============  ===============  ============  ================
-VDD    1.02 mV   14.1 mV       15.1 mV, 0.84 %  28 %          2.16 % of supply
-VSS    1.03 mV   14.1 mV       15.1 mV, 0.84 %  28 %          2.16 % of supply
+VDD    1.02 mV   14.0 mV       15.0 mV, 0.83 %  28 %          2.17 % of supply
+VSS    1.03 mV   14.0 mV       15.0 mV, 0.83 %  28 %          2.17 % of supply
 =====  ========  ============  ===============  ============  ================
 
-The share left for the top, 38.9 mV at 1.80 V, is the drop that the top's
+The share left for the top, 39.0 mV at 1.80 V, is the drop that the top's
 grid may have at the ends of the straps.
 
 
@@ -296,8 +296,7 @@ line of the list is a comment that names the script and the DEF.
 Each timing model is written in a session of its own, from the func
 constraints without their driving cells, which the model would add to every
 arc. The port checks of the models hold the block's on-chip variation
-derates (at ss, the setup of in_valid is -1.55 ns with them and -2.01 ns
-without), but the clock-to-output arcs carry none. scan_en has no arc in the
+derates, but the clock-to-output arcs carry none. scan_en has no arc in the
 models, because mode func holds it at 0, so shift timing across the boundary
 needs the netlist, the parasitics and the shift constraints. The written
 constraints refer the port budgets to one register clock pin near the mean
@@ -308,8 +307,10 @@ net, late paths times 1.05 and early paths times 0.95, and the clock path
 inside the block is part of each clock-to-output arc. The integrator must
 therefore add this derate to the models' clock-to-output arcs, either by
 derating the model cells as cell delays (late 1.05, early 0.95), which
-leaves their checks as they are, or by adding the figures below. They were measured on the routed base of run R30
-with its ss and ff parasitics and func constraints, as the arrival at each
+leaves their checks as they are, or by adding the figures below. They were
+measured by ``make port-derates`` on the views of run R33a (commit 2fa1e72)
+with the ss and ff parasitics and the func constraints of the views, as the
+arrival at each
 of the 192 outputs (out_* and in_ready) with the derates less the arrival
 without them. A later arrival counts against the top's setup check and an
 earlier one against its hold check.
@@ -317,8 +318,8 @@ earlier one against its hold check.
 ======  ==================  ======================  ======================
 Corner  Latest arrival      Late arrival added      Early arrival removed
 ======  ==================  ======================  ======================
-ss      5.14 to 5.77 ns     0.257 to 0.289 ns       0.249 to 0.284 ns
-ff      1.73 to 1.98 ns     0.087 to 0.099 ns       0.086 to 0.097 ns
+ss      4.42 to 5.37 ns     0.211 to 0.256 ns       0.207 to 0.242 ns
+ff      1.54 to 1.83 ns     0.073 to 0.087 ns       0.072 to 0.083 ns
 ======  ==================  ======================  ======================
 
 Each figure is 5% of its arc, so the tt model takes 5% of its own arcs too.

@@ -157,6 +157,19 @@ view_check = CHECK_STEP=$(2) CHECK_VIEW_DIR=$(VIEWS_DIR)/$(1) CHECK_REVISION=$(1
              timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) \
              $(LAYOUT_ROOT)/scripts/check_views.tcl
 
+STA ?= sta
+
+# Output arrivals of the base's views with and without the derates, at ss
+# and ff, for the integration notes
+.PHONY: port-derates
+port-derates:
+	@for corner in ss ff; do \
+	    CHECK_VIEW_DIR=$(VIEWS_DIR)/frag_reasm CHECK_NAME=frag_reasm CHECK_CORNER=$$corner \
+	    CHECK_LIBS="$$( [ $$corner = ss ] && echo $(VIEW_LIB_ss) || echo $(VIEW_LIB_ff) ) $(VIEW_SRAM_LIB)" \
+	    timeout $(CHECK_TIMEOUT) $(STA) -no_init -no_splash -exit $(LAYOUT_ROOT)/scripts/port_derates.tcl \
+	        | grep -E '^(port_derates|FAIL)' || exit 1; \
+	done
+
 define view_revision
 views-$(1): $(call view_files,$(1)) $(LAYOUT_VIEWS)
 	timeout $(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(LAYOUT_ROOT)/scripts/check_view_gds.py \
