@@ -107,6 +107,38 @@ def read_pins(paths):
     return cells
 
 
+def read_functions(paths):
+    """Function of each output pin of the combinational cells, as Python
+    bitwise text over the pin names."""
+    group = re.compile(r'\s*(cell|pin|bus|pg_pin)\s*\(\s*"?([^")]*?)"?\s*\)')
+    storage = re.compile(r'\s*(?:ff|latch|ff_bank|latch_bank|statetable)\s*\(')
+    function = re.compile(r'\s*function\s*:\s*"([^"]*)"')
+    cells = {}
+    sequential = set()
+    for path in paths:
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                if storage.match(line):
+                    sequential.add(cell)
+                    continue
+                match = group.match(line)
+                if match:
+                    kind, name = match.groups()
+                    if kind == "cell":
+                        cell = name.strip()
+                        cells.setdefault(cell, {})
+                        pin = None
+                    else:
+                        pin = name.strip() if kind == "pin" else None
+                    continue
+                match = function.match(line)
+                if match and cell is not None and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    cells[cell][pin] = text
+    return {cell: pins for cell, pins in cells.items() if cell not in sequential}
+
+
 def net_key(token):
     if token.startswith("\\") and SIMPLE_NAME.match(token[1:]):
         return token[1:]
@@ -372,6 +404,213 @@ def cut_capture_links(text, libraries):
     return "".join(pieces), note
 
 
+# ----------------------------------------------------------------------------
+# Enables of clock gate copies
+# ----------------------------------------------------------------------------
+CLOCK_GATE_CELL = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
+COPY_SUFFIX = re.compile(r"_copy\d+$")
+BUFFER_CELL = re.compile(r"sky130_fd_sc_hd__(?:buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+MAX_CUT_NETS = 16
+
+
+def join_copy_enables(text, libraries):
+    """Takes the GATE pin of each clock gate copy from its original's GATE
+    net where the two enables differ in form, once the job has shown them
+    equal, and returns the text and a note."""
+    _, assigns, instances, _ = read_netlist(text)
+    functions = read_functions(libraries)
+    pins_of = read_pins(libraries)
+
+    source_of = {}
+    for source, targets in assigns.items():
+        for target in targets:
+            source_of[target] = source
+    driver_of = {}
+    for name, (cell, pins, _, _) in instances.items():
+        for pin, bits in pins:
+            if pins_of.get(cell, {}).get(pin) == "output":
+                for bit in bits:
+                    driver_of[bit] = (name, pin)
+
+    def root(net):
+        while net in source_of:
+            net = source_of[net]
+        return net
+
+    def logic(net):
+        """The combinational cell and pin that drive a net, or None where
+        the net comes from a port, a register or a macro."""
+        driver = driver_of.get(root(net))
+        if driver is None or driver[1] not in functions.get(instances[driver[0]][0], {}):
+            return None
+        return driver
+
+    def inputs(name):
+        cell, pins, _, _ = instances[name]
+        found = []
+        for pin, bits in pins:
+            if pins_of[cell].get(pin) == "input":
+                found.append((pin, root(bits[0]) if len(bits) == 1 else None))
+        return found
+
+    # Form of an enable, as a number for each distinct structure
+    # Buffers are looked through and inverter pairs cancel.
+    forms = {}
+    numbers = {}
+    inverse = {}
+
+    def number(key):
+        return numbers.setdefault(key, len(numbers))
+
+    def form(net):
+        net = root(net)
+        stack = [net]
+        open_nets = set()
+        while stack:
+            current = stack[-1]
+            if current in forms:
+                stack.pop()
+                continue
+            driver = logic(current)
+            if driver is None:
+                forms[current] = number(("net", current))
+                stack.pop()
+                continue
+            name, pin = driver
+            cell = instances[name][0]
+            pending = [bit for _, bit in inputs(name) if bit is not None and bit not in forms]
+            if pending:
+                if current in open_nets:
+                    fail(f"the net {current} lies on a loop of logic before a clock gate")
+                open_nets.add(current)
+                stack += pending
+                continue
+            operands = [forms[bit] if bit is not None else number(("tied",)) for _, bit in inputs(name)]
+            if BUFFER_CELL.match(cell):
+                forms[current] = operands[0]
+            elif INVERTING_CELL.match(cell):
+                operand = operands[0]
+                if operand not in inverse:
+                    inverse[operand] = number(("not", operand))
+                    inverse[inverse[operand]] = operand
+                forms[current] = inverse[operand]
+            else:
+                kind = re.sub(r"_\d+$", "", cell)
+                forms[current] = number((kind, pin, tuple(operands)))
+            stack.pop()
+        return forms[net]
+
+    def cone(net):
+        nets = set()
+        stack = [root(net)]
+        while stack:
+            current = stack.pop()
+            if current in nets:
+                continue
+            nets.add(current)
+            driver = logic(current)
+            if driver is not None:
+                stack += [bit for _, bit in inputs(driver[0]) if bit is not None]
+        return nets
+
+    def evaluate(net, values, width):
+        """Truth table of a net over the nets in values, stopping there."""
+        mask = (1 << width) - 1
+        table = {}
+
+        def walk(current):
+            current = root(current)
+            if current in values:
+                return values[current]
+            if current in table:
+                return table[current]
+            name, pin = logic(current)
+            cell = instances[name][0]
+            if any(bit is None for _, bit in inputs(name)):
+                fail(f"{plain(name)} has a tied input, and the enable that it feeds is not evaluated")
+            scope = {input_pin: walk(bit) for input_pin, bit in inputs(name)}
+            expression = functions[cell][pin].strip()
+            if expression in ("0", "1"):
+                table[current] = mask * int(expression)
+            else:
+                table[current] = eval(expression, {"__builtins__": {}}, scope) & mask
+            return table[current]
+
+        return walk(net)
+
+    def cut(net, other):
+        """Nets at which the cone of net meets the cone of the other enable,
+        or leaves its logic."""
+        leaves = set()
+        stack = [root(net)]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = logic(current)
+            if current in other or driver is None:
+                leaves.add(current)
+            else:
+                stack += [bit for _, bit in inputs(driver[0]) if bit is not None]
+        return leaves
+
+    def gate_net(name):
+        bits = next((bits for pin, bits in instances[name][1] if pin == "GATE"), [])
+        if len(bits) != 1:
+            fail(f"the clock gate {plain(name)} has no single GATE net")
+        return bits[0]
+
+    joined = []
+    for name, (cell, _, _, _) in sorted(instances.items()):
+        if not CLOCK_GATE_CELL.match(cell) or not COPY_SUFFIX.search(name):
+            continue
+        original = COPY_SUFFIX.sub("", name)
+        if original not in instances:
+            fail(f"the clock gate copy {plain(name)} has no original {plain(original)}")
+        copy_net, original_net = gate_net(name), gate_net(original)
+        if form(copy_net) == form(original_net):
+            continue
+
+        # Equal functions over the nets where the two cones meet
+        copy_cone, original_cone = cone(copy_net), cone(original_net)
+        leaves = sorted(cut(copy_net, original_cone - {root(original_net)})
+                        | cut(original_net, copy_cone - {root(copy_net)}))
+        if len(leaves) > MAX_CUT_NETS:
+            fail(f"the enable of {plain(name)} differs in form from that of {plain(original)} "
+                 f"over {len(leaves)} nets, more than the {MAX_CUT_NETS} that the job evaluates")
+        width = 1 << len(leaves)
+        values = {}
+        for index, leaf in enumerate(leaves):
+            pattern = 0
+            for row in range(width):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            values[leaf] = pattern
+        if evaluate(copy_net, values, width) != evaluate(original_net, values, width):
+            fail(f"the enable of {plain(name)} is not the enable of {plain(original)}")
+        joined.append((name, original_net, len(leaves)))
+
+    # Copy with those GATE pins moved
+    gate_pin = re.compile(r"\.GATE\s*\((?:\\\S+\s|[^()\\])*\)")
+    pieces = []
+    position = 0
+    for start, stop, net in sorted(instances[name][2:] + (net,) for name, net, _ in joined):
+        pieces.append(text[position:start])
+        pieces.append(gate_pin.sub(lambda match: f".GATE({spelled(net)})", text[start:stop], count=1))
+        position = stop
+    pieces.append(text[position:])
+
+    for name, net, count in joined:
+        print(f"eqcheck_run: the enable of {plain(name)} equals {plain(net)} over {count} nets, "
+              "and its GATE pin takes that net", flush=True)
+    print(f"eqcheck_run: moved {len(joined)} GATE pins of clock gate copies onto their original's enable",
+          flush=True)
+    note = f"{len(joined)} clock gate copies on their original's enable" if joined else ""
+    return "".join(pieces), note
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -413,6 +652,14 @@ def main():
     notes = []
     if SPARE_PREFIX in netlist:
         netlist, note = remove_spares(netlist, [cell_lib, sram_lib])
+        notes.append(note)
+
+    # Repair after the gate copies can rebuild a copy's enable logic in
+    # another form, which the control rule does not pair with the original
+    # gate, and one such copy leaves every copy without a partner. Such a
+    # copy takes its original's enable once the two are shown equal.
+    if arguments.cloned_gates:
+        netlist, note = join_copy_enables(netlist, [cell_lib, sram_lib])
         notes.append(note)
 
     # The control rule takes a register whose D comes straight from an SRAM
