@@ -140,6 +140,12 @@ fewer.
      - ``u_page_store.capture[0][97]$_DFF_P_ reads the capture register
        u_page_store.capture[0][96]$_DFF_P_ at SCD, and its SCE does not
        follow scan_en``, after the job's prefix
+   * - equivalence-gate-copy
+     - the routed netlist of run R33a with the first clock gate copy,
+       u_admit.u_m2_gate.u_cell_copy1, on an inverter of its original's
+       enable (d105ca6 and the next commit)
+     - ``the enable of u_admit.u_m2_gate.u_cell_copy1 is not the enable
+       of u_admit.u_m2_gate.u_cell``, exit 5 before the proof
 
 The views cases share one folder, so the abstract check also reports the
 renamed LEF pin (three failures in all). The flipped macro also moves its

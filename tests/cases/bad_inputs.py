@@ -326,6 +326,34 @@ def touched(options):
     write(os.path.join(options.out, "eco.def"), design(base + added + [spare.format(moved)]))
 
 
+# ----------------------------------------------------------------------------
+# Routed netlist with one clock gate copy on the complement of its enable
+# ----------------------------------------------------------------------------
+# The first copy in the netlist takes its GATE from an inverter on its
+# original's GATE net, so the two enables differ in function.
+def gate_copy(options):
+    text = read(options.source)
+    copy = re.search(r"^ (sky130_fd_sc_hd__s?dlclkp_\d+) \\(\S+)_copy\d+ +\(\.GATE\(([^()]*)\)", text, re.M)
+    if not copy:
+        raise InputError(f"{options.source}: no clock gate copy with its GATE pin first found")
+    original = re.search(r"^ sky130_fd_sc_hd__s?dlclkp_\d+ \\" + re.escape(copy.group(2)) + r" +\(\.GATE\(([^()]*)\)",
+                         text, re.M)
+    if not original:
+        raise InputError(f"{options.source}: the original {copy.group(2)} of the first copy was not found")
+    wires = text.find("\n wire ")
+    end = text.rfind("endmodule")
+    if wires < 0 or end < 0:
+        raise InputError(f"{options.source}: no wire declaration or endmodule found")
+
+    net = "case_gate_complement"
+    inverter = f" sky130_fd_sc_hd__inv_1 case_gate_inverter (.A({original.group(1)}),\n    .Y({net}));\n"
+    edits = [(wires, wires, f"\n wire {net};"), (copy.start(3), copy.end(3), net), (end, end, inverter)]
+    for start, stop, new in sorted(edits, reverse=True):
+        text = text[:start] + new + text[stop:]
+    write(options.out, text)
+    print(f"bad_inputs: a copy of {copy.group(2)} takes the complement of its original's enable")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad input for one of the project's checks.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -377,6 +405,11 @@ def main():
     command.add_argument("--chains", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=capture_enable)
+
+    command = commands.add_parser("gate-copy", help="netlist with a clock gate copy on the complement of its enable")
+    command.add_argument("--source", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=gate_copy)
 
     command = commands.add_parser("spare", help="netlist with a spare nand2 driving a design flop")
     command.add_argument("--source", required=True)

@@ -7,7 +7,7 @@ CASE_INPUTS  = $(PYTHON) tests/cases/bad_inputs.py
 
 CASES := sim slot-gates xcheck signoff-runs layout-check layout-islands layout-keepouts route-check route-drc clock-check scan-check \
          eco-touched eco-spares views-abstract views-gds spare-cells equivalence equivalence-spares \
-         equivalence-reader equivalence-capture-enable
+         equivalence-reader equivalence-capture-enable equivalence-gate-copy
 
 # Cases that other makefiles bring, run when their target is defined
 CASES_ELSEWHERE := eco-nets
@@ -215,6 +215,15 @@ case-equivalence-reader:
 	    --out $(CASES_DIR)/equivalence-reader/6_final.v)
 	$(call case_run,equivalence-reader,$(EQ_NEW_READER),$(MAKE) --no-print-directory equivalence \
 	    FLOW_NETLIST=$(CASES_DIR)/equivalence-reader/6_final.v EQ_DIR=$(abspath $(CASES_DIR))/equivalence-reader/run)
+
+# The routed netlist of the base with a clock gate copy on the complement
+# of its original's enable. The job refuses to move that copy's GATE pin.
+case-equivalence-gate-copy:
+	$(call case_input,equivalence-gate-copy,gate-copy --source $(LAYOUT_RESULTS)/6_final.v \
+	    --out $(CASES_DIR)/equivalence-gate-copy/6_final.v)
+	$(call case_run,equivalence-gate-copy,^[a-z_]+: the enable of [^ ]+ is not the enable of,$(MAKE) --no-print-directory \
+	    equivalence FLOW_NETLIST=$(CASES_DIR)/equivalence-gate-copy/6_final.v \
+	    EQ_DIR=$(abspath $(CASES_DIR))/equivalence-gate-copy/run)
 
 # The routed netlist of the base with the flop that follows a capture
 # register in its chain on a tied scan enable. The job refuses to tie that
