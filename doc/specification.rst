@@ -113,7 +113,7 @@ pin of the block, with the SRAM clock pins and the clock gates left out, and
 are the same in both modes. The constraints take as their reference pin the
 clock pin of the register that lies nearest that mean at every corner. The
 port registers are clocked by the tree like every other register, and on run
-R32i they lie up to 0.271 ns from the mean. The following table gives the
+R33a they lie up to 0.280 ns from the mean. The following table gives the
 port delays with the time that remains inside the block in func, which is
 the period less the outside delay and the setup uncertainty.
 
@@ -570,7 +570,10 @@ ports are collected again in the interface specification, section 11.
        The slot and context summaries are registered, so they miss what the
        last two decisions did. M2 therefore also waits for two cycles after
        a cut-through decision, a store at the expected offset or an abort
-       request. When none of these holds, the fragment is dropped. The oldest of the other contexts that own
+       request. The summary reads a slot's offset compare from a register,
+       so in the cycle after a store the new slot counts by the offset that
+       the slot held before, which can only make a fragment wait one cycle
+       longer. When none of these holds, the fragment is dropped. The oldest of the other contexts that own
        slots and are not aborting is then aborted too (reason 4). The
        search takes a few cycles, picks the lower index on equal ages, and
        checks its winner against the current state before it requests the
@@ -1325,16 +1328,17 @@ enable on DE. With the spare flops among its sinks, the tree must keep the
 limits and the plan of section 8. The trial tree of the final run, on the
 placement with the islands, gives an insertion delay of 3.434 ns and a
 skew of 0.466 ns at the slow corner. The clock check of the routed base
-gives an insertion delay of 3.412 ns and a skew of 0.538 ns at the
-slow corner (run R32i, release 1.1: 3.380 and 0.468 ns). The skew keeps
-62 ps of margin to its limit of 0.6 ns.
+gives an insertion delay of 3.403 ns and a skew of 0.560 ns at the
+slow corner (run R33a; R32i: 3.412 and 0.538 ns; release 1.1: 3.380 and
+0.468 ns). The skew keeps 40 ps of margin to its limit of 0.6 ns.
 
 SCD and SCE join the nearest chain when the chains are stitched by place, so
-full scan holds and the eight chains stay balanced at 3,923 to 3,924 flops
-each. A spare flop never ends a chain. Repair leaves it alone, so nothing
-could buffer its output to the scan_out pin, and on trial run R32a the
-spare flop at the tail of chain 0 drove scan_out[0] over 147 fF of wire at
-2.04 ns of slew at the slow corner.
+full scan holds and the eight chains stay balanced (3,933 flops each on
+run R33a). A spare flop can end a chain, and repair leaves it alone, so the
+first round of routed repair buffers the net from such a tail to its
+scan_out pin (two tails on R33a). Without that buffer, on trial run R32a,
+the spare flop at the tail of chain 0 drove scan_out[0] over 147 fF of wire
+at 2.04 ns of slew at the slow corner.
 
 11.4 Names, placement and repair
 --------------------------------
@@ -1415,7 +1419,11 @@ free in the base moved the base's own vertical wires onto the edges of the
 reserved box (107 and 28 tracks on runs R32e and R32f). The branches
 therefore take turns over eight lanes 13.8 um apart, from 20 to 117 um
 west of the edge, so that their climb spreads over sixteen gcell columns,
-and the incremental global routing of run E32i ends without overflow.
+and the incremental global routing of run E32i ended without overflow. On
+base R33a the branches are ordered by their way up to the corridor, and
+E33b leaves 29 tracks on 27 vertical edges in the same band (x = 2,449 to
+2,567 um, y = 1,124 to 1,228 um). This target is not met for the next
+stepping either.
 
 The overflow of the base is spread over the logic region in single tracks,
 each beside free tracks, and its places move with every change of the
@@ -1424,9 +1432,9 @@ can fill. Padding the cells at the overflow moved it rather than removed
 it: two sites on the cells of three boxes of the maps (31 tracks), a
 congestion aim of the placer lowered from 0.8 to 0.7 (34 tracks), and one
 site on the cells within two gcells of each overflowing edge (20 tracks).
-The base of run R32i therefore has no padding and ends global routing with
-12 tracks of overflow (release 1.1: 9), which detailed routing closes
-without a violation. This target is not met.
+The base therefore has no padding, and run R33a ends global routing with
+30 tracks of overflow (R32i: 12, release 1.1: 9), which detailed routing
+closes without a violation. This target is not met.
 
 12 Verification
 ===============

@@ -566,3 +566,59 @@ items in 468 s, with its note that the twelve runs took 46 s, over the
 40 s it asks for. Its bench files did not change, so the check adds
 nothing to that time. The check was not run in Verilator, and CI does not
 run ``make sim-runs``.
+
+6 The draw on the RTL of ef09b2d
+================================
+
+The full sign-off at 2fa1e72 drew again on the mended RTL. The mutants
+group passed with 27 of 30 caught (90 %, at least 85) and 19 of 20 control
+mutants (95 %, at least 70), and named four survivors::
+
+    survivor 15 (all): rtl/frag_reasm.sv:276: u_admit.m1_beat[204] stuck at 1 in 'm1_valid && m1_beat.fragment', in the logic of u_context_table.m1_first
+    survivor 18 (all): rtl/scoreboard.sv:186: u_scoreboard.g_context[27].g_slot[0].empty[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+    survivor 24 (all): rtl/age_timer.sv:105: 'seen[i] | seen[i - distance]' stuck at 0 in 'seen[i] | seen[i - distance]', in the logic of u_age_timer.next_onehot
+    survivor 91 (control): rtl/age_timer.sv:332: '!armed_valid' stuck at 1, in the logic of u_age_timer.take
+
+Mutants 15 and 18 are those of sections 2 and 4. The proofs were run
+again on the new RTL, after the lemma files had followed the moved
+assertion lines and the write path invariants had gained that the
+candidate of the cleanup pass and its armed entry never coincide:
+
+==========  ========  ==================================  =========  ======
+Proof       Contexts  Result                              Time       Jobs
+==========  ========  ==================================  =========  ======
+mutant 18   8         proved by induction                 38 s       2
+mutant 18   44        proved by induction                 1,729 s    4
+mutant 15   8         not proved: 700 of 701 step         179 s      2
+                      assertions, the lemma on
+                      u_splice_sched.ready_work open
+==========  ========  ==================================  =========  ======
+
+Mutant 15 lets a command in M2 look up a context, so the first free slot
+of a free entry loads the command's fields. The page-wait summary of the
+mended RTL counts a slot at the expected offset from the cycle after its
+store, by a registered compare that in that cycle still holds the slot's
+previous offset. With the mutant, that previous offset can come from a
+command, so the summary can differ for one cycle and a page-shortage drop
+can come one cycle later or earlier. The specification leaves that cycle
+free (section 6, page shortage), and the testbench checks the outcome, not
+its cycle, so no run of the testbench can be written against the mutant
+from the specification. It stays a survivor, no longer equivalent in the
+strict sense.
+
+Survivor 24 zeroes a term of the prefix OR in the one-hot search of the
+cleanup pass. With three or more pending entries the candidate can then
+become multi-hot, and a marker carries the OR of several entries' offsets
+and reasons. A case of the timeout run (88c2879) times out three contexts behind a
+stopped cut-through
+fragment and checks each marker's offset, and it fails on the fault of the
+whole line (``abort marker on ctx 1 with reason 0``, ``no abort marker by
+edge 6759``). The sign-off's mutant is a single term of that line, which
+has not been run against the new case; the next run of the mutants group
+tells.
+
+Control survivor 91 lets a ready candidate take the armed stage from an
+armed marker that waits for the output. The replaced entry stays aborting,
+so the pass finds it again and its marker leaves later. At the ports only
+the order of markers between contexts and the tag of the next datagram
+change, and the interface specification leaves both open (section 6).
