@@ -609,13 +609,12 @@ strict sense.
 Survivor 24 zeroes a term of the prefix OR in the one-hot search of the
 cleanup pass. With three or more pending entries the candidate can then
 become multi-hot, and a marker carries the OR of several entries' offsets
-and reasons. A case of the timeout run (88c2879) times out three contexts behind a
-stopped cut-through
-fragment and checks each marker's offset, and it fails on the fault of the
-whole line (``abort marker on ctx 1 with reason 0``, ``no abort marker by
-edge 6759``). The sign-off's mutant is a single term of that line, which
-has not been run against the new case; the next run of the mutants group
-tells.
+and reasons. A case of the timeout run (88c2879) times out three contexts
+behind a stopped cut-through fragment and checks each marker's offset, and
+it fails on the fault of the whole line (``abort marker on ctx 1 with
+reason 0``, ``no abort marker by edge 6759``). The sign-off's mutant may
+be narrower than the whole line, and it has not been run against the new
+case; the next run of the mutants group tells.
 
 Control survivor 91 lets a ready candidate take the armed stage from an
 armed marker that waits for the output. The replaced entry stays aborting,
