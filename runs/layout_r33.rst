@@ -227,3 +227,49 @@ check fails on that input, not that the checker finds the difference.
 The routed DEF and netlist of R33a and the routed DEF of E33b that
 ``make signoff`` rebuilt in a clean clone of 2fa1e72 (8 threads) are byte
 for byte those of the build in the working tree (4 threads).
+
+6 Sign-off
+==========
+
+In a clean clone of 2fa1e72, ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_SERIAL=1`` rebuilt both revisions and signed off the base::
+
+    SIGNOFF PASS frag_reasm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+in 3,371 s. Its run of the next stepping was killed after 1,553 s::
+
+    exit:    137
+    peak machine memory: 45.3 GiB of 47.2 GiB, the run's own processes 33.7 GiB
+
+while other jobs (timing reports of the views, simulations and an
+equivalence trial) ran beside it. ``make signoff-runs
+SIGNOFF_CONFIGS=signoff/frag_reasm_eco.toml SIGNOFF_FLAGS=--record`` on the
+same build, with nothing beside it, gave::
+
+    SIGNOFF PASS frag_reasm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    wall:    4137 s
+    peak machine memory: 37.3 GiB of 47.2 GiB, the run's own processes 36.7 GiB
+
+The own checks at the end of ``make signoff`` ran the checks of 2fa1e72
+and failed the keep-out item and the equivalence (sections 2 and 4). The
+figures of both runs are in ``runs/signoff.csv``; the following table
+gives the main ones.
+
+=========================================  ==================  ==================
+Figure                                     R33a                E33b
+=========================================  ==================  ==================
+setup func ss / tt / ff (ns)               +0.237 / +3.064 /   +0.237 / +2.475 /
+                                           +3.670              +3.108
+setup shift ss (ns)                        +18.820             +18.817
+hold ss / tt / ff (ns)                     +0.467 / +0.187 /   +0.460 / +0.182 /
+                                           +0.095              +0.093
+worst slew at ss (ns)                      0.409               0.409
+power at tt, workload (mW)                 276.7               280.3
+IR drop VDD / VSS (mV)                     1.02 / 1.03         1.02 / 1.03
+mutants, control mutants                   27 of 30, 19 of 20  27 of 30, 19 of 20
+coverage lines / branches                  99.8 % / 99.7 %     99.8 % / 99.7 %
+frozen                                     -                   5 of 5, 0 changes
+=========================================  ==================  ==================
+
+The worst setup path of the base runs from u_store_writer.written_ctx[4]
+to the GATE pin of a copy of a slot's read-out gate. Not run: ``--release``.

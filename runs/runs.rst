@@ -542,3 +542,33 @@ standard-cell area after the last stage reached.
      - 0 (router)
      - -
      - ``layout_r32.rst``
+   * - R33a
+     - ef09b2d
+     - four port faults mended; GDS, views, full sign-off at 2fa1e72
+     - +0.237 (sign-off)
+     - 0.00
+     - +0.095 (sign-off)
+     - 30
+     - 0 (router)
+     - 1.979
+     - ``layout_r33.rst``
+   * - E33a
+     - ef09b2d
+     - ECO on R33a, branches by their route to the pin; moved-net check failed
+     - -
+     - -
+     - -
+     - 20 (incremental)
+     - -
+     - -
+     - ``layout_r33.rst``
+   * - E33b
+     - 655b65e
+     - ECO on R33a, branches by their way to the corridor; GDS, views, full sign-off at 2fa1e72
+     - +0.237 (sign-off)
+     - 0.00
+     - +0.093 (sign-off)
+     - 29 (incremental)
+     - 0 (router)
+     - -
+     - ``layout_r33.rst``
