@@ -612,9 +612,10 @@ become multi-hot, and a marker carries the OR of several entries' offsets
 and reasons. A case of the timeout run (88c2879) times out three contexts
 behind a stopped cut-through fragment and checks each marker's offset, and
 it fails on the fault of the whole line (``abort marker on ctx 1 with
-reason 0``, ``no abort marker by edge 6759``). The sign-off's mutant may
-be narrower than the whole line, and it has not been run against the new
-case; the next run of the mutants group tells.
+reason 0``, ``no abort marker by edge 6759``). The sign-off's mutant is
+narrower than the whole line: the mutants group of a local CI run at
+2e74d4a, with the new case, still names survivor 24 (27 of 30 caught), so
+the case does not catch it, and survivor 24 stays open.
 
 Control survivor 91 lets a ready candidate take the armed stage from an
 armed marker that waits for the output. The replaced entry stays aborting,
